@@ -1,0 +1,61 @@
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0] addr_in,
+  input  logic we_in,
+  input  logic [255:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [255:0] mem [0:63];
+
+  // fault injection: +sram_stuck=NAME sticks bit +sram_stuck_bit=N of every word at
+  // +sram_stuck_value=V in each instance whose path contains NAME
+  string stuck_name;
+  int stuck_bit;
+  int stuck_value;
+  bit stuck;
+
+  initial begin
+    stuck = 1'b0;
+    stuck_bit = 0;
+    stuck_value = 0;
+    if ($value$plusargs("sram_stuck=%s", stuck_name)) begin
+      stuck = has_substring($sformatf("%m"), stuck_name);
+      void'($value$plusargs("sram_stuck_bit=%d", stuck_bit));
+      void'($value$plusargs("sram_stuck_value=%d", stuck_value));
+    end
+  end
+
+  function automatic bit has_substring(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [255:0] apply_fault(logic [255:0] word);
+    logic [255:0] result;
+    result = word;
+    if (stuck) begin
+      result[stuck_bit] = stuck_value[0];
+    end
+    return result;
+  endfunction
+
+  // single port: a write stores wd_in, a read returns the old word one cycle later,
+  // and the output is unknown after a cycle without ce_in
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= apply_fault(wd_in);
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
