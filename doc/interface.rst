@@ -276,7 +276,8 @@ different slices are offered in round-robin order.
 Register interface
 ------------------
 
-The APB slave is synchronous to ``pclk``. ``apb_pready`` may be held low to extend a transfer.
+The APB slave is synchronous to ``pclk``. ``apb_pready`` may be held low to extend a transfer,
+and it is low while the ``pclk`` logic is in reset, so that no transfer completes then.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +376,9 @@ while the core logic is in reset, and the core logic receives each written value
 handshake. After either reset ends, every one of them is sent to the core logic again. The
 registers at 0x14 to 0x28 are core-side: a transfer to one of them takes a handshake of a few
 cycles of each clock, and while the core logic is in reset it completes with ``apb_pslverr``
-and has no effect. A transfer to an offset not listed, or a write to a read-only register,
+and has no effect. ``STATUS`` is read from copies of the core's status bits that are synchronized
+into the ``pclk`` domain, so it can be read at any time, also while the core logic is in reset, and
+each bit can lag the core logic by up to three ``pclk`` cycles. A transfer to an offset not listed, or a write to a read-only register,
 completes with ``apb_pslverr``. A ``FRAME_PUSH`` while 16 or more frames are in the pool
 completes with ``apb_pslverr`` and is dropped. The pool holds up to 20 frames, so that frames
 freed by aborts always fit. It hands frames out in the order they were pushed, and aborted
@@ -425,7 +428,9 @@ A BIST run tests all 24 SRAMs with March C- in parallel. It is started by a risi
 runs. ``mbist_done`` and ``BIST_CTRL`` bit 9 rise when every SRAM has finished, and stay high
 until the next start. ``mbist_fail`` and bit 10 are high with them if any SRAM failed, and
 ``BIST_FAIL`` names the SRAMs. A start while the BIST runs is ignored. The BIST overwrites the
-counter SRAMs, so a core reset must follow it before mission traffic.
+counter SRAMs, so a core reset must follow it before mission traffic. It also overwrites the
+staging SRAMs, so it may be started only while no migration holds a frame, for example after a
+core reset and before any frame is pushed.
 
 Resets
 ------
@@ -443,13 +448,15 @@ Resets
      - 8 ``pclk`` cycles
      - every ``pclk`` register
 
-Both resets are asynchronous at the ports and synchronous inside. A core reset alone frees
+Both resets are asynchronous at the ports and synchronous inside, so each clock must run while
+its reset is asserted. A core reset alone frees
 every table entry that has not committed, empties the frame pool, clears the counters and
 statistics, and aborts the remap notice on offer. Committed entries keep their page and frame:
 they go on returning ``local``, an entry whose notice had not been taken offers it again, and an
-entry in its retire interval starts the interval again. When ``presetn`` is low while
-``rst_core_n`` is low, the core reset clears committed entries too. At power-up both resets must
-be asserted together.
+entry in its retire interval starts the interval again. When ``presetn`` and
+``rst_core_n`` are both low for at least 64 ``clk_core`` cycles at the same time, the core reset
+clears committed entries too. With a shorter overlap, whether committed entries are cleared is
+free. At power-up both resets must be asserted together in this way.
 
 After a core reset the slices clear their counter SRAMs for 256 cycles with ``access*_ready``
 low. For ``DRAIN_CYCLES`` = 2048 cycles after the core reset the engine issues no link reads,
@@ -459,3 +466,64 @@ credits.
 An APB reset alone returns the registers at 0x00 to 0x10 to their reset values and sends them to
 the core logic. It does not touch the core logic's state, and the BIST, the pool and the
 counters go on.
+
+Simultaneous requests
+---------------------
+
+Where two requests meet on one address or resource, the outcome is the one below. Where the
+table says that the order is free, a testbench must accept every outcome that the row allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - records of both lanes on one page in one cycle
+     - Both look up the same table state and get the same verdict code. A store in either lane
+       whose line is copied sets that line's redo bit. Both records are counted, lane 0 first.
+   * - records of both lanes on one set bank or one set in one cycle
+     - Both wait in that bank's queue and are counted in lane order. The second sees the count and
+       any way allocated by the first. Verdicts are not affected.
+   * - pages of one slice that reach the threshold in one cycle, with fewer free entries than
+       pages
+     - Which page is entered is free. A page that is not entered keeps counting and tries again
+       with its next record.
+   * - a record and a decay step on one set
+     - The order is free.
+   * - a store whose lookup is in the cycle in which its line is marked copied
+     - The store sees the line uncopied and sets no redo bit. Its verdict is on the ports at least
+       one cycle before the line's read is presented on ``link_req``, so under the endpoint's
+       ordering rule the read returns the stored data. A store looked up in any later cycle sets
+       the redo bit.
+   * - a store whose lookup is in the cycle in which its line's re-read is issued
+     - The store finds the line copied and sets the redo bit again after the re-read has cleared
+       it, so the line is read once more in the next pass.
+   * - a lookup in the cycle in which its page commits
+     - The lookup gets ``peer_tracked``, and lookups from the next cycle on get ``local``. A store
+       in that cycle finds its line copied, sets the redo bit and so prevents the commit, so only
+       loads see this case.
+   * - line read requests of several slots, or remap notices of several slices
+     - They are offered in round-robin order.
+   * - frame requests of several slices in one cycle
+     - One frame is granted in a cycle. The order among the slices is free.
+   * - a ``FRAME_PUSH`` and a frame grant in one cycle
+     - Both take effect. The push is refused if 16 or more frames are in the pool at the start of
+       the cycle in which it reaches the core logic. Whether a frame pushed into an empty pool is
+       granted in that same cycle is free.
+   * - an aborted page's frame and a ``FRAME_PUSH`` in one cycle
+     - Both frames enter the pool, and their order at its tail is free. The pool always has room
+       for a returned frame.
+   * - a transfer to a core-side register and a core reset
+     - A transfer in progress when the core reset is asserted completes with ``apb_pslverr``.
+       Whether it took effect before the reset is free. A frame that it pushed is lost with the
+       rest of the pool either way.
+   * - a remap notice and a core reset
+     - A notice on offer is withdrawn, and ``remap_valid`` falls without a transfer. A notice
+       taken in the last cycles before the reset can be offered again after it. Both are offered
+       after the reset with the same page and frame, unless the reset also clears committed
+       entries. The MMU must take a repeated notice, and ``remap_ready`` for it again means
+       completion.
+   * - a BIST start and a core reset
+     - A core reset stops a BIST run and clears its results. A rising edge of ``mbist_start``
+       while the core logic is in reset is ignored.

@@ -1,7 +1,110 @@
 Specification
 =============
 
-.. this file is completed from the plan; the partition boundary below binds both levels
+The page migration engine sits in a peer-link endpoint of the GPU. It sees every load and store
+that the GPU sends to peer memory, up to two in a cycle, and counts them per 4 KB page. When the
+count of a page reaches a programmed threshold, the engine copies the page from peer memory into
+a free frame of local HBM while accesses to the page go on. A store that reaches a line after it
+was copied has that line copied again, and when every line is current the engine commits the page
+and asks the MMU to remap it. Every access receives a route verdict six cycles after it is
+accepted, which tells the endpoint whether the access goes to peer or to local memory.
+
+The engine is built in ASAP7 for a core clock of 850 MHz. The top ``pme`` holds the request
+distributor, the copy datapath with its staging SRAMs, the commit control and the register file.
+The partition ``pme_slice`` holds the counters and the migration table of one quarter of the
+pages. It is hardened once and placed four times, as ``u_slice0`` to ``u_slice3``. About 111,000
+cells are placed, 39,000 of them unique, with 24 SRAM macros. The parameter that moves the size
+most is ``MIG_ENTRIES``, the number of migration-table entries in a slice. It is 4, and the design
+accepts 2 to 8. With four entries, 16 pages can be in flight, and four of them can be copying at
+a time.
+
+Ports, registers and the behaviour seen at the ports are specified in the Interface document.
+This specification describes how the design produces that behaviour and how it is built.
+
+Operation
+---------
+
+An access record carries a page number, a line within the page, a store bit and a requester tag.
+The distributor takes up to two records a cycle, one on each lane, and hashes each page to one of
+the four slices and to a set within that slice. From there a record follows two separate paths.
+
+On the verdict path the slice looks the page up in its migration table and returns a verdict,
+which leaves the engine exactly six cycles after the record was accepted. This path never stalls.
+On the counting path the record waits in the queue of its set bank. The bank reads the set,
+increments the page's count or allocates a way for it, and writes the set back. Only the counting
+path can hold the access ports back.
+
+When a count reaches ``THRESHOLD``, the slice enters the page in its migration table. Once the
+slice's staging slot is free and the commit control has granted it a local frame, the slice sends
+read requests for the page's 64 lines to the copy engine. The copy engine forwards them on the
+link, writes the responses into the slot's staging SRAMs, and writes each 32-byte beat to local
+memory under credits. When both beats of a line have been credited, it reports the line done. A
+store whose lookup finds its line already copied sets the line's redo bit, and the lines with
+redo set are read again in a further pass. When a pass ends with no redo bit set the page
+commits. From then on its accesses get ``local`` verdicts, and the commit control sends the
+remap notice to the MMU. Once the MMU has completed the remap, the entry is kept for a retire
+interval and then freed.
+
+Units
+-----
+
+The top contains the following units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - function
+   * - ``access_distributor``
+     - Registers both lanes in the west channel, computes each page's slice and set, and sends
+       both lanes to all four slices with a select bit for each. It drives ``access*_ready``
+       from a register that is high only while all four slices report ``acc_ready``.
+   * - ``verdict_merge``
+     - Carries each lane's tag and slice number beside the slice pipeline, takes the lane's
+       verdict from the slice that the lane selected and registers it toward the west edge.
+   * - ``copy_engine``
+     - Keeps one staging slot for each slice. It takes line read requests from the slices under
+       four request credits each, offers them on ``link_req`` in round-robin order of the slots,
+       writes ``link_rsp`` beats into staging, reads staged beats out to ``local_wr`` under 16
+       credits, and reports a line done when both of its credits have returned. It also runs the
+       drain interval after a core reset.
+   * - ``staging_buffer``
+     - The eight staging SRAM wrappers, two for each slot.
+   * - ``commit_control``
+     - Takes the slices' commit requests in round-robin order and offers them as remap notices.
+       It keeps the frame pool, grants frames to the slices, takes back the frames of aborted
+       pages and counts notices and aborts.
+   * - ``apb_regs``
+     - The APB slave in the ``pclk`` domain. It holds the configuration registers and passes
+       every written value to the core logic through a handshake. Transfers to core-side
+       registers cross through a second handshake.
+   * - ``mbist_staging``
+     - March C- for the eight staging SRAMs.
+
+The slice contains the following units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - function
+   * - ``bank_queue`` (two)
+     - Queue of counting requests for one set bank.
+   * - ``counter_bank`` (two)
+     - Read-modify-write of one set bank on its two counter SRAMs, ways 0 and 1 in the first and
+       ways 2 and 3 in the second. It forwards results between back-to-back records on one set,
+       compares each new count with the threshold and asks the migration table for an entry.
+       The clear after a core reset and the decay writes use the same SRAM port.
+   * - ``decay_sweep``
+     - Starts a sweep of all 512 sets every ``DECAY_INTERVAL`` cycles.
+   * - ``migration_table``
+     - ``MIG_ENTRIES`` entries, each with page, state, frame, pass count and the copied, redo and
+       outstanding bitmaps of its 64 lines. It serves two verdict lookups a cycle and issues line
+       read requests, frame requests and commit requests.
+   * - ``mbist_slice``
+     - March C- for the four counter SRAMs.
 
 Partition boundary
 ------------------
@@ -171,10 +274,648 @@ long. The slot of slice ``s`` in the copy engine is slot ``s``.
      - failing SRAMs of the last run (bit k is SRAM k), valid with ``bist_done``
 
 The top holds ``access*_ready`` low unless ``acc_ready`` of all four slices is high. A verdict
-leaves the slice at edge 4 of the plan's verdict pipeline for an access that entered at edge 2.
+leaves the slice at edge 4 of the verdict pipeline for an access that entered at edge 2.
 The slice sets a line's copied bit and its ``rd_valid`` output register at the same edge *m*.
 The top lets that request reach ``link_req_valid`` no earlier than edge *m* + 4, one cycle
 after the verdict of a store that was looked up in the cycle before *m*. A reset
 of the slice does not return request credits: the top's copy engine resets its side with the
 same reset, so the slice restarts with 4 credits. ``line_done`` and ``rd_credit`` are not sent
 during the drain interval, since the slice freed its copying entry at the reset.
+
+Verdict pipeline
+----------------
+
+The verdict path is a fixed pipeline without stalls. Edge *n* below is the *n*-th rising edge of
+``clk_core`` after the edge at which the record was accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - edge
+     - registered at this edge
+     - place
+   * - 0
+     - the accepted record, in the input registers
+     - west channel
+   * - 1
+     - hash, slice select, broadcast toward the slices
+     - spine, west side of the middle band
+   * - 2
+     - slice input registers
+     - slice, spine-facing edge
+   * - 3
+     - table compare and bitmap select done, table updated
+     - slice
+   * - 4
+     - slice verdict registers
+     - slice, spine-facing edge
+   * - 5
+     - lane merge
+     - spine, west side of the middle band
+   * - 6
+     - verdict output registers, ``verdict*_valid`` high
+     - west channel
+
+The verdict is therefore on the ports six cycles after acceptance, one cycle inside the
+specification's limit of seven. The registers at edges 1, 2, 4 and 5 are those that the partition
+boundary puts on both sides of each crossing, and the registers at edges 0 and 6 keep the long
+wire from the west edge to the middle band out of the lookup cycle. Stage 3, the cycle that ends
+at edge 3, is the only cycle of logic in the slice. Both lanes compare their set and tag with every
+entry and select the line's copied bit from the matching entry's bitmap. Every change of the table
+is registered at the same edge, so a lookup sees every change made in an earlier cycle and none
+made in its own cycle.
+
+Counting
+--------
+
+Page hash
+~~~~~~~~~
+
+The hash is defined in the Interface document, section Page hashing. It folds the three 11-bit
+fields of the page number together, so that pages which differ only in their upper bits still
+spread over slices and sets. Because the fold can be undone with the stored tag, a way keeps only
+the 22 upper bits of the page, and the top recovers the full page for link reads and remap
+notices from slot, set and tag.
+
+Counter words
+~~~~~~~~~~~~~
+
+A slice holds 512 sets of four ways in four ``fakeram_256x64`` SRAMs, which form two banks. Bank
+0 holds the even sets and bank 1 the odd ones. A set is the word at set bits 8:1 in both SRAMs of
+its bank, the first SRAM holding ways 0 and 1 and the second ways 2 and 3. Each 64-bit word holds
+two ways of 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word bits
+     - field
+   * - 63:62
+     - state of the odd way
+   * - 61:54
+     - count of the odd way
+   * - 53:32
+     - tag of the odd way, ``page[32:11]``
+   * - 31:30
+     - state of the even way
+   * - 29:22
+     - count of the even way
+   * - 21:0
+     - tag of the even way
+
+The state is 0 for invalid, 1 for counting, 2 for migrating and 3 for migrated. A way is
+migrating while its page is in the table before commit, and migrated from the commit until the
+entry retires, when it is set invalid.
+
+Bank queues and read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A single-port SRAM does one read or one write in a cycle, and every counted record needs a read
+and a write of its set, so a bank serves at most one record every two cycles. The eight banks of
+the four slices can serve four records a cycle against the two that arrive, so on uniformly
+hashed pages they run at half their capacity, and the bank queues take up the bursts. A queue
+that might not take every record still in flight toward it lowers the slice's ``acc_ready``, and
+the top then holds both access ports back until every slice is ready again.
+
+The counter loop runs from the SRAM output through the four-way tag compare and the saturating
+increment or the allocation to the data input of the write. It is the block's critical loop and
+the main user of SLVT cells. A record that follows another on the same set before that record's
+word has been written takes the newer word from the forwarding registers instead of the SRAM
+output, so back-to-back records on one set are counted exactly once each.
+
+Threshold and allocation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules for allocation and for the threshold are given in the Interface document, section
+Counting and migration. The compare uses the count after the increment. A record that brings a
+way to the threshold with migration enabled asks the migration table for an entry, and the way is
+written back as migrating only when the table takes the page. A full table leaves the way
+counting, and a later record of the page asks again.
+
+Decay
+~~~~~
+
+Every ``DECAY_INTERVAL`` cycles the sweep walks the 256 addresses of both banks and halves the
+count of every counting way. Each address costs the bank one read and one write, so a sweep takes
+512 cycles of each bank's port time, under 1% of it at the reset interval of 65,536 cycles. The
+sweep's accesses take turns with the queue's records at the bank port, and a record and a sweep
+step on the same set are applied in the order in which they reach the port.
+
+Migration
+---------
+
+The migration table of each slice is the ordering point between accesses and the copy. Every
+change to it takes effect at the end of a cycle and is seen by every lookup in a later cycle.
+
+Table entries
+~~~~~~~~~~~~~
+
+An entry holds the page as set and tag, its state, its local frame, a pass count and three
+bitmaps of 64 lines: copied, redo and outstanding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - state
+     - meaning
+     - verdict of a lookup
+   * - ``FREE``
+     - no page
+     - no match
+   * - ``WAIT``
+     - page entered, waiting for the slot or a frame
+     - ``peer_tracked``
+   * - ``COPY``
+     - passes running
+     - ``peer_tracked``
+   * - ``DRAIN``
+     - aborted, waiting until nothing of the page is outstanding
+     - ``peer_tracked``
+   * - ``NOTIFY``
+     - committed, remap notice not yet taken
+     - ``local`` with the frame
+   * - ``RETIRE``
+     - notice taken, counting the retire interval
+     - ``local`` with the frame
+
+A lookup that matches no entry gives ``peer``. Each slice owns one staging slot, slot *s* for
+slice *s*, so at most one of its entries is in ``COPY`` or ``DRAIN`` at a time. An entry in
+``WAIT`` asks for a frame once the slot is free for it, so that a slice holds at most one frame
+that has not committed.
+
+Copy passes
+~~~~~~~~~~~
+
+Pass 0 reads all 64 lines in order. A line is marked copied and outstanding at the edge at which
+the slice registers its read request toward the copy engine. A store whose stage-3 lookup finds
+its line copied sets the line's redo bit, also while the line's read is still outstanding. A line
+stops being outstanding when the copy engine reports it done, which it does only after both beats
+of the line have been written to local memory and both credits have returned.
+
+A pass ends when every line that it read is done. If no redo bit is set at that point, counting
+the stores of the same cycle, the page commits. Otherwise the pass count increments. If it now
+exceeds ``REDO_LIMIT`` the migration aborts, and else the next pass reads exactly the lines whose
+redo bit is set, clearing each redo bit as its re-read is issued. A line is therefore never read
+twice at once, and a re-read starts only after the earlier data of the line has been written and
+credited, so a late response can never overwrite newer data in staging or in local memory.
+
+Commit
+~~~~~~
+
+The commit condition is evaluated on the redo bits as they stand after the stage-3 stores of the
+same cycle. A store that marks a line in the cycle in which the page would otherwise commit holds
+the commit back, and the line is read again. A lookup in the commit cycle still gives
+``peer_tracked``. Because every line is copied by then, a store in that cycle sets a redo bit and
+prevents the commit, so only loads can be sent to peer memory in the commit cycle, where the data
+is still current. Every lookup from the next cycle on gives ``local`` with the entry's frame.
+
+On commit the entry enters ``NOTIFY``, and the slice sends a commit request with page and frame
+to the commit control, which offers it on the remap port. ``remap_ready`` means completion: the
+MMU has invalidated the old translation, and every access that used it has been accepted on an
+access port. When the top reports the notice taken, the entry enters ``RETIRE``.
+
+Retire
+~~~~~~
+
+An entry in ``RETIRE`` counts ``RETIRE_INTERVAL`` cycles and is then freed, and its way is set
+invalid. The last access that can use the old translation is accepted at the edge of the remap
+handshake or earlier, so its lookup is in the cycle that ends three edges after the handshake at
+the latest. The acknowledge crosses the boundary registers and puts the entry in ``RETIRE`` at
+least two edges after the handshake, so an interval of 4 cycles keeps the entry until three
+cycles after that lookup. This is why values below 4 act as 4. Because ``remap_ready`` already
+stands for completion, the retire interval only has to cover the engine's own pipeline, and the
+reset value of 64 cycles is a wide margin.
+
+Abort
+~~~~~
+
+An aborted entry enters ``DRAIN`` and issues no further reads. The entry, the slot and the frame
+are freed only when no read of the page is outstanding and every local write that was staged or
+issued for it has been credited. Until then a late response could still land in the slot, or a
+late write in the frame, and a page that took them over would be corrupted or would count a
+credit that is not its own. On release the way returns to counting with a count of 0, the frame
+goes to the tail of the pool, and the abort is counted. An abort is decided at the end of a pass,
+when every line of the pass is done, so the entry normally leaves ``DRAIN`` in the next cycle.
+
+Ordering against the endpoint
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The endpoint queues every access released by a ``peer`` or ``peer_tracked`` verdict ahead of any
+engine read presented on ``link_req`` in a later cycle. A store looked up in the cycle that ends
+at edge *m*, in which its line is marked, sees the line uncopied and sets no redo bit. Its verdict
+leaves at edge *m* + 3, while the read of the line reaches ``link_req`` at edge *m* + 4 at the
+earliest, so the read is queued behind the store and returns the stored data. A store looked up
+in any later cycle sees the line copied and sets its redo bit.
+
+Link reads and staging
+~~~~~~~~~~~~~~~~~~~~~~
+
+A link read carries the tag ``{slot, line}``, and its response returns as beat 0 and then beat 1
+in consecutive transfers. Lines return in any order. Slot *s* has two ``fakeram7_64x256`` SRAMs,
+and beat 0 of every line is written into the first at the line's address and beat 1 into the
+second. Consecutive response beats therefore always go to different SRAMs of the slot, whatever
+the order of the lines, and in every cycle the local-write side can read the SRAM that is not
+being written. At the full response rate a slot takes one beat a cycle and sends one beat a cycle
+to local memory, so a page of 128 beats copies in 128 cycles plus the pipeline. Interleaving whole
+lines between the two SRAMs instead would fail for some response orders. If the even lines
+return first, every response beat for 64 cycles goes to one SRAM, the reads of that SRAM wait,
+and the page takes about 192 cycles.
+
+Local writes and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each staged beat is written to local memory as one transfer with frame, line and beat, and uses
+one of 16 credits. The local memory returns a credit only when its write is visible to every
+later local access, and it returns credits in the order of the writes, so the copy engine can
+match each credit to its oldest uncredited beat without a tag. A line is done when both of its
+credits have returned, and a committed page's data is therefore visible before any ``local``
+verdict is given for it. Sixteen credits sustain one beat a cycle while the credit round trip
+through the local memory and the engine's own registers stays within 16 cycles.
+
+Frame pool
+~~~~~~~~~~
+
+Software pushes free local frames through ``FRAME_PUSH``, the commit control grants them to the
+slices in push order, and aborted frames return at the tail. A push is refused while 16 frames or
+more are in the pool. Each slice holds at most one frame that has not committed, and only such a
+frame can come back through an abort, so at most four frames can return to a pool that software
+has filled to 16. The pool is 20 frames deep, so a returned frame always fits.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The protocol is checked with two Murphi models, which ``make model`` runs. The message model
+covers accesses and verdicts, line reads and responses, local writes and credits, and commit and
+remap, and treats every message that a state does not expect as an error. The pipeline model
+follows the slice pipeline cycle by cycle with the table, its bitmaps and the stated forwarding.
+Both run at the smallest size at which requests collide: one slice, one table entry and two
+lines. They check that no stale data can reach local memory, that verdicts and reads keep their
+order, that every entry ends in a commit or an abort, and that nothing deadlocks. Their results,
+what the models leave out and the decisions that they required are not yet recorded here.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - contents
+   * - ``clk_core``
+     - 1.176 ns (850 MHz)
+     - every datapath, the slices, all SRAMs and the BIST
+   * - ``pclk``
+     - 10 ns
+     - the APB register file and its side of the crossings
+
+The two clocks are asynchronous. Every signal that crosses between them passes a two-flop
+synchronizer wrapper, or is held stable by a handshake whose request and acknowledge each pass
+one. Every flip-flop is reset synchronously, so each clock must run while its reset is asserted.
+
+Resets
+~~~~~~
+
+Both resets enter as asynchronous active-low ports. Each passes a two-flop synchronizer in its
+own domain and is then pipelined to its loads, because no ASAP7 scan flop has an asynchronous
+reset. The slices receive the core reset on ``core_rst_n`` from the top's pipeline, registered on
+both sides of the boundary like every other signal. Every clock-gate wrapper opens its gate while
+its domain is in reset, so gated registers see the reset too. What each reset does at the ports
+is specified in the Interface document, section Resets.
+
+A core reset alone leaves the ``pclk`` registers as they are. Inside the core logic it frees
+every entry in ``WAIT``, ``COPY`` or ``DRAIN``, empties the frame pool, clears the statistics and
+returns the copy engine and the request credits to their reset state. Entries in ``NOTIFY`` and
+``RETIRE`` keep their page and frame, so their pages go on getting ``local`` verdicts. Otherwise a
+page whose data was already written to its frame, and to which later stores may have gone as
+``local`` accesses, would return to peer memory and be read stale. A ``NOTIFY`` entry sends its
+commit request again and a ``RETIRE`` entry starts its interval again, both before the access
+ports are ready. The access ports stay not ready while the slices write invalid ways to all 256
+addresses of their 16 counter SRAMs in parallel, because no reset clears an SRAM. This takes 256
+cycles.
+
+The drain interval of ``DRAIN_CYCLES`` = 2048 cycles (2.41 us) starts with the end of the core
+reset. During it the copy engine issues no reads, takes and drops every response beat and ignores
+``local_wr_credit``, and after it the engine starts with the full 16 credits. The integration notes
+require the interval to exceed both the link's longest read latency and the local memory's
+longest credit latency. No response to a read from before the reset can then land in the slot of
+a new page, and no credit for a write from before the reset can be counted as a new one. The
+access ports are ready again after the counter clear, well before the drain ends, but no copy
+can start during the drain.
+
+An APB reset alone returns the configuration registers to their reset values and sends them to
+the core logic again. The core logic, the BIST, the frame pool and the statistics carry on. When
+``presetn`` is seen low in the core domain during a core reset, the top raises ``table_clear``
+together with ``core_rst_n``, and the slices also clear their committed entries. Power-up asserts
+both resets.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset held for *N* cycles at its port holds every load for at least *N* - 1 cycles, because the
+synchronizer may see each edge of the reset one cycle late, and the pipeline delays both edges
+alike. The minimum length of each reset follows from the longest sequence that it must clear,
+which in both domains is the handshake with the other clock.
+
+The core reset reaches the ``pclk`` side through a two-flop synchronizer there, which passes it at
+the second or third ``pclk`` edge after the assertion, at most 30 ns. At the next edge, at most
+40 ns after the assertion, the ``pclk`` side ends a core-side register transfer in progress with
+``apb_pslverr`` and withdraws its handshake requests. A withdrawn request takes up to three
+``clk_core`` cycles (3.5 ns) to pass the synchronizer on the core side, and it must arrive while
+the core-side handshake registers are still in reset, or they would take an old request for a
+new one when the reset ends. The core reset must therefore last at least 43.5 ns, or 37
+``clk_core`` cycles. The specification's minimum of 64 cycles (75.3 ns) leaves 31.8 ns, three
+``pclk`` periods, for a slow ``pclk`` and for the depth of the reset pipeline. The counter clear
+and the drain interval follow the reset and do not add to its length.
+
+The APB reset puts the ``pclk`` registers in reset at the third or fourth ``pclk`` edge after the
+assertion, and their handshake requests are then low. Each low request must pass the core-side
+synchronizer (up to 3.5 ns), the core side drops its acknowledge at the next edge (1.2 ns), and
+the low acknowledge must pass the ``pclk``-side synchronizer (up to 30 ns). Only then may the
+``pclk`` registers leave reset, because a new request sent against an old acknowledge would be
+taken as done. That round trip of at most 34.7 ns needs the ``pclk`` registers in reset for 4
+cycles, so the reset must be held for at least 5 ``pclk`` cycles at the port. The specification's
+minimum of 8 cycles (80 ns) leaves three cycles of margin. The core side samples ``presetn``
+through its own synchronizer within three ``clk_core`` cycles, far inside either length.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 28 40
+
+   * - mode
+     - clocks
+     - settings
+     - what is timed
+   * - ``func``
+     - ``clk_core`` 1.176 ns, ``pclk`` 10 ns
+     - ``scan_en`` 0, ``test_mode`` 0, BIST select 0
+     - every mission path; the BIST paths through the SRAM wrappers are not
+   * - ``shift``
+     - every clock 10 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+     - the scan chains with every clock gate open
+   * - ``mbist``
+     - ``clk_core`` 1.176 ns, ``pclk`` 10 ns
+     - BIST select 1
+     - the BIST paths into all 24 SRAMs and back, at speed
+
+In ``func`` and ``mbist`` the two clocks are asynchronous groups, and every path between them
+ends at a synchronizer or at a register loaded under a handshake. In ``shift`` each chain stays
+within one clock, so no path between the clocks is timed there either.
+
+Scan
+~~~~
+
+The design has full scan. Chains are kept separate by clock, so no lockup latches are needed.
+Each slice has four chains, and the top has four ``clk_core`` chains and one ``pclk`` chain, which
+makes 21 chains on ``scan_in[20:0]`` and ``scan_out[20:0]``. The scan ports are declared in the RTL
+of both levels, and the top connects each slice's four chains to the die ports. Every clock-gate
+wrapper drives the SE pin of its ICG cell from ``scan_en | test_mode``, so every gate is open in
+shift and capture. The chain lengths follow from scan insertion and are not yet measured.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST runs March C- on all 24 SRAMs in parallel: ``mbist_slice`` in each slice on its four
+counter SRAMs, and ``mbist_staging`` in the top on the eight staging SRAMs. March C- takes ten
+operations for each address, so the 256-word counter SRAMs set the length of a run at 2,560
+cycles (3.0 us), and the 64-word staging SRAMs finish after 640. A run starts at a rising edge of
+``mbist_start``, which passes a synchronizer, or at a write of 1 to ``BIST_CTRL`` bit 0, which
+reaches the core through the register handshake. The top sends ``bist_start`` to the slices, and
+collects their ``bist_fail`` bits and the staging results into ``BIST_FAIL``, ``mbist_done`` and
+``mbist_fail``. Each SRAM wrapper holds the multiplexers that give the BIST its port. The run
+overwrites the counter and staging SRAMs, so a core reset must follow it before mission traffic.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die holds two columns of two partitions with a vertical spine between them, which contains
+the top's logic and the eight staging SRAMs. From the first estimate of the area (section Area
+below) a partition is 78 x 156 um, the spine is 85 um wide and the two partitions of a column
+with their channel are 322 um tall. The core is then 241 x 322 um and the die about 245 x 325 um.
+The outline is frozen from the figures of the first synthesis.
+
+Partitions
+~~~~~~~~~~
+
+The west partitions are placed R0 and the east ones mirrored (MY), so that the pin edge of every
+partition faces the spine. The two partitions of a column are 10 um apart, the widest channel
+that the specification allows. The west channel carries the access and verdict wires from the west
+edge into the spine, and the east channel carries the APB, test, clock and reset wires from the
+east edge. Each west-channel register of the verdict pipeline sits in that channel near the die
+edge.
+
+Inside a partition each bank's two SRAMs stand near the outer edge and face each other across
+the bank's pipeline. The bank queues and the migration table sit at the spine-facing edge, near
+the die's mid-height, where the partition's pins are grouped. This is the south end of the spine
+edge for a north partition and the north end for a south partition.
+
+Spine
+~~~~~
+
+The spine has three bands. The north band holds staging slots 0 and 1, four SRAMs in two columns
+of two, and the link interface. The west column is mirrored (MY) and the east one placed R0, so
+that the pin edges of all four, which are on the macros' left side, face a center channel of
+85 - 2 x 33.25 = 18.5 um. The ``link_req`` and ``link_rsp`` ports are on the north edge above that
+channel. The south band holds slots 2 and 3 in the same way, with the local-write and remap logic
+and their ports on the south edge. Each staging band is two macros (93.6 um) tall with its halos,
+and the middle band takes the remaining height, about 110 um. Its west side holds the
+distributor and the verdict merge, where the west channel enters. Its east side holds the commit
+control and the APB register file, where the east channel enters, and its center holds the copy
+engine's control. The two 256-bit buses run north to south through the center channels and the
+middle band.
+
+Keep-out
+~~~~~~~~
+
+The thermal monitor takes a keep-out of 20 x 20 um at the north edge of the middle band, in the
+center of the spine. This is north of the die's center and below the north staging group, where
+the block is expected to run hottest. It takes no cells and no wires or straps below M8, and the
+256-bit buses pass it on both sides. The keep-out is wider than the 18.5 um channel between the
+staging columns, so it cannot sit in that channel without closing the copy paths there on every
+layer below M8. The bump above it feeds the monitor, so the core loses that bump.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - ports
+   * - west
+     - access records, verdicts
+     - ``access0_*``, ``access1_*``, ``verdict0_*``, ``verdict1_*``
+   * - north
+     - link read requests and responses
+     - ``link_req_*``, ``link_rsp_*``
+   * - south
+     - local writes, remap notices
+     - ``local_wr_*``, ``remap_*``
+   * - east
+     - APB, test, clocks, resets
+     - ``apb_p*``, ``scan_*``, ``test_mode``, ``mbist_*``, ``clk_core``, ``pclk``, ``rst_core_n``,
+       ``presetn``
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The partitions route on M1 to M6 and have their supply pins on M6. The top routes on M1 to M7,
+and M8 and M9 carry power. VDD and VSS bumps alternate at a pitch of 50 um over the whole die in a
+checkerboard, so the bumps of one rail are 100 um apart along a row, and the bumps are given to
+sign-off as the supply sources. A die of about 245 x 325 um has room for about 30 bumps, and the
+one over the keep-out feeds the monitor. Hot spots found in the IR analysis are cleared with
+added straps and vias and by spreading clock buffers, the grid stays as designed elsewhere, and
+timing must hold afterward.
+
+Clock tree
+----------
+
+``clk_core`` enters at the east edge and is distributed by one tree in the top. Each partition's
+tree is built in the partition's own run, and its insertion delay is measured from the
+partition's clock pin to its registers. The top's tree feeds each partition's clock pin early by
+that insertion delay, so that the registers of all four slices and of the top see the edge
+together. The SRAM clock pins are sinks of the register tree, balanced with the registers around
+them, and both SRAM models need about 50 ps of hold at every corner. The tree is built through
+the clock-gate wrappers. Skew within ``clk_core`` must stay within 100 ps across the hierarchy,
+measured flat. ``pclk`` has a small tree of its own for the APB register file on the east side of
+the middle band.
+
+Budgets
+-------
+
+Area
+~~~~
+
+The first estimate takes 0.15 um2 for each cell. Both SRAM types have a typical view only, and
+their areas are those of the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - quantity
+     - partition
+     - top
+   * - cells
+     - 24,000
+     - 15,000
+   * - cell area at 0.15 um2
+     - 3,600 um2
+     - 2,250 um2
+   * - SRAMs
+     - 4 x 16.72 x 42.0 um = 2,810 um2
+     - 8 x 33.25 x 46.8 um = 12,450 um2
+   * - starting utilization
+     - 53%
+     - 52%
+   * - area needed
+     - 12,100 um2
+     - 28,300 um2
+   * - shape
+     - 78 x 156 um at 1:2
+     - spine 85 um wide
+
+Utilization is cells and macros over the area that the level may place in. For a partition this
+is its core, and for the top it is the core less the partition footprints and the keep-out. With
+the outline above, the top may place in 85 x 322 um of spine and two channels of 78 x 10 um, less
+the keep-out of 400 um2, which is 28,530 um2 and puts the top at 51.5%. Utilization is measured on
+the scan netlist after tap insertion and before timing repair.
+
+The figures of the first synthesis replace this estimate, and the outline is frozen from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - measured after the first synthesis
+     - partition
+     - top
+   * - cells
+     - not yet measured
+     - not yet measured
+   * - cell area
+     - not yet measured
+     - not yet measured
+   * - outline
+     - not yet measured
+     - not yet measured
+
+Port timing
+~~~~~~~~~~~
+
+The external delays are the specification's. The engine keeps the rest of the cycle less the
+setup uncertainty of 35 ps, for the path between the port and its first or last register and for
+the clock's insertion delay to that register, which helps an input and costs an output. Hold
+uncertainty is 8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay
+     - engine's share
+     - after uncertainty
+   * - ``access*``, ``verdict*``
+     - 590 ps
+     - 586 ps
+     - 551 ps
+   * - ``link_*``
+     - 530 ps
+     - 646 ps
+     - 611 ps
+   * - ``local_wr_*``, ``remap_*``
+     - 470 ps
+     - 706 ps
+     - 671 ps
+   * - ``apb_*`` on ``pclk``
+     - 3.5 ns
+     - 6.5 ns
+     - 6.465 ns
+
+The access and verdict ports have the least room and the longest clock path, from the east edge
+to the west channel, which is why their registers sit in the west channel close to the edge. In
+``shift`` mode every port has 3.5 ns of external delay in the 10 ns period.
+
+Partition boundary timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's input and output delays are 60% of the period, 705.6 ps, counted from the mean
+clock arrival at its port registers. The partition keeps 470.4 ps, or 435.4 ps after uncertainty,
+for the wire between its pin and its port register. The top's side of each boundary path gets
+705.6 ps for its own register's clock-to-output and the channel wire, and it takes the skew
+between its register and the partition's port register, at most 100 ps, and OCV on both clock
+paths. Budgets of 45% on each side would leave only 117.6 ps of the period for uncertainty,
+skew and OCV together, and a reference at the partition's clock pin would hide its insertion
+delay. Flat timing across the hierarchy checks every boundary path whole at both corners.
+
+IR drop
+~~~~~~~
+
+Static IR drop may be 3% of the supply at 1.25 times the power-virus power. The drop is linear
+in the current, so at the virus power that sign-off simulates the limit is 3% / 1.25 = 2.4%. The
+drops of the two levels add along the path from bump to cell, so 2.4% is shared out as 0.6%
+inside a partition, from its M6 supply pins to its cells, and 1.8% for the top grid from the
+bumps to the partition pins and the top's own cells. The top takes the larger share because its
+M8 and M9 grid carries the current of the whole block, and because it has lost the bump over the
+keep-out next to its densest load, the staging SRAMs at 4 mW each with the 256-bit copy path and
+the clock buffers at the macros. The counter SRAMs are analysed at 3 mW each.
+
+Clock skew and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Skew within ``clk_core`` may be 100 ps, measured flat across both levels at every register and
+SRAM clock pin. At most 25% of the cells may be SLVT. The counter loop needs most of them, and the
+cap leaves it little slack.
