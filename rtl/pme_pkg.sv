@@ -24,6 +24,13 @@ package pme_pkg;
   // counter SRAMs
   localparam int COUNTER_WORDS = 256;
   localparam int COUNT_W = 8;
+  localparam int COUNTER_ADDR_W = 8;
+  localparam int WAYS = 4;
+
+  // bank queues: an access can reach a queue up to six accepting edges after the
+  // occupancy that decides acc_ready, two lanes each
+  localparam int QUEUE_DEPTH = 18;
+  localparam int QUEUE_HEADROOM = 12;
 
   // frame pool
   localparam int POOL_DEPTH = 20;
@@ -41,5 +48,18 @@ package pme_pkg;
     WAY_MIGRATING = 2'd2,
     WAY_MIGRATED = 2'd3
   } way_state_t;
+
+  // one way of a counter word; way 2k+1 sits above way 2k in an SRAM word
+  typedef struct packed {
+    way_state_t state;
+    logic [COUNT_W-1:0] count;
+    logic [TAG_W-1:0] tag;
+  } counter_way_t;
+
+  typedef enum logic [1:0] {
+    UPDATE_MIGRATING = 2'd0,
+    UPDATE_ABORT = 2'd1,
+    UPDATE_RETIRE = 2'd2
+  } way_update_t;
 
 endpackage
