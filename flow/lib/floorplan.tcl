@@ -1,0 +1,109 @@
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# standard cells counted as the scan netlist will hold them
+proc scan_cell_area {} {
+  set db [ord::get_db]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin eq ""} {
+      set area [expr {$area + [master_area $master]}]
+      continue
+    }
+    lassign $twin twin_name has_q
+    set area [expr {$area + [master_area [$db findMaster $twin_name]]}]
+    if {$has_q} {
+      set area [expr {$area + [master_area [$db findMaster [inverter_for $twin_name]]]}]
+    }
+  }
+  return $area
+}
+
+proc macro_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+  }
+  return $area
+}
+
+proc tap_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+  }
+  return $area
+}
+
+proc remove_taps {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+proc insert_taps {halo} {
+  tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo -halo_width_y $halo
+}
+
+proc core_box {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[ord::get_db_block] getCoreArea]
+  return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+               [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
+}
+
+# macros that share an address net form one bank or slot
+proc group_by_net {macros pin} {
+  set groups {}
+  foreach macro $macros {
+    set net [[$macro findITerm $pin] getNet]
+    dict lappend groups [$net getName] $macro
+  }
+  return [dict values $groups]
+}
+
+proc place_fixed {inst x y orient} {
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc halo_blockage {inst halo} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set h [expr {round($halo * $dbu)}]
+  odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - $h}] [expr {[$box yMin] - $h}] \
+    [expr {[$box xMax] + $h}] [expr {[$box yMax] + $h}]
+}

@@ -1,0 +1,89 @@
+source flow/pme_slice/config.tcl
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+
+read_verilog $::env(PNR_NETLIST)
+link_design $design
+
+set site_width 0.054
+set row_height 0.27
+
+# outline from the scan netlist at the target utilization
+set cell_area [scan_cell_area]
+set sram_area [macro_area]
+puts [format "outline: cells as scan flops %.1f um2, SRAMs %.1f um2" $cell_area $sram_area]
+
+proc make_core {area} {
+  global height_over_width die_margin site_width row_height
+  set width [snap [expr {sqrt($area / $height_over_width)}] [expr {2 * $site_width}]]
+  set height [snap [expr {$width * $height_over_width}] [expr {2 * $row_height}]]
+  set x1 [expr {$die_margin + $width}]
+  set y1 [expr {$die_margin + $height}]
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$x1 + $die_margin}] [expr {$y1 + $die_margin}]] \
+    -core_area [list $die_margin $die_margin $x1 $y1]
+  return [list $width $height]
+}
+
+# Each bank's two SRAMs face each other across the bank's pipeline. The outer one is mirrored
+# so that its pins, on the left edge of the master, turn east to the logic.
+proc place_srams {} {
+  global bank_pipeline_width bank_spacing site_width row_height
+  lassign [core_box] core_x0 core_y0 core_x1 core_y1
+  set middle [expr {($core_y0 + $core_y1) / 2}]
+  set banks [group_by_net [macros_of fakeram_256x64] {addr_in[0]}]
+  if {[llength $banks] != 2} {
+    error "expected two banks of counter SRAMs, found [llength $banks]"
+  }
+  set sram_height 42.0
+  set sram_width 16.72
+  set inner_x [snap [expr {$core_x0 + $sram_width + $bank_pipeline_width}] $site_width]
+  set north_y [snap [expr {$middle + $bank_spacing / 2}] $row_height]
+  set south_y [snap [expr {$middle - $bank_spacing / 2 - $sram_height}] $row_height]
+  foreach bank $banks y [list $north_y $south_y] {
+    lassign $bank outer inner
+    place_fixed $outer $core_x0 $y MY
+    place_fixed $inner $inner_x $y R0
+  }
+}
+
+# the taps' share of the core is measured on a trial floorplan
+set trial_area [expr {($cell_area + $sram_area) / $target_utilization}]
+lassign [make_core $trial_area] width height
+place_srams
+insert_taps $macro_halo
+set tap_share [expr {[tap_area] / ($width * $height)}]
+remove_taps
+
+set core_area [expr {($cell_area + $sram_area) / ($target_utilization - $tap_share)}]
+lassign [make_core $core_area] width height
+puts [format "outline: taps %.2f%% of the core, core %.1f um2, %.3f x %.3f um" \
+  [expr {100 * $tap_share}] $core_area $width $height]
+source $platform/openRoad/make_tracks.tcl
+place_srams
+insert_taps $macro_halo
+# the cell count below includes the taps
+puts [format "utilization after taps: %.2f%%" [expr {100 * ([scan_cell_area] + [macro_area]) / ($width * $height)}]]
+
+# pins
+# The ports are grouped at the south end of the east edge. The top flips its south copies
+# about the x axis, so the group ends up next to the die's middle band in all four copies.
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend ports [$bterm getName]
+  }
+}
+set span [expr {max(20.0, 0.08 * [llength $ports])}]
+set pin_low [expr {$core_y0 + 1.0}]
+set pin_high [expr {$pin_low + $span}]
+set_io_pin_constraint -pin_names $ports -region right:$pin_low-$pin_high
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+puts [format "pins: %d ports on the east edge from %.1f to %.1f um" [llength $ports] $pin_low $pin_high]
+
+# scan flops
+swap_scan_flops scan_en
+
+save_stage 1_floorplan
