@@ -1,0 +1,68 @@
+set core_period [expr {$pme_mode eq "shift" ? 10000 : 1176}]
+
+# clocks
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the counter SRAMs have a typical view only, so they take twice the derate of the cells
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# mode
+switch $pme_mode {
+  func {
+    # mission mode: scan and test controls off
+    set_case_analysis 0 [get_ports scan_en]
+    # mission mode: clock gates work on their enables
+    set_case_analysis 0 [get_ports test_mode]
+    # mission mode: the counter SRAMs are driven by the banks (the bist select register holds 0 on q)
+    set_case_analysis 1 [get_pins {u_mbist.bist_select$*/QN}]
+  }
+  shift {
+    # scan shift: every flop loads its scan input
+    set_case_analysis 1 [get_ports scan_en]
+    # scan shift: clock gates are held open
+    set_case_analysis 1 [get_ports test_mode]
+  }
+  mbist {
+    # bist at speed: no scan
+    set_case_analysis 0 [get_ports scan_en]
+    # bist at speed: clock gates work on their enables
+    set_case_analysis 0 [get_ports test_mode]
+    # bist at speed: the counter SRAMs are driven by their bist (the bist select register holds 1 on q)
+    set_case_analysis 0 [get_pins {u_mbist.bist_select$*/QN}]
+  }
+}
+
+# drivers and loads; timing views are written with pme_views set, because the abstract would count
+# the driver into every arc
+if {![info exists pme_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# every boundary signal is registered on both sides, and the slice takes 40% of the period on its side
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set boundary_budget [expr {0.6 * $core_period}]
+set controls {clk_core scan_en test_mode}
+if {$pme_mode eq "layout"} {
+  set controls {clk_core}
+}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni $controls} {
+    lappend inputs $port
+  }
+}
+set_input_delay {*}$core_clock -max $boundary_budget $inputs
+set_input_delay {*}$core_clock -min 0 $inputs
+set_output_delay {*}$core_clock -max $boundary_budget [all_outputs]
+set_output_delay {*}$core_clock -min 0 [all_outputs]

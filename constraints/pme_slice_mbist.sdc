@@ -1,0 +1,2 @@
+set pme_mode mbist
+source [file join [file dirname [info script]] pme_slice.sdc]
