@@ -28,8 +28,6 @@ module bank_queue
   logic [INDEX_W-1:0] write_index_after;
   logic [INDEX_W-1:0] read_index;
   logic [OCCUPANCY_W-1:0] count;
-  logic [ENTRY_W-1:0] first_entry;
-  logic [ENTRY_W-1:0] second_entry;
   logic [ENTRY_W-1:0] head_entry;
   logic two_pushes;
   logic any_push;
@@ -42,20 +40,24 @@ module bank_queue
   // lane 0 is the older access when both lanes push
   assign two_pushes = push0 & push1;
   assign any_push = push0 | push1;
-  assign first_entry = push0 ? {addr0, tag0} : {addr1, tag1};
-  assign second_entry = {addr1, tag1};
   assign write_index_next = advance(write_index);
   assign write_index_after = two_pushes ? advance(write_index_next) : write_index_next;
 
   // entry storage
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    logic at_write_index;
     logic write_first;
     logic write_second;
+    logic take_lane1;
     logic entry_clk;
     logic [ENTRY_W-1:0] entry_q;
 
-    assign write_first = any_push & (write_index == INDEX_W'(e));
+    assign at_write_index = (write_index == INDEX_W'(e));
+    assign write_first = any_push & at_write_index;
     assign write_second = two_pushes & (write_index_next == INDEX_W'(e));
+
+    // an entry takes lane 1 unless it is the first one written and lane 0 pushes
+    assign take_lane1 = ~(push0 & at_write_index);
 
     clock_gate u_gate (
       .clk        (clk),
@@ -66,7 +68,7 @@ module bank_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= write_second ? second_entry : first_entry;
+      entry_q <= take_lane1 ? {addr1, tag1} : {addr0, tag0};
     end
 
     assign entries[e] = entry_q;
@@ -100,7 +102,7 @@ module bank_queue
   assign {head_addr, head_tag} = head_entry;
   assign room = (count <= ROOM_LIMIT);
 
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
   assert property (@(posedge clk) disable iff (!rst_n)
     (count + OCCUPANCY_W'(push0) + OCCUPANCY_W'(push1)) <= OCCUPANCY_W'(QUEUE_DEPTH));
 

@@ -34,7 +34,8 @@ module counter_bank
     OP_DECAY = 3'd1,
     OP_MIGRATING = 3'd2,
     OP_ABORT = 3'd3,
-    OP_RETIRE = 3'd4
+    OP_RETIRE = 3'd4,
+    OP_MIGRATED = 3'd5
   } op_t;
 
   logic [COUNT_W-1:0] trigger_level;
@@ -61,7 +62,7 @@ module counter_bank
   logic [COUNTER_ADDR_W-1:0] compute_addr;
   logic [TAG_W-1:0] compute_tag;
   logic [1:0][63:0] compute_word;
-  logic compute_forward;
+  logic forward;
 
   logic written_valid;
   logic [COUNTER_ADDR_W-1:0] written_addr;
@@ -116,6 +117,7 @@ module counter_bank
       unique case (update_kind)
         UPDATE_MIGRATING: select_kind = OP_MIGRATING;
         UPDATE_ABORT: select_kind = OP_ABORT;
+        UPDATE_MIGRATED: select_kind = OP_MIGRATED;
         default: select_kind = OP_RETIRE;
       endcase
     end else if (access_valid) begin
@@ -154,14 +156,14 @@ module counter_bank
       compute_kind <= capture_kind;
       compute_addr <= capture_addr;
       compute_tag <= capture_tag;
-      compute_word <= sram_read_data;
-      compute_forward <= written_valid & (written_addr == capture_addr);
+      compute_word <= forward ? sram_write_data : sram_read_data;
     end
   end
 
-  // the read missed the write of the op selected two cycles earlier, whose word is still
-  // in the write data register
-  assign ways = compute_forward ? sram_write_data : compute_word;
+  // the read missed the write of the op selected two cycles earlier, whose word is still in
+  // the write data register; no later write can be loaded before this op computes
+  assign forward = written_valid & (written_addr == capture_addr);
+  assign ways = compute_word;
 
   // way compare
   for (genvar w = 0; w < WAYS; w++) begin : g_way
@@ -219,6 +221,11 @@ module counter_bank
         OP_MIGRATING: begin
           if (way_match[w]) begin
             next_ways[w].state = WAY_MIGRATING;
+          end
+        end
+        OP_MIGRATED: begin
+          if (way_match[w]) begin
+            next_ways[w].state = WAY_MIGRATED;
           end
         end
         OP_ABORT: begin
@@ -286,6 +293,6 @@ module counter_bank
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(compute_valid && select));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(way_match) || !compute_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) !compute_valid || ((way_match & (way_match - 1'b1)) == '0));
 
 endmodule

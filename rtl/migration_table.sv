@@ -52,7 +52,8 @@ module migration_table
     ENTRY_WAIT = 3'd1,
     ENTRY_COPY = 3'd2,
     ENTRY_NOTIFY = 3'd3,
-    ENTRY_RETIRE = 3'd4
+    ENTRY_RETIRE = 3'd4,
+    ENTRY_DRAIN = 3'd5
   } entry_state_t;
 
   function automatic logic [N-1:0] lowest(input logic [N-1:0] bits);
@@ -96,6 +97,8 @@ module migration_table
   logic [N-1:0] free_mask;
   logic [N-1:0] wait_mask;
   logic [N-1:0] copy_mask;
+  logic [N-1:0] drain_mask;
+  logic [N-1:0] slot_mask;
   logic [N-1:0] notify_mask;
   logic [N-1:0] retire_mask;
   logic [N-1:0] live_mask;
@@ -112,6 +115,8 @@ module migration_table
   logic [LINE_W-1:0] next_line;
   logic [CREDIT_W-1:0] credits;
   logic copying;
+  logic slot_busy;
+  logic release_drain;
   logic [TAG_W-1:0] slot_tag;
   logic [SET_W-1:0] slot_set;
   logic [FRAME_W-1:0] slot_frame;
@@ -130,6 +135,7 @@ module migration_table
 
   // lookup
   logic [LANES-1:0][N-1:0] match;
+  logic [LANES-1:0] slot_store;
   logic [LANES-1:0] mark;
   logic [LANES-1:0][1:0] lookup_code;
   logic [LANES-1:0][N-1:0] lookup_local;
@@ -149,8 +155,8 @@ module migration_table
   logic allocate;
 
   // start of a copy
-  logic spare_valid;
-  logic [FRAME_W-1:0] spare_frame;
+  logic granted_valid;
+  logic [FRAME_W-1:0] granted_frame;
   logic frame_pending;
   logic frame_request;
   logic [INDEX_W-1:0] last_start;
@@ -179,6 +185,7 @@ module migration_table
     assign free_mask[i] = (state[i] == ENTRY_FREE);
     assign wait_mask[i] = (state[i] == ENTRY_WAIT);
     assign copy_mask[i] = (state[i] == ENTRY_COPY);
+    assign drain_mask[i] = (state[i] == ENTRY_DRAIN);
     assign notify_mask[i] = (state[i] == ENTRY_NOTIFY);
     assign retire_mask[i] = (state[i] == ENTRY_RETIRE);
     assign retire_done[i] = retire_mask[i] & (retire_count[i] == '0);
@@ -186,7 +193,8 @@ module migration_table
 
   assign live_mask = ~free_mask;
   assign local_mask = notify_mask | retire_mask;
-  assign tracked_mask = wait_mask | copy_mask;
+  assign tracked_mask = wait_mask | copy_mask | drain_mask;
+  assign slot_mask = copy_mask | drain_mask;
 
   // stage 3 lookup
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -197,7 +205,8 @@ module migration_table
     end
 
     assign copied = (pass != '0) | ~pending[lane_line[l]];
-    assign mark[l] = lane_valid[l] & lane_store[l] & (|(match[l] & copy_mask)) & copied;
+    assign slot_store[l] = lane_valid[l] & lane_store[l] & (|(match[l] & copy_mask));
+    assign mark[l] = slot_store[l] & copied;
     assign lookup_local[l] = lane_valid[l] ? (match[l] & local_mask) : '0;
 
     always_comb begin
@@ -249,7 +258,7 @@ module migration_table
     slot_set = '0;
     slot_frame = '0;
     for (int i = 0; i < N; i++) begin
-      if (copy_mask[i]) begin
+      if (slot_mask[i]) begin
         slot_tag = slot_tag | entry_tag[i];
         slot_set = slot_set | entry_set[i];
         slot_frame = slot_frame | entry_frame[i];
@@ -259,19 +268,25 @@ module migration_table
 
   // line reads
   assign copying = |copy_mask;
-  assign issue = copying & next_valid & (credits != '0);
+  assign slot_busy = |slot_mask;
+  // a candidate line is valid only while the entry copies, since a pass end empties pending
+  assign issue = next_valid & (credits != '0);
   assign issue_bits = issue ? (LINES'(1) << next_line) : '0;
   assign done_bits = line_done ? (LINES'(1) << line_done_line) : '0;
   assign remaining = pending & ~issue_bits;
   assign remaining_first = first_of_64(remaining);
 
-  // pass end, evaluated on the redo bits after this cycle's stores
+  // pass end, evaluated on the redo bits after this cycle's stores; every line is copied by
+  // then, so any store to the page marks a line and the bitmap select is left out of this path
   assign pass_end = copying & (pending == '0) & (outstanding == '0);
-  assign redo_clean = (redo == '0) & ~(|mark);
+  assign redo_clean = (redo == '0) & ~(|slot_store);
   assign pass_next = pass + 1'b1;
   assign commit = pass_end & redo_clean;
   assign abort = pass_end & ~redo_clean & (pass_next > {1'b0, redo_limit});
   assign next_pass = pass_end & ~redo_clean & ~abort;
+
+  // an aborted entry holds slot and frame until none of its reads is outstanding
+  assign release_drain = (|drain_mask) & (outstanding == '0);
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -300,8 +315,8 @@ module migration_table
       next_valid <= copying & remaining_first[6];
       credits <= credits + CREDIT_W'(rd_credit) - CREDIT_W'(issue);
       rd_valid <= issue;
-      frame_free <= abort;
-      abort_pulse <= abort;
+      frame_free <= release_drain;
+      abort_pulse <= release_drain;
     end
   end
 
@@ -313,7 +328,7 @@ module migration_table
       rd_set <= slot_set;
       rd_frame <= slot_frame;
     end
-    if (abort) begin
+    if (release_drain) begin
       frame_free_value <= slot_frame;
     end
   end
@@ -358,22 +373,23 @@ module migration_table
     end
   end
 
-  // frame for the next copy, requested as soon as an entry waits
-  assign frame_request = (|wait_mask) & ~spare_valid & ~frame_pending;
+  // a frame is requested only while the slot is free, so that a slice holds at most one
+  // frame that has not committed and the pool always has room for aborted frames
+  assign frame_request = (|wait_mask) & ~slot_busy & ~granted_valid & ~frame_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_req <= 1'b0;
       frame_pending <= 1'b0;
-      spare_valid <= 1'b0;
+      granted_valid <= 1'b0;
       last_start <= '0;
     end else begin
       frame_req <= frame_request;
       frame_pending <= frame_request | (frame_pending & ~frame_grant);
       if (frame_grant) begin
-        spare_valid <= 1'b1;
+        granted_valid <= 1'b1;
       end else if (start) begin
-        spare_valid <= 1'b0;
+        granted_valid <= 1'b0;
       end
       for (int i = 0; i < N; i++) begin
         if (start & start_pick[i]) begin
@@ -385,7 +401,7 @@ module migration_table
 
   always_ff @(posedge clk) begin
     if (frame_grant) begin
-      spare_frame <= frame_grant_value;
+      granted_frame <= frame_grant_value;
     end
   end
 
@@ -393,7 +409,7 @@ module migration_table
   assign after_last = ~((N'(2) << last_start) - N'(1));
 
   assign start_pick = ((wait_mask & after_last) != '0) ? lowest(wait_mask & after_last) : lowest(wait_mask);
-  assign start = spare_valid & ~copying & (|wait_mask);
+  assign start = granted_valid & ~slot_busy & (|wait_mask);
 
   // commit notice, one outstanding
   assign commit_send = ~commit_outstanding & (|notify_mask);
@@ -468,7 +484,7 @@ module migration_table
     end
 
     always_ff @(posedge frame_clk) begin
-      frame_q <= spare_frame;
+      frame_q <= granted_frame;
     end
 
     assign entry_tag[i] = tag_q;
@@ -497,6 +513,11 @@ module migration_table
             if (commit) begin
               state[i] <= ENTRY_NOTIFY;
             end else if (abort) begin
+              state[i] <= ENTRY_DRAIN;
+            end
+          end
+          ENTRY_DRAIN: begin
+            if (release_drain) begin
               state[i] <= ENTRY_FREE;
             end
           end
@@ -530,7 +551,7 @@ module migration_table
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         way_pending[i] <= 1'b0;
-      end else if (page_write || (abort && copy_mask[i]) || retire_done[i]) begin
+      end else if (page_write || (commit && copy_mask[i]) || (release_drain && drain_mask[i]) || retire_done[i]) begin
         way_pending[i] <= 1'b1;
       end else if (update_loaded[i]) begin
         way_pending[i] <= 1'b0;
@@ -540,7 +561,9 @@ module migration_table
     always_ff @(posedge clk) begin
       if (page_write) begin
         way_kind[i] <= UPDATE_MIGRATING;
-      end else if (abort && copy_mask[i]) begin
+      end else if (commit && copy_mask[i]) begin
+        way_kind[i] <= UPDATE_MIGRATED;
+      end else if (release_drain && drain_mask[i]) begin
         way_kind[i] <= UPDATE_ABORT;
       end else if (retire_done[i]) begin
         way_kind[i] <= UPDATE_RETIRE;
@@ -592,10 +615,11 @@ module migration_table
 
   assign update_loaded = (update_load[0] ? update_pick[0] : '0) | (update_load[1] ? update_pick[1] : '0);
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(copy_mask));
-  assert property (@(posedge clk) disable iff (!rst_n) held_valid |-> alloc_valid == 2'b00);
-  assert property (@(posedge clk) disable iff (!rst_n) issue |-> !outstanding[next_line]);
-  assert property (@(posedge clk) disable iff (!rst_n) line_done |-> outstanding[line_done_line]);
-  assert property (@(posedge clk) disable iff (!rst_n) frame_grant |-> frame_pending);
+  assert property (@(posedge clk) disable iff (!rst_n) (slot_mask & (slot_mask - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) !held_valid || alloc_valid == 2'b00);
+  assert property (@(posedge clk) disable iff (!rst_n) !next_valid || copying);
+  assert property (@(posedge clk) disable iff (!rst_n) !issue || !outstanding[next_line]);
+  assert property (@(posedge clk) disable iff (!rst_n) !line_done || outstanding[line_done_line]);
+  assert property (@(posedge clk) disable iff (!rst_n) !frame_grant || frame_pending);
 
 endmodule

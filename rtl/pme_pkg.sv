@@ -59,7 +59,8 @@ package pme_pkg;
   typedef enum logic [1:0] {
     UPDATE_MIGRATING = 2'd0,
     UPDATE_ABORT = 2'd1,
-    UPDATE_RETIRE = 2'd2
+    UPDATE_RETIRE = 2'd2,
+    UPDATE_MIGRATED = 2'd3
   } way_update_t;
 
 endpackage
