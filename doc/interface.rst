@@ -50,7 +50,7 @@ in reset, while the slices clear their counter SRAMs after a core reset (256 cyc
 memory BIST runs, and while any bank queue of any slice might not take every record that is
 already in flight. In the same cycle lane 0 is older than lane 1.
 
-Every accepted record is counted and gets exactly one verdict.
+Every accepted record gets exactly one verdict.
 
 Verdicts
 --------
@@ -375,14 +375,15 @@ The registers at 0x00 to 0x10 are held in the ``pclk`` domain, so they can be re
 while the core logic is in reset, and the core logic receives each written value through a
 handshake. After either reset ends, every one of them is sent to the core logic again. The
 registers at 0x14 to 0x28 are core-side: a transfer to one of them takes a handshake of a few
-cycles of each clock, and while the core logic is in reset it completes with ``apb_pslverr``
-and has no effect. ``STATUS`` is read from copies of the core's status bits that are synchronized
-into the ``pclk`` domain, so it can be read at any time, also while the core logic is in reset, and
-each bit can lag the core logic by up to three ``pclk`` cycles. A transfer to an offset not listed, or a write to a read-only register,
-completes with ``apb_pslverr``. A ``FRAME_PUSH`` while 16 or more frames are in the pool
-completes with ``apb_pslverr`` and is dropped. The pool holds up to 20 frames, so that frames
-freed by aborts always fit. It hands frames out in the order they were pushed, and aborted
-frames return at its tail.
+cycles of each clock, and while the core logic is in reset it completes with ``apb_pslverr`` and
+has no effect. ``STATUS`` is read from copies of the core's status bits that are synchronized
+into the ``pclk`` domain, so it can be read at any time, also while the core logic is in reset,
+and each bit can lag the core logic by up to three ``pclk`` cycles. A transfer to an offset not
+listed, or a write to a read-only register, completes with ``apb_pslverr``. A read of
+``FRAME_PUSH`` returns 0. A ``FRAME_PUSH`` while 16 or more frames are in the pool completes
+with ``apb_pslverr`` and is dropped. The pool holds up to 20 frames, so that frames freed by
+aborts always fit. It hands frames out in the order they were pushed, and aborted frames return
+at its tail.
 
 Test and BIST
 -------------
@@ -428,9 +429,11 @@ A BIST run tests all 24 SRAMs with March C- in parallel. It is started by a risi
 runs. ``mbist_done`` and ``BIST_CTRL`` bit 9 rise when every SRAM has finished, and stay high
 until the next start. ``mbist_fail`` and bit 10 are high with them if any SRAM failed, and
 ``BIST_FAIL`` names the SRAMs. A start while the BIST runs is ignored. The BIST overwrites the
-counter SRAMs, so a core reset must follow it before mission traffic. It also overwrites the
-staging SRAMs, so it may be started only while no migration holds a frame, for example after a
-core reset and before any frame is pushed.
+counter SRAMs, so a core reset must follow it before mission traffic. Counting stays stopped
+from the start of a run until the next core reset, so with traffic after a run the access ports
+stop taking records once a bank queue is full. The BIST also overwrites the staging SRAMs, so it
+may be started only while no migration holds a frame, for example after a core reset and before
+any frame is pushed.
 
 Resets
 ------
@@ -509,7 +512,7 @@ table says that the order is free, a testbench must accept every outcome that th
      - One frame is granted in a cycle. The order among the slices is free.
    * - a ``FRAME_PUSH`` and a frame grant in one cycle
      - Both take effect. The push is refused if 16 or more frames are in the pool at the start of
-       the cycle in which it reaches the core logic. Whether a frame pushed into an empty pool is
+       the cycle in which the core logic takes it. Whether a frame pushed into an empty pool is
        granted in that same cycle is free.
    * - an aborted page's frame and a ``FRAME_PUSH`` in one cycle
      - Both frames enter the pool, and their order at its tail is free. The pool always has room

@@ -59,26 +59,34 @@ The top contains the following units.
    * - ``access_distributor``
      - Registers both lanes in the west channel, computes each page's slice and set, and sends
        both lanes to all four slices with a select bit for each. It drives ``access*_ready``
-       from a register that is high only while all four slices report ``acc_ready``.
+       from a register that is high only while all four slices report ``acc_ready`` and no BIST
+       runs.
    * - ``verdict_merge``
-     - Carries each lane's tag and slice number beside the slice pipeline, takes the lane's
-       verdict from the slice that the lane selected and registers it toward the west edge.
+     - Carries each lane's valid bit, slice number and tag beside the slice pipeline, takes the
+       lane's verdict from the slice that the lane selected and registers it toward the west
+       edge.
    * - ``copy_engine``
-     - Keeps one staging slot for each slice. It takes line read requests from the slices under
+     - Keeps one staging slot for each slice. It queues line read requests from the slices under
        four request credits each, offers them on ``link_req`` in round-robin order of the slots,
        writes ``link_rsp`` beats into staging, reads staged beats out to ``local_wr`` under 16
        credits, and reports a line done when both of its credits have returned. It also runs the
        drain interval after a core reset.
    * - ``staging_buffer``
-     - The eight staging SRAM wrappers, two for each slot.
+     - The eight staging SRAM wrappers (``staging_sram``), two for each slot, and the read
+       registers of the north and south staging groups.
    * - ``commit_control``
      - Takes the slices' commit requests in round-robin order and offers them as remap notices.
-       It keeps the frame pool, grants frames to the slices, takes back the frames of aborted
-       pages and counts notices and aborts.
+       It keeps the frame pool, grants frames to the slices in round-robin order, takes back the
+       frames of aborted pages and counts notices and aborts.
    * - ``apb_regs``
-     - The APB slave in the ``pclk`` domain. It holds the configuration registers and passes
-       every written value to the core logic through a handshake. Transfers to core-side
-       registers cross through a second handshake.
+     - The APB slave in the ``pclk`` domain. It holds the configuration registers and the
+       synchronized status bits, and starts the handshakes to the core logic.
+   * - ``core_registers``
+     - The core side of both handshakes. It holds the configuration used by the core logic and
+       serves the core-side registers.
+   * - ``mbist_control``
+     - Starts the BIST from the pin or the register, and collects the results of the slices and
+       of the staging BIST.
    * - ``mbist_staging``
      - March C- for the eight staging SRAMs.
 
@@ -93,16 +101,17 @@ The slice contains the following units.
    * - ``bank_queue`` (two)
      - Queue of counting requests for one set bank.
    * - ``counter_bank`` (two)
-     - Read-modify-write of one set bank on its two counter SRAMs, ways 0 and 1 in the first and
-       ways 2 and 3 in the second. It forwards results between back-to-back records on one set,
-       compares each new count with the threshold and asks the migration table for an entry.
-       The clear after a core reset and the decay writes use the same SRAM port.
+     - Read-modify-write of one set bank on its two counter SRAM wrappers (``counter_sram``),
+       ways 0 and 1 in the first and ways 2 and 3 in the second. It forwards the last result to
+       the next record on the same set, compares each new count with the threshold and asks the
+       migration table for an entry. The way changes ordered by the table, the clear after a
+       core reset and the decay steps use the same SRAM port.
    * - ``decay_sweep``
      - Starts a sweep of all 512 sets every ``DECAY_INTERVAL`` cycles.
    * - ``migration_table``
-     - ``MIG_ENTRIES`` entries, each with page, state, frame, pass count and the copied, redo and
-       outstanding bitmaps of its 64 lines. It serves two verdict lookups a cycle and issues line
-       read requests, frame requests and commit requests.
+     - ``MIG_ENTRIES`` entries, each with page, state and frame, and the copied, redo and
+       outstanding bitmaps of the copying page. It serves two verdict lookups a cycle and issues
+       line read requests, frame requests, commit requests and way changes.
    * - ``mbist_slice``
      - March C- for the four counter SRAMs.
 
@@ -299,13 +308,13 @@ The verdict path is a fixed pipeline without stalls. Edge *n* below is the *n*-t
      - the accepted record, in the input registers
      - west channel
    * - 1
-     - hash, slice select, broadcast toward the slices
-     - spine, west side of the middle band
+     - hash and slice select, in one copy of the broadcast registers for each slice
+     - spine, toward each slice's pins
    * - 2
      - slice input registers
      - slice, spine-facing edge
    * - 3
-     - table compare and bitmap select done, table updated
+     - table compare and copied-bit select done, table updated
      - slice
    * - 4
      - slice verdict registers
@@ -319,12 +328,14 @@ The verdict path is a fixed pipeline without stalls. Edge *n* below is the *n*-t
 
 The verdict is therefore on the ports six cycles after acceptance, one cycle inside the
 specification's limit of seven. The registers at edges 1, 2, 4 and 5 are those that the partition
-boundary puts on both sides of each crossing, and the registers at edges 0 and 6 keep the long
-wire from the west edge to the middle band out of the lookup cycle. Stage 3, the cycle that ends
-at edge 3, is the only cycle of logic in the slice. Both lanes compare their set and tag with every
-entry and select the line's copied bit from the matching entry's bitmap. Every change of the table
-is registered at the same edge, so a lookup sees every change made in an earlier cycle and none
-made in its own cycle.
+boundary puts on both sides of each crossing, and the registers at edges 0 and 6 keep the wire
+between the west edge and the middle band out of the logic cycles. Stage 3, the cycle that ends at
+edge 3, is the only cycle of logic in the slice. Both lanes compare their set and tag with every
+entry and select the line's copied bit of the copying page. The frame of a ``local`` verdict is
+selected in the following cycle from the entry that matched, which is safe because an entry's
+frame is loaded only when the entry starts to copy, at least two cycles after it was freed. Every
+change of the table is registered at edge 3 of the cycle that makes it, so a lookup sees every
+change made in an earlier cycle and none made in its own cycle.
 
 Counting
 --------
@@ -364,43 +375,76 @@ two ways of 32 bits.
    * - 21:0
      - tag of the even way
 
-The state is 0 for invalid, 1 for counting, 2 for migrating and 3 for migrated. A way is
-migrating while its page is in the table before commit, and migrated from the commit until the
-entry retires, when it is set invalid.
+The state is 0 for invalid, 1 for counting, 2 for migrating and 3 for migrated, so a word of zeros
+holds two invalid ways. A way is migrating while its page is in the table, and it is set invalid
+when the entry retires or back to counting when the migration aborts.
 
-Bank queues and read-modify-write
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Bank queues
+~~~~~~~~~~~
 
 A single-port SRAM does one read or one write in a cycle, and every counted record needs a read
 and a write of its set, so a bank serves at most one record every two cycles. The eight banks of
 the four slices can serve four records a cycle against the two that arrive, so on uniformly
-hashed pages they run at half their capacity, and the bank queues take up the bursts. A queue
-that might not take every record still in flight toward it lowers the slice's ``acc_ready``, and
-the top then holds both access ports back until every slice is ready again.
+hashed pages they run at half their capacity, and the bank queues take up the bursts.
 
-The counter loop runs from the SRAM output through the four-way tag compare and the saturating
-increment or the allocation to the data input of the write. It is the block's critical loop and
-the main user of SLVT cells. A record that follows another on the same set before that record's
-word has been written takes the newer word from the forwarding registers instead of the SRAM
-output, so back-to-back records on one set are counted exactly once each.
+Each queue holds 18 records and takes both lanes in one cycle, lane 0 first. A record reaches its
+queue three edges after it is accepted, and the top lowers ``access*_ready`` two edges after a
+queue reports that it is short of room. Up to six accepting edges of two records each can
+therefore still arrive after the occupancy that decided ``acc_ready``, so a queue reports room
+only while it holds at most 6 records and keeps 12 places for records in flight. Records are
+queued only while counting is enabled.
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+A bank takes a new operation at most every other cycle. In order of priority it takes a way
+change ordered by the migration table, the record at the head of its queue, or a decay step. An
+operation goes through these stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - step
+   * - 0
+     - select, address registered
+   * - 1
+     - SRAM read
+   * - 2
+     - read data registered
+   * - 3
+     - four-way tag compare, increment or allocation, new word registered
+   * - 4
+     - SRAM write
+
+A select waits if an operation was selected one or three cycles earlier. Three cycles would put
+its read on the other's write, and one cycle would leave it no source to forward from. An operation selected two cycles
+after another on the same set reads the SRAM one cycle before that one's write, so it takes the
+word from the write data register instead of the SRAM output. The counter loop is therefore a
+path from register to register, from the write data register through the forwarding multiplexer,
+the tag compare and the increment back into it. It is the block's critical loop and the main
+user of SLVT cells.
 
 Threshold and allocation
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rules for allocation and for the threshold are given in the Interface document, section
-Counting and migration. The compare uses the count after the increment. A record that brings a
-way to the threshold with migration enabled asks the migration table for an entry, and the way is
-written back as migrating only when the table takes the page. A full table leaves the way
-counting, and a later record of the page asks again.
+Counting and migration. The compare uses the count before the increment against
+``THRESHOLD`` - 1, which keeps the incrementer off the compare. A record that brings a counting
+way to the threshold, or allocates a way when the threshold is 1, sends a request with set and
+tag to the migration table, which enters the page if it is not already there and an entry is
+free. The table then orders the bank to write the way as migrating. A full table leaves the way
+counting, and the next record of the page asks again. Requests of the two banks in one cycle are
+taken one after the other, bank 0 first.
 
 Decay
 ~~~~~
 
-Every ``DECAY_INTERVAL`` cycles the sweep walks the 256 addresses of both banks and halves the
-count of every counting way. Each address costs the bank one read and one write, so a sweep takes
-512 cycles of each bank's port time, under 1% of it at the reset interval of 65,536 cycles. The
-sweep's accesses take turns with the queue's records at the bank port, and a record and a sweep
-step on the same set are applied in the order in which they reach the port.
+Every ``DECAY_INTERVAL`` cycles the sweep walks the 256 addresses of each bank and halves the
+count of every counting way. A start that comes while a sweep is still running is dropped. Each
+address costs the bank one read-modify-write at the lowest priority, so a sweep takes at least
+512 cycles of each bank's port, under 1% of it at the reset interval of 65,536 cycles.
 
 Migration
 ---------
@@ -411,8 +455,7 @@ change to it takes effect at the end of a cycle and is seen by every lookup in a
 Table entries
 ~~~~~~~~~~~~~
 
-An entry holds the page as set and tag, its state, its local frame, a pass count and three
-bitmaps of 64 lines: copied, redo and outstanding.
+An entry holds the page as set and tag, its state and its local frame.
 
 .. list-table::
    :header-rows: 1
@@ -430,9 +473,6 @@ bitmaps of 64 lines: copied, redo and outstanding.
    * - ``COPY``
      - passes running
      - ``peer_tracked``
-   * - ``DRAIN``
-     - aborted, waiting until nothing of the page is outstanding
-     - ``peer_tracked``
    * - ``NOTIFY``
      - committed, remap notice not yet taken
      - ``local`` with the frame
@@ -441,25 +481,32 @@ bitmaps of 64 lines: copied, redo and outstanding.
      - ``local`` with the frame
 
 A lookup that matches no entry gives ``peer``. Each slice owns one staging slot, slot *s* for
-slice *s*, so at most one of its entries is in ``COPY`` or ``DRAIN`` at a time. An entry in
-``WAIT`` asks for a frame once the slot is free for it, so that a slice holds at most one frame
-that has not committed.
+slice *s*, so at most one of its entries is in ``COPY`` at a time. The slice keeps the pass count
+and three bitmaps of 64 lines for that entry: pending (still to be read in this pass), redo and
+outstanding. Waiting entries take the slot in turn, starting after the entry that took it last.
+
+A slice may hold at most one frame that has not committed. An entry in ``WAIT`` therefore asks
+for its frame only once the slot is free for it. Only such a frame can come back to the pool
+through an abort, and the pool is sized on that (section Frame pool).
 
 Copy passes
 ~~~~~~~~~~~
 
 Pass 0 reads all 64 lines in order. A line is marked copied and outstanding at the edge at which
-the slice registers its read request toward the copy engine. A store whose stage-3 lookup finds
-its line copied sets the line's redo bit, also while the line's read is still outstanding. A line
-stops being outstanding when the copy engine reports it done, which it does only after both beats
-of the line have been written to local memory and both credits have returned.
+the slice registers its read request toward the copy engine. In pass 0 a line counts as copied
+once its read has been issued, and in every later pass all lines count as copied. A store whose
+stage-3 lookup finds its line copied sets the line's redo bit, also while the line's read is
+still outstanding. A line stops being outstanding when the copy engine reports it done, which it
+does only after both beats of the line have been written to local memory and both credits have
+returned.
 
-A pass ends when every line that it read is done. If no redo bit is set at that point, counting
+A pass ends when nothing is pending or outstanding. If no redo bit is set at that point, counting
 the stores of the same cycle, the page commits. Otherwise the pass count increments. If it now
 exceeds ``REDO_LIMIT`` the migration aborts, and else the next pass reads exactly the lines whose
-redo bit is set, clearing each redo bit as its re-read is issued. A line is therefore never read
-twice at once, and a re-read starts only after the earlier data of the line has been written and
-credited, so a late response can never overwrite newer data in staging or in local memory.
+redo bit is set, clearing each redo bit as its re-read is issued. A store in that same cycle sets
+the bit again. A line is therefore never read twice at once, and a re-read starts only after the
+earlier data of the line has been written and credited, so a late response can never overwrite
+newer data in staging or in local memory.
 
 Commit
 ~~~~~~
@@ -471,19 +518,20 @@ the commit back, and the line is read again. A lookup in the commit cycle still 
 prevents the commit, so only loads can be sent to peer memory in the commit cycle, where the data
 is still current. Every lookup from the next cycle on gives ``local`` with the entry's frame.
 
-On commit the entry enters ``NOTIFY``, and the slice sends a commit request with page and frame
-to the commit control, which offers it on the remap port. ``remap_ready`` means completion: the
-MMU has invalidated the old translation, and every access that used it has been accepted on an
-access port. When the top reports the notice taken, the entry enters ``RETIRE``.
+On commit the entry enters ``NOTIFY``. The slice sends one commit request at a time, with page
+and frame, for its lowest-numbered entry in ``NOTIFY``, and the commit control offers it on the
+remap port. ``remap_ready`` means completion: the MMU has invalidated the old translation, and
+every access that used it has been accepted on an access port. The commit control acknowledges
+the notice to the slice, and the entry enters ``RETIRE``.
 
 Retire
 ~~~~~~
 
-An entry in ``RETIRE`` counts ``RETIRE_INTERVAL`` cycles and is then freed, and its way is set
-invalid. The last access that can use the old translation is accepted at the edge of the remap
-handshake or earlier, so its lookup is in the cycle that ends three edges after the handshake at
-the latest. The acknowledge crosses the boundary registers and puts the entry in ``RETIRE`` at
-least two edges after the handshake, so an interval of 4 cycles keeps the entry until three
+An entry in ``RETIRE`` counts ``RETIRE_INTERVAL`` cycles and is then freed, and the table orders
+its way set invalid. The last access that can use the old translation is accepted at the edge of
+the remap handshake or earlier, so its lookup is in the cycle that ends three edges after the
+handshake at the latest. The acknowledge crosses the boundary registers and puts the entry in
+``RETIRE`` two edges after the handshake, so an interval of 4 cycles keeps the entry until three
 cycles after that lookup. This is why values below 4 act as 4. Because ``remap_ready`` already
 stands for completion, the retire interval only has to cover the engine's own pipeline, and the
 reset value of 64 cycles is a wide margin.
@@ -491,13 +539,14 @@ reset value of 64 cycles is a wide margin.
 Abort
 ~~~~~
 
-An aborted entry enters ``DRAIN`` and issues no further reads. The entry, the slot and the frame
-are freed only when no read of the page is outstanding and every local write that was staged or
-issued for it has been credited. Until then a late response could still land in the slot, or a
-late write in the frame, and a page that took them over would be corrupted or would count a
-credit that is not its own. On release the way returns to counting with a count of 0, the frame
-goes to the tail of the pool, and the abort is counted. An abort is decided at the end of a pass,
-when every line of the pass is done, so the entry normally leaves ``DRAIN`` in the next cycle.
+An abort issues no further reads, and the entry, the slot and the frame may be freed only when no
+read of the page is outstanding and every local write that was staged or issued for it has been
+credited. Until then a late response could still land in the slot, or a late write in the frame,
+and a page that took them over would be corrupted or would count a credit that is not its own.
+An abort is decided only at the end of a pass, when nothing of the page is pending or
+outstanding, so the table frees the entry, the slot and the frame at that edge, with no draining
+state. The frame goes to the tail of the pool, the table orders the way back to counting with a
+count of 0, and the abort is counted.
 
 Ordering against the endpoint
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -505,43 +554,58 @@ Ordering against the endpoint
 The endpoint queues every access released by a ``peer`` or ``peer_tracked`` verdict ahead of any
 engine read presented on ``link_req`` in a later cycle. A store looked up in the cycle that ends
 at edge *m*, in which its line is marked, sees the line uncopied and sets no redo bit. Its verdict
-leaves at edge *m* + 3, while the read of the line reaches ``link_req`` at edge *m* + 4 at the
-earliest, so the read is queued behind the store and returns the stored data. A store looked up
-in any later cycle sees the line copied and sets its redo bit.
+leaves at edge *m* + 3. The read request passes the copy engine's input register, its request
+queue, its issue register and its output queue, and reaches ``link_req`` at edge *m* + 4 at the
+earliest, so it is queued behind the store and returns the stored data. A store looked up in any
+later cycle sees the line copied and sets its redo bit.
 
 Link reads and staging
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A link read carries the tag ``{slot, line}``, and its response returns as beat 0 and then beat 1
-in consecutive transfers. Lines return in any order. Slot *s* has two ``fakeram7_64x256`` SRAMs,
-and beat 0 of every line is written into the first at the line's address and beat 1 into the
-second. Consecutive response beats therefore always go to different SRAMs of the slot, whatever
-the order of the lines, and in every cycle the local-write side can read the SRAM that is not
-being written. At the full response rate a slot takes one beat a cycle and sends one beat a cycle
-to local memory, so a page of 128 beats copies in 128 cycles plus the pipeline. Interleaving whole
-lines between the two SRAMs instead would fail for some response orders. If the even lines
-return first, every response beat for 64 cycles goes to one SRAM, the reads of that SRAM wait,
-and the page takes about 192 cycles.
+The copy engine keeps a queue of four requests for each slot, as deep as the slice's request
+credits, and returns a credit when a request leaves its queue. One request a cycle is taken from
+the slots in round-robin order. A link read carries the tag ``{slot, line}``, and its response
+returns as beat 0 and then beat 1 in consecutive transfers, with lines in any order. A beat is
+written into staging only if its line is outstanding and the drain interval is over, and any
+other beat is accepted and dropped. The line stops being outstanding in the copy engine with its
+beat 1.
+
+Slot *s* has two ``fakeram7_64x256`` SRAMs, macro 2\ *s* and macro 2\ *s* + 1. Beat 0 of every
+line is written into the first at the line's address and beat 1 into the second, so consecutive
+response beats always go to different SRAMs of the slot, whatever the order of the lines. The
+local-write side picks a fully staged line, the lowest line of a slot first and the slots in
+round-robin order, and reads its beat 0 and then its beat 1. A read that would hit the SRAM being
+written in the same cycle waits one cycle, after which reads and writes alternate between the two
+SRAMs. At the full response rate a slot therefore takes one beat a cycle and sends one beat a
+cycle to local memory, and a page of 128 beats copies in 128 cycles plus the pipeline.
+Interleaving whole lines between the two SRAMs instead would fail for some response orders. If the
+even lines return first, every response beat for 64 cycles goes to one SRAM, the reads of that
+SRAM wait, and the page takes about 192 cycles.
 
 Local writes and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each staged beat is written to local memory as one transfer with frame, line and beat, and uses
 one of 16 credits. The local memory returns a credit only when its write is visible to every
-later local access, and it returns credits in the order of the writes, so the copy engine can
-match each credit to its oldest uncredited beat without a tag. A line is done when both of its
-credits have returned, and a committed page's data is therefore visible before any ``local``
-verdict is given for it. Sixteen credits sustain one beat a cycle while the credit round trip
-through the local memory and the engine's own registers stays within 16 cycles.
+later local access, and it returns credits in the order of the writes. The copy engine therefore
+matches credits to its written lines in pairs without a tag, and reports a line done at its
+second credit. A committed page's data is then visible before any ``local`` verdict is given for
+it. The engine keeps up to nine lines in this order, since 16 writes in flight can span nine
+lines.
+
+A credit used in cycle *t* reaches ``local_wr`` in cycle *t* + 4, and a credit that the local
+memory returns in cycle *u* can be used again in cycle *u* + 2. Sixteen credits sustain one beat a
+cycle as long as the local memory returns each credit within 10 cycles of its write.
 
 Frame pool
 ~~~~~~~~~~
 
-Software pushes free local frames through ``FRAME_PUSH``, the commit control grants them to the
-slices in push order, and aborted frames return at the tail. A push is refused while 16 frames or
-more are in the pool. Each slice holds at most one frame that has not committed, and only such a
-frame can come back through an abort, so at most four frames can return to a pool that software
-has filled to 16. The pool is 20 frames deep, so a returned frame always fits.
+Software pushes free local frames through ``FRAME_PUSH``, and the commit control grants them to
+the slices in push order, one a cycle. Aborted frames return at the tail, ahead of a push that
+waits in the same cycle. A push is refused while 16 frames or more are in the pool. Each slice
+holds at most one frame that has not committed, and only such a frame can come back through an
+abort, so at most four frames can return to a pool that software has filled to 16. The pool is 20
+frames deep, so a returned frame always fits.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -581,67 +645,77 @@ one. Every flip-flop is reset synchronously, so each clock must run while its re
 Resets
 ~~~~~~
 
-Both resets enter as asynchronous active-low ports. Each passes a two-flop synchronizer in its
-own domain and is then pipelined to its loads, because no ASAP7 scan flop has an asynchronous
-reset. The slices receive the core reset on ``core_rst_n`` from the top's pipeline, registered on
-both sides of the boundary like every other signal. Every clock-gate wrapper opens its gate while
-its domain is in reset, so gated registers see the reset too. What each reset does at the ports
-is specified in the Interface document, section Resets.
+Both resets enter as asynchronous active-low ports, because no ASAP7 scan flop has an
+asynchronous reset, and every flip-flop is reset synchronously. The core reset passes a two-flop
+synchronizer, one pipeline register and one register for each unit, and the slices register it
+once more on their side of the boundary. The APB reset passes a two-flop synchronizer and one
+pipeline register. Every clock-gate wrapper opens its gate while its domain is in reset, so gated
+registers see the reset too. What each reset does at the ports is specified in the Interface
+document, section Resets.
 
 A core reset alone leaves the ``pclk`` registers as they are. Inside the core logic it frees
-every entry in ``WAIT``, ``COPY`` or ``DRAIN``, empties the frame pool, clears the statistics and
-returns the copy engine and the request credits to their reset state. Entries in ``NOTIFY`` and
-``RETIRE`` keep their page and frame, so their pages go on getting ``local`` verdicts. Otherwise a
-page whose data was already written to its frame, and to which later stores may have gone as
-``local`` accesses, would return to peer memory and be read stale. A ``NOTIFY`` entry sends its
-commit request again and a ``RETIRE`` entry starts its interval again, both before the access
-ports are ready. The access ports stay not ready while the slices write invalid ways to all 256
-addresses of their 16 counter SRAMs in parallel, because no reset clears an SRAM. This takes 256
-cycles.
+every entry in ``WAIT`` or ``COPY``, empties the frame pool, clears the statistics and the BIST
+results, and returns the copy engine and the request credits to their reset state. Entries in
+``NOTIFY`` and ``RETIRE`` keep their page and frame, so their pages go on getting ``local``
+verdicts. Otherwise a page whose data was already written to its frame, and to which later
+stores may have gone as ``local`` accesses, would return to peer memory and be read stale. A
+``NOTIFY`` entry sends its commit request again and a ``RETIRE`` entry starts its interval again,
+both in the first cycles after the reset and long before the access ports are ready. The access
+ports stay not ready while each bank writes zero words to its 256 addresses, all 16 counter SRAMs
+in parallel, because no reset clears an SRAM. This takes 256 cycles.
 
 The drain interval of ``DRAIN_CYCLES`` = 2048 cycles (2.41 us) starts with the end of the core
-reset. During it the copy engine issues no reads, takes and drops every response beat and ignores
-``local_wr_credit``, and after it the engine starts with the full 16 credits. The integration notes
-require the interval to exceed both the link's longest read latency and the local memory's
-longest credit latency. No response to a read from before the reset can then land in the slot of
-a new page, and no credit for a write from before the reset can be counted as a new one. The
-access ports are ready again after the counter clear, well before the drain ends, but no copy
-can start during the drain.
+reset in the copy engine. During it the copy engine issues no reads, takes and drops every
+response beat and ignores ``local_wr_credit``, and after it the engine starts with the full 16
+credits. The integration notes require the interval to exceed both the link's longest read
+latency and the local memory's longest credit latency. No response to a read from before the
+reset can then land in the slot of a new page, and no credit for a write from before the reset
+can be counted as a new one. The access ports are ready again after the counter clear, well
+before the drain ends, but no copy can start during the drain.
+
+After a core reset the ``pclk`` side sees the reset end through its synchronizer and sends the
+whole configuration again in one handshake. Even after a handshake that the reset interrupted
+this ends within about 100 ns, well inside the counter clear (301 ns). The first record accepted after the reset is therefore counted with the
+programmed configuration.
 
 An APB reset alone returns the configuration registers to their reset values and sends them to
-the core logic again. The core logic, the BIST, the frame pool and the statistics carry on. When
-``presetn`` is seen low in the core domain during a core reset, the top raises ``table_clear``
-together with ``core_rst_n``, and the slices also clear their committed entries. Power-up asserts
-both resets.
+the core logic again. The core logic, the BIST, the frame pool and the statistics carry on. The
+core logic samples ``presetn`` through a synchronizer, and if it sees it low in any cycle of a core
+reset, the top raises ``table_clear`` with ``core_rst_n`` until the core reset ends, and the slices
+also clear their committed entries. Power-up asserts both resets.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 A reset held for *N* cycles at its port holds every load for at least *N* - 1 cycles, because the
 synchronizer may see each edge of the reset one cycle late, and the pipeline delays both edges
-alike. The minimum length of each reset follows from the longest sequence that it must clear,
-which in both domains is the handshake with the other clock.
+alike. Units at different depths of the pipeline are in reset together for all but the
+difference of their depths, which is one cycle between the top's units and the slices.
 
-The core reset reaches the ``pclk`` side through a two-flop synchronizer there, which passes it at
-the second or third ``pclk`` edge after the assertion, at most 30 ns. At the next edge, at most
-40 ns after the assertion, the ``pclk`` side ends a core-side register transfer in progress with
-``apb_pslverr`` and withdraws its handshake requests. A withdrawn request takes up to three
-``clk_core`` cycles (3.5 ns) to pass the synchronizer on the core side, and it must arrive while
-the core-side handshake registers are still in reset, or they would take an old request for a
-new one when the reset ends. The core reset must therefore last at least 43.5 ns, or 37
-``clk_core`` cycles. The specification's minimum of 64 cycles (75.3 ns) leaves 31.8 ns, three
-``pclk`` periods, for a slow ``pclk`` and for the depth of the reset pipeline. The counter clear
-and the drain interval follow the reset and do not add to its length.
+Neither reset has to drain a handshake. Both sides of each crossing sample the other clock's
+request or acknowledge through synchronizers that have no reset. The ``pclk`` side starts a
+request only when the acknowledge of the last one reads low. The core side, once reset, serves
+no register transfer whose request was already high before its reset, and taking the
+configuration twice is harmless, because its bus is held while its handshake is busy. A reset of
+either domain therefore cannot make an old acknowledge count for a new request, whatever its
+length.
 
-The APB reset puts the ``pclk`` registers in reset at the third or fourth ``pclk`` edge after the
-assertion, and their handshake requests are then low. Each low request must pass the core-side
-synchronizer (up to 3.5 ns), the core side drops its acknowledge at the next edge (1.2 ns), and
-the low acknowledge must pass the ``pclk``-side synchronizer (up to 30 ns). Only then may the
-``pclk`` registers leave reset, because a new request sent against an old acknowledge would be
-taken as done. That round trip of at most 34.7 ns needs the ``pclk`` registers in reset for 4
-cycles, so the reset must be held for at least 5 ``pclk`` cycles at the port. The specification's
-minimum of 8 cycles (80 ns) leaves three cycles of margin. The core side samples ``presetn``
-through its own synchronizer within three ``clk_core`` cycles, far inside either length.
+The core reset must be seen by the ``pclk`` side, which ends a transfer to a core-side register
+that is waiting for its acknowledge with ``apb_pslverr``. Without that, the transfer would never
+complete, because the core side does not serve the request that was high across its reset. The
+``pclk`` side samples a register at the end of the core reset pipeline (``core_in_reset``), which
+is high for at least *N* - 1 core cycles, and its synchronizer sees the level for certain if it
+lasts two ``pclk`` periods (20 ns). That needs *N* of at least 19. The specification's minimum of
+64 cycles (75.3 ns) spans seven ``pclk`` periods, so at least six ``pclk`` edges sample the reset
+cleanly. The counter clear and the drain interval follow the reset and do not add to its
+length.
+
+The APB reset must be seen by its own synchronizer for certain, which also takes two ``pclk``
+periods, and by the core logic's synchronizer of ``presetn`` when the committed entries are to be
+cleared, which takes three core cycles. The specification's minimum of 8 ``pclk`` cycles (80 ns)
+is four times the longer of the two. To clear committed entries the two resets must overlap, and
+the Interface document asks for an overlap of at least the core reset's minimum length, 64 core
+cycles, against the three cycles that the core side needs to see ``presetn``.
 
 Modes
 ~~~~~
@@ -667,9 +741,12 @@ Modes
      - BIST select 1
      - the BIST paths into all 24 SRAMs and back, at speed
 
-In ``func`` and ``mbist`` the two clocks are asynchronous groups, and every path between them
-ends at a synchronizer or at a register loaded under a handshake. In ``shift`` each chain stays
-within one clock, so no path between the clocks is timed there either.
+Every path between the two clocks ends at a synchronizer or at a register loaded under a
+handshake whose data is held. Such paths are bounded to one core period with the clock latencies
+left out, and have no hold check. The resets and ``mbist_start`` reach only synchronizer first
+stages and are bounded in the same way. Synthesis and layout use one further constraint set,
+which times the mission and BIST paths together and leaves the test controls free, so that the
+hold repair also covers the shift paths.
 
 Scan
 ~~~~
@@ -679,7 +756,8 @@ Each slice has four chains, and the top has four ``clk_core`` chains and one ``p
 makes 21 chains on ``scan_in[20:0]`` and ``scan_out[20:0]``. The scan ports are declared in the RTL
 of both levels, and the top connects each slice's four chains to the die ports. Every clock-gate
 wrapper drives the SE pin of its ICG cell from ``scan_en | test_mode``, so every gate is open in
-shift and capture. The chain lengths follow from scan insertion and are not yet measured.
+shift and capture. The chains are stitched by scan insertion in the flow, and their lengths are
+not yet measured.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -689,10 +767,17 @@ counter SRAMs, and ``mbist_staging`` in the top on the eight staging SRAMs. Marc
 operations for each address, so the 256-word counter SRAMs set the length of a run at 2,560
 cycles (3.0 us), and the 64-word staging SRAMs finish after 640. A run starts at a rising edge of
 ``mbist_start``, which passes a synchronizer, or at a write of 1 to ``BIST_CTRL`` bit 0, which
-reaches the core through the register handshake. The top sends ``bist_start`` to the slices, and
-collects their ``bist_fail`` bits and the staging results into ``BIST_FAIL``, ``mbist_done`` and
-``mbist_fail``. Each SRAM wrapper holds the multiplexers that give the BIST its port. The run
-overwrites the counter and staging SRAMs, so a core reset must follow it before mission traffic.
+reaches the core through the register handshake. ``mbist_control`` sends ``bist_start`` to the
+slices and to ``mbist_staging``, and collects the results into ``BIST_FAIL``, ``mbist_done`` and
+``mbist_fail``. A pin that is already high when the core reset ends does not count as a rising
+edge. Each SRAM wrapper holds the multiplexers that give the BIST its port, and the staging
+wrappers also register the SRAM inputs. The read data of each SRAM is compared with a solid
+background of zeros or ones.
+
+The counter banks stop when the BIST starts and stay stopped after it, until the next core reset,
+because the run leaves the counter SRAMs overwritten. With traffic the bank queues then fill and
+the access ports stop taking records. The run also overwrites the staging SRAMs, so it must not
+be started while a migration holds a frame.
 
 Floorplan
 ---------
@@ -856,10 +941,11 @@ The figures of the first synthesis replace this estimate, and the outline is fro
 Port timing
 ~~~~~~~~~~~
 
-The external delays are the specification's. The engine keeps the rest of the cycle less the
-setup uncertainty of 35 ps, for the path between the port and its first or last register and for
-the clock's insertion delay to that register, which helps an input and costs an output. Hold
-uncertainty is 8 ps.
+The external delays are the specification's, and like the partition's budgets they are counted
+from the mean clock arrival at the port registers, so the clock's insertion delay neither helps
+nor costs a port. The engine keeps the rest of the cycle less the setup uncertainty of 35 ps for
+the wire between the pin and its register and that register's setup or clock-to-output. Hold
+uncertainty is 8 ps, and every port has a minimum external delay of 0.
 
 .. list-table::
    :header-rows: 1
@@ -885,9 +971,11 @@ uncertainty is 8 ps.
      - 6.5 ns
      - 6.465 ns
 
-The access and verdict ports have the least room and the longest clock path, from the east edge
-to the west channel, which is why their registers sit in the west channel close to the edge. In
-``shift`` mode every port has 3.5 ns of external delay in the 10 ns period.
+The scan ports and the BIST status outputs have half a core period on each side in ``func`` and
+``mbist``, and the scan chain of the ``pclk`` domain is timed on ``pclk``. In ``shift`` mode every
+port has 3.5 ns of external delay in the 10 ns period. The access and verdict ports have the least
+room and the longest wire from the middle band, which is why their registers sit in the west
+channel close to the edge.
 
 Partition boundary timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
