@@ -107,3 +107,39 @@ proc halo_blockage {inst halo} {
   odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - $h}] [expr {[$box yMin] - $h}] \
     [expr {[$box xMax] + $h}] [expr {[$box yMax] + $h}]
 }
+
+# rows that cross the box are split into the pieces on either side of it
+proc cut_rows_at {box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {round($x0 * $dbu)}]
+  set y0 [expr {round($y0 * $dbu)}]
+  set x1 [expr {round($x1 * $dbu)}]
+  set y1 [expr {round($y1 * $dbu)}]
+  set cut 0
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMax] <= $y0 || [$bounds yMin] >= $y1 || [$bounds xMax] <= $x0 || [$bounds xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set orient [$row getOrient]
+    set name [$row getName]
+    set sites [$row getSiteCount]
+    set left [expr {max(0, ($x0 - $origin_x) / $step)}]
+    set right_start [expr {($x1 - $origin_x + $step - 1) / $step}]
+    odb::dbRow_destroy $row
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left $step
+    }
+    if {$right_start < $sites} {
+      odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $right_start * $step}] $origin_y \
+        $orient HORIZONTAL [expr {$sites - $right_start}] $step
+    }
+    incr cut
+  }
+  return $cut
+}

@@ -29,7 +29,7 @@ report_tree scan_en
 detailed_placement
 check_constrained $reports/check_setup.rpt
 check_placement
-save_stage 3_place_scan
+save_stage placed
 write_verilog $results/placed.v
 
 # timing with ideal clocks

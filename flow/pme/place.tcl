@@ -1,0 +1,43 @@
+source flow/pme/config.tcl
+source flow/lib/setup.tcl
+source flow/lib/scan.tcl
+source flow/lib/checks.tcl
+
+read_db $results/2_pdn.odb
+set reports $results/reports
+file mkdir $reports
+
+# legality before placement
+read_checked_constraints
+check_macros {R0 MY MX R180}
+set_routing_layers -signal $min_route_layer-$max_route_layer
+
+# global placement
+global_placement -timing_driven -density [expr {$target_utilization + 0.12}]
+detailed_placement
+check_supplies {VDD VSS}
+save_stage 3_place
+
+# scan chains
+# Chains are cut by location from the first placement, and scan_en gets its own buffer tree so
+# that it is not left to timing repair.
+foreach {domain ports} $chains {
+  stitch_scan_chains $domain $ports 6.0
+}
+buffer_tree scan_en 24 BUFx4_ASAP7_75t_R
+report_tree scan_en
+detailed_placement
+check_constrained $reports/check_setup.rpt
+check_placement
+save_stage placed
+write_verilog $results/placed.v
+
+# timing with ideal clocks
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/place_wns.rpt
+report_tns -digits 1 >> $reports/place_wns.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end \
+  -digits 1 > $reports/place_endpoints.rpt
+report_design_area
