@@ -36,8 +36,8 @@ write_verilog $results/placed.v
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports/place_wns.rpt
 report_tns -digits 1 >> $reports/place_wns.rpt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/place_setup.rpt
-report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end \
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -format end \
   -digits 1 > $reports/place_endpoints.rpt
 report_design_area
