@@ -42,3 +42,10 @@ eqcheck-pme_slice: $(EQ_NETLIST) $(SYNTH_DIR)/pme_slice/synth.v tools/eqcheck_pm
 
 comma := ,
 space := $(subst ,, )
+
+# layout of both levels, from the netlists above
+include tools/pnr.mk
+
+$(PNR_DIR)/pme_slice/1_floorplan.odb: $(SYNTH_DIR)/pme_slice/synth.v
+$(PNR_DIR)/pme/1_floorplan.odb: $(SYNTH_DIR)/pme/synth.v
+$(PNR_DIR)/pme_slice/placed.v: $(PNR_DIR)/pme_slice/3_place.odb ;
