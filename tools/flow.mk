@@ -16,13 +16,15 @@ synth-pme: $(SYNTH_DIR)/pme/synth.v
 
 synth-pme_slice: $(SYNTH_DIR)/pme_slice/synth.v
 
-# the top is built with the partition as a black box
+# the top is built with the partition as a black box, and a failed run leaves the last netlist in place
 $(SYNTH_DIR)/%/synth.v: $(RTL_FILES) constraints/%.sdc constraints/%_layout.sdc tools/synth.tcl
+	rm -rf $(@D).new
+	mkdir -p $(@D).new
+	$(GATESYN) tools/synth.tcl $* $(@D).new constraints/$*_layout.sdc $(RTL_FILES) > $(@D).new/synth.log 2>&1 \
+	  || { tail -20 $(@D).new/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(@D).new/synth.log
 	rm -rf $(@D)
-	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl $* $(@D) constraints/$*_layout.sdc $(RTL_FILES) > $(@D)/synth.log 2>&1 \
-	  || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]|PROOF-001' $(@D)/synth.log
+	mv $(@D).new $(@D)
 
 # equivalence of the placed partition, with scan held off and the scan outputs left out
 EQ_NETLIST ?= build/pnr/pme_slice/placed.v
