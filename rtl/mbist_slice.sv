@@ -12,7 +12,7 @@ module mbist_slice
   output logic bist_ce,
   output logic bist_we,
   output logic [COUNTER_ADDR_W-1:0] bist_addr,
-  output logic [63:0] bist_write_data
+  output logic bist_data
 );
 
   // March C-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
@@ -119,7 +119,7 @@ module mbist_slice
 
   always_ff @(posedge clk) begin
     bist_addr <= addr;
-    bist_write_data <= {64{write_value}};
+    bist_data <= write_value;
     expect_issued <= read_value;
     expected <= expect_issued;
   end

@@ -204,7 +204,8 @@ module migration_table
       assign match[l][i] = live_mask[i] & (entry_tag[i] == lane_tag[l]) & (entry_set[i] == lane_set[l]);
     end
 
-    assign copied = (pass != '0) | ~pending[lane_line[l]];
+    // a line waiting in a redo pass has its redo bit set already, so not pending means copied
+    assign copied = ~pending[lane_line[l]];
     assign slot_store[l] = lane_valid[l] & lane_store[l] & (|(match[l] & copy_mask));
     assign mark[l] = slot_store[l] & copied;
     assign lookup_local[l] = lane_valid[l] ? (match[l] & local_mask) : '0;
@@ -618,6 +619,7 @@ module migration_table
   assert property (@(posedge clk) disable iff (!rst_n) (slot_mask & (slot_mask - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) !held_valid || alloc_valid == 2'b00);
   assert property (@(posedge clk) disable iff (!rst_n) !next_valid || copying);
+  assert property (@(posedge clk) disable iff (!rst_n) !copying || pass == '0 || (pending & ~redo) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) !issue || !outstanding[next_line]);
   assert property (@(posedge clk) disable iff (!rst_n) !line_done || outstanding[line_done_line]);
   assert property (@(posedge clk) disable iff (!rst_n) !frame_grant || frame_pending);

@@ -112,7 +112,7 @@ module pme_slice
   logic bist_ce;
   logic bist_we;
   logic [COUNTER_ADDR_W-1:0] bist_addr;
-  logic [63:0] bist_write_data;
+  logic bist_data;
 
   assign clk = clk_core;
   assign test_enable = scan_en | test_mode;
@@ -219,7 +219,7 @@ module pme_slice
         .bist_ce        (bist_ce),
         .bist_we        (bist_we),
         .bist_addr      (bist_addr),
-        .bist_write_data(bist_write_data),
+        .bist_write_data({64{bist_data}}),
         .read_data      (sram_read_data[2*b+h])
       );
     end
@@ -304,7 +304,7 @@ module pme_slice
     .bist_ce        (bist_ce),
     .bist_we        (bist_we),
     .bist_addr      (bist_addr),
-    .bist_write_data(bist_write_data)
+    .bist_data      (bist_data)
   );
 
 endmodule

@@ -10,6 +10,11 @@ module pme_slice_tb;
   localparam logic [FRAME_W-1:0] FRAME_A = 24'habc001;
   localparam logic [FRAME_W-1:0] FRAME_B = 24'habc002;
   localparam logic [FRAME_W-1:0] FRAME_C = 24'habc003;
+  localparam logic [SET_W-1:0] SET_D = 9'h1c6;
+  localparam logic [TAG_W-1:0] TAG_D = 22'h155aa;
+  localparam logic [FRAME_W-1:0] FRAME_D = 24'habc004;
+  localparam logic [SET_W-1:0] SET_E = 9'h03d;
+  localparam logic [TAG_W-1:0] TAG_E = 22'h3c3c3;
   localparam int THRESHOLD = 8;
   localparam int RETIRE = 16;
   localparam int ANY = -1;
@@ -28,6 +33,7 @@ module pme_slice_tb;
   logic [1:0][FRAME_W-1:0] vrd_frame;
   logic migrate_enable;
   logic [3:0] redo_limit;
+  logic [23:0] decay_interval;
   logic frame_req;
   logic frame_grant;
   logic [FRAME_W-1:0] frame_grant_value;
@@ -78,7 +84,7 @@ module pme_slice_tb;
     .cfg_count_enable   (1'b1),
     .cfg_migrate_enable (migrate_enable),
     .cfg_threshold      (8'(THRESHOLD)),
-    .cfg_decay_interval (24'd0),
+    .cfg_decay_interval (decay_interval),
     .cfg_redo_limit     (redo_limit),
     .cfg_retire_interval(16'(RETIRE)),
     .frame_req          (frame_req),
@@ -170,6 +176,8 @@ module pme_slice_tb;
   logic [SET_W-1:0] copy_set;
   logic [FRAME_W-1:0] copy_frame;
   int seed;
+  int hold_line;
+  localparam int NEVER = 32'h7fffffff;
 
   always @(negedge clk) begin
     rd_credit <= 1'b0;
@@ -186,7 +194,7 @@ module pme_slice_tb;
         read_count++;
         last_read_line = rd_line;
         credit_due.push_back(cycle + 4);
-        done_due[rd_line] = cycle + 12 + ($urandom(seed + cycle) % 16);
+        done_due[rd_line] = (int'(rd_line) == hold_line) ? NEVER : cycle + 12 + ($urandom(seed + cycle) % 16);
       end
       if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
         void'(credit_due.pop_front());
@@ -310,6 +318,8 @@ module pme_slice_tb;
     acc_store = '0;
     migrate_enable = 1'b1;
     redo_limit = 4'd1;
+    decay_interval = 24'd0;
+    hold_line = -1;
     rd_credit = 1'b0;
     line_done = 1'b0;
     line_done_line = '0;
@@ -383,6 +393,89 @@ module pme_slice_tb;
     load(SET_B, TAG_B, 3, VERDICT_LOCAL, FRAME_C);
     idle(40);
 
+    // page D: a store in the cycle in which the page would commit holds the commit back
+    begin_copy(SET_D, TAG_D, FRAME_D);
+    hold_line = 40;
+    count_to_threshold(SET_D, TAG_D);
+    wait_reads(64, 400);
+    begin
+      int outstanding_lines;
+      int release_cycle;
+      do begin
+        @(negedge clk);
+        outstanding_lines = 0;
+        for (int l = 0; l < 64; l++) begin
+          outstanding_lines += int'(line_busy[l]);
+        end
+      end while (outstanding_lines > 1);
+      // the last line done is driven after edge r, cleared from the table at edge r + 2, and
+      // the pass ends in the lookup cycle of a store driven after edge r + 1
+      release_cycle = cycle + 2;
+      done_due[40] = release_cycle;
+      hold_line = -1;
+      while (cycle < release_cycle) begin
+        @(negedge clk);
+      end
+      store(SET_D, TAG_D, 40, VERDICT_PEER_TRACKED);
+      check(dut.u_table.pass_end && dut.u_table.slot_store[1], "the store did not meet the end of the pass");
+    end
+    wait_for(commit_req, 200, "commit request for page D");
+    check(read_count == 65 && reads_of_line[40] == 2, "the store in the commit cycle did not hold the commit");
+    load(SET_D, TAG_D, 0, VERDICT_LOCAL, FRAME_D);
+
+    // decay: a count of 7 halves to 3, so one record no longer reaches the threshold
+    idle(10);
+    for (int k = 0; k < THRESHOLD - 1; k++) begin
+      load(SET_E, TAG_E, 0, VERDICT_PEER, '0);
+    end
+    idle(20);
+    decay_interval = 24'd50;
+    idle(120);
+    decay_interval = 24'd0;
+    idle(600);
+    begin_copy(SET_E, TAG_E, FRAME_A);
+    load(SET_E, TAG_E, 0, VERDICT_PEER, '0);
+    idle(30);
+    check(!dut.u_table.frame_pending && read_count == 0, "page E migrated although decay halved its count");
+
+    // BIST, then a core reset that keeps the entry whose notice is not yet taken
+    idle(60);
+    hold_ack = 1'b1;
+    commits_seen = 0;
+    for (int k = 0; k < 5; k++) begin
+      load(SET_E, TAG_E, 0, ANY, '0);
+    end
+    wait_for(commit_req, 400, "commit request for page E");
+    bist_start <= 1'b1;
+    @(negedge clk);
+    bist_start <= 1'b0;
+    wait_for(bist_busy, 5, "bist busy");
+    idle(12);
+    check(!acc_ready, "acc_ready high during the BIST");
+    wait_for(bist_done, 3000, "bist done");
+    check(!bist_busy, "bist busy with done");
+    begin
+      int expect_fail;
+      expect_fail = 0;
+      void'($value$plusargs("expect_bist_fail=%d", expect_fail));
+      check(bist_fail == 4'(expect_fail), $sformatf("bist fail %b, expected %b", bist_fail, 4'(expect_fail)));
+    end
+    load(SET_E, TAG_E, 1, VERDICT_LOCAL, FRAME_A);
+    idle(4);
+    core_rst_n <= 1'b0;
+    idle(70);
+    core_rst_n <= 1'b1;
+    commits_seen = 0;
+    idle(2);
+    check(!bist_done && bist_fail == 4'h0, "bist result survived the core reset");
+    wait_for(commit_req, 10, "commit request sent again after the core reset");
+    wait_for(acc_ready, 300, "acc_ready after the second clear");
+    hold_ack = 1'b0;
+    load(SET_E, TAG_E, 2, VERDICT_LOCAL, FRAME_A);
+    load(SET_A, TAG_A, 2, VERDICT_PEER, '0);
+    idle(40);
+    check(commits_seen == 1, "the kept entry did not send its notice once");
+
     check(verdicts_checked > 20, "too few verdicts checked");
     if (errors == 0) begin
       $display("pme_slice_tb: %0d verdicts checked, PASS", verdicts_checked);
@@ -393,7 +486,7 @@ module pme_slice_tb;
   end
 
   initial begin
-    #200000;
+    #400000;
     $error("timeout");
     $finish;
   end

@@ -1,0 +1,11 @@
+rtl/pme_pkg.sv
+rtl/clock_gate.sv
+rtl/counter_sram.sv
+rtl/bank_queue.sv
+rtl/counter_bank.sv
+rtl/decay_sweep.sv
+rtl/migration_table.sv
+rtl/mbist_slice.sv
+rtl/pme_slice.sv
+tb/sram/fakeram_256x64.sv
+tests/unit/slice_throughput_tb.sv
