@@ -786,50 +786,59 @@ Outline
 ~~~~~~~
 
 The die holds two columns of two partitions with a vertical spine between them, which contains
-the top's logic and the eight staging SRAMs. From the first estimate of the area (section Area
-below) a partition is 78 x 156 um, the spine is 85 um wide and the two partitions of a column
-with their channel are 322 um tall. The core is then 241 x 322 um and the die about 245 x 325 um.
-The outline is frozen from the figures of the first synthesis.
+the top's logic and the eight staging SRAMs. The two partitions of a column are 10 um apart, the
+widest channel that the specification allows, so the core is two partition heights and 10 um
+tall. The spine takes the wider of two widths: the width at which the top's cells and SRAMs fill
+the top's area at its target utilization, and the width of the staging columns with their 2 um
+halos and their center channel of 18 um, 2 x (33.25 + 2) + 18 = 88.5 um. The core has a margin of
+1.08 um to the die edge, and the partition's own core a margin of 0.54 um.
+
+With the first estimate of the area (section Area below) a partition is 78 x 156 um, and the core
+is 322 um tall. The area would need a spine of 84.2 um, so the staging columns set it at 88.5 um.
+The core is then 244.5 x 322 um and the die about 247 x 324 um. The outline is frozen from the
+figures of the first synthesis.
 
 Partitions
 ~~~~~~~~~~
 
-The west partitions are placed R0 and the east ones mirrored (MY), so that the pin edge of every
-partition faces the spine. The two partitions of a column are 10 um apart, the widest channel
-that the specification allows. The west channel carries the access and verdict wires from the west
-edge into the spine, and the east channel carries the APB, test, clock and reset wires from the
-east edge. Each west-channel register of the verdict pipeline sits in that channel near the die
-edge.
+The partition master has its pins on its east edge, grouped at its south end. The west copies are
+placed R0 in the north and MX in the south, and the east copies MY in the north and R180 in the
+south. Every copy then has its pin edge toward the spine, and its pins next to the die's middle
+band. The channel between the two west partitions carries the access and verdict wires from the
+west edge into the spine, and the channel between the east partitions the APB, test, clock and
+reset wires from the east edge. The input and output registers of the verdict pipeline sit in the
+west channel near the die edge.
 
-Inside a partition each bank's two SRAMs stand near the outer edge and face each other across
-the bank's pipeline. The bank queues and the migration table sit at the spine-facing edge, near
-the die's mid-height, where the partition's pins are grouped. This is the south end of the spine
-edge for a north partition and the north end for a south partition.
+Inside a partition the two banks are placed one above the other, 10.8 um apart about the
+partition's mid-height. In each bank the outer SRAM stands at the west edge, mirrored (MY) so that
+its pins, on the left edge of the master, face east, and its partner is placed R0 20 um further
+east, so that the two pin edges face each other across the bank's pipeline. The bank queues and
+the migration table sit between the banks and the pin edge.
 
 Spine
 ~~~~~
 
-The spine has three bands. The north band holds staging slots 0 and 1, four SRAMs in two columns
-of two, and the link interface. The west column is mirrored (MY) and the east one placed R0, so
-that the pin edges of all four, which are on the macros' left side, face a center channel of
-85 - 2 x 33.25 = 18.5 um. The ``link_req`` and ``link_rsp`` ports are on the north edge above that
-channel. The south band holds slots 2 and 3 in the same way, with the local-write and remap logic
-and their ports on the south edge. Each staging band is two macros (93.6 um) tall with its halos,
-and the middle band takes the remaining height, about 110 um. Its west side holds the
-distributor and the verdict merge, where the west channel enters. Its east side holds the commit
-control and the APB register file, where the east channel enters, and its center holds the copy
-engine's control. The two 256-bit buses run north to south through the center channels and the
-middle band.
+The spine has three bands. The north band holds staging slots 0 and 1 and the link interface, and
+the south band holds slots 2 and 3 with the local-write and remap logic. In each band the four
+SRAMs stand in two columns of two. The two SRAMs of a slot share a row, macro 2\ *s* in the west
+column, mirrored (MY), and macro 2\ *s* + 1 in the east column, placed R0, so that the pin edges of
+both face the 18 um center channel, which carries the 256-bit buses. Each staging band is two
+macros (93.6 um) tall. The middle band is 110 um tall about the core's mid-height. Its west side
+holds the distributor and the verdict merge, where the west channel enters, its east side holds
+the commit control and the APB register file, where the east channel enters, and its center holds
+the copy engine's control. The two 256-bit buses run north to south through the center channels
+and the middle band.
 
 Keep-out
 ~~~~~~~~
 
 The thermal monitor takes a keep-out of 20 x 20 um at the north edge of the middle band, in the
 center of the spine. This is north of the die's center and below the north staging group, where
-the block is expected to run hottest. It takes no cells and no wires or straps below M8, and the
-256-bit buses pass it on both sides. The keep-out is wider than the 18.5 um channel between the
-staging columns, so it cannot sit in that channel without closing the copy paths there on every
-layer below M8. The bump above it feeds the monitor, so the core loses that bump.
+the block is expected to run hottest. It is a placement blockage and an obstruction on every
+routing and cut layer below M8, so it takes no cells and no wires or straps there, and the 256-bit
+buses pass it on both sides. The keep-out is wider than the 18 um channel between the staging
+columns, so it cannot sit in that channel without closing the copy paths there on every layer
+below M8.
 
 Pins
 ~~~~
@@ -840,30 +849,45 @@ Pins
    * - edge
      - interface
      - ports
+     - place
    * - west
      - access records, verdicts
      - ``access0_*``, ``access1_*``, ``verdict0_*``, ``verdict1_*``
+     - along the west channel
    * - north
      - link read requests and responses
      - ``link_req_*``, ``link_rsp_*``
+     - centered on the spine
    * - south
      - local writes, remap notices
      - ``local_wr_*``, ``remap_*``
+     - centered on the spine
    * - east
      - APB, test, clocks, resets
-     - ``apb_p*``, ``scan_*``, ``test_mode``, ``mbist_*``, ``clk_core``, ``pclk``, ``rst_core_n``,
-       ``presetn``
+     - ``apb_p*``, ``scan_*``, ``test_mode``, ``mbist_*``, ``clk_core``, ``pclk``,
+       ``rst_core_n``, ``presetn``
+     - along the east channel
+
+The top's pins are placed on M4 and M6 on the west and east edges and on M5 and M7 on the north
+and south edges. The partition's pins are on M4 and M6.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
-The partitions route on M1 to M6 and have their supply pins on M6. The top routes on M1 to M7,
-and M8 and M9 carry power. VDD and VSS bumps alternate at a pitch of 50 um over the whole die in a
-checkerboard, so the bumps of one rail are 100 um apart along a row, and the bumps are given to
-sign-off as the supply sources. A die of about 245 x 325 um has room for about 30 bumps, and the
-one over the keep-out feeds the monitor. Hot spots found in the IR analysis are cleared with
-added straps and vias and by spreading clock buffers, the grid stays as designed elsewhere, and
-timing must hold afterward.
+The partitions route on M2 to M6, with M1 for the cells, and the top on M2 to M7. M8 and M9 carry
+only power. The partition's grid has M1 and M2 rails along the rows and straps on M5 and M6 at a
+pitch of 5.4 um, and its supply pins are its M6 straps. The top's grid has the same rails and
+straps, straps on M7 at 10.8 um, and M8 and M9 straps 1.6 um wide at a pitch of 10 um over the
+whole die, the keep-out included. The top reaches each partition from M7 through its M6 pins, and
+each SRAM through its M4 supply pins from M5.
+
+VDD and VSS bumps of 16 um alternate at a pitch of 50 um over the whole die in a checkerboard, so
+the bumps of one rail are 100 um apart along a row. The bump grid is placed so that one bump lies
+over the keep-out. That bump feeds the monitor and is left out of the core's supply, and every
+other bump is given to sign-off as supply sources on the M9 straps below it. A die of about
+247 x 324 um holds about 30 bumps. Hot spots found in the IR analysis are cleared with added
+straps and vias and by spreading clock buffers, the grid stays as designed elsewhere, and timing
+must hold afterward.
 
 Clock tree
 ----------
@@ -911,13 +935,15 @@ their areas are those of the macros.
      - 28,300 um2
    * - shape
      - 78 x 156 um at 1:2
-     - spine 85 um wide
+     - spine 84.2 um wide for the area
 
 Utilization is cells and macros over the area that the level may place in. For a partition this
 is its core, and for the top it is the core less the partition footprints and the keep-out. With
-the outline above, the top may place in 85 x 322 um of spine and two channels of 78 x 10 um, less
-the keep-out of 400 um2, which is 28,530 um2 and puts the top at 51.5%. Utilization is measured on
-the scan netlist after tap insertion and before timing repair.
+the outline above, the top may place in 88.5 x 322 um of spine and two channels of 78 x 10 um,
+less the keep-out of 400 um2, which is 29,660 um2 and puts the top at 49.6%, below its target of
+52%, because the staging columns and not the area set the spine's width. Utilization is measured
+on the scan netlist after tap insertion and before timing repair, and the floorplan scripts size
+each outline from that netlist.
 
 The figures of the first synthesis replace this estimate, and the outline is frozen from them.
 

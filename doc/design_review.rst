@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and saw only the
+requirements and the plan. They worked concrete cases through it and reported only faults that
+they could show with a failing case. Every finding below changed the plan, and the Specification
+describes the design after the change. Bench runs are named by their ``+test`` plusarg, and a run
+with several cases is followed by the case that covers the finding.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The last credit of a page returns in the same cycle in which a store to a copied line is
+       looked up. The page commits at that edge, the store sets its redo bit too late, and the
+       line is committed stale while the store reaches only peer memory.
+     - The commit is evaluated on the redo bits after the stores of the same cycle, so such a
+       store holds the commit back.
+     - ``+test=review``, case R1, a store in every cycle from 4 before to 12 after the last
+       credit. Pipeline model ``model/pme_pipeline.m``, not yet run.
+   * - R2
+     - high
+     - A store gets ``peer``, or sees its line uncopied in the cycle the line is marked, and its
+       verdict leaves in the cycle in which the engine read reaches ``link_req``. The read can
+       pass the store at the endpoint, and no redo bit is set.
+     - A read reaches ``link_req`` at least 4 cycles after its line is marked, one cycle after
+       the verdict of any store looked up before the mark. The endpoint queues every access
+       released by a verdict ahead of engine reads presented in a later cycle.
+     - ``+test=review``, case R2, the threshold-crossing record a store and stores streaming
+       while pass 0 marks lines. Pipeline model, not yet run.
+   * - R3
+     - high
+     - A page takes a store on one line more often than a recopy takes. Its redo bit never
+       clears, the page never commits, and four such pages hold every staging slot.
+     - Redo passes are counted per migration, and past ``REDO_LIMIT`` the migration aborts and
+       frees its entry, slot and frame once nothing is outstanding.
+     - ``+test=abort``, case R3, a store-hot page at a redo limit of 1 aborts after two passes
+       and its frame returns to the pool tail. Message model ``model/pme_messages.m``, every entry
+       ends in a commit or an abort, not yet run.
+   * - R4
+     - high
+     - A store sets the redo bit of a line whose first read is still outstanding, and the re-read
+       is issued at once. Responses return out of order, so the older data can be written last.
+     - One read outstanding per line, an outstanding bitmap for the copying page, and responses
+       tagged by slot and line in any order.
+     - ``+test=review``, case R4, random response order and a store while the read of line 9 is
+       outstanding, which must be read again.
+   * - R5
+     - medium
+     - A load to a page that has just committed gets ``local`` while the MMU still maps the page
+       to peer memory, and the verdict carries no local address.
+     - ``local`` verdicts carry the 24-bit local frame.
+     - The scoreboard checks the frame of every ``local`` verdict in every run.
+   * - R6
+     - high
+     - A core reset clears the table but not the counter SRAMs. A way left migrating is never
+       used again, and after power-up the first lookup of a counter word reads unknown data.
+     - After every core reset the slices write invalid ways to every counter SRAM address, with
+       the access ports not ready until that is done.
+     - ``+test=resets``, core reset while a page copies, which is then copied again from line 0.
+       The scoreboard flags an unknown control output in every cycle of every run. A run from a
+       random start state, not yet run.
+   * - R7
+     - high
+     - Reads issued before a core reset return after it, and a new page in the same slot takes
+       the old page's line data.
+     - For a drain interval longer than the link's longest read latency after a core reset, no
+       reads are issued and every response is accepted and dropped.
+     - ``+test=drain``, reads answered 400 to 1,200 cycles late across a core reset, then a new
+       page in the same slot.
+   * - R8
+     - medium
+     - Registers behind a clock gate are reset only if their enable happens to be high during
+       the reset, so gated table state survives a core reset and is unknown after power-up.
+     - Every clock-gate wrapper opens its gate while its domain is in reset.
+     - ``+test=resets`` and ``+test=reset_crossing``, each reset alone and in every cycle of a
+       transfer between the clocks, with the scoreboard's check of unknown control outputs.
+   * - R9
+     - high
+     - The keep-out sat in the 18.5 um center channel between the staging columns and closed the
+       256-bit paths on every layer below M8. Staging columns against the partitions would also
+       have covered the partitions' pins.
+     - Spine in three bands: staging north and south, logic in a middle band where the
+       partitions' pins are grouped, and the keep-out at the north edge of the middle band with
+       the buses passing on both sides.
+     - The floorplan check ``scripts/check_floorplan.tcl``, the global-route congestion map and
+       the layout picture, not yet run.
+   * - R10
+     - medium
+     - Partition budgets of 45% on each side leave 118 ps for 35 ps of uncertainty, up to 100 ps
+       of skew and OCV, and a reference at the partition's clock pin hides its insertion delay.
+     - Partition input and output delays are 60% of the period, counted from the mean clock
+       arrival at its port registers.
+     - Flat timing across the hierarchy at SS and FF, not yet run.
+
+Findings on the migration protocol
+----------------------------------
+
+The migration protocol was reviewed again in the same way once it had been written out for the
+models. The six findings below changed the protocol as the Specification now states it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R11
+     - high
+     - The entry was freed a fixed time after the remap notice. A store translated before the
+       remap waits upstream longer than that, finds no entry, gets ``peer`` and is written to the
+       abandoned peer page.
+     - ``remap_ready`` means completion: the old translation is invalidated and every access
+       that used it has been accepted by the engine. The entry is freed a retire interval after
+       that.
+     - ``+test=review``, stores in the retire interval, with the bench's MMU raising
+       ``remap_ready`` only once no access to the page waits upstream. Message model, not yet
+       run.
+   * - R12
+     - high
+     - A returned credit was taken as proof that the local write is visible. A credit that only
+       means buffer space lets a later local load read old data, and untagged credits returned
+       out of order are matched to the wrong writes.
+     - A credit returns only when its write is visible to every later local access, and credits
+       return in write order.
+     - ``+test=review`` and ``+test=drain``, late credits of 150 to 300 cycles, with the bench's
+       local memory returning credits in write order and the scoreboard checking at every remap
+       notice that the frame holds the newest data of every line.
+   * - R13
+     - high
+     - A core reset after a commit cleared the table and the pending notice, the only record that
+       the page lives in its frame. Stores already sent to local memory are lost, because later
+       loads get ``peer`` and read stale data.
+     - Committed entries and their unsent notices are kept through a core reset alone and
+       cleared only when both resets are asserted. Notices resume and retire intervals restart
+       before accesses are accepted.
+     - ``+test=resets``, committed entries across a core reset alone, with one entry retiring
+       and one notice held by the MMU, then both resets together.
+   * - R14
+     - high
+     - An abort freed the frame while local writes to it were still uncredited. A later page
+       takes the frame and a stale write overwrites it, or a late credit is counted for the next
+       page.
+     - An abort frees entry, slot and frame only when no read is outstanding and every staged
+       or issued local write has been credited.
+     - ``+test=abort``, an abort while local writes wait 300 cycles for credits, and a second
+       page that takes the same frame.
+   * - R15
+     - high
+     - Local-write credits from before a core reset arrive after it. The counter restarts at 16
+       and overruns, or an old credit is taken as the completion of a new page's line.
+     - The drain interval also covers the longest credit latency, credits are ignored during
+       it, and the engine starts with 16 credits after it.
+     - ``+test=drain``, credits 300 to 900 cycles late across a core reset, with the bench
+       failing if a credit from before the reset is still owed at the end of the drain.
+   * - R16
+     - medium
+     - With whole lines interleaved between a slot's two SRAMs, some response orders miss the
+       128-cycle copy. If the even lines return first, one SRAM is written in every cycle and
+       the reads wait, and the page takes about 192 cycles.
+     - The two beats of each line are interleaved between the slot's two SRAMs, so consecutive
+       writes alternate SRAMs for any line order and reads use the other one.
+     - ``+test=copy``, a page with responses in order and a page with the even lines first, at
+       full response rate.
