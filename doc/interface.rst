@@ -494,14 +494,11 @@ table says that the order is free, a testbench must accept every outcome that th
        with its next record.
    * - a record and a decay step on one set
      - The order is free.
-   * - a store whose lookup is in the cycle in which its line is marked copied
+   * - a store whose lookup is in the cycle in which a read or a re-read of its line is issued
      - The store sees the line uncopied and sets no redo bit. Its verdict is on the ports at least
-       one cycle before the line's read is presented on ``link_req``, so under the endpoint's
-       ordering rule the read returns the stored data. A store looked up in any later cycle sets
-       the redo bit.
-   * - a store whose lookup is in the cycle in which its line's re-read is issued
-     - The store finds the line copied and sets the redo bit again after the re-read has cleared
-       it, so the line is read once more in the next pass.
+       one cycle before the read is presented on ``link_req``, so under the endpoint's ordering
+       rule the read returns the stored data. A store looked up in a later cycle, up to the
+       commit, sets the redo bit unless the line is already waiting for a re-read.
    * - a lookup in the cycle in which its page commits
      - The lookup gets ``peer_tracked``, and lookups from the next cycle on get ``local``. A store
        in that cycle finds its line copied, sets the redo bit and so prevents the commit, so only

@@ -493,8 +493,9 @@ Copy passes
 ~~~~~~~~~~~
 
 Pass 0 reads all 64 lines in order. A line is marked copied and outstanding at the edge at which
-the slice registers its read request toward the copy engine. In pass 0 a line counts as copied
-once its read has been issued, and in every later pass all lines count as copied. A store whose
+the slice registers its read request toward the copy engine. A line counts as copied unless it
+is still pending in the current pass. A line that is pending in a later pass already has its redo
+bit set, so a store to it needs to mark nothing. A store whose
 stage-3 lookup finds its line copied sets the line's redo bit, also while the line's read is
 still outstanding. A line stops being outstanding when the copy engine reports it done, which it
 does only after both beats of the line have been written to local memory and both credits have
@@ -503,8 +504,10 @@ returned.
 A pass ends when nothing is pending or outstanding. If no redo bit is set at that point, counting
 the stores of the same cycle, the page commits. Otherwise the pass count increments. If it now
 exceeds ``REDO_LIMIT`` the migration aborts, and else the next pass reads exactly the lines whose
-redo bit is set, clearing each redo bit as its re-read is issued. A store in that same cycle sets
-the bit again. A line is therefore never read twice at once, and a re-read starts only after the
+redo bit is set, clearing each redo bit as its re-read is issued. A store looked up in the cycle
+in which a re-read is issued sees the line still pending, like a store in the cycle of the
+line's first read, and its verdict leaves ahead of the re-read. A line is therefore never read
+twice at once, and a re-read starts only after the
 earlier data of the line has been written and credited, so a late response can never overwrite
 newer data in staging or in local memory.
 
@@ -553,7 +556,8 @@ Ordering against the endpoint
 
 The endpoint queues every access released by a ``peer`` or ``peer_tracked`` verdict ahead of any
 engine read presented on ``link_req`` in a later cycle. A store looked up in the cycle that ends
-at edge *m*, in which its line is marked, sees the line uncopied and sets no redo bit. Its verdict
+at edge *m*, in which its line is marked for a read or a re-read, sees the line uncopied and sets
+no redo bit. Its verdict
 leaves at edge *m* + 3. The read request passes the copy engine's input register, its request
 queue, its issue register and its output queue, and reaches ``link_req`` at edge *m* + 4 at the
 earliest, so it is queued behind the store and returns the stored data. A store looked up in any
@@ -566,9 +570,10 @@ The copy engine keeps a queue of four requests for each slot, as deep as the sli
 credits, and returns a credit when a request leaves its queue. One request a cycle is taken from
 the slots in round-robin order. A link read carries the tag ``{slot, line}``, and its response
 returns as beat 0 and then beat 1 in consecutive transfers, with lines in any order. A beat is
-written into staging only if its line is outstanding and the drain interval is over, and any
-other beat is accepted and dropped. The line stops being outstanding in the copy engine with its
-beat 1.
+written into staging only if its line is outstanding, and any other beat is accepted and
+dropped. The line stops being outstanding in the copy engine one cycle after its beat 1 is
+written. A core reset clears the outstanding lines and no read is issued during the drain
+interval, so every beat that arrives during the drain is dropped.
 
 Slot *s* has two ``fakeram7_64x256`` SRAMs, macro 2\ *s* and macro 2\ *s* + 1. Beat 0 of every
 line is written into the first at the line's address and beat 1 into the second, so consecutive
