@@ -330,12 +330,12 @@ The verdict is therefore on the ports six cycles after acceptance, one cycle ins
 specification's limit of seven. The registers at edges 1, 2, 4 and 5 are those that the partition
 boundary puts on both sides of each crossing, and the registers at edges 0 and 6 keep the wire
 between the west edge and the middle band out of the logic cycles. Stage 3, the cycle that ends at
-edge 3, is the only cycle of logic in the slice. Both lanes compare their set and tag with every
-entry and select the line's copied bit of the copying page. The frame of a ``local`` verdict is
-selected in the following cycle from the entry that matched, which is safe because an entry's
-frame is loaded only when the entry starts to copy, at least two cycles after it was freed. Every
-change of the table is registered at edge 3 of the cycle that makes it, so a lookup sees every
-change made in an earlier cycle and none made in its own cycle.
+edge 3, is the only cycle of the verdict path's logic in the slice. Both lanes compare their set
+and tag with every entry and select the line's copied bit of the copying page. The frame of a
+``local`` verdict is selected in the following cycle from the entry that matched, which is safe
+because an entry's frame is loaded only when the entry starts to copy, at least two cycles after it
+was freed. Every change of the table is registered at the end of the cycle that makes it, so a
+lookup sees every change made in an earlier cycle and none made in its own cycle.
 
 Counting
 --------
@@ -418,13 +418,13 @@ operation goes through these stages.
    * - 4
      - SRAM write
 
-A select waits if an operation was selected one or three cycles earlier. Three cycles would put
-its read on the other's write, and one cycle would leave it no source to forward from. An operation selected two cycles
-after another on the same set reads the SRAM one cycle before that one's write, so it takes the
-word from the write data register instead of the SRAM output. The counter loop is therefore a
-path from register to register, from the write data register through the forwarding multiplexer,
-the tag compare and the increment back into it. It is the block's critical loop and the main
-user of SLVT cells.
+A select waits if an operation was selected one or three cycles earlier. Three cycles would put its
+read on the other's write, and one cycle would leave it no source to forward from. An operation
+selected two cycles after another on the same set reads the SRAM one cycle before that one's write,
+so it takes the word from the write data register instead of the SRAM output. The counter loop is
+therefore a path from register to register, from the write data register through the forwarding
+multiplexer, the tag compare and the increment back into it. It is the block's critical loop and
+the main user of SLVT cells.
 
 Threshold and allocation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -650,8 +650,8 @@ one. Every flip-flop is reset synchronously, so each clock must run while its re
 Resets
 ~~~~~~
 
-Both resets enter as asynchronous active-low ports, because no ASAP7 scan flop has an
-asynchronous reset, and every flip-flop is reset synchronously. The core reset passes a two-flop
+Both resets enter as asynchronous active-low ports, and inside they are synchronous, because no
+ASAP7 scan flop has an asynchronous reset. The core reset passes a two-flop
 synchronizer, one pipeline register and one register for each unit, and the slices register it
 once more on their side of the boundary. The APB reset passes a two-flop synchronizer and one
 pipeline register. Every clock-gate wrapper opens its gate while its domain is in reset, so gated
@@ -680,8 +680,8 @@ before the drain ends, but no copy can start during the drain.
 
 After a core reset the ``pclk`` side sees the reset end through its synchronizer and sends the
 whole configuration again in one handshake. Even after a handshake that the reset interrupted
-this ends within about 100 ns, well inside the counter clear (301 ns). The first record accepted after the reset is therefore counted with the
-programmed configuration.
+this ends within about 100 ns, well inside the counter clear (301 ns), so the first record
+accepted after the reset is counted with the programmed configuration.
 
 An APB reset alone returns the configuration registers to their reset values and sends them to
 the core logic again. The core logic, the BIST, the frame pool and the statistics carry on. The
