@@ -277,7 +277,9 @@ Register interface
 ------------------
 
 The APB slave is synchronous to ``pclk``. ``apb_pready`` may be held low to extend a transfer,
-and it is low while the ``pclk`` logic is in reset, so that no transfer completes then.
+and it is low while the ``pclk`` logic is in reset, so that no transfer completes then. The
+``pclk`` logic leaves reset up to 5 ``pclk`` cycles after ``presetn`` rises, and a transfer must
+not start its setup phase before then, because the slave would not answer it.
 
 .. list-table::
    :header-rows: 1
