@@ -109,7 +109,6 @@ module apb_regs
   logic [3:0] index;
   logic mapped;
   logic local_register;
-  logic core_register;
   logic read_only;
   logic setup_phase;
   logic access_phase;
@@ -117,7 +116,6 @@ module apb_regs
   assign index = apb_paddr[5:2];
   assign mapped = (apb_paddr[1:0] == 2'b00) && (apb_paddr[7:6] == 2'b00) && (index <= INDEX_STATUS);
   assign local_register = (index < 4'(LOCAL_REGISTERS)) || (index == INDEX_STATUS);
-  assign core_register = !local_register;
   assign read_only = (index == INDEX_POOL_COUNT) || (index == INDEX_COMMIT_COUNT)
                   || (index == INDEX_ABORT_COUNT) || (index == INDEX_BIST_FAIL)
                   || (index == INDEX_STATUS);
@@ -266,7 +264,7 @@ module apb_regs
       case (state)
         STATE_IDLE: begin
           if (setup_phase) begin
-            if (!mapped || (apb_pwrite && read_only) || (core_register && core_reset_sync)) begin
+            if (!mapped || (apb_pwrite && read_only)) begin
               pready_q <= 1'b1;
               pslverr_q <= 1'b1;
             end else if (local_register) begin
@@ -288,17 +286,17 @@ module apb_regs
           end
         end
         default: begin
-          if (access_acknowledge_sync) begin
+          if (core_reset_sync) begin
+            state <= STATE_IDLE;
+            access_request <= 1'b0;
+            pready_q <= 1'b1;
+            pslverr_q <= 1'b1;
+          end else if (access_acknowledge_sync) begin
             state <= STATE_IDLE;
             access_request <= 1'b0;
             pready_q <= 1'b1;
             pslverr_q <= response_error;
             prdata_q <= response_data;
-          end else if (core_reset_sync) begin
-            state <= STATE_IDLE;
-            access_request <= 1'b0;
-            pready_q <= 1'b1;
-            pslverr_q <= 1'b1;
           end
         end
       endcase

@@ -112,9 +112,8 @@ module core_registers
     end
   end
 
-  // core-side registers; a request still high from before a core reset is not
-  // served, because the APB side has already completed it with an error
-  logic armed;
+  // core-side registers; the minimum core reset is long enough for the APB side to
+  // see it and drop its request, so no request from before a reset is served after it
   logic access_start;
   logic waiting_push;
   logic respond;
@@ -122,7 +121,7 @@ module core_registers
   logic respond_error;
   logic [31:0] read_data;
 
-  assign access_start = access_request_sync & armed & ~access_acknowledge & ~waiting_push;
+  assign access_start = access_request_sync & ~access_acknowledge & ~waiting_push;
 
   always_comb begin
     case (access_index)
@@ -157,15 +156,11 @@ module core_registers
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      armed <= 1'b0;
       access_acknowledge <= 1'b0;
       waiting_push <= 1'b0;
       push_request <= 1'b0;
       bist_start <= 1'b0;
     end else begin
-      if (!access_request_sync) begin
-        armed <= 1'b1;
-      end
       if (respond) begin
         access_acknowledge <= 1'b1;
       end else if (!access_request_sync) begin
