@@ -1,7 +1,7 @@
 package pme_pkg;
 
   // sizing
-  localparam int MIG_ENTRIES = 4;
+  localparam int MIG_ENTRIES = 8;
   localparam int SLICES = 4;
   localparam int LANES = 2;
 
