@@ -74,7 +74,7 @@ if {$pme_mode eq "shift"} {
   set west_budget 590
   set north_budget 530
   set south_budget 470
-  set test_budget [expr {$core_period / 2}]
+  set test_budget [expr {$core_period / 5}]
 }
 
 # west: access records and verdicts
@@ -89,7 +89,8 @@ port_budget $core_clock $south_budget {local_* remap_*}
 # east: apb
 port_budget $apb_clock 3500 {apb_*}
 
-# east: bist status and scan chains, the last chain on pclk and all others on clk_core
+# east: bist status and scan chains, the last chain on pclk and all others on clk_core. The tester reads
+# these at the shift clock or once the bist has ended, so at the core clock they take a fifth of it outside.
 set core_test_ports {mbist_done mbist_fail}
 for {set chain 0} {$chain < 20} {incr chain} {
   lappend core_test_ports scan_in[$chain] scan_out[$chain]
@@ -97,9 +98,10 @@ for {set chain 0} {$chain < 20} {incr chain} {
 port_budget $core_clock $test_budget $core_test_ports
 port_budget $apb_clock 3500 {scan_in[20] scan_out[20]}
 
-# east: test controls, only where no case analysis holds them
+# east: test controls, only where no case analysis holds them. They switch in shift alone, on the 10 ns
+# shift clock, so they get the whole core period here and keep their hold check for the repair.
 if {$pme_mode eq "layout"} {
-  port_budget $core_clock $test_budget {scan_en test_mode}
+  port_budget $core_clock 0 {scan_en test_mode}
 }
 
 # crossings

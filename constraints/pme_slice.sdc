@@ -53,9 +53,6 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set boundary_budget [expr {0.6 * $core_period}]
 set controls {clk_core scan_en test_mode}
-if {$pme_mode eq "layout"} {
-  set controls {clk_core}
-}
 set inputs {}
 foreach port [all_inputs] {
   if {[get_name $port] ni $controls} {
@@ -66,3 +63,9 @@ set_input_delay {*}$core_clock -max $boundary_budget $inputs
 set_input_delay {*}$core_clock -min 0 $inputs
 set_output_delay {*}$core_clock -max $boundary_budget [all_outputs]
 set_output_delay {*}$core_clock -min 0 [all_outputs]
+
+# test controls, only where no case analysis holds them. They switch in shift alone, on the 10 ns shift
+# clock, so they get the whole core period here and keep their hold check for the repair.
+if {$pme_mode eq "layout"} {
+  set_input_delay {*}$core_clock 0 [get_ports {scan_en test_mode}]
+}
