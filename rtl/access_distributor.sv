@@ -37,7 +37,7 @@ module access_distributor
   logic [LANES-1:0][REQ_TAG_W-1:0] input_tag;
   logic [LANES-1:0][INDEX_W-1:0] hash;
 
-  // edge 0: input registers at the west channel
+  // edge 0 input registers at the west channel
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -66,7 +66,7 @@ module access_distributor
     end
   end
 
-  // edge 1: hash and slice select, broadcast to every slice
+  // edge 1 hash and slice select, broadcast to every slice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_valid <= '0;

@@ -54,8 +54,9 @@ module apb_regs
     STATE_WAIT_ACK
   } state_t;
 
-  // core signals; these synchronizers have no reset, so that right after an APB
-  // reset they already show the core's true state and acknowledges
+  // core status and acknowledges
+  // these synchronizers have no reset, so that right after an apb reset they already
+  // show the core's true state
   logic config_acknowledge_sync;
   logic access_acknowledge_sync;
   logic core_reset_sync;
@@ -193,9 +194,9 @@ module apb_regs
     end
   end
 
-  // configuration crossing, four-phase; the bus is loaded only while the handshake
-  // is idle, and it has no reset and no clock gate, so a reset of either domain
-  // never changes it while the core side may sample it
+  // configuration crossing, four-phase
+  // the bus is loaded only while the handshake is idle and has neither reset nor clock
+  // gate, so a reset of either domain never changes it while the core may sample it
   logic config_dirty;
   logic config_send;
   logic core_reset_previous;

@@ -115,8 +115,8 @@ module copy_engine
     request_line <= rd_line;
   end
 
-  // page and frame of each slot, taken straight from the slice; a slot holds one
-  // page until all its lines are done
+  // page and frame of each slot, taken straight from the slice pins
+  // a slot holds one page until all its lines are done, so one register per slot is enough
   logic [SLICES-1:0] slot_clk;
   logic [SLICES-1:0][PAGE_W-1:0] slot_page;
   logic [SLICES-1:0][FRAME_W-1:0] slot_frame;
@@ -246,8 +246,7 @@ module copy_engine
     end
   end
 
-  // link request output queue; only its head drives the ports, so link_req_ready
-  // reaches no arbitration logic
+  // link request output queue, whose head drives the ports
   logic [1:0][PAGE_W-1:0] output_page;
   logic [1:0][LINE_W-1:0] output_line;
   logic [1:0][1:0] output_slot;
@@ -269,7 +268,8 @@ module copy_engine
     end
   end
 
-  // head and second entry for either value of link_req_ready, so that it only selects
+  // both entries for either value of link_req_ready, which then only selects and
+  // reaches no arbitration logic
   logic [PAGE_W-1:0] issue_page;
   logic [1:0][PAGE_W-1:0] pop_page;
   logic [1:0][LINE_W-1:0] pop_line;
@@ -356,9 +356,9 @@ module copy_engine
   assign response_slot = response_tag[LINK_TAG_W-1:LINE_W];
   assign response_line = response_tag[LINE_W-1:0];
 
-  // outstanding lines, from issue until the second beat is staged; a second beat
-  // clears and stages its line one cycle after its write, which keeps the
-  // outstanding lookup off the bitmap registers
+  // outstanding and staged lines
+  // a second beat clears and stages its line one cycle after its write, which keeps
+  // the outstanding lookup off the bitmap registers
   logic [SLICES-1:0][LINES-1:0] outstanding;
   logic [SLICES-1:0][LINES-1:0] staged;
   logic [SLICES-1:0][LINES-1:0] staged_clear;
@@ -411,8 +411,8 @@ module copy_engine
   assign stage_write_line = response_line;
   assign stage_write_data = response_data;
 
-  // pick a staged line, lowest line of a slot first and slots in round robin, into
-  // the next register whenever it is empty, so that no read decision reaches the bitmap
+  // staged line picker, lowest line of a slot first and slots in round robin
+  // it fills the next register whenever that is empty, so no read decision reaches the bitmap
   logic [SLICES-1:0] candidate_valid;
   logic [SLICES-1:0][LINE_W-1:0] candidate_line;
   logic [1:0] last_pick;
@@ -630,13 +630,13 @@ module copy_engine
   end
 
   // protocol invariants
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(grant && outstanding[grant_slot][grant_line]));
   for (genvar slot = 0; slot < SLICES; slot++) begin : g_queue_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(request_valid[slot] && queue_count[slot] == QUEUE_COUNT_W'(RD_CREDITS) && !queue_pop[slot]));
   end
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(written_push && written_count == WRITTEN_COUNT_W'(WRITTEN_DEPTH)));
 
 endmodule

@@ -51,8 +51,8 @@ module core_registers
   localparam logic [3:0] INDEX_BIST_FAIL = 4'd10;
   localparam int POOL_COUNT_W = $clog2(POOL_DEPTH + 1);
 
-  // pclk requests; no reset, so that the first value seen after a core reset is the
-  // real level of the request
+  // requests from the pclk side
+  // no reset, so that the first value seen after a core reset is the real request level
   logic config_request_sync;
   logic access_request_sync;
 
@@ -112,8 +112,9 @@ module core_registers
     end
   end
 
-  // core-side registers; the minimum core reset is long enough for the APB side to
-  // see it and drop its request, so no request from before a reset is served after it
+  // core-side registers
+  // the minimum core reset is long enough for the apb side to see it and drop its
+  // request, so no request from before a reset is served after it
   logic access_start;
   logic waiting_push;
   logic respond;
@@ -177,8 +178,8 @@ module core_registers
     end
   end
 
-  // the response has no reset and no clock gate, so that a core reset never changes
-  // it while the APB side may sample it
+  // the response has neither reset nor clock gate, so that a core reset never changes
+  // it while the apb side may sample it
   always_ff @(posedge clk) begin
     if (rst_n && respond) begin
       response_data <= respond_data;

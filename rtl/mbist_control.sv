@@ -28,7 +28,8 @@ module mbist_control
   localparam int SETTLE_CYCLES = 7;
   localparam int SETTLE_W = $clog2(SETTLE_CYCLES + 1);
 
-  // start pin; a pin already high when the reset ends is no rising edge
+  // start pin
+  // a pin already high when the reset ends gives no rising edge
   logic pin_sync;
   logic pin_previous;
   logic start_event;

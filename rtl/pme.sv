@@ -78,7 +78,7 @@ module pme
 
   assign test_enable = scan_en | test_mode;
 
-  // core reset: synchronizer, then a pipeline stage and one register per unit
+  // core reset synchronizer and pipeline
   logic core_rst_sync_n;
   logic core_rst_stage_n;
   logic apb_reset_seen;
@@ -257,25 +257,25 @@ module pme
   logic [LANES-1:0][FRAME_W-1:0] verdict_frame;
 
   access_distributor u_access_distributor (
-    .clk         (clk_core),
-    .rst_n       (distributor_rst_n),
-    .access_valid({access1_valid, access0_valid}),
-    .access_page ({access1_page, access0_page}),
-    .access_line ({access1_line, access0_line}),
-    .access_store({access1_store, access0_store}),
-    .access_tag  ({access1_tag, access0_tag}),
-    .access_ready(access_ready),
-    .slice_ready (slice_ready),
-    .hold        (bist_busy),
-    .slice_valid (slice_access_valid),
-    .lane_set    (lane_set),
+    .clk          (clk_core),
+    .rst_n        (distributor_rst_n),
+    .access_valid ({access1_valid, access0_valid}),
+    .access_page  ({access1_page, access0_page}),
+    .access_line  ({access1_line, access0_line}),
+    .access_store ({access1_store, access0_store}),
+    .access_tag   ({access1_tag, access0_tag}),
+    .access_ready (access_ready),
+    .slice_ready  (slice_ready),
+    .hold         (bist_busy),
+    .slice_valid  (slice_access_valid),
+    .lane_set     (lane_set),
     .lane_page_tag(lane_page_tag),
-    .lane_line   (lane_line),
-    .lane_store  (lane_store),
-    .lane_valid  (lane_valid),
-    .lane_slice  (lane_slice),
-    .lane_tag    (lane_tag),
-    .clearing    (counters_clearing)
+    .lane_line    (lane_line),
+    .lane_store   (lane_store),
+    .lane_valid   (lane_valid),
+    .lane_slice   (lane_slice),
+    .lane_tag     (lane_tag),
+    .clearing     (counters_clearing)
   );
 
   assign access0_ready = access_ready;

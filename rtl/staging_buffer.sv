@@ -26,8 +26,8 @@ module staging_buffer
   output logic [2*SLICES-1:0] bist_all_ones
 );
 
-  // macro 2s holds beat 0 and macro 2s+1 beat 1 of slot s; macros 0 to 3 form the
-  // north band and 4 to 7 the south band
+  // macro 2s holds beat 0 and macro 2s+1 beat 1 of slot s, and macros 0 to 3 form
+  // the north band and 4 to 7 the south band
   localparam int MACROS = 2 * SLICES;
   localparam int BAND_MACROS = MACROS / 2;
 
@@ -66,8 +66,8 @@ module staging_buffer
     end
   end
 
-  // write data, one register per band; a band writes one macro a cycle, and the bist
-  // writes the same solid background to all of them
+  // write data, one register per band
+  // a band writes one macro a cycle, and the bist writes the same solid background to all
   assign wd_next = bist_select ? {BEAT_W{bist_data}} : write_data;
 
   for (genvar band = 0; band < 2; band++) begin : g_band
@@ -156,7 +156,7 @@ module staging_buffer
   assign read_data = read_band ? south_data : north_data;
 
   // the copy engine never reads the macro that it writes in the same cycle
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(write && read && write_index == read_index));
 
 endmodule

@@ -28,8 +28,9 @@ module staging_sram
   logic we_q;
   logic [LINE_W-1:0] addr_q;
 
-  // bist multiplexers; the write data arrives registered, with its own multiplexer,
-  // from the register that the four macros of a band share
+  // bist multiplexers
+  // the write data comes registered, with its own multiplexer, from the register that
+  // the four macros of a band share
   assign ce_next = bist_select ? bist_ce : func_ce;
   assign we_next = bist_select ? bist_we : func_we;
   assign addr_next = bist_select ? bist_addr : func_addr;

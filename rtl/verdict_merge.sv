@@ -51,7 +51,8 @@ module verdict_merge
     carry_tag <= {carry_tag[CARRY_STAGES-2:0], lane_tag};
   end
 
-  // edge 5: lane merge; payloads are zero without a verdict, so they need no reset
+  // edge 5 lane merge
+  // payloads are zero without a verdict, so they need no reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_valid <= '0;
@@ -74,7 +75,7 @@ module verdict_merge
     end
   end
 
-  // edge 6: verdict output registers
+  // edge 6 verdict output registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       verdict_valid <= '0;
