@@ -102,8 +102,8 @@ module bank_queue
   assign {head_addr, head_tag} = head_entry;
   assign room = (count <= ROOM_LIMIT);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (count + OCCUPANCY_W'(push0) + OCCUPANCY_W'(push1)) <= OCCUPANCY_W'(QUEUE_DEPTH));
 
 endmodule

@@ -292,7 +292,7 @@ module counter_bank
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(compute_valid && select));
-  assert property (@(posedge clk) disable iff (!rst_n) !compute_valid || ((way_match & (way_match - 1'b1)) == '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(compute_valid && select));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !compute_valid || ((way_match & (way_match - 1'b1)) == '0));
 
 endmodule

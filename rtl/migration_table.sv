@@ -616,12 +616,12 @@ module migration_table
 
   assign update_loaded = (update_load[0] ? update_pick[0] : '0) | (update_load[1] ? update_pick[1] : '0);
 
-  assert property (@(posedge clk) disable iff (!rst_n) (slot_mask & (slot_mask - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !held_valid || alloc_valid == 2'b00);
-  assert property (@(posedge clk) disable iff (!rst_n) !next_valid || copying);
-  assert property (@(posedge clk) disable iff (!rst_n) !copying || pass == '0 || (pending & ~redo) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !issue || !outstanding[next_line]);
-  assert property (@(posedge clk) disable iff (!rst_n) !line_done || outstanding[line_done_line]);
-  assert property (@(posedge clk) disable iff (!rst_n) !frame_grant || frame_pending);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (slot_mask & (slot_mask - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !held_valid || alloc_valid == 2'b00);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !next_valid || copying);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !copying || pass == '0 || (pending & ~redo) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !issue || !outstanding[next_line]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !line_done || outstanding[line_done_line]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !frame_grant || frame_pending);
 
 endmodule
