@@ -1,0 +1,87 @@
+{
+ "top": "pme_slice",
+ "files": [
+  "rtl/pme_pkg.sv",
+  "rtl/clock_gate.sv",
+  "rtl/sync_2ff.sv",
+  "rtl/reset_sync.sv",
+  "rtl/counter_sram.sv",
+  "rtl/bank_queue.sv",
+  "rtl/counter_bank.sv",
+  "rtl/decay_sweep.sv",
+  "rtl/migration_table.sv",
+  "rtl/mbist_slice.sv",
+  "rtl/pme_slice.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 1.176,
+   "target_ns": 1.176
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "pme_tb",
+  "files": [
+   "rtl/access_distributor.sv",
+   "rtl/verdict_merge.sv",
+   "rtl/staging_sram.sv",
+   "rtl/staging_buffer.sv",
+   "rtl/copy_engine.sv",
+   "rtl/commit_control.sv",
+   "rtl/apb_regs.sv",
+   "rtl/core_registers.sv",
+   "rtl/mbist_control.sv",
+   "rtl/mbist_staging.sv",
+   "rtl/pme.sv",
+   "tb/pme_ref_pkg.sv",
+   "tb/pme_bench_pkg.sv",
+   "tb/pme_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "instance": "dut.u_slice0",
+  "plusargs": [
+   "+test=throughput",
+   "+test=latency",
+   "+test=copy",
+   "+test=virus",
+   "+test=resets",
+   "+test=reset_crossing",
+   "+test=drain",
+   "+test=bist",
+   "+test=bist_fault",
+   "+test=review",
+   "+test=abort",
+   "+test=pool"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "tb/pme_ref_pkg.sv",
+ "macros": [
+  "fakeram_256x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/pme_slice/config.tcl",
+  "sdc": [
+   "constraints/pme_slice_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
