@@ -194,7 +194,7 @@ larger load needs a buffer outside the engine.
    * - ``scan_*``, ``mbist_done``, ``mbist_fail``
      - east
      - ``clk_core``, chain 20 on ``pclk``
-     - half a period, 3.5 ns in shift
+     - 235 ps, 3.5 ns for chain 20 and in shift
    * - ``rst_core_n``, ``presetn``, ``mbist_start``
      - east
      - asynchronous

@@ -14,9 +14,9 @@ distributor, the copy datapath with its staging SRAMs, the commit control and th
 The partition ``pme_slice`` holds the counters and the migration table of one quarter of the
 pages. It is hardened once and placed four times, as ``u_slice0`` to ``u_slice3``. About 111,000
 cells are placed, 39,000 of them unique, with 24 SRAM macros. The parameter that moves the size
-most is ``MIG_ENTRIES``, the number of migration-table entries in a slice. It is 4, and the design
-accepts 2 to 8. With four entries, 16 pages can be in flight, and four of them can be copying at
-a time.
+most is ``MIG_ENTRIES``, the number of migration-table entries in a slice. The design accepts 2
+to 8, and it is set to 8, the value that brings the partition nearest its planned size (section
+Area). With eight entries, 32 pages can be in flight, and four of them can be copying at a time.
 
 Ports, registers and the behaviour seen at the ports are specified in the Interface document.
 This specification describes how the design produces that behaviour and how it is built.
@@ -697,25 +697,26 @@ synchronizer may see each edge of the reset one cycle late, and the pipeline del
 alike. Units at different depths of the pipeline are in reset together for all but the
 difference of their depths, which is one cycle between the top's units and the slices.
 
-Neither reset has to drain a handshake. Both sides of each crossing sample the other clock's
-request or acknowledge through synchronizers that have no reset. The ``pclk`` side starts a
-request only when the acknowledge of the last one reads low. The core side, once reset, serves
-no register transfer whose request was already high before its reset, and taking the
-configuration twice is harmless, because its bus is held while its handshake is busy. A reset of
-either domain therefore cannot make an old acknowledge count for a new request, whatever its
-length.
+The core reset must clear the handshake of the core-side registers. The ``pclk`` side learns of the
+reset from a register at the end of the core reset pipeline (``core_in_reset``), through a two-flop
+synchronizer that passes it at the third ``pclk`` edge after it rises at the latest, 30 ns. At the
+next edge, at most 40 ns after ``core_in_reset`` rises, the ``pclk`` side ends a transfer that
+waits for its acknowledge with ``apb_pslverr`` and withdraws its request. The withdrawn request
+takes up to three ``clk_core`` cycles (3.5 ns) to pass the core side's synchronizer, and it must
+arrive while the core-side registers are still in reset, because once out of reset they would serve
+a request that is still high. ``core_in_reset`` and the core-side registers sit at the same depth
+of the reset pipeline, so the reset must last at least 43.5 ns at the port, and one cycle more for
+its synchronizer, which is 38 ``clk_core`` cycles. The specification's minimum of 64 cycles (75.3
+ns) leaves 31.8 ns, three ``pclk`` periods, of margin. The counter clear and the drain interval
+follow the reset and do not add to its length.
 
-The core reset must be seen by the ``pclk`` side, which ends a transfer to a core-side register
-that is waiting for its acknowledge with ``apb_pslverr``. Without that, the transfer would never
-complete, because the core side does not serve the request that was high across its reset. The
-``pclk`` side samples a register at the end of the core reset pipeline (``core_in_reset``), which
-is high for at least *N* - 1 core cycles, and its synchronizer sees the level for certain if it
-lasts two ``pclk`` periods (20 ns). That needs *N* of at least 19. The specification's minimum of
-64 cycles (75.3 ns) spans seven ``pclk`` periods, so at least six ``pclk`` edges sample the reset
-cleanly. The counter clear and the drain interval follow the reset and do not add to its
-length.
+The APB reset needs no such time. The ``pclk`` side samples both acknowledges through
+synchronizers that have no reset, and it starts a request only when the acknowledge of the last
+one reads low, so an acknowledge from before the reset can never complete a new request. Taking
+the configuration twice after a core reset is harmless too, because its bus is held while its
+handshake is busy.
 
-The APB reset must be seen by its own synchronizer for certain, which also takes two ``pclk``
+The APB reset must be seen for certain by its own synchronizer, which takes two ``pclk``
 periods, and by the core logic's synchronizer of ``presetn`` when the committed entries are to be
 cleared, which takes three core cycles. The specification's minimum of 8 ``pclk`` cycles (80 ns)
 is four times the longer of the two. To clear committed entries the two resets must overlap, and
@@ -951,6 +952,9 @@ on the scan netlist after tap insertion and before timing repair, and the floorp
 each outline from that netlist.
 
 The figures of the first synthesis replace this estimate, and the outline is frozen from them.
+The first synthesis of the partition gave 11,693 cells at two table entries, 12,745 at four and
+14,569 at eight, which is why ``MIG_ENTRIES`` is 8. No run record of that synthesis has been
+written yet, and the figures below are filled in from the record when it exists.
 
 .. list-table::
    :header-rows: 1
@@ -960,7 +964,7 @@ The figures of the first synthesis replace this estimate, and the outline is fro
      - partition
      - top
    * - cells
-     - not yet measured
+     - 14,569, run record not yet written
      - not yet measured
    * - cell area
      - not yet measured
@@ -1002,10 +1006,11 @@ uncertainty is 8 ps, and every port has a minimum external delay of 0.
      - 6.5 ns
      - 6.465 ns
 
-The scan ports and the BIST status outputs have half a core period on each side in ``func`` and
-``mbist``, and the scan chain of the ``pclk`` domain is timed on ``pclk``. In ``shift`` mode every
-port has 3.5 ns of external delay in the 10 ns period. The access and verdict ports have the least
-room and the longest wire from the middle band, which is why their registers sit in the west
+The scan ports and the BIST status outputs have a fifth of the core period (235 ps) outside the
+engine in ``func`` and ``mbist``, because the tester reads them at the shift clock or after the
+BIST has ended, and the scan chain of the ``pclk`` domain is timed on ``pclk``. In ``shift`` mode
+every port has 3.5 ns of external delay in the 10 ns period. The access and verdict ports have the
+least room and the longest wire from the middle band, which is why their registers sit in the west
 channel close to the edge.
 
 Partition boundary timing
