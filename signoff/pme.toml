@@ -5,6 +5,15 @@ design = "design.json"
 synth = "build/synth/pme/synth.v"
 def = "build/pnr/pme/placed.def"
 
+# test pins, clocks and resets, which the specification gives no budget: a fifth of the period
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.2352]
+output_ns = [0.0, 0.2352]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pme_func.sdc"]

@@ -5,6 +5,23 @@ design = "designs/pme_slice.json"
 synth = "build/synth/pme_slice/synth.v"
 def = "build/pnr/pme_slice/placed.def"
 
+# partition ports: 60% of the period outside, from the mean clock arrival at the port registers
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.7056]
+output_ns = [0.0, 0.7056]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pme_slice_func.sdc"]
