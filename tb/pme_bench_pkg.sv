@@ -110,13 +110,15 @@ package pme_bench_pkg;
       record_t record;
       int s;
       int set;
+      bit take_hot;
+      take_hot = random.chance(hot_percent);
       record.line = random.below(LINES);
       record.store = random.chance(store_percent);
       case (mode)
         GEN_VIRUS: begin
           s = next_slice;
           next_slice = (next_slice + 1) % SLICES;
-          if (hot_active[s] && random.chance(hot_percent)) begin
+          if (hot_active[s] && take_hot) begin
             record.page = hot[s];
             record.line = hot_line[s];
             record.store = 1'b0;
@@ -135,7 +137,7 @@ package pme_bench_pkg;
         end
         GEN_HOT: begin
           s = random.below(SLICES);
-          if (hot_active[s] && random.chance(hot_percent)) begin
+          if (hot_active[s] && take_hot) begin
             record.page = hot[s];
           end else begin
             record.page = random.page();
@@ -149,8 +151,11 @@ package pme_bench_pkg;
     // called once a cycle after the monitor saw which lanes transferred
     function void step(bit taken0, bit taken1, int now);
       bit taken [2];
+      bit offer [2];
       taken[0] = taken0;
       taken[1] = taken1;
+      offer[0] = random.chance(rate);
+      offer[1] = random.chance(rate);
       for (int s = 0; s < SLICES; s++) begin
         if ((mode == GEN_HOT || mode == GEN_VIRUS) && !hot_active[s] && hot_restart[s] != 0 && now >= hot_restart[s]) begin
           hot_restart[s] = 0;
@@ -165,7 +170,7 @@ package pme_bench_pkg;
           if (directed[i].size() > 0) begin
             current[i] = directed[i].pop_front();
             valid[i] = 1'b1;
-          end else if (mode != GEN_OFF && random.chance(rate)) begin
+          end else if (mode != GEN_OFF && offer[i]) begin
             current[i] = generate_record(i, now);
             valid[i] = 1'b1;
           end
@@ -212,6 +217,7 @@ package pme_bench_pkg;
     int first_beat;
     int last_beat;
     int last_take;
+    bit releasing;
 
     function new(pme_random random_handle);
       random = random_handle;
@@ -235,6 +241,7 @@ package pme_bench_pkg;
       first_beat = -1;
       last_beat = -1;
       last_take = 0;
+      releasing = 1'b0;
     endfunction
 
     function void take(pme_link_read read, int now);
@@ -270,7 +277,10 @@ package pme_bench_pkg;
           return 1'b1;
         end
       end
-      return active != null && active.stale;
+      if (active == null) begin
+        return 1'b0;
+      end
+      return active.stale;
     endfunction
 
     function void mark_stale();
@@ -309,9 +319,10 @@ package pme_bench_pkg;
         end
         ORDER_EVEN_FIRST: begin
           // hold a page's reads until the batch is in, then even lines first
-          if (ready_count < batch && !waiting[0].stale && now - last_take < 32) begin
+          if (!releasing && ready_count < batch && !waiting[0].stale && now - last_take < 32) begin
             return -1;
           end
+          releasing = 1'b1;
           even = -1;
           foreach (waiting[i]) begin
             if (even < 0 && waiting[i].due <= now && waiting[i].line % 2 == 0) begin
@@ -336,40 +347,67 @@ package pme_bench_pkg;
       return -1;
     endfunction
 
-    // called once a cycle after the monitor; req_taken and rsp_taken are this cycle's transfers
+    // the queue is rebuilt rather than deleted from, which keeps the taken handle intact in every simulator
+    function void take_waiting(int index);
+      pme_link_read rest [$];
+      foreach (waiting[i]) begin
+        if (i == index) begin
+          active = waiting[i];
+        end else begin
+          rest.push_back(waiting[i]);
+        end
+      end
+      waiting = rest;
+      if (waiting.size() == 0) begin
+        releasing = 1'b0;
+      end
+    endfunction
+
+    // called once a cycle after the monitor; rsp_taken is the last cycle's transfer
     function void step(bit rsp_taken, int now);
       int index;
+      bit line_done;
+      bit gap;
+      bit beat_gap;
+      bit ready_draw;
+      line_done = 1'b0;
       if (rsp_taken) begin
         responses++;
         if (first_beat < 0) begin
           first_beat = now;
         end
         last_beat = now;
-        if (beat == 0) begin
-          beat = 1;
-        end else begin
-          active = null;
-          beat = 0;
-        end
+        line_done = beat != 0;
+        beat = line_done ? 0 : 1;
         rsp_valid = 1'b0;
       end
+      if (line_done) begin
+        active = null;
+      end
+      // conditions are nested so that no random draw depends on operand order
+      gap = random.chance(gap_percent);
+      beat_gap = random.chance(beat_gap_percent);
       if (!rsp_valid) begin
-        if (active == null && !stop_responses && !random.chance(gap_percent)) begin
-          index = choose(now);
-          if (index >= 0) begin
-            active = waiting[index];
-            waiting.delete(index);
-            beat = 0;
+        if (active == null) begin
+          if (!stop_responses && !gap) begin
+            index = choose(now);
+            if (index >= 0) begin
+              take_waiting(index);
+              beat = 0;
+            end
           end
         end
-        if (active != null && (beat == 0 || !random.chance(beat_gap_percent))) begin
-          rsp_valid = 1'b1;
-          rsp_tag = active.tag[7:0];
-          rsp_beat = beat[0];
-          rsp_data = active.data[beat];
+        if (active != null) begin
+          if (beat == 0 || !beat_gap) begin
+            rsp_valid = 1'b1;
+            rsp_tag = active.tag[7:0];
+            rsp_beat = beat[0];
+            rsp_data = active.data[beat];
+          end
         end
       end
-      req_ready = !hold_ready && random.chance(ready_percent);
+      ready_draw = random.chance(ready_percent);
+      req_ready = !hold_ready && ready_draw;
     endfunction
   endclass
 
@@ -625,7 +663,7 @@ package pme_bench_pkg;
 
     // levels that the interface fixes while the core is in reset or clearing
     function void levels(logic ready0, logic ready1, logic verdict0, logic verdict1, logic req_valid,
-                         logic rsp_ready, logic wr_valid, logic remap_valid, int now);
+                         logic rsp_ready, logic wr_valid, logic remap_valid, logic bist_done, int now);
       if (!judging(now)) begin
         return;
       end
@@ -649,6 +687,9 @@ package pme_bench_pkg;
         if (now >= reset_release + 8 && rsp_ready !== 1'b1) begin
           pme_log::error("link_rsp_ready low outside a core reset");
         end
+      end
+      if (bist_busy && bist_done === 1'b1) begin
+        bist_busy = 1'b0;
       end
       if (bist_busy && ready0) begin
         pme_log::error("access ready while the BIST runs");
@@ -780,19 +821,27 @@ package pme_bench_pkg;
           end
         endcase
       end
-      if (entry != null && code == CODE_LOCAL && entry.state >= ENTRY_COMMITTED && frame != entry.frame[23:0]) begin
-        pme_log::error($sformatf("local verdict for page %h carries frame %h, the page was copied to %h", record.page, frame, entry.frame));
+      if (entry != null && code == CODE_LOCAL) begin
+        if (entry.state >= ENTRY_COMMITTED && frame != entry.frame[23:0]) begin
+          pme_log::error($sformatf("local verdict for page %h carries frame %h, the page was copied to %h", record.page, frame, entry.frame));
+        end
       end
 
       // stores follow the verdict
       if (record.store) begin
-        if (code == CODE_LOCAL && entry != null && entry.frame >= 0) begin
-          model.local_store(record.page, record.line, entry.frame);
-        end else if (code != CODE_LOCAL) begin
+        if (code == CODE_LOCAL) begin
+          if (entry != null) begin
+            if (entry.frame >= 0) begin
+              model.local_store(record.page, record.line, entry.frame);
+            end
+          end
+        end else begin
           model.peer_store(record.page, record.line, now);
-          if (entry != null && entry.state == ENTRY_TRACKED) begin
-            entry.last_store[record.line] = lookup;
-            entry.store_times[record.line].push_back(lookup);
+          if (entry != null) begin
+            if (entry.state == ENTRY_TRACKED) begin
+              entry.last_store[record.line] = lookup;
+              entry.store_times[record.line].push_back(lookup);
+            end
           end
         end
       end
@@ -1004,15 +1053,17 @@ package pme_bench_pkg;
         entry = model.entries.exists(model.frame_owner[frame]) ? model.entries[model.frame_owner[frame]] : null;
 
         // another page writing the frame means its owner aborted and returned it
-        if (entry != null && !(staged_valid[entry.slice][line][beat] && staged[entry.slice][line][beat] === data)
-            && entry.state == ENTRY_TRACKED) begin
-          if (model.abort_possible(entry, now)) begin
-            model.abort(entry, now, "its frame written for another page");
-          end else begin
-            pme_log::error($sformatf("frame %h written with other data while page %h still owns it (uncredited %0d)",
-                                     frame, entry.page, entry.uncredited_total));
+        if (entry != null) begin
+          if (!(staged_valid[entry.slice][line][beat] && staged[entry.slice][line][beat] === data)
+              && entry.state == ENTRY_TRACKED) begin
+            if (model.abort_possible(entry, now)) begin
+              model.abort(entry, now, "its frame written for another page");
+            end else begin
+              pme_log::error($sformatf("frame %h written with other data while page %h still owns it (uncredited %0d)",
+                                       frame, entry.page, entry.uncredited_total));
+            end
+            entry = null;
           end
-          entry = null;
         end
       end
       if (entry == null && model.committed_frame.exists(frame)) begin
@@ -1020,9 +1071,10 @@ package pme_bench_pkg;
       end else if (entry == null) begin
         slot = -1;
         for (int s = 0; s < SLICES; s++) begin
-          if (slot_busy_page(s) && model.entries[model.slot_page[s]].frame < 0 && staged_valid[s][line][beat]
-              && staged[s][line][beat] === data) begin
-            slot = s;
+          if (slot_busy_page(s)) begin
+            if (model.entries[model.slot_page[s]].frame < 0 && staged_valid[s][line][beat] && staged[s][line][beat] === data) begin
+              slot = s;
+            end
           end
         end
         if (slot < 0) begin
@@ -1085,6 +1137,9 @@ package pme_bench_pkg;
         entry.outstanding[credit.line] = 1'b0;
       end
       entry.last_credit = now;
+      if (entry.copy_idle()) begin
+        model.counters.mark_maybe(entry.page);
+      end
     endfunction
 
     function void remap(logic valid, logic ready, page_t page, logic [23:0] frame, int now);
@@ -1113,7 +1168,11 @@ package pme_bench_pkg;
               model.commit(entry, now, "remap notice");
             end
             if (entry.state == ENTRY_RETIRE) begin
-              pme_log::error($sformatf("remap notice for page %h again after it was taken", page));
+              if (entry.handshake >= reset_assert - 8 && entry.handshake <= reset_assert + 8 && now > reset_release) begin
+                entry.state = ENTRY_COMMITTED;
+              end else begin
+                pme_log::error($sformatf("remap notice for page %h again after it was taken", page));
+              end
             end
             if (entry.frame < 0 || frame != entry.frame[23:0]) begin
               pme_log::error($sformatf("remap notice for page %h names frame %h, the page was copied to %h", page, frame, entry.frame));
@@ -1123,11 +1182,14 @@ package pme_bench_pkg;
             entry.notices++;
           end
         end
-        if (ready === 1'b1 && model.entries.exists(page)) begin
-          entry = model.entries[page];
+        if (ready === 1'b1) begin
           handshakes++;
           remapped.push_back(page);
           model.commits++;
+        end
+        if (ready === 1'b1 && model.entries.exists(page)) begin
+          entry = model.entries[page];
+          model.counters.mark_maybe(page);
           entry.state = ENTRY_RETIRE;
           entry.handshake = now + 1;
           entry.retire_low = now + 1 + model.settings.low(REG_RETIRE, now);

@@ -6,7 +6,7 @@ package pme_ref_pkg;
   localparam int SETS = 512;
   localparam int WAYS = 4;
   localparam int LINES = 64;
-  localparam int MIG_ENTRIES = 4;
+  localparam int MIG_ENTRIES = 8;
   localparam int LOCAL_CREDITS = 16;
   localparam int DRAIN_CYCLES = 2048;
   localparam int CLEAR_CYCLES = 256;
@@ -412,6 +412,14 @@ package pme_ref_pkg;
       end
       if (w < 0) begin
         victim = -1;
+
+        // a way whose state may already have changed makes every allocation in its set uncertain
+        for (int i = 0; i < WAYS; i++) begin
+          if (maybe[s][set][i]) begin
+            make_fuzzy(s, set);
+            return count(page, now, has_entry, entry_definite);
+          end
+        end
         for (int i = 0; i < WAYS; i++) begin
           if (victim < 0 && state[s][set][i] == WAY_INVALID) begin
             victim = i;
@@ -720,12 +728,26 @@ package pme_ref_pkg;
       return result;
     endfunction
 
+    // entries past their retire interval are gone whatever the verdicts showed
+    function void expire(int now);
+      page_t gone [$];
+      foreach (entries[page]) begin
+        if (entries[page].state == ENTRY_RETIRE && now >= entries[page].retire_high) begin
+          gone.push_back(page);
+        end
+      end
+      foreach (gone[i]) begin
+        retire_free(entries[gone[i]]);
+      end
+    endfunction
+
     // an accepted record reaches the counters
     function void access(page_t page, int now);
       int reach;
       pme_entry entry;
       bit has_entry;
       bit certain;
+      expire(now);
       has_entry = entries.exists(page);
       if (has_entry) begin
         entry = entries[page];
