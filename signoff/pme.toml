@@ -33,3 +33,8 @@ model = ["tb/sram/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/sram/fakeram7_64x256.sv"]
+
+# the partition, hardened once and placed four times
+[[macro]]
+name = "pme_slice"
+lef = "build/pnr/pme_slice/pme_slice.lef"

@@ -1,0 +1,44 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+SIGNOFF ?= signoff
+SIGNOFF_DIR ?= build/signoff
+
+include tools/flow.mk
+-include tb/bench.mk
+
+.PHONY: help ci model model-faults quick-% mutants-% early-pme_slice early-pme
+
+help:
+	@echo "make ci            checks of every landing (bench, mutants, partition placement, equivalence, early sign-off)"
+	@echo "make bench         all testbench runs on the RTL"
+	@echo "make model         protocol models (outside CI)"
+	@echo "make synth pnr     synthesis and placement of both levels"
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model model
+
+model-faults:
+	$(MAKE) -C model model-faults
+
+# sign-off groups that need only the sources
+quick-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_DIR)/$*.quick
+
+mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only mutants --out $(SIGNOFF_DIR)/$*.mutants
+
+# constraints and taps before routing: the placed partition, the synthesized top
+early-pme_slice: $(PNR_DIR)/pme_slice/3_place.odb
+	$(SIGNOFF) run signoff/pme_slice.toml --early $(PNR_DIR)/pme_slice/placed.def --out $(SIGNOFF_DIR)/pme_slice.early
+
+early-pme: $(SYNTH_DIR)/pme/synth.v $(PNR_DIR)/pme_slice/3_place.odb
+	$(SIGNOFF) run signoff/pme.toml --early $(SYNTH_DIR)/pme/synth.v --out $(SIGNOFF_DIR)/pme.early
+
+CI_STEPS = quick-pme_slice quick-pme mutants-pme_slice mutants-pme \
+	place-pme_slice eqcheck-pme_slice check-floorplan-pme_slice test-check-floorplan \
+	early-pme_slice early-pme
+
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)
