@@ -19,6 +19,7 @@ package pme_ref_pkg;
   localparam int ALLOCATE_BOUND = 1024;
   localparam int RETIRE_SLACK = 16;
   localparam int RESTART_SLACK = 512;
+  localparam int REORDER_WINDOW = 512;
 
   // verdict codes
   localparam logic [1:0] CODE_PEER = 2'd0;
@@ -717,6 +718,18 @@ package pme_ref_pkg;
       return result;
     endfunction
 
+    function int recent(int s, int now);
+      int result;
+      result = 0;
+      foreach (entries[page]) begin
+        if (entries[page].slice == s && entries[page].state == ENTRY_ELIGIBLE && entries[page].definite
+            && entries[page].eligible_time > now - REORDER_WINDOW) begin
+          result++;
+        end
+      end
+      return result;
+    endfunction
+
     function int alive_high(int s);
       int result;
       result = 0;
@@ -773,10 +786,19 @@ package pme_ref_pkg;
           entry.eligible_time = now;
           counters.set_state(page, WAY_MIGRATING, 0);
         end
-      end else if (!has_entry && alive_low(page_slice(page), now) < MIG_ENTRIES) begin
+      end else if (!has_entry && alive_low(page_slice(page), now) - recent(page_slice(page), now) < MIG_ENTRIES) begin
         entry = new(page, now);
         entries[page] = entry;
         counters.mark_maybe(page);
+
+        // the banks count in their own order, so a page that reached the threshold earlier may lose the entry to this one
+        foreach (entries[other]) begin
+          if (entries[other].slice == page_slice(page) && entries[other].state == ENTRY_ELIGIBLE
+              && entries[other].definite && entries[other].eligible_time > now - REORDER_WINDOW) begin
+            entries[other].definite = 1'b0;
+            counters.mark_maybe(other);
+          end
+        end
       end
     endfunction
 
@@ -849,6 +871,19 @@ package pme_ref_pkg;
       end
       counters.set_state(entry.page, WAY_COUNTING, entry.accesses_after_copy);
       entries.delete(entry.page);
+    endfunction
+
+    // once the engine is idle, a copied page with no notice and a possible redo has aborted
+    function void settle_aborts(int now);
+      pme_entry idle [$];
+      foreach (entries[page]) begin
+        if (entries[page].state == ENTRY_TRACKED && entries[page].notices == 0 && abort_possible(entries[page], now)) begin
+          idle.push_back(entries[page]);
+        end
+      end
+      foreach (idle[i]) begin
+        abort(idle[i], now, "no notice once the engine went idle");
+      end
     endfunction
 
     function void retire_free(pme_entry entry);

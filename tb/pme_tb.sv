@@ -669,6 +669,7 @@ module pme_tb;
 
   task automatic check_counts(string what);
     wait_idle(20000);
+    model.settle_aborts(cycle);
     expect_register(ADDR_COMMIT_COUNT, 32'hffffffff, model.commits, {what, " commit count"});
     expect_register(ADDR_ABORT_COUNT, 32'hffffffff, model.aborts, {what, " abort count"});
   endtask
