@@ -69,7 +69,7 @@
    "+test=reset_crossing",
    "+test=drain",
    "+test=bist",
-   "+test=bist_fault",
+   "+test=bist_fault +sram_stuck=u_slice2.g_bank[1].g_sram[0] +sram_stuck_bit=5 +sram_stuck_value=1 +bist_expect=400",
    "+test=review",
    "+test=abort",
    "+test=pool"
@@ -79,7 +79,8 @@
  "model": "tb/pme_ref_pkg.sv",
  "macros": [
   "fakeram_256x64",
-  "fakeram7_64x256"
+  "fakeram7_64x256",
+  "pme_slice"
  ],
  "platform": "asap7",
  "flow": {
