@@ -62,3 +62,4 @@ pictures: place-pme_slice place-pme
 	mkdir -p doc/images
 	$(call picture,pme_slice)
 	$(call picture,pme)
+include tools/backend.mk

@@ -1,0 +1,43 @@
+# clock tree, routing, finish, GDS and timing views of the partition, run by laypnr and KLayout
+
+KLAYOUT ?= klayout
+PNR_HOOKS ?= tools/hooks
+SLICE_DIR = $(PNR_DIR)/pme_slice
+BACKEND_LIBS = flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/floorplan.tcl
+KIT = $(FLOW_HOME)/platforms/asap7
+
+backend_run = $(call pnr_env,pme_slice) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit flow/pme_slice/$(1).tcl 2>&1 | tee $(SLICE_DIR)/$(1).log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: cts-pme_slice route-pme_slice finish-pme_slice gds-pme_slice views-pme_slice backend-pme_slice
+
+# the tree starts from a copy, so that placement can run again beside it
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb flow/pme_slice/cts.tcl flow/lib/clock.tcl $(BACKEND_LIBS) $(PNR_HOOKS)/cts_tree.tcl
+	cp $(SLICE_DIR)/placed.odb $(SLICE_DIR)/cts_start.odb
+	$(call backend_run,cts)
+
+$(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/4_cts.odb flow/pme_slice/route.tcl
+	$(call backend_run,route)
+
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_route.odb flow/pme_slice/finish.tcl
+	$(call backend_run,finish)
+
+# the kit's cells have drawn layouts; the counter SRAMs have none and stay empty
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb flow/lib/stream_gds.py
+	$(KLAYOUT) -zz -r flow/lib/stream_gds.py -rd source=$(SLICE_DIR)/6_final.def -rd out=$@ \
+	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd allow_empty=fakeram_256x64 \
+	  -rd lefs="$(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT)/lef/fakeram_256x64.lef" \
+	  -rd cells="$(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" 2>&1 | tee $(SLICE_DIR)/gds.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# one session a corner, so that no view takes another corner's delays
+$(SLICE_DIR)/views/pme_slice_%.lib: $(SLICE_DIR)/6_final.odb flow/pme_slice/views.tcl flow/lib/views.tcl
+	$(call pnr_env,pme_slice) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) -exit flow/pme_slice/views.tcl 2>&1 \
+	  | tee $(SLICE_DIR)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+cts-pme_slice: $(SLICE_DIR)/4_cts.odb ;
+route-pme_slice: $(SLICE_DIR)/5_route.odb ;
+finish-pme_slice: $(SLICE_DIR)/6_final.odb ;
+gds-pme_slice: $(SLICE_DIR)/6_final.gds ;
+views-pme_slice: $(SLICE_DIR)/views/pme_slice_ss.lib $(SLICE_DIR)/views/pme_slice_tt.lib $(SLICE_DIR)/views/pme_slice_ff.lib ;
+backend-pme_slice: gds-pme_slice views-pme_slice
