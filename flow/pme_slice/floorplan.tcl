@@ -39,8 +39,11 @@ proc place_srams {} {
   set sram_height 42.0
   set sram_width 16.72
   set inner_x [snap [expr {$core_x0 + $sram_width + $bank_pipeline_width}] $site_width]
-  set north_y [snap [expr {$middle + $bank_spacing / 2}] $row_height]
-  set south_y [snap [expr {$middle - $bank_spacing / 2 - $sram_height}] $row_height]
+  # The SRAM pins meet the M4 tracks (0.048 um pitch) only where the macro's y is a multiple of that
+  # pitch. A step of 2.16 um keeps that and a whole number of rows.
+  set y_step 2.16
+  set north_y [snap [expr {$middle + $bank_spacing / 2}] $y_step]
+  set south_y [snap [expr {$middle - $bank_spacing / 2 - $sram_height}] $y_step]
   foreach bank $banks y [list $north_y $south_y] {
     lassign $bank outer inner
     place_fixed $outer $core_x0 $y MY
