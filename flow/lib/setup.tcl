@@ -24,17 +24,31 @@ foreach lef $block_lefs {
   read_lef $lef
 }
 
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                 SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-    read_liberty $libdir/asap7sc7p5t_[format $group $vt]
+# A stage that times several corners names them in timing_corners before this file is sourced.
+# The SRAMs have one view, which serves every corner.
+if {![info exists timing_corners]} {
+  set timing_corners {SS}
+}
+set corner_option {}
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+  if {[llength $timing_corners] > 1} {
+    set corner_option [list -corner $corner]
   }
-}
-foreach macro $macro_masters {
-  read_liberty $libdir/$macro.lib
-}
-foreach lib $block_libs {
-  read_liberty $lib
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty {*}$corner_option $libdir/asap7sc7p5t_[format $group $vt $corner]
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$corner_option $libdir/$macro.lib
+  }
+  foreach lib $block_libs {
+    read_liberty {*}$corner_option $lib
+  }
 }
 
 proc read_constraints {} {
@@ -47,4 +61,13 @@ proc read_constraints {} {
 proc save_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
+}
+
+# Steps that only the place-and-route tool offers live in the make include's hook folder. A hook
+# runs at the level of the stage script, so it can read and extend the stage's variables.
+proc run_hook {name} {
+  set folder [env_or PNR_HOOKS ""]
+  if {$folder ne "" && [file exists $folder/$name.tcl]} {
+    uplevel #0 [list source $folder/$name.tcl]
+  }
 }

@@ -15,6 +15,29 @@ set bank_spacing 10.8
 set min_route_layer M2
 set max_route_layer M6
 set supply_pin_layer M6
+set route_adjustment 0.25
 
 # scan
 set chains {clk_core {0 1 2 3}}
+
+# clock tree
+set clock_port clk_core
+set clock_layer M5
+set min_clock_layer M4
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set max_clock_skew 30
+set clock_slew_limit 60
+
+# timing repair
+set port_buffer BUFx2_ASAP7_75t_R
+# The hold margin covers the 4 to 6 ps that hold inside a partition loses when the die is timed flat.
+set setup_margin 10
+set hold_margin 15
+set dont_use_cells {SDF* ICG* DFF* DHL* DLL* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+set delay_cells {HB*xp67_ASAP7_75t_*}
+
+# finish
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
