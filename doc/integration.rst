@@ -122,8 +122,9 @@ At power-up both resets are asserted together while both clocks run, because eve
 reset synchronously. ``rst_core_n`` must be low for at least 64 ``clk_core`` cycles, ``presetn``
 for at least 8 ``pclk`` cycles, and the two must be low together for at least 64 ``clk_core``
 cycles, so that the table is cleared too. The two may be released in either order. The APB
-master must wait 5 ``pclk`` cycles after ``presetn`` rises before it starts a transfer, and the
-registers at 0x00 to 0x10 can be written from then on. Core-side registers answer with
+master may start a transfer as soon as ``presetn`` rises, and the registers at 0x00 to 0x10 can
+be written from then on. The slave holds ``apb_pready`` low on a transfer that comes while its
+own logic is still in reset and completes it afterwards. Core-side registers answer with
 ``apb_pslverr`` until the core reset has ended, which ``STATUS`` bit 0 shows, and frames may be
 pushed from then on. The access ports become ready 256 cycles after the core reset ends, and the
 first copy starts after the drain interval.

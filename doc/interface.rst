@@ -278,8 +278,9 @@ Register interface
 
 The APB slave is synchronous to ``pclk``. ``apb_pready`` may be held low to extend a transfer,
 and it is low while the ``pclk`` logic is in reset, so that no transfer completes then. The
-``pclk`` logic leaves reset up to 5 ``pclk`` cycles after ``presetn`` rises, and a transfer must
-not start its setup phase before then, because the slave would not answer it.
+``pclk`` logic leaves reset up to 5 ``pclk`` cycles after ``presetn`` rises. A transfer may start
+at any time after ``presetn`` rises. One that starts before the ``pclk`` logic has left reset is
+extended until it has, and then completes as usual.
 
 .. list-table::
    :header-rows: 1

@@ -111,7 +111,6 @@ module apb_regs
   logic mapped;
   logic local_register;
   logic read_only;
-  logic setup_phase;
   logic access_phase;
 
   assign index = apb_paddr[5:2];
@@ -120,7 +119,6 @@ module apb_regs
   assign read_only = (index == INDEX_POOL_COUNT) || (index == INDEX_COMMIT_COUNT)
                   || (index == INDEX_ABORT_COUNT) || (index == INDEX_BIST_FAIL)
                   || (index == INDEX_STATUS);
-  assign setup_phase = apb_psel & ~apb_penable;
   assign access_phase = apb_psel & apb_penable;
 
   // local registers
@@ -233,6 +231,7 @@ module apb_regs
   // transfers and the core-side register crossing, four-phase
   state_t state;
   logic [31:0] local_read_data;
+  logic transfer_start;
   logic access_start;
 
   always_comb begin
@@ -245,6 +244,10 @@ module apb_regs
       default: local_read_data = {28'd0, notice_sync, draining_sync, clearing_sync, core_reset_sync};
     endcase
   end
+
+  // a transfer is also taken up in its access phase, because its setup phase may have come
+  // while this logic was still in reset, in the cycles after presetn rises
+  assign transfer_start = (state == STATE_IDLE) & apb_psel & ~pready_q;
 
   assign access_start = (state == STATE_WAIT_IDLE) & ~core_reset_sync
                       & ~access_request & ~access_acknowledge_sync;
@@ -264,7 +267,7 @@ module apb_regs
       end
       case (state)
         STATE_IDLE: begin
-          if (setup_phase) begin
+          if (transfer_start) begin
             if (!mapped || (apb_pwrite && read_only)) begin
               pready_q <= 1'b1;
               pslverr_q <= 1'b1;

@@ -1,6 +1,7 @@
 rtl/pme_pkg.sv
 rtl/clock_gate.sv
 rtl/sync_2ff.sv
+rtl/reset_sync.sv
 rtl/apb_regs.sv
 rtl/core_registers.sv
 rtl/commit_control.sv

@@ -3,7 +3,7 @@ module apb_regs_tb;
 
   logic pclk = 1'b0;
   logic clk = 1'b0;
-  logic apb_reset_request_n = 1'b0;
+  logic presetn = 1'b0;
   logic core_reset_request_n = 1'b0;
   logic apb_rst_n;
   logic core_rst_n;
@@ -61,9 +61,17 @@ module apb_regs_tb;
   logic [FRAME_W-1:0] remap_frame;
   int bist_starts = 0;
 
-  // each reset reaches the logic from a register of its own domain, as in the top
+  // resets reach the logic as in the top, presetn through its synchronizer and one stage
+  logic apb_rst_sync_n;
+
+  reset_sync u_apb_reset_sync (
+    .clk        (pclk),
+    .async_rst_n(presetn),
+    .sync_rst_n (apb_rst_sync_n)
+  );
+
   always @(posedge pclk) begin
-    apb_rst_n <= apb_reset_request_n;
+    apb_rst_n <= apb_rst_sync_n;
   end
 
   always @(posedge clk) begin
@@ -192,8 +200,8 @@ module apb_regs_tb;
     do begin
       @(posedge pclk);
       waited++;
-    end while (!apb_pready && waited < 200 && apb_rst_n);
-    if (!apb_pready && apb_rst_n) begin
+    end while (!apb_pready && waited < 200 && presetn);
+    if (!apb_pready && presetn) begin
       $error("transfer to %h never completed", address);
       errors++;
     end
@@ -247,9 +255,35 @@ module apb_regs_tb;
 
   task automatic apb_reset(input int cycles);
     @(negedge pclk);
-    apb_reset_request_n = 1'b0;
+    presetn = 1'b0;
     repeat (cycles) @(negedge pclk);
-    apb_reset_request_n = 1'b1;
+    presetn = 1'b1;
+  endtask
+
+  // one transfer whose setup phase comes delay cycles after presetn rises
+  task automatic transfer_after_reset(input int delay, input bit write, input logic [7:0] address,
+                                      input logic [31:0] data, input logic [31:0] value,
+                                      input logic error_expected);
+    logic [31:0] read_data;
+    logic error;
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (7) @(negedge pclk);
+    fork
+      begin
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+      begin
+        repeat (delay) @(negedge pclk);
+        transfer(write, address, data, read_data, error);
+      end
+    join
+    if (error !== error_expected || (!write && !error && read_data !== value)) begin
+      $error("%s of %h %0d cycles after presetn: %h, pslverr %b, expected %h, pslverr %b",
+             write ? "write" : "read", address, delay, read_data, error, value, error_expected);
+      errors++;
+    end
   endtask
 
   // a push that may meet a reset of either domain in any cycle of its handshake
@@ -285,7 +319,7 @@ module apb_regs_tb;
 
   initial begin
     #100;
-    apb_reset_request_n = 1'b1;
+    presetn = 1'b1;
     #200;
     core_reset_request_n = 1'b1;
     #400;
@@ -375,6 +409,36 @@ module apb_regs_tb;
     expect_read(8'h04, 32'd64, 1'b0);
     expect_read(8'h18, 32'd2, 1'b0);
     expect_core_config(2'b11, 8'd64, 24'd65536, 4'd4, 16'd64, "after an apb reset");
+
+    // transfers from the cycle presetn rises on, with the core running
+    core_reset(64);
+    #400;
+    for (int delay = 0; delay <= 8; delay++) begin
+      transfer_after_reset(delay, 1'b0, 8'h08, '0, 32'd65536, 1'b0);
+      transfer_after_reset(delay, 1'b1, 8'h04, 32'h40 + 32'(delay), '0, 1'b0);
+      expect_read(8'h04, 32'h40 + 32'(delay), 1'b0);
+      transfer_after_reset(delay, 1'b0, 8'h28, '0, 32'h00a5_1234, 1'b0);
+      transfer_after_reset(delay, 1'b1, 8'h14, 32'h0000_0400 + 32'(delay), '0, 1'b0);
+      expect_read(8'h18, 32'(delay + 1), 1'b0);
+    end
+
+    // the same with the core in reset
+    core_reset_request_n = 1'b0;
+    #300;
+    for (int delay = 0; delay <= 8; delay++) begin
+      transfer_after_reset(delay, 1'b0, 8'h0c, '0, 32'd4, 1'b0);
+      transfer_after_reset(delay, 1'b1, 8'h10, 32'h100 + 32'(delay), '0, 1'b0);
+      expect_read(8'h10, 32'h100 + 32'(delay), 1'b0);
+      transfer_after_reset(delay, 1'b0, 8'h1c, '0, '0, 1'b1);
+      transfer_after_reset(delay, 1'b1, 8'h24, 32'h0000_0001, '0, 1'b1);
+    end
+    core_reset_request_n = 1'b1;
+    #400;
+    expect_read(8'h18, 32'd0, 1'b0);
+    if (bist_starts != 1) begin
+      $error("BIST_CTRL writes in a core reset gave %0d starts in all, expected 1", bist_starts);
+      errors++;
+    end
 
     // a reset of either domain at every point of a push
     for (int delay = 0; delay < 120; delay += 3) begin
