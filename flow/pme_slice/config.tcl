@@ -33,9 +33,11 @@ set clock_slew_limit 60
 
 # timing repair
 set port_buffer BUFx2_ASAP7_75t_R
-# The hold margin covers the 4 to 6 ps that hold inside a partition loses when the die is timed flat.
+# Hold repair aims 30 ps past the requirement. Extraction took 12 ps from the global-route estimate
+# at FF in the first routed run, and hold inside a partition loses another 4 to 6 ps when the die is
+# timed flat.
 set setup_margin 10
-set hold_margin 15
+set hold_margin 30
 set dont_use_cells {SDF* ICG* DFF* DHL* DLL* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
 set delay_cells {HB*xp67_ASAP7_75t_*}
 
