@@ -78,5 +78,4 @@ These checks still fail. None of them comes from the layout.
      - no row for ``pme_slice`` in ``runs/signoff.csv``
      - the configuration has not been run with ``--record``
 
-The port skew was measured against 30 ps at every corner and passed. The SRAMs have a typical
-view only, so sign-off notes that paths through them are estimates.
+The SRAMs have a typical view only, so sign-off notes that paths through them are estimates.
