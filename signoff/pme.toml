@@ -38,3 +38,9 @@ model = ["tb/sram/fakeram7_64x256.sv"]
 [[macro]]
 name = "pme_slice"
 lef = "build/pnr/pme_slice/pme_slice.lef"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"

@@ -3,7 +3,8 @@ design = "designs/pme_slice.json"
 
 [files]
 synth = "build/synth/pme_slice/synth.v"
-def = "build/pnr/pme_slice/placed.def"
+def = "build/pnr/pme_slice/6_final.def"
+gds = "build/pnr/pme_slice/6_final.gds"
 
 # partition ports: 60% of the period outside, from the mean clock arrival at the port registers
 [[timing.port]]
@@ -37,3 +38,14 @@ sdc = ["constraints/pme_slice_mbist.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/sram/fakeram_256x64.sv"]
+
+# the top's staging SRAM, simulated around the partition in the top's bench
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
