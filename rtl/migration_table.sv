@@ -450,6 +450,7 @@ module migration_table
 
   // entries
   for (genvar i = 0; i < N; i++) begin : g_entry
+    logic entry_rst_n;
     logic page_clk;
     logic frame_clk;
     logic page_write;
@@ -463,10 +464,14 @@ module migration_table
     assign frame_write = start & start_pick[i];
     assign ack_here = commit_taken & commit_entry[i];
 
+    // a committed entry is outside a core reset alone, so its gates stay shut and its page and
+    // frame registers, which have no reset, keep their values
+    assign entry_rst_n = rst_n | (local_mask[i] & ~table_clear);
+
     clock_gate u_page_gate (
       .clk        (clk),
       .enable     (page_write),
-      .rst_n      (rst_n),
+      .rst_n      (entry_rst_n),
       .test_enable(test_enable),
       .gated_clk  (page_clk)
     );
@@ -474,7 +479,7 @@ module migration_table
     clock_gate u_frame_gate (
       .clk        (clk),
       .enable     (frame_write),
-      .rst_n      (rst_n),
+      .rst_n      (entry_rst_n),
       .test_enable(test_enable),
       .gated_clk  (frame_clk)
     );
