@@ -664,10 +664,12 @@ results, and returns the copy engine and the request credits to their reset stat
 ``NOTIFY`` and ``RETIRE`` keep their page and frame, so their pages go on getting ``local``
 verdicts. Otherwise a page whose data was already written to its frame, and to which later
 stores may have gone as ``local`` accesses, would return to peer memory and be read stale. A
-``NOTIFY`` entry sends its commit request again and a ``RETIRE`` entry starts its interval again,
-both in the first cycles after the reset and long before the access ports are ready. The access
-ports stay not ready while each bank writes zero words to its 256 addresses, all 16 counter SRAMs
-in parallel, because no reset clears an SRAM. This takes 256 cycles.
+``NOTIFY`` entry sends its commit request again in the first cycles after the reset, long before
+the access ports are ready. A ``RETIRE`` entry starts its interval again when the reset ends and is
+freed once its count reaches the ``RETIRE_INTERVAL`` in force, but never during the counter clear,
+because the setting holds its reset value until the configuration is sent again. The access ports
+stay not ready while each bank writes zero words to its 256 addresses, all 16 counter SRAMs in
+parallel, because no reset clears an SRAM. This takes 256 cycles.
 
 The drain interval of ``DRAIN_CYCLES`` = 2048 cycles (2.41 us) starts with the end of the core
 reset in the copy engine. During it the copy engine issues no reads, takes and drops every

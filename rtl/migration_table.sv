@@ -4,6 +4,7 @@ module migration_table
   input  logic clk,
   input  logic rst_n,
   input  logic table_clear,
+  input  logic counter_clear,
   input  logic test_enable,
   input  logic [LANES-1:0] lane_valid,
   input  logic [LANES-1:0] lane_store,
@@ -170,7 +171,7 @@ module migration_table
   logic [N-1:0] commit_pick;
   logic commit_send;
   logic commit_taken;
-  logic [15:0] retire_reload;
+  logic [15:0] retire_last;
   logic [TAG_W-1:0] pick_tag;
   logic [SET_W-1:0] pick_set;
   logic [FRAME_W-1:0] pick_frame;
@@ -188,7 +189,7 @@ module migration_table
     assign drain_mask[i] = (state[i] == ENTRY_DRAIN);
     assign notify_mask[i] = (state[i] == ENTRY_NOTIFY);
     assign retire_mask[i] = (state[i] == ENTRY_RETIRE);
-    assign retire_done[i] = retire_mask[i] & (retire_count[i] == '0);
+    assign retire_done[i] = retire_mask[i] & (retire_count[i] >= retire_last) & ~counter_clear;
   end
 
   assign live_mask = ~free_mask;
@@ -416,7 +417,10 @@ module migration_table
   assign commit_send = ~commit_outstanding & (|notify_mask);
   assign commit_pick = lowest(notify_mask);
   assign commit_taken = commit_outstanding & commit_ack;
-  assign retire_reload = (retire_interval < 16'd4) ? 16'd3 : retire_interval - 1'b1;
+
+  always_ff @(posedge clk) begin
+    retire_last <= (retire_interval < 16'd4) ? 16'd3 : retire_interval - 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -544,12 +548,13 @@ module migration_table
       end
     end
 
-    // a retire interval restarts after a core reset
+    // count up and compare with the live setting, since a core reset returns the setting to its
+    // reset value until the programmed one arrives again during the counter clear
     always_ff @(posedge clk) begin
       if (ack_here || (!rst_n && retire_mask[i])) begin
-        retire_count[i] <= retire_reload;
-      end else if (retire_mask[i] && !retire_done[i]) begin
-        retire_count[i] <= retire_count[i] - 1'b1;
+        retire_count[i] <= '0;
+      end else if (retire_mask[i]) begin
+        retire_count[i] <= retire_count[i] + 1'b1;
       end
     end
 

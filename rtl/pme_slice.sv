@@ -247,6 +247,7 @@ module pme_slice
     .clk              (clk),
     .rst_n            (rst_n),
     .table_clear      (clear_table),
+    .counter_clear    (|clearing),
     .test_enable      (test_enable),
     .lane_valid       (lane_valid),
     .lane_store       (lane_store),
