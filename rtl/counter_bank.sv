@@ -292,7 +292,21 @@ module counter_bank
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(compute_valid && select));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !compute_valid || ((way_match & (way_match - 1'b1)) == '0));
+`ifndef SYNTHESIS
+  // checks start after a reset of 16 cycles, which no random start state of the reset
+  // pipeline can give before the real reset arrives
+  bit reset_seen = 1'b0;
+  int unsigned reset_length = 0;
+
+  always_ff @(posedge clk) begin
+    reset_length <= (rst_n === 1'b0) ? reset_length + 1 : 0;
+    if (reset_length >= 16) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(compute_valid && select));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !compute_valid || ((way_match & (way_match - 1'b1)) == '0));
+`endif
 
 endmodule
