@@ -5,6 +5,7 @@
   "rtl/clock_gate.sv",
   "rtl/sync_2ff.sv",
   "rtl/reset_sync.sv",
+  "rtl/assertion_enable.sv",
   "rtl/counter_sram.sv",
   "rtl/bank_queue.sv",
   "rtl/counter_bank.sv",

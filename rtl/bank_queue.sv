@@ -102,22 +102,17 @@ module bank_queue
   assign {head_addr, head_tag} = head_entry;
   assign room = (count <= ROOM_LIMIT);
 
-`ifndef SYNTHESIS
-  // checks start after a reset of 16 cycles, which no random start state of the reset
-  // pipeline can give before the real reset arrives
-  bit reset_seen = 1'b0;
-  int unsigned reset_length = 0;
+  // protocol checks
+  logic checks_on;
 
-  always_ff @(posedge clk) begin
-    reset_length <= (rst_n === 1'b0) ? reset_length + 1 : 0;
-    if (reset_length >= 16) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  assertion_enable u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .enable(checks_on)
+  );
 
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !pop || head_valid);
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !pop || head_valid);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     (count + OCCUPANCY_W'(push0) + OCCUPANCY_W'(push1)) <= OCCUPANCY_W'(QUEUE_DEPTH));
-`endif
 
 endmodule

@@ -349,11 +349,20 @@ module commit_control
     end
   end
 
+  // protocol checks
+  logic checks_on;
+
+  assertion_enable u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .enable(checks_on)
+  );
+
   // a slice holds at most one frame that an abort can return, so frees always fit
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(pool_push && pool_count == POOL_COUNT_W'(POOL_DEPTH) && !pool_pop));
   for (genvar slot = 0; slot < SLICES; slot++) begin : g_free_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
       !(frame_free_q[slot] && free_pending[slot]));
   end
 

@@ -629,14 +629,22 @@ module copy_engine
     local_wr_data <= stage_read_data;
   end
 
-  // protocol invariants
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // protocol checks
+  logic checks_on;
+
+  assertion_enable u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .enable(checks_on)
+  );
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(grant && outstanding[grant_slot][grant_line]));
   for (genvar slot = 0; slot < SLICES; slot++) begin : g_queue_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
       !(request_valid[slot] && queue_count[slot] == QUEUE_COUNT_W'(RD_CREDITS) && !queue_pop[slot]));
   end
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(written_push && written_count == WRITTEN_COUNT_W'(WRITTEN_DEPTH)));
 
 endmodule

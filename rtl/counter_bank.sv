@@ -292,21 +292,16 @@ module counter_bank
     end
   end
 
-`ifndef SYNTHESIS
-  // checks start after a reset of 16 cycles, which no random start state of the reset
-  // pipeline can give before the real reset arrives
-  bit reset_seen = 1'b0;
-  int unsigned reset_length = 0;
+  // protocol checks
+  logic checks_on;
 
-  always_ff @(posedge clk) begin
-    reset_length <= (rst_n === 1'b0) ? reset_length + 1 : 0;
-    if (reset_length >= 16) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  assertion_enable u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .enable(checks_on)
+  );
 
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(compute_valid && select));
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !compute_valid || ((way_match & (way_match - 1'b1)) == '0));
-`endif
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(compute_valid && select));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !compute_valid || ((way_match & (way_match - 1'b1)) == '0));
 
 endmodule

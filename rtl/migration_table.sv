@@ -626,26 +626,21 @@ module migration_table
 
   assign update_loaded = (update_load[0] ? update_pick[0] : '0) | (update_load[1] ? update_pick[1] : '0);
 
-`ifndef SYNTHESIS
-  // checks start after a reset of 16 cycles, which no random start state of the reset
-  // pipeline can give before the real reset arrives
-  bit reset_seen = 1'b0;
-  int unsigned reset_length = 0;
+  // protocol checks
+  logic checks_on;
 
-  always_ff @(posedge clk) begin
-    reset_length <= (rst_n === 1'b0) ? reset_length + 1 : 0;
-    if (reset_length >= 16) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  assertion_enable u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .enable(checks_on)
+  );
 
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (slot_mask & (slot_mask - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !held_valid || alloc_valid == 2'b00);
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !next_valid || copying);
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !copying || pass == '0 || (pending & ~redo) == '0);
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !issue || !outstanding[next_line]);
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !line_done || outstanding[line_done_line]);
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !frame_grant || frame_pending);
-`endif
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) (slot_mask & (slot_mask - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !held_valid || alloc_valid == 2'b00);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !next_valid || copying);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !copying || pass == '0 || (pending & ~redo) == '0);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !issue || !outstanding[next_line]);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !line_done || outstanding[line_done_line]);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !frame_grant || frame_pending);
 
 endmodule

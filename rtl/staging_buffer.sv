@@ -155,8 +155,16 @@ module staging_buffer
 
   assign read_data = read_band ? south_data : north_data;
 
-  // the copy engine never reads the macro that it writes in the same cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // protocol checks
+  logic checks_on;
+
+  assertion_enable u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .enable(checks_on)
+  );
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(write && read && write_index == read_index));
 
 endmodule

@@ -1,4 +1,5 @@
 rtl/pme_pkg.sv
+rtl/assertion_enable.sv
 rtl/clock_gate.sv
 rtl/staging_sram.sv
 rtl/staging_buffer.sv

@@ -1,4 +1,5 @@
 rtl/pme_pkg.sv
+rtl/assertion_enable.sv
 rtl/clock_gate.sv
 rtl/counter_sram.sv
 rtl/bank_queue.sv
