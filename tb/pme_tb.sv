@@ -19,7 +19,6 @@ module pme_tb;
 
   localparam int CORE_RESET_CYCLES = 64;
   localparam int APB_RESET_CYCLES = 8;
-  localparam int APB_SETTLE_CYCLES = 5;
   localparam real PCLK_PERIOD = 10.0;
 
   // clocks
@@ -505,7 +504,6 @@ module pme_tb;
     presetn = 1'b1;
     wait_cycles(2);
     rst_core_n = 1'b1;
-    repeat (APB_SETTLE_CYCLES) @(negedge pclk);
     wait_cycles(CLEAR_CYCLES);
     wait_ready(200);
     model.settings.defaults(cycle - CLEAR_CYCLES);
@@ -520,14 +518,13 @@ module pme_tb;
     pme_log::note("core reset released");
   endtask
 
-  // no setup phase may start until the pclk logic has left reset
+  // the next transfer may start at once, since the slave holds pready low until it leaves reset
   task automatic apb_reset();
     @(negedge pclk);
     presetn = 1'b0;
     repeat (APB_RESET_CYCLES) @(negedge pclk);
     presetn = 1'b1;
     model.settings.defaults(cycle);
-    repeat (APB_SETTLE_CYCLES) @(negedge pclk);
   endtask
 
   task automatic both_resets();
@@ -542,8 +539,7 @@ module pme_tb;
       begin
         repeat (APB_RESET_CYCLES) @(negedge pclk);
         presetn = 1'b1;
-        repeat (APB_SETTLE_CYCLES) @(negedge pclk);
-      end
+          end
     join
     model.settings.defaults(cycle);
   endtask
