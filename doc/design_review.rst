@@ -175,3 +175,41 @@ models. The six findings below changed the protocol as the Specification now sta
        writes alternate SRAMs for any line order and reads use the other one.
      - ``+test=copy``, a page with responses in order and a page with the even lines first, at
        full response rate.
+
+Findings on later changes
+-------------------------
+
+Two changes made during implementation altered the plan, and were worked through in the same way
+before they were kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R17
+     - high
+     - One partition master with its pins at mid-height of its spine edge, placed only R0 and
+       MY, puts every copy's pins beside a staging band. The two stacked staging SRAMs then sit
+       about 2 um from the pins, which closes the boundary wires as in R9. No pin position on
+       the master works for both the north and the south copies.
+     - The master's pins sit at the south end of its spine edge. North copies are placed R0
+       (west) and MY (east), south copies MX (west) and R180 (east), so every pin group faces
+       the middle band.
+     - The floorplan check ``scripts/check_floorplan.tcl`` (pin sides and orientations), and the
+       layout picture of the top.
+   * - R18
+     - medium
+     - The plan gives every table entry its own copied, redo and outstanding bitmaps. Each slice
+       owns one staging slot, so only one entry of a slice copies at a time, and the bitmaps of
+       waiting and committed entries would hold nothing. Kept, they cost about 200 registers an
+       entry with no function.
+     - One set of bitmaps per slice serves its copying entry. A slice copies one page at a
+       time, which keeps the four slots busy under uniformly hashed pages. The partition is
+       smaller than planned as a result (about 14,700 cells against 24,000).
+     - ``+test=virus`` (four copies at once, one per slice), ``+test=review`` and
+       ``+test=abort`` (passes and redo bits), and the assertions of the migration table.
