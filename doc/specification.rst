@@ -655,7 +655,9 @@ ASAP7 scan flop has an asynchronous reset. The core reset passes a two-flop
 synchronizer, one pipeline register and one register for each unit, and the slices register it
 once more on their side of the boundary. The APB reset passes a two-flop synchronizer and one
 pipeline register. Every clock-gate wrapper opens its gate while its domain is in reset, so gated
-registers see the reset too. What each reset does at the ports is specified in the Interface
+registers see the reset too. The gates of a committed table entry's page and frame are the
+exception: they take the entry's own reset, which a core reset alone leaves off, so that the
+entry keeps its page and frame. What each reset does at the ports is specified in the Interface
 document, section Resets.
 
 A core reset alone leaves the ``pclk`` registers as they are. Inside the core logic it frees
