@@ -1,9 +1,14 @@
 include = "signoff/pme.limits.toml"
 design = "design.json"
 
+# build folders, which a run can move with -D
+[vars]
+synth = "build/synth"
+pnr = "build/pnr"
+
 [files]
-synth = "build/synth/pme/synth.v"
-def = "build/pnr/pme/placed.def"
+synth = "$synth/pme/synth.v"
+def = "$pnr/pme/placed.def"
 
 # test pins, clocks and resets, which the specification gives no budget: a fifth of the period
 [[timing.port]]
@@ -37,7 +42,7 @@ model = ["tb/sram/fakeram7_64x256.sv"]
 # the partition, hardened once and placed four times
 [[macro]]
 name = "pme_slice"
-lef = "build/pnr/pme_slice/pme_slice.lef"
+lef = "$pnr/pme_slice/pme_slice.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,10 +1,15 @@
 include = "signoff/pme_slice.limits.toml"
 design = "designs/pme_slice.json"
 
+# build folders, which a run can move with -D
+[vars]
+synth = "build/synth"
+pnr = "build/pnr"
+
 [files]
-synth = "build/synth/pme_slice/synth.v"
-def = "build/pnr/pme_slice/6_final.def"
-gds = "build/pnr/pme_slice/6_final.gds"
+synth = "$synth/pme_slice/synth.v"
+def = "$pnr/pme_slice/6_final.def"
+gds = "$pnr/pme_slice/6_final.gds"
 
 # partition ports: 60% of the period outside, from the mean clock arrival at the port registers
 [[timing.port]]
