@@ -5,7 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan. They worked concrete cases through it and reported only faults that
 they could show with a failing case. Every finding below changed the plan, and the Specification
 describes the design after the change. Bench runs are named by their ``+test`` plusarg, and a run
-with several cases is followed by the case that covers the finding.
+with several cases is followed by the case that covers the finding. The twelve runs of
+``make bench`` pass in Verilator and in the simulator. Model runs are named as ``make model`` and
+``make model-faults`` report them (Specification, section Model checking). Every run of
+``make model`` passes, and every fault run stops on its seeded fault.
 
 Findings on the plan
 --------------------
@@ -27,7 +30,8 @@ Findings on the plan
      - The commit is evaluated on the redo bits after the stores of the same cycle, so such a
        store holds the commit back.
      - ``+test=review``, case R1, a store in every cycle from 4 before to 12 after the last
-       credit. Pipeline model ``model/pme_pipeline.m``, not yet run.
+       credit. Model run ``pipeline``, which reaches the case as a cover, and fault run
+       ``pipeline_commit_before_stores``.
    * - R2
      - high
      - A store gets ``peer``, or sees its line uncopied in the cycle the line is marked, and its
@@ -37,7 +41,9 @@ Findings on the plan
        the verdict of any store looked up before the mark. The endpoint queues every access
        released by a verdict ahead of engine reads presented in a later cycle.
      - ``+test=review``, case R2, the threshold-crossing record a store and stores streaming
-       while pass 0 marks lines. Pipeline model, not yet run.
+       while pass 0 marks lines. Model run ``pipeline``, which reaches both kinds of store as
+       covers, and fault runs ``pipeline_read_as_fast_as_verdict`` and
+       ``messages_read_passes_verdict``.
    * - R3
      - high
      - A page takes a store on one line more often than a recopy takes. Its redo bit never
@@ -45,8 +51,9 @@ Findings on the plan
      - Redo passes are counted per migration, and past ``REDO_LIMIT`` the migration aborts and
        frees its entry, slot and frame once nothing is outstanding.
      - ``+test=abort``, case R3, a store-hot page at a redo limit of 1 aborts after two passes
-       and its frame returns to the pool tail. Message model ``model/pme_messages.m``, every entry
-       ends in a commit or an abort, not yet run.
+       and its frame returns to the pool tail. Model runs ``messages`` and
+       ``messages_early_abort``, in which every entry ends in a commit, an abort or a core reset,
+       and fault runs ``messages_slot_kept_after_abort`` and ``pipeline_drain_waits_for_redo``.
    * - R4
      - high
      - A store sets the redo bit of a line whose first read is still outstanding, and the re-read
@@ -54,7 +61,8 @@ Findings on the plan
      - One read outstanding per line, an outstanding bitmap for the copying page, and responses
        tagged by slot and line in any order.
      - ``+test=review``, case R4, random response order and a store while the read of line 9 is
-       outstanding, which must be read again.
+       outstanding, which must be read again. Fault runs ``messages_reread_outstanding`` and
+       ``pipeline_reread_outstanding``.
    * - R5
      - medium
      - A load to a page that has just committed gets ``local`` while the MMU still maps the page
@@ -68,8 +76,8 @@ Findings on the plan
      - After every core reset the slices write invalid ways to every counter SRAM address, with
        the access ports not ready until that is done.
      - ``+test=resets``, core reset while a page copies, which is then copied again from line 0.
-       The scoreboard flags an unknown control output in every cycle of every run. A run from a
-       random start state, not yet run.
+       The scoreboard flags an unknown control output in every cycle of every run.
+       ``make bench-sim`` also runs ``+test=resets`` from a random start state.
    * - R7
      - high
      - Reads issued before a core reset return after it, and a new page in the same slot takes
@@ -77,7 +85,8 @@ Findings on the plan
      - For a drain interval longer than the link's longest read latency after a core reset, no
        reads are issued and every response is accepted and dropped.
      - ``+test=drain``, reads answered 400 to 1,200 cycles late across a core reset, then a new
-       page in the same slot.
+       page in the same slot. Model run ``messages``, in which a response is taken only by the
+       attempt of the page that issued its read, across a core reset.
    * - R8
      - medium
      - Registers behind a clock gate are reset only if their enable happens to be high during
@@ -93,8 +102,8 @@ Findings on the plan
      - Spine in three bands: staging north and south, logic in a middle band where the
        partitions' pins are grouped, and the keep-out at the north edge of the middle band with
        the buses passing on both sides.
-     - The floorplan check ``scripts/check_floorplan.tcl``, the global-route congestion map and
-       the layout picture, not yet run.
+     - The floorplan check ``scripts/check_floorplan.tcl`` in ``make ci``, and the layout picture
+       of the top. The global-route congestion map of the top, not yet run.
    * - R10
      - medium
      - Partition budgets of 45% on each side leave 118 ps for 35 ps of uncertainty, up to 100 ps
@@ -123,12 +132,13 @@ models. The six findings below changed the protocol as the Specification now sta
      - The entry was freed a fixed time after the remap notice. A store translated before the
        remap waits upstream longer than that, finds no entry, gets ``peer`` and is written to the
        abandoned peer page.
-     - ``remap_ready`` means completion: the old translation is invalidated and every access
-       that used it has been accepted by the engine. The entry is freed a retire interval after
-       that.
-     - ``+test=review``, stores in the retire interval, with the bench's MMU raising
-       ``remap_ready`` only once no access to the page waits upstream. Message model, not yet
-       run.
+     - ``remap_ready`` is raised only once the old translation is invalidated and every access
+       that used it has received its verdict and has been forwarded by the endpoint to the memory
+       that the verdict names (R19). The entry is freed a retire interval after that.
+     - Model run ``messages`` with the rule of R19, and fault run
+       ``messages_remap_ready_early``. ``+test=review``, stores in the retire interval, with the
+       bench's MMU raising ``remap_ready`` only once no access to the page waits upstream or at
+       an access port.
    * - R12
      - high
      - A returned credit was taken as proof that the local write is visible. A credit that only
@@ -148,7 +158,8 @@ models. The six findings below changed the protocol as the Specification now sta
        cleared only when both resets are asserted. Notices resume and retire intervals restart
        before accesses are accepted.
      - ``+test=resets``, committed entries across a core reset alone, with one entry retiring
-       and one notice held by the MMU, then both resets together.
+       and one notice held by the MMU, then both resets together. Fault run
+       ``messages_reset_frees_committed``.
    * - R14
      - high
      - An abort freed the frame while local writes to it were still uncredited. A later page
@@ -157,7 +168,7 @@ models. The six findings below changed the protocol as the Specification now sta
      - An abort frees entry, slot and frame only when no read is outstanding and every staged
        or issued local write has been credited.
      - ``+test=abort``, an abort while local writes wait 300 cycles for credits, and a second
-       page that takes the same frame.
+       page that takes the same frame. Fault run ``messages_abort_free_before_credit``.
    * - R15
      - high
      - Local-write credits from before a core reset arrive after it. The counter restarts at 16
@@ -165,7 +176,8 @@ models. The six findings below changed the protocol as the Specification now sta
      - The drain interval also covers the longest credit latency, credits are ignored during
        it, and the engine starts with 16 credits after it.
      - ``+test=drain``, credits 300 to 900 cycles late across a core reset, with the bench
-       failing if a credit from before the reset is still owed at the end of the drain.
+       failing if a credit from before the reset is still owed at the end of the drain. Fault
+       runs ``messages_credit_in_drain`` and ``messages_short_drain``.
    * - R16
      - medium
      - With whole lines interleaved between a slot's two SRAMs, some response orders miss the
@@ -213,3 +225,31 @@ before they were kept.
        smaller than planned as a result (about 14,700 cells against 24,000).
      - ``+test=virus`` (four copies at once, one per slice), ``+test=review`` and
        ``+test=abort`` (passes and redo bits), and the assertions of the migration table.
+
+Findings of the protocol models
+-------------------------------
+
+Model checking of the migration protocol found one further fault, in the rule that R11 had set.
+The rule was changed in the Interface document and the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R19
+     - high
+     - With ``remap_ready`` raised once every access of the old translation has been accepted, a
+       store accepted before the commit gets ``local`` at its lookup. The MMU completes before
+       the endpoint sends the store on, the GPU stores twice to the line through the new
+       translation, straight to local memory, and the old store lands last and overwrites both.
+     - ``remap_ready`` waits until every access of the old translation has received its verdict
+       and has been forwarded by the endpoint to the memory that the verdict names. The endpoint
+       lets the MMU know when that is the case.
+     - Fault run ``messages_ready_on_accept``, which stops with a store lost in local memory,
+       and model run ``messages`` with the corrected rule. No bench case, because the bench's GPU
+       makes no access through the new translation.

@@ -16,12 +16,26 @@ its verdict arrives, exactly six cycles after the record was accepted. A ``peer`
 releases it to local memory at the frame carried with the verdict, also while the MMU still maps
 the page to peer memory.
 
+An access whose verdict a core reset has cleared (Interface document, section Access records)
+shows no verdict six cycles after its acceptance. The endpoint must keep such an access and offer
+it again once the access ports are ready, ahead of every access that it has not offered before,
+so that stores to one line keep their order.
+
 The endpoint must queue every access released by a ``peer`` or ``peer_tracked`` verdict ahead of
 any engine read that is presented on ``link_req`` in a later cycle. This ordering is what keeps a
 store that was decided just before its line was read from being lost. A store that the engine
 sees in the cycle in which it marks the line has its verdict on the ports at least one cycle
 before the read, and the read then returns the stored data. The order between a verdict and an
 engine read presented in the same cycle is free.
+
+The endpoint also takes part in every remap (section MMU). Once the MMU has invalidated a page's
+old translation, the endpoint must be able to tell it when every access that used that
+translation has received its verdict and has been sent on to the memory that the verdict names.
+Accesses still upstream, offered on an access port, waiting for their verdict, and released but
+not yet sent on all count as outstanding. An access sent to local memory must be ordered there
+ahead of every access that the GPU makes later through the new translation. How the MMU learns
+this is left to the two blocks. A drain of the endpoint's queues behind the invalidation is
+enough.
 
 The access ports can be held not ready at any time, for example while a bank queue is short of
 room, for 256 cycles after a core reset and while the BIST runs. On uniformly hashed pages the
@@ -80,40 +94,51 @@ MMU
 ---
 
 The engine offers a remap notice with page and frame once a page has committed. The MMU must
-raise ``remap_ready`` only when the remap is complete: the old translation of the page has been
-invalidated, and every access that was translated with it has been accepted on an engine access
-port. Accesses that are still queued upstream of the engine count as not yet accepted. After the
-notice is taken the engine keeps the page's entry for ``RETIRE_INTERVAL`` cycles (at least 4,
-64 after reset) and then forgets the page. This interval covers only the accesses already inside
-the engine, and the MMU has nothing left to do in it. An access with the old translation that
-reaches the engine later would get ``peer`` and would reach a page that is no longer current.
+raise ``remap_ready`` only when the remap is complete. That is, the old translation of the page
+has been invalidated, and every access that was translated with it has received its verdict and
+has been sent on by the endpoint to the memory that the verdict names. The MMU therefore first
+invalidates the translation and then waits for the endpoint (section Endpoint). It is not enough
+that the accesses have been accepted on an access port. A store accepted before the commit can get
+``local`` at its lookup while it is still in the endpoint, and if the MMU completes at that point,
+stores that the GPU makes through the new translation reach local memory first and are
+overwritten by the old one.
+
+After the notice is taken the engine keeps
+the page's entry for ``RETIRE_INTERVAL`` cycles (at least 4, 64 after reset) and then forgets the
+page. No access of the old translation is left by then, so the MMU has nothing to do in this
+interval. An access with the old translation that reached the engine after it would get ``peer``
+and would reach a page that is no longer current.
 
 A core reset withdraws a notice on offer and offers it again after the reset. A notice taken in
 the last cycles before a core reset can also be offered again, with the same page and frame. The
-MMU must accept a repeated notice as complete. Notices of different slices come in round-robin
-order, and the engine leaves at least one idle cycle after each notice taken.
+MMU must accept a repeated notice as complete. While a core reset alone has withdrawn a notice,
+the MMU may either keep the old translation invalid until the notice is offered again, or restore
+it. The committed entry is kept through the reset, so accesses through a restored translation
+still get ``local`` with the page's frame. Notices of different slices come in round-robin order,
+and the engine leaves at least one idle cycle after each notice taken.
 
 Frame pool
 ----------
 
 Software gives the engine free local frames by writing them to ``FRAME_PUSH``. A frame belongs to
-the engine from its push until a remap notice names it, and from then on it holds the remapped
-page. The engine grants frames in push order, and a migration that aborts returns its frame to
-the tail of the pool, where it is used again. Software should keep the pool topped up by reading
-``POOL_COUNT``. A push while 16 or more frames are in the pool completes with ``apb_pslverr`` and
-is dropped. The pool holds 20 frames, so that the frames of aborts always fit above the 16 that
-software may push.
+the engine from its push until the MMU takes a remap notice that names it, and from then on it holds
+the remapped page. The engine grants frames in push order, and a migration that aborts returns its
+frame to the tail of the pool, where it is used again. Software should keep the pool topped up by
+reading ``POOL_COUNT``. A push while 16 or more frames are in the pool completes with
+``apb_pslverr`` and is dropped. The pool holds 20 frames, so that the frames of aborts always fit
+above the 16 that software may push.
 
 A core reset drops every frame in the pool and every frame held by a migration that had not
 committed. Committed pages keep their frames and their notices. To recover the dropped frames
 after a core reset, software waits until ``STATUS`` bits 0 and 1 are low, at which point every
 kept notice is pending again, and then until bit 3 is low, at which point every kept notice has
 been taken. It then pushes again every frame that it had given the engine and that no remap
-notice has named. Frames may be pushed during the drain interval. A frame that a copy was writing
-at the reset can be pushed too, because its old writes are visible before the drain interval
-ends and no new copy writes before then. When both resets clear the committed entries as well,
-the same rule applies, and a frame whose notice was never taken returns to software's free
-frames.
+notice has named. Frames may be pushed during the drain interval. A page can then start to copy,
+but its read requests wait in the copy engine until the drain interval ends, so no link read is
+issued and no frame is written before then. A frame that a copy was writing at the reset can
+therefore be pushed too, because its old writes are visible before the drain interval ends. When
+both resets clear the committed entries as well, the same rule applies, and a frame whose notice
+was never taken returns to software's free frames.
 
 Power-up and resets
 -------------------
@@ -127,7 +152,7 @@ be written from then on. The slave holds ``apb_pready`` low on a transfer that c
 own logic is still in reset and completes it afterwards. Core-side registers answer with
 ``apb_pslverr`` until the core reset has ended, which ``STATUS`` bit 0 shows, and frames may be
 pushed from then on. The access ports become ready 256 cycles after the core reset ends, and the
-first copy starts after the drain interval.
+first link read is issued after the drain interval.
 
 A core reset alone may be applied in operation. It keeps the configuration and the committed
 pages, drops the frames as described above and clears the statistics. An APB reset alone returns

@@ -50,7 +50,9 @@ in reset, while the slices clear their counter SRAMs after a core reset (256 cyc
 memory BIST runs, and while any bank queue of any slice might not take every record that is
 already in flight. In the same cycle lane 0 is older than lane 1.
 
-Every accepted record gets exactly one verdict.
+Every accepted record gets exactly one verdict, except that a record whose verdict would be on
+the ports after ``rst_core_n`` falls may get none, because the core reset clears the verdict
+pipeline.
 
 Verdicts
 --------
@@ -270,8 +272,9 @@ Remap notices
      - its local frame
 
 The MMU raises ``remap_ready`` only when it has invalidated the old translation of the page and
-every access that used that translation has been accepted on an access port. Notices of
-different slices are offered in round-robin order.
+every access that used that translation has received its verdict and has been forwarded by the
+endpoint to the memory that the verdict names. Notices of different slices are offered in
+round-robin order.
 
 Register interface
 ------------------

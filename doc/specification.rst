@@ -289,7 +289,8 @@ The top lets that request reach ``link_req_valid`` no earlier than edge *m* + 4,
 after the verdict of a store that was looked up in the cycle before *m*. A reset
 of the slice does not return request credits: the top's copy engine resets its side with the
 same reset, so the slice restarts with 4 credits. ``line_done`` and ``rd_credit`` are not sent
-during the drain interval, since the slice freed its copying entry at the reset.
+during the drain interval, because the copy engine then takes no request from its queues and
+counts no local-write credit.
 
 Verdict pipeline
 ----------------
@@ -479,6 +480,9 @@ An entry holds the page as set and tag, its state and its local frame.
    * - ``RETIRE``
      - notice taken, counting the retire interval
      - ``local`` with the frame
+   * - ``DRAIN``
+     - aborted, slot and frame not yet freed
+     - ``peer_tracked``
 
 A lookup that matches no entry gives ``peer``. Each slice owns one staging slot, slot *s* for
 slice *s*, so at most one of its entries is in ``COPY`` at a time. The slice keeps the pass count
@@ -492,24 +496,26 @@ through an abort, and the pool is sized on that (section Frame pool).
 Copy passes
 ~~~~~~~~~~~
 
-Pass 0 reads all 64 lines in order. A line is marked copied and outstanding at the edge at which
-the slice registers its read request toward the copy engine. A line counts as copied unless it
-is still pending in the current pass. A line that is pending in a later pass already has its redo
-bit set, so a store to it needs to mark nothing. A store whose
-stage-3 lookup finds its line copied sets the line's redo bit, also while the line's read is
-still outstanding. A line stops being outstanding when the copy engine reports it done, which it
-does only after both beats of the line have been written to local memory and both credits have
-returned.
+Pass 0 reads all 64 lines in order. Every pass is one sweep upward through the lines that are
+pending at its start, the lowest first, and no line joins a pass once it has begun. A line is marked
+copied and outstanding at the edge at which the slice registers its read request toward the copy
+engine. A line counts as copied unless it is still pending in the current pass. A line that is
+pending in a later pass already has its redo bit set, so a store to it needs to mark nothing. A
+store whose stage-3 lookup finds its line copied sets the line's redo bit, also while the line's
+read is still outstanding. A line stops being outstanding when the copy engine reports it done,
+which it does only after both beats of the line have been written to local memory and both credits
+have returned.
 
 A pass ends when nothing is pending or outstanding. If no redo bit is set at that point, counting
 the stores of the same cycle, the page commits. Otherwise the pass count increments. If it now
 exceeds ``REDO_LIMIT`` the migration aborts, and else the next pass reads exactly the lines whose
-redo bit is set, clearing each redo bit as its re-read is issued. A store looked up in the cycle
-in which a re-read is issued sees the line still pending, like a store in the cycle of the
-line's first read, and its verdict leaves ahead of the re-read. A line is therefore never read
-twice at once, and a re-read starts only after the
-earlier data of the line has been written and credited, so a late response can never overwrite
-newer data in staging or in local memory.
+redo bit is set, clearing each redo bit as its re-read is issued. A store to a line that the current
+pass has already read sets the redo bit again, and the line waits for the next pass. A store looked
+up in the cycle in which a re-read is issued sees the line still pending, like a store in the cycle
+of the line's first read. It sets no redo bit, so the bit ends the cycle clear, and its verdict
+leaves ahead of the re-read. A line is therefore never read twice at once, and a re-read starts only
+after the earlier data of the line has been written and credited, so a late response can never
+overwrite newer data in staging or in local memory.
 
 Commit
 ~~~~~~
@@ -523,33 +529,35 @@ is still current. Every lookup from the next cycle on gives ``local`` with the e
 
 On commit the entry enters ``NOTIFY``. The slice sends one commit request at a time, with page
 and frame, for its lowest-numbered entry in ``NOTIFY``, and the commit control offers it on the
-remap port. ``remap_ready`` means completion: the MMU has invalidated the old translation, and
-every access that used it has been accepted on an access port. The commit control acknowledges
-the notice to the slice, and the entry enters ``RETIRE``.
+remap port. ``remap_ready`` means that the remap is complete as the Interface document defines
+it (section Remap notices), so every access of the old translation has had its verdict and has
+been forwarded by the endpoint. The commit control acknowledges the notice to the slice, and the
+entry enters ``RETIRE``.
 
 Retire
 ~~~~~~
 
 An entry in ``RETIRE`` counts ``RETIRE_INTERVAL`` cycles and is then freed, and the table orders
-its way set invalid. The last access that can use the old translation is accepted at the edge of
-the remap handshake or earlier, so its lookup is in the cycle that ends three edges after the
-handshake at the latest. The acknowledge crosses the boundary registers and puts the entry in
-``RETIRE`` two edges after the handshake, so an interval of 4 cycles keeps the entry until three
-cycles after that lookup. This is why values below 4 act as 4. Because ``remap_ready`` already
-stands for completion, the retire interval only has to cover the engine's own pipeline, and the
-reset value of 64 cycles is a wide margin.
+its way set invalid. Every access of the old translation has had its lookup before the remap
+handshake, so the protocol needs no lookup of the entry after it, and the interval is a margin.
+Values below 4 act as 4, which would still cover an access accepted at the edge of the handshake.
+Its lookup ends three edges after the handshake, and the acknowledge crosses the boundary
+registers and puts the entry in ``RETIRE`` two edges after it, so 4 cycles keep the entry until
+three cycles after that lookup.
 
 Abort
 ~~~~~
 
 An abort issues no further reads, and the entry, the slot and the frame may be freed only when no
 read of the page is outstanding and every local write that was staged or issued for it has been
-credited. Until then a late response could still land in the slot, or a late write in the frame,
-and a page that took them over would be corrupted or would count a credit that is not its own.
-An abort is decided only at the end of a pass, when nothing of the page is pending or
-outstanding, so the table frees the entry, the slot and the frame at that edge, with no draining
-state. The frame goes to the tail of the pool, the table orders the way back to counting with a
-count of 0, and the abort is counted.
+credited. Until then a late response could still land in the slot, or a late write in the frame, and
+a page that took them over would be corrupted or would count a credit that is not its own. An abort
+is decided only at the end of a pass, when nothing of the page is pending or outstanding, so every
+line read has been written and credited. The entry spends the next cycle in ``DRAIN``, where lookups
+still give ``peer_tracked`` and stores mark nothing, and the table frees the entry, the slot and the
+frame at the following edge. ``DRAIN`` waits for the outstanding bitmap to be empty, which it
+already is, so it always lasts one cycle. The frame goes to the tail of the pool, the table orders
+the way back to counting with a count of 0, and the abort is counted.
 
 Ordering against the endpoint
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -561,7 +569,9 @@ no redo bit. Its verdict
 leaves at edge *m* + 3. The read request passes the copy engine's input register, its request
 queue, its issue register and its output queue, and reaches ``link_req`` at edge *m* + 4 at the
 earliest, so it is queued behind the store and returns the stored data. A store looked up in any
-later cycle sees the line copied and sets its redo bit.
+later cycle sees the line copied and sets its redo bit. A verdict that reaches the endpoint in
+the same cycle as a read of its line therefore comes from a lookup after the mark, and if it is a
+store, the line will be read again. The order of the two at the endpoint is free.
 
 Link reads and staging
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -613,16 +623,287 @@ abort, so at most four frames can return to a pool that software has filled to 1
 frames deep, so a returned frame always fits.
 
 Model checking
-~~~~~~~~~~~~~~
+--------------
 
-The protocol is checked with two Murphi models, which ``make model`` runs. The message model
-covers accesses and verdicts, line reads and responses, local writes and credits, and commit and
-remap, and treats every message that a state does not expect as an error. The pipeline model
-follows the slice pipeline cycle by cycle with the table, its bitmaps and the stated forwarding.
-Both run at the smallest size at which requests collide: one slice, one table entry and two
-lines. They check that no stale data can reach local memory, that verdicts and reads keep their
-order, that every entry ends in a commit or an abort, and that nothing deadlocks. Their results,
-what the models leave out and the decisions that they required are not yet recorded here.
+The migration protocol is checked by two Murphi models with rumur, which ``make model`` runs
+outside CI. Both are built at one slice, one table entry and two lines, the smallest size at which
+a store and a read, or two reads, meet on one line. The generated C is compiled with
+``-O2 -mcx16`` and runs on 4 threads, with a limit of 300 s a run.
+
+Models
+~~~~~~
+
+The message model follows the messages between the agents in every order that the interfaces
+allow. The agents are the GPU with its MMU, the endpoint with the access pipeline up to stage 3,
+the table entry, the copy engine with its staging slot, the link with peer memory, the local
+memory, the commit control with the frame pool, and the software that pushes frames. The messages
+are the access and its verdict, the line read and its response, the local write and its credit,
+the line done report, the commit request, the remap notice with ``remap_ready``, and the core
+reset with the counter clear and the drain interval. Link responses return in any order and local
+credits in write order. A message that its receiver's state does not expect stops the run with
+an error, for example a response or credit with nothing outstanding, a second read of one line,
+or a commit request while a notice is on offer.
+
+The pipeline model follows one slice cycle by cycle. One rule is one ``clk_core`` cycle, whose
+inputs are the stores at stage 3 in each lane, the threshold crossing with the slot and frame
+grant, ``link_req_ready``, one copy engine event (a response taken or a line done) and the order
+at the endpoint of a verdict and a read that arrive together. It holds the table entry with its
+copied, redo and outstanding bitmaps, the three registers of a verdict from stage 3 to the west
+edge and the four registers of a read from its mark to ``link_req``. Both lanes look up the table
+as it stood at the start of the cycle, and every table change takes effect at its end. The only
+stall is ``link_req_ready`` low, and the table path has no forwarding.
+
+.. list-table:: Model sizes
+   :header-rows: 1
+
+   * - quantity
+     - message model
+     - pipeline model
+   * - slices, table entries, lines
+     - 1, 1, 2
+     - 1, 1, 2
+   * - accesses
+     - up to 2 between GPU and endpoint
+     - 2 lanes
+   * - store versions per line, counted modulo 3
+     - 3
+     - 3
+   * - ``REDO_LIMIT``
+     - 1
+     - 2
+   * - stores, allocations of the page
+     - 3, 2
+     - 6, 2
+   * - core resets
+     - 1
+     - none
+   * - frames, local-write credits
+     - 2, 3
+     - not modelled
+   * - link requests in flight
+     - 3
+     - one a line
+
+The 16 local-write credits are cut to 3 so that the credit stall is reached.
+
+Properties
+~~~~~~~~~~
+
+The message model checks the following.
+
+* Ownership. Local writes, link reads and responses belong to the live entry (its attempt, its
+  frame and an outstanding line), except during the drain interval. A response is taken only by
+  the attempt that issued its read, a line has at most one read on the link, and a frame is held
+  by at most one of the pool, a copying or notifying entry, and the MMU.
+* Data. At the commit both beats of every line of the frame hold the newest store released to
+  peer memory. No store reaches peer memory once its page has committed, and at the end of a run
+  every line of the page's home (peer memory, or the frame once the MMU maps it) holds the newest
+  store.
+* Order. Credits are conserved, and each credit belongs to the oldest write that the copy engine
+  tracks. The endpoint's ordering rule is checked through the data properties.
+* Progress. Only the quiescent state (entry free, every queue empty, no drain and no notice) may
+  end a run, and any other state without an enabled rule is a deadlock. The liveness property
+  "entry ends" requires that the entry can become free from every state.
+
+The pipeline model checks the frame at the commit, that no store reaches peer memory after the
+commit, that no store is lost once the verdict registers are empty, one read per line, and that
+every read belongs to the copying entry. Its clock rule is always enabled, so its progress check
+is the liveness property that the entry can become free or committed from every state. Both cases
+of the design review that concern the pipeline are rumur covers, and a run fails if a cover is
+not reached. R1 (a store to a copied line in the cycle the page would commit) is reached, and the
+store holds the commit back. R2 (a store that finds no entry, or its line uncopied, in the cycle
+the line is marked) is reached for both kinds of store, and the store's verdict is released one
+cycle before the read reaches ``link_req``.
+
+Results
+~~~~~~~
+
+.. list-table:: Runs of ``make model``, 4 threads
+   :header-rows: 1
+
+   * - run
+     - model
+     - states
+     - rules fired
+     - time (s)
+   * - ``messages``
+     - message
+     - 5,250,496
+     - 21,900,146
+     - 113
+   * - ``messages_early_abort``
+     - message, abort decided as soon as a redo bit is set behind the sweep in the last pass
+     - 5,472,767
+     - 22,828,439
+     - 100
+   * - ``pipeline``
+     - pipeline
+     - 266,899
+     - 1,359,264
+     - 97
+
+Every run passes. Most of the time goes to the liveness pass, which runs on one thread. The
+message model with two core resets passed once outside the make target (16,941,586 states, 211 s
+on 8 threads), which leaves too little margin under the limit. The pipeline model also passes
+when a store in the cycle of its line's re-read keeps the redo bit set (266,284 states), which
+costs a pass.
+
+``make model-faults`` seeds one fault a run and fails unless the run stops on an error of its
+own. It runs on one thread, which gives the shortest counterexample. Every fault below is caught.
+The last column names the bench case that follows the counterexample.
+
+.. list-table:: Seeded faults
+   :header-rows: 1
+   :widths: 4 24 26 22 24
+
+   * - no.
+     - run
+     - fault
+     - caught by
+     - bench case
+   * - 1
+     - ``messages_reread_outstanding``
+     - a redo line is read again while its first read is outstanding
+     - read request for a line whose read is outstanding
+     - ``+test=review``, case R4
+   * - 2
+     - ``messages_done_before_credit``
+     - a line is reported done before its two credits return
+     - invariant "reads belong to the copying entry"
+     - ``+test=review``, late credits
+   * - 3
+     - ``messages_abort_free_before_credit``
+     - an early abort frees entry, slot and frame before the writes of a staged line are issued
+       and credited
+     - invariant "reads belong to the copying entry"
+     - ``+test=abort``, an abort while writes wait 300 cycles for credits
+   * - 4
+     - ``messages_credit_in_drain``
+     - a credit of a write from before the core reset is counted in the drain
+     - credit count above the local memory's credits
+     - ``+test=drain``
+   * - 5
+     - ``messages_short_drain``
+     - the drain ends before a credit of an old write returns
+     - invariant "local writes belong to the copying entry"
+     - ``+test=drain``
+   * - 6
+     - ``messages_read_passes_verdict``
+     - the endpoint lets an engine read pass a released store
+     - page committed with a line older than the newest store
+     - ``+test=review``, case R2
+   * - 7
+     - ``messages_remap_ready_early``
+     - the MMU takes the notice while a store of the old translation waits at the access port
+     - store routed to peer memory after its page committed
+     - no directed case. In every run the bench's MMU holds ``remap_ready`` while an access to
+       the page waits upstream or at an access port.
+   * - 8
+     - ``messages_reset_frees_committed``
+     - a core reset frees a ``NOTIFY`` entry
+     - invariant "committed entry keeps the local verdict"
+     - ``+test=resets``, committed entries across a core reset alone
+   * - 9
+     - ``messages_slot_kept_after_abort``
+     - an abort keeps the staging slot
+     - deadlock
+     - ``+test=abort``, case R3, the page copied again after its abort
+   * - 10
+     - ``messages_ready_on_accept``
+     - ``remap_ready`` once every access of the old translation has been accepted
+     - store lost in local memory
+     - none, since the bench's GPU makes no access through the new translation
+   * - 11
+     - ``pipeline_commit_before_stores``
+     - the commit is evaluated before the stores of its cycle
+     - store released to peer memory after its page committed
+     - ``+test=review``, case R1
+   * - 12
+     - ``pipeline_read_as_fast_as_verdict``
+     - a read reaches ``link_req`` three cycles after its mark
+     - page committed with a line older than the newest store
+     - ``+test=review``, case R2
+   * - 13
+     - ``pipeline_reread_outstanding``
+     - a re-read is issued while the first read of its line is outstanding
+     - read request for a line whose read is outstanding
+     - ``+test=review``, case R4
+   * - 14
+     - ``pipeline_mark_at_link_req``
+     - the copied bit is set when the read reaches ``link_req``, not at hand-over
+     - page committed with a line older than the newest store
+     - no directed case. It needs ``link_req_ready`` low while a store meets a handed-over
+       read, which ``+test=pool`` gives only at random.
+   * - 15
+     - ``pipeline_drain_waits_for_redo``
+     - an aborted entry waits for its redo bits to clear
+     - liveness property "entry ends"
+     - ``+test=abort``, case R3, the frame back in the pool
+
+Fault 10 is the protocol as first written, in which ``remap_ready`` followed acceptance on the
+access port. A store accepted before the commit gets ``local`` at its lookup. The MMU completes
+before the endpoint sends the store on, the GPU stores twice to the line through the new
+translation, straight to local memory, and the old store lands last. The rule was changed to the
+one in the Interface document, section Remap notices, with which the ``messages`` run finds no
+case that needs the retire interval.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Loads, which change no state that the properties read and take the verdict path of a store.
+* More than one slice, entry or page. The attempt number stands in for the page identity of a
+  response, which the slot tag cannot tell apart.
+* The counter SRAMs, decay and the threshold compare. The threshold crossing is a free input.
+* A core reset together with the APB reset, which is taken as a restart of the system, and in the
+  make target a second core reset.
+* In the pipeline model, core resets, the remap notice, the retire interval and the access
+  pipeline before stage 3.
+* The two beats of a line response as separate link transfers. They travel as one message but are
+  written to local memory as two writes with a credit each.
+* The latencies of the link, the local memory and the MMU, which take any value. In the message
+  model the drain interval ends only once every response and credit of a request made before the
+  reset has arrived, which is the bound that the integration notes set on ``DRAIN_CYCLES``.
+* A store lost three or more versions back, which the version counter cannot tell from the newest.
+
+Models and design
+~~~~~~~~~~~~~~~~~
+
+Where the protocol as written left a point open, the models decided it, and the sections above
+and the integration notes state the decision. The design differs from the models in the points
+below, and each difference narrows what the design can do or rests on a rule that the models
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - models
+     - design
+     - why it holds
+   * - A pass ends in the cycle of its last done report, on the outstanding bitmap after that
+       report.
+     - A pass ends one cycle later, on the registered outstanding bitmap.
+     - The stores of the evaluation cycle are counted in both, so the design only commits one
+       cycle later.
+   * - An entry can take the slot and a frame in its allocation cycle and mark line 0 in it.
+     - An entry waits at least one cycle in ``WAIT`` for its frame, and its first line is marked
+       two cycles after it enters ``COPY``.
+     - The model's case is the tighter form of R2.
+   * - A kept ``RETIRE`` entry restarts its interval when ``access*_ready`` rises after the
+       counter clear.
+     - It restarts at the end of the core reset and is not freed during the counter clear.
+     - No access of the old translation is left after the remap handshake, so no lookup needs
+       the entry.
+   * - The slice hands no read request to the copy engine during the drain interval, and software
+       pushes the frames lost at a core reset once the drain has ended (``STATUS`` bit 2 low).
+     - Frames may be pushed during the drain, a page can then start to copy, and its read
+       requests wait in the copy engine until the drain ends.
+     - No read reaches ``link_req`` and no local write is issued during the drain in either.
+
+The bench checks the design, not every rule of its neighbours. Its MMU raises ``remap_ready`` once
+no access to the page waits upstream or at an access port, and its endpoint sends an access on in
+the cycle of its verdict. Its endpoint does not offer again a record whose verdict a core reset
+cleared, and it accepts such a record without a verdict.
 
 Clocks, resets and modes
 ------------------------
@@ -680,7 +961,9 @@ credits. The integration notes require the interval to exceed both the link's lo
 latency and the local memory's longest credit latency. No response to a read from before the
 reset can then land in the slot of a new page, and no credit for a write from before the reset
 can be counted as a new one. The access ports are ready again after the counter clear, well
-before the drain ends, but no copy can start during the drain.
+before the drain ends. A page can start to copy during the drain with a frame pushed after the
+reset, and its first lines are marked at hand-over, but no read reaches ``link_req`` and nothing is
+written to local memory until the drain ends.
 
 After a core reset the ``pclk`` side sees the reset end through its synchronizer and sends the
 whole configuration again in one handshake. Even after a handshake that the reset interrupted
