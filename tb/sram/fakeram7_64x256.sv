@@ -21,11 +21,23 @@ module fakeram7_64x256 (
     stuck_bit = 0;
     stuck_value = 0;
     if ($value$plusargs("sram_stuck=%s", stuck_name)) begin
-      stuck = has_substring($sformatf("%m"), stuck_name);
+      stuck = has_substring(plain_path($sformatf("%m")), stuck_name);
       void'($value$plusargs("sram_stuck_bit=%d", stuck_bit));
       void'($value$plusargs("sram_stuck_value=%d", stuck_value));
     end
   end
+
+  // a flattened netlist names the macro by an escaped identifier, so escapes and blanks are dropped
+  function automatic string plain_path(string path);
+    string result;
+    result = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") begin
+        result = {result, path.substr(i, i)};
+      end
+    end
+    return result;
+  endfunction
 
   function automatic bit has_substring(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
