@@ -2,3 +2,7 @@ run,level,stage reached,setup wns SS (ps),setup tns SS (ps),hold SS (ps),hold FF
 pme_slice_backend_1,pme_slice,global route (detailed route stopped at DRT-0073),141.1,0.0,21.5,15.0,,,2586.6,17059,pme_slice_backend_1.rst
 pme_slice_backend_2,pme_slice,sign-off,179.1,0.0,16.3,2.9,0,0,2614.5,17713,pme_slice_backend_2.rst
 pme_slice_backend_3,pme_slice,sign-off,153.9,0.0,38.6,16.6,0,0,2731.7,19365,pme_slice_backend_3.rst
+synthesis_1,pme_slice,synthesis,,,,,,,4907.2,14738,synthesis_1.rst
+placement_1,pme_slice,global placement,94.4,0.0,,,,,,,placement_1.rst
+placement_1,pme,global placement,29.3,0.0,,,,,,,placement_1.rst
+pme_slice_signoff_1,pme_slice,sign-off,144.0,0.0,17.9,6.9,0,0,2751.0,19643,pme_slice_signoff_1.rst
