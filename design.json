@@ -70,7 +70,7 @@
    "+test=reset_crossing",
    "+test=drain",
    "+test=bist",
-   "+test=bist_fault +sram_stuck=u_slice2.g_bank[1].g_sram[0] +sram_stuck_bit=5 +sram_stuck_value=1 +bist_expect=400",
+   "+test=bist_fault +sram_stuck=u_slice2.*g_bank[1].g_sram[0] +sram_stuck_bit=5 +sram_stuck_value=1 +bist_expect=400",
    "+test=review",
    "+test=abort",
    "+test=pool"

@@ -13,7 +13,7 @@ BENCH_PERIOD := 1.176
 BENCH_RUNS := throughput latency copy virus resets reset_crossing drain bist bist_fault review abort pool
 
 # plusargs of each run beyond +test=NAME
-BENCH_ARGS_bist_fault := +sram_stuck=u_slice2.g_bank[1].g_sram[0] +sram_stuck_bit=5 +sram_stuck_value=1 +bist_expect=400
+BENCH_ARGS_bist_fault := +sram_stuck=u_slice2.*g_bank[1].g_sram[0] +sram_stuck_bit=5 +sram_stuck_value=1 +bist_expect=400
 BENCH_ARGS_pool := +seed=3
 
 # a run passes when its last line of its own is BENCH PASS

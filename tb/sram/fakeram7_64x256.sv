@@ -10,7 +10,7 @@ module fakeram7_64x256 (
   logic [255:0] mem [0:63];
 
   // fault injection: +sram_stuck=NAME sticks bit +sram_stuck_bit=N of every word at
-  // +sram_stuck_value=V in each instance whose path contains NAME
+  // +sram_stuck_value=V in each instance whose path contains NAME, where * stands for any text
   string stuck_name;
   int stuck_bit;
   int stuck_value;
@@ -21,7 +21,7 @@ module fakeram7_64x256 (
     stuck_bit = 0;
     stuck_value = 0;
     if ($value$plusargs("sram_stuck=%s", stuck_name)) begin
-      stuck = has_substring(plain_path($sformatf("%m")), stuck_name);
+      stuck = path_matches(plain_path($sformatf("%m")), stuck_name);
       void'($value$plusargs("sram_stuck_bit=%d", stuck_bit));
       void'($value$plusargs("sram_stuck_value=%d", stuck_value));
     end
@@ -39,13 +39,39 @@ module fakeram7_64x256 (
     return result;
   endfunction
 
-  function automatic bit has_substring(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) begin
-        return 1'b1;
+  // each part between stars must follow the one before it
+  function automatic bit path_matches(string text, string pattern);
+    int start;
+    int star;
+    string part;
+    start = 0;
+    while (pattern.len() > 0) begin
+      star = pattern.len();
+      for (int i = 0; i < pattern.len(); i++) begin
+        if (pattern[i] == "*" && star == pattern.len()) begin
+          star = i;
+        end
+      end
+      part = (star > 0) ? pattern.substr(0, star - 1) : "";
+      pattern = (star + 1 < pattern.len()) ? pattern.substr(star + 1, pattern.len() - 1) : "";
+      if (part.len() > 0) begin
+        start = find_part(text, part, start);
+        if (start < 0) begin
+          return 1'b0;
+        end
+        start = start + part.len();
       end
     end
-    return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int find_part(string text, string part, int first);
+    for (int i = first; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return i;
+      end
+    end
+    return -1;
   endfunction
 
   function automatic logic [255:0] apply_fault(logic [255:0] word);
