@@ -785,6 +785,7 @@ package pme_bench_pkg;
                 pme_log::error($sformatf("page %h tracked at the lookup of the access that reached the threshold", record.page));
               end
               model.make_tracked(entry, lookup);
+              entry.waiting_since = lookup;
             end else if (code == CODE_LOCAL) begin
               pme_log::error($sformatf("local verdict for page %h, which was never copied", record.page));
             end else if (entry.definite && lookup > entry.eligible_time + ALLOCATE_BOUND) begin
@@ -794,6 +795,9 @@ package pme_bench_pkg;
             end
           end
           ENTRY_TRACKED: begin
+            if (code == CODE_TRACKED && entry.waiting_since < 0 && entry.pass0_next == 0) begin
+              entry.waiting_since = lookup;
+            end
             if (code == CODE_LOCAL) begin
               model.commit(entry, lookup, "local verdict");
             end else if (code == CODE_PEER) begin
@@ -875,6 +879,23 @@ package pme_bench_pkg;
       end
     endfunction
 
+    // waiting entries take the slot in turn, so a page seen waiting lets at most one start through
+    // for every other entry, plus one that was already on its way to the link
+    function void passed_by(pme_entry starting, int now);
+      foreach (model.entries[page]) begin
+        pme_entry entry;
+        entry = model.entries[page];
+        if (entry != starting && entry.slice == starting.slice && entry.state == ENTRY_TRACKED
+            && entry.pass0_next == 0 && entry.waiting_since >= 0 && entry.waiting_since < now) begin
+          entry.passed_starts++;
+          if (entry.passed_starts == MIG_ENTRIES + 1) begin
+            pme_log::error($sformatf("page %h, in the table since cycle %0d, has waited through %0d starts of other pages of slice %0d",
+                                     page, entry.waiting_since, entry.passed_starts, entry.slice));
+          end
+        end
+      end
+    endfunction
+
     function bit slot_busy_page(int s);
       return model.slot_busy[s] && model.entries.exists(model.slot_page[s]);
     endfunction
@@ -919,6 +940,10 @@ package pme_bench_pkg;
       if (!model.slot_busy[s]) begin
         model.slot_busy[s] = 1'b1;
         model.slot_page[s] = page;
+      end
+
+      if (entry.pass0_next == 0 && entry.reads[line] == 0) begin
+        passed_by(entry, now);
       end
 
       // one read a line, pass 0 in order, re-reads only after a store

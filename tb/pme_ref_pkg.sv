@@ -534,6 +534,9 @@ package pme_ref_pkg;
     int accesses_after_copy;
     int writes;
     bit off_slot;
+    int waiting_since;
+    int passed_starts;
+    int window_records;
 
     function new(page_t page_value, int now);
       page = page_value;
@@ -564,6 +567,9 @@ package pme_ref_pkg;
       accesses_after_copy = 0;
       writes = 0;
       off_slot = 1'b0;
+      waiting_since = -1;
+      passed_starts = 0;
+      window_records = 0;
     endfunction
 
     function bit copy_idle();
@@ -771,6 +777,13 @@ package pme_ref_pkg;
       certain = 1'b0;
       if (has_entry) begin
         certain = entry.state != ENTRY_ELIGIBLE || entry.definite;
+
+        // inside its retire window the entry may be free already, so the record may count in a new way
+        if (entry.state == ENTRY_RETIRE && now >= entry.retire_low) begin
+          counters.make_fuzzy(page_slice(page), page_set(page));
+          entry.window_records++;
+          certain = 1'b0;
+        end
       end
       reach = counters.count(page, now, has_entry, certain);
       if (reach == NEVER) begin
@@ -888,6 +901,9 @@ package pme_ref_pkg;
 
     function void retire_free(pme_entry entry);
       counters.set_state(entry.page, WAY_INVALID, 0);
+      if (entry.window_records > 0) begin
+        counters.fuzzy_high[entry.page] = (entry.window_records > 255) ? 255 : entry.window_records;
+      end
       entries.delete(entry.page);
     endfunction
 

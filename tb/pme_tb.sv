@@ -721,6 +721,75 @@ module pme_tb;
   bit feeding;
   bit storing;
 
+  // sets taken by directed cases, so that each case starts from empty ways
+  bit used_set [SLICES][SETS];
+
+  function automatic int fresh_set(int slice, int bank);
+    int set;
+    set = random.below(SETS / 2) * 2 + bank;
+    while (used_set[slice][set]) begin
+      set = (set + 2) % SETS;
+    end
+    used_set[slice][set] = 1'b1;
+    return set;
+  endfunction
+
+  function automatic page_t fresh_page(int slice, int bank);
+    return make_page(slice, fresh_set(slice, bank), random.next());
+  endfunction
+
+  task automatic count_records(page_t page, int count);
+    for (int i = 0; i < count; i++) begin
+      access.push(0, page, i % LINES, 1'b0);
+    end
+  endtask
+
+  // records still queued are counted under the setting in force when they leave the queue
+  task automatic set_threshold(int threshold);
+    while (!access.idle()) begin
+      wait_cycles(1);
+    end
+    wait_cycles(64);
+    apb_write(ADDR_THRESHOLD, threshold);
+    wait_cycles(2 * CONFIG_LATENCY);
+  endtask
+
+  task automatic top_up_frames(int level);
+    logic [31:0] count;
+    apb_read(ADDR_POOL_COUNT, count);
+    if (count[4:0] < level) begin
+      push_frames(level - count[4:0]);
+    end
+  endtask
+
+  task automatic wait_remaps(page_t pages [$], int limit, string what);
+    foreach (pages[i]) begin
+      wait_remap(pages[i], limit, what);
+    end
+  endtask
+
+  // a load to every page that is still copying, so that its verdict shows the commit
+  task automatic wait_committed(page_t pages [$], int limit, string what);
+    int waited;
+    int open;
+    waited = 0;
+    open = pages.size();
+    while (open > 0 && waited < limit) begin
+      open = 0;
+      foreach (pages[i]) begin
+        if (entry_state(pages[i]) == ENTRY_ELIGIBLE || entry_state(pages[i]) == ENTRY_TRACKED) begin
+          access.push(0, pages[i], 0, 1'b0);
+          open++;
+        end
+      end
+      wait_cycles(100);
+      waited += 100;
+    end
+    if (open > 0) begin
+      pme_log::error($sformatf("%s: %0d pages not committed after %0d cycles", what, open, limit));
+    end
+  endtask
+
   task automatic feed_frames(int level);
     logic [31:0] count;
     while (feeding) begin
@@ -748,12 +817,165 @@ module pme_tb;
     $display("FIGURE access_rate_milli %0d", board.accepted_window * 1000 / window);
   endtask
 
+  // pages that reach the threshold together or repeatedly are entered once each
+  task automatic entry_request_cases();
+    page_t pages [$];
+    page_t even_page;
+    page_t odd_page;
+    set_threshold(4);
+
+    // records past the threshold arrive before the way is written as migrating
+    for (int i = 0; i < 4; i++) begin
+      pages.push_back(fresh_page(0, i % 2));
+      for (int k = 0; k < 16; k++) begin
+        access.push(k % 2, pages[i], k, 1'b0);
+      end
+    end
+    wait_remaps(pages, 4000, "records past the threshold");
+    wait_idle(4000);
+
+    // both banks reach the threshold in one cycle, with set and tag bits all ones and then all zeros
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      pages.delete();
+      even_page = make_page(0, pattern ? 0 : 510, pattern ? 22'h000000 : 22'h3fffff);
+      odd_page = make_page(0, pattern ? 1 : 511, pattern ? 22'h000000 : 22'h3fffff);
+      used_set[0][page_set(even_page)] = 1'b1;
+      used_set[0][page_set(odd_page)] = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        access.push(0, even_page, k, 1'b0);
+        access.push(1, odd_page, k, 1'b0);
+      end
+      pages.push_back(even_page);
+      pages.push_back(odd_page);
+      wait_remaps(pages, 4000, "both banks at the threshold in one cycle");
+      wait_idle(4000);
+    end
+  endtask
+
+  // a missing page takes the counting way with the lowest count; each way in turn is the lowest,
+  // and the three pages left must still reach the threshold with their own counts
+  task automatic lowest_count_cases();
+    page_t ways [4][5];
+    page_t pages [$];
+    int set;
+    set_threshold(8);
+    for (int bank = 0; bank < 2; bank++) begin
+      pages.delete();
+      for (int w = 0; w < 4; w++) begin
+        set = fresh_set(w, bank);
+        for (int i = 0; i < 5; i++) begin
+          ways[w][i] = make_page(w, set, random.next());
+        end
+        for (int i = 0; i < 4; i++) begin
+          count_records(ways[w][i], (i == w) ? 1 : 2);
+        end
+        count_records(ways[w][4], 8);
+        pages.push_back(ways[w][4]);
+        for (int i = 0; i < 4; i++) begin
+          if (i != w) begin
+            count_records(ways[w][i], 6);
+            pages.push_back(ways[w][i]);
+          end
+        end
+      end
+      wait_remaps(pages, 6000, "new page in a set of four counting ways");
+      wait_idle(4000);
+      top_up_frames(16);
+    end
+  endtask
+
+  // ways above the lowest counting way are migrating with lower counts, which makes them no candidates
+  task automatic migrating_way_cases();
+    page_t ways [3][5];
+    page_t pages [$];
+    int slice;
+    int set;
+    for (int bank = 0; bank < 2; bank++) begin
+      pages.delete();
+      mmu.hold = 1'b1;
+      set_threshold(2);
+      for (int w = 0; w < 3; w++) begin
+        slice = (bank == 0) ? w : 3 - w;
+        set = fresh_set(slice, bank);
+        for (int i = 0; i < 5; i++) begin
+          ways[w][i] = make_page(slice, set, random.next());
+        end
+        for (int i = 0; i < 4; i++) begin
+          count_records(ways[w][i], (i > w) ? 2 : 1);
+          if (i > w) begin
+            pages.push_back(ways[w][i]);
+          end
+        end
+      end
+      set_threshold(64);
+      for (int w = 0; w < 3; w++) begin
+        for (int i = 0; i <= w; i++) begin
+          count_records(ways[w][i], (i == w) ? 4 : 5);
+        end
+        count_records(ways[w][4], 1);
+      end
+      set_threshold(2);
+      for (int w = 0; w < 3; w++) begin
+        count_records(ways[w][4], 1);
+        pages.push_back(ways[w][4]);
+      end
+      wait_cycles(100);
+      mmu.hold = 1'b0;
+      wait_remaps(pages, 6000, "new page beside migrating ways");
+      wait_idle(4000);
+      top_up_frames(16);
+    end
+  endtask
+
+  // a queue that stays full: every record of a page must still be counted
+  task automatic full_queue_case();
+    page_t pages [$];
+    set_threshold(8);
+    for (int i = 0; i < 6; i++) begin
+      pages.push_back(fresh_page(0, 1));
+    end
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < 6; i++) begin
+        access.push(0, pages[i], k, 1'b0);
+        access.push(1, make_page(1 + (i + k) % 3, random.below(SETS), random.next()), k, 1'b0);
+      end
+    end
+    wait_remaps(pages, 6000, "pages counted through a full queue");
+    wait_idle(4000);
+  endtask
+
+  // a sweep halves the count, so the record that would have reached the threshold does not
+  task automatic decay_case();
+    page_t pages [2];
+    set_threshold(8);
+    for (int bank = 0; bank < 2; bank++) begin
+      pages[bank] = fresh_page(0, bank);
+      count_records(pages[bank], 7);
+    end
+    wait_cycles(40);
+    apb_write(ADDR_DECAY, 1000);
+    wait_cycles(6000);
+    for (int bank = 0; bank < 2; bank++) begin
+      count_records(pages[bank], 1);
+    end
+    wait_cycles(400);
+    apb_write(ADDR_DECAY, 0);
+    wait_cycles(200);
+  endtask
+
   task automatic run_latency();
     page_t page;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 120000.0;
     power_up();
     configure(4, 16, 4, 0);
-    push_frames(2);
+    push_frames(16);
+    entry_request_cases();
+    top_up_frames(16);
+    lowest_count_cases();
+    migrating_way_cases();
+    full_queue_case();
+    decay_case();
+    set_threshold(4);
     access.mode = GEN_UNIFORM;
     access.rate = 25;
     page = page_in(0);
