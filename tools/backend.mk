@@ -41,3 +41,45 @@ finish-pme_slice: $(SLICE_DIR)/6_final.odb ;
 gds-pme_slice: $(SLICE_DIR)/6_final.gds ;
 views-pme_slice: $(SLICE_DIR)/views/pme_slice_ss.lib $(SLICE_DIR)/views/pme_slice_tt.lib $(SLICE_DIR)/views/pme_slice_ff.lib ;
 backend-pme_slice: gds-pme_slice views-pme_slice
+
+# the top, with the routed partition's LEF and one Liberty view a corner
+TOP_DIR = $(PNR_DIR)/pme
+SLICE_VIEWS = $(SLICE_DIR)/views/pme_slice_ss.lib $(SLICE_DIR)/views/pme_slice_ff.lib
+
+top_run = $(call pnr_env,pme) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit flow/pme/$(1).tcl 2>&1 | tee $(TOP_DIR)/$(1).log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: cts-pme route-pme finish-pme gds-pme flat-pme backend-pme
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(SLICE_VIEWS) flow/pme/cts.tcl flow/pme/config.tcl flow/lib/clock.tcl \
+  flow/lib/blocks.tcl $(BACKEND_LIBS) $(PNR_HOOKS)/cts_tree.tcl
+	$(call top_run,cts)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/pme/route.tcl $(PNR_HOOKS)/route_repair.tcl $(PNR_HOOKS)/extract.tcl
+	$(call top_run,route)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb flow/pme/finish.tcl $(PNR_HOOKS)/extract.tcl
+	$(call top_run,finish)
+
+# the partition's GDS then replaces its empty cell; the staging SRAMs have no layout and stay empty
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds flow/lib/stream_gds.py flow/lib/merge_gds.py
+	$(KLAYOUT) -zz -r flow/lib/stream_gds.py -rd source=$(TOP_DIR)/6_final.def -rd out=$(TOP_DIR)/6_final_top.gds \
+	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd allow_empty="fakeram7_64x256 pme_slice" \
+	  -rd lefs="$(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT)/lef/fakeram7_64x256.lef $(SLICE_DIR)/views/pme_slice.lef" \
+	  -rd cells="$(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" 2>&1 | tee $(TOP_DIR)/gds.log; \
+	test $${PIPESTATUS[0]} -eq 0
+	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd source=$(TOP_DIR)/6_final_top.gds -rd out=$@ \
+	  -rd blocks=$(SLICE_DIR)/6_final.gds -rd allow_empty=fakeram7_64x256 2>&1 | tee -a $(TOP_DIR)/gds.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# both levels' routed netlists and parasitics in one session a corner
+$(TOP_DIR)/flat_%.rpt: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb flow/pme/flat.tcl
+	$(call pnr_env,pme) FLAT_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) -exit flow/pme/flat.tcl 2>&1 \
+	  | tee $(TOP_DIR)/flat_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+cts-pme: $(TOP_DIR)/4_cts.odb ;
+route-pme: $(TOP_DIR)/5_route.odb ;
+finish-pme: $(TOP_DIR)/6_final.odb ;
+gds-pme: $(TOP_DIR)/6_final.gds ;
+flat-pme: $(TOP_DIR)/flat_ss.rpt $(TOP_DIR)/flat_ff.rpt ;
+backend-pme: gds-pme flat-pme
