@@ -23,3 +23,25 @@ set chains {clk_core {16 17 18 19} pclk {20}}
 # bumps
 set bump_pitch 50.0
 set bump_size 16.0
+
+# clock tree
+set clock_port clk_core
+set clock_layer M5
+set min_clock_layer M4
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set max_clock_skew 40
+set clock_slew_limit 60
+
+# timing repair
+set port_buffer BUFx2_ASAP7_75t_R
+set setup_margin 10
+set hold_margin 20
+set dont_use_cells {SDF* ICG* DFF* DHL* DLL* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+set delay_cells {HB*xp67_ASAP7_75t_*}
+set route_adjustment 0.25
+
+# finish
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

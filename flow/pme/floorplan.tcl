@@ -26,7 +26,13 @@ set staging_height 46.8
 # height from the columns of partitions
 set core_x0 $die_margin
 set core_y0 $die_margin
-set south_y [snap $core_y0 $track_step]
+# The south copies are flipped about the x axis, so a pin keeps its track only where the copy's
+# bottom edge sits at the complement of the M4 track offset over the partition's height. M4 pins
+# then lie on their tracks, and M6 pins 8 nm off theirs, still inside the 32 nm pin. No single
+# offset serves both layers exactly.
+set height_nm [expr {round($slice_height * 1000)}]
+set flip_offset [expr {((2 * 12 - $height_nm) % 48) / 1000.0}]
+set south_y [expr {[snap $core_y0 $track_step] + $flip_offset}]
 set north_y [snap_down [expr {$south_y + $slice_height + $partition_channel}] $track_step]
 set channel [expr {$north_y - $south_y - $slice_height}]
 set core_height [expr {ceil(($north_y + $slice_height - $core_y0) / $row_height - 1e-9) * $row_height}]
@@ -52,7 +58,11 @@ proc own_core {} {
 # south end of the master's spine edge, up to the middle band beside the north copies' pins.
 proc place_partitions {} {
   global slices core_x0 core_x1 north_y south_y slice_width track_step spine_x0 spine_x1
-  set west_x $core_x0
+  # The flipped copies' M6 pins lie off their tracks, and the router reaches them only by a via to
+  # an M7 track 16 nm inside the pin's outer end, as the east copies have it by their x. The west
+  # copies start where an M7 track (0.016 um past each 0.064 um) falls there too.
+  set width_nm [expr {round($slice_width * 1000)}]
+  set west_x [expr {$core_x0 + ((32 - $width_nm - round($core_x0 * 1000)) % 64) / 1000.0}]
   set east_x [snap_down [expr {$core_x1 - $slice_width}] $track_step]
   set spine_x0 [expr {$west_x + $slice_width}]
   set spine_x1 $east_x
@@ -71,10 +81,14 @@ proc place_staging {} {
   set spine_center [expr {($spine_x0 + $spine_x1) / 2}]
   set west [snap [expr {$spine_center - $staging_channel / 2 - $staging_width}] $site_width]
   set east [snap [expr {$spine_center + $staging_channel / 2}] $site_width]
-  set upper [snap_down [expr {$core_y1 - $staging_height}] $row_height]
-  set lower [snap_down [expr {$upper - $staging_height}] $row_height]
-  set above_edge [expr {ceil(($core_y0 + $staging_height) / $row_height - 1e-9) * $row_height}]
-  foreach {west_macro east_macro} $staging y [list $upper $lower $above_edge $core_y0] {
+  # The M4 pins meet their tracks where y is a multiple of 0.048 um, and a step of 2.16 um also
+  # keeps whole rows.
+  set y_step 2.16
+  set upper [snap_down [expr {$core_y1 - $staging_height}] $y_step]
+  set lower [snap_down [expr {$upper - $staging_height}] $y_step]
+  set bottom [expr {ceil($core_y0 / $y_step - 1e-9) * $y_step}]
+  set above_bottom [expr {ceil(($bottom + $staging_height) / $y_step - 1e-9) * $y_step}]
+  foreach {west_macro east_macro} $staging y [list $upper $lower $above_bottom $bottom] {
     place_fixed $west_macro $west $y MY
     place_fixed $east_macro $east $y R0
   }

@@ -1,0 +1,74 @@
+source flow/pme/config.tcl
+set timing_corners {SS FF}
+set views $::env(PNR_BLOCK_DIR)/views
+set block_lefs [list $views/$partition.lef]
+set block_libs {}
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+source flow/lib/checks.tcl
+source flow/lib/clock.tcl
+source flow/lib/reports.tcl
+source flow/lib/blocks.tcl
+read_block_views $views $partition
+
+# The placed database holds the partition's placement abstract, so the layout comes in as DEF
+# against the routed block's own LEF.
+read_def $results/placed.def
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set reports $results/reports
+file mkdir $reports
+
+read_checked_constraints
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_wire_rc -clock -layer $clock_layer
+set_dont_use $dont_use_cells
+unset_dont_use $delay_cells
+
+# port buffers
+buffer_ports -buffer_cell $port_buffer
+detailed_placement
+
+# The staging SRAMs would get a macro branch of their own, so their clock pins leave the net
+# until the register tree stands. The partitions stay on it, and the tree feeds each of them
+# early by the insertion delay that its view gives.
+set sram_clock_pins {}
+foreach iterm [macro_clock_pins $clock_port] {
+  if {[[[$iterm getInst] getMaster] getName] in $macro_masters} {
+    lappend sram_clock_pins $iterm
+  }
+}
+disconnect_pins $sram_clock_pins
+
+# tree
+set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -balance_levels \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
+run_hook cts_tree
+clock_tree_synthesis {*}$tree_options
+
+hang_on_register_tree $sram_clock_pins $clock_port
+detailed_placement
+
+# port budgets now count from the mean arrival of the tree
+set ::clock_tree_built 1
+read_checked_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_layer
+estimate_parasitics -placement
+report_stage_timing $reports/cts_built
+report_block_clocks $partition $clock_port $reports/cts_built_blocks.rpt
+
+# repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage_timing $reports/cts
+report_block_clocks $partition $clock_port $reports/cts_blocks.rpt
+report_cts -out_file $reports/cts_tree.rpt
+save_stage 4_cts
