@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+SRAM_MODELS = ["tb/sram/fakeram_256x64.sv", "tb/sram/fakeram7_64x256.sv"]
+BENCH = "scripts/xcheck_tb.sv"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--cell-model", required=True)
+    parser.add_argument("--patch", help="a patch applied to a copy of the RTL first")
+    parser.add_argument("--simulator", required=True)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    out_dir = Path(args.out).resolve()
+    out_dir.mkdir(parents=True, exist_ok=True)
+    sources = json.loads(Path(args.design).read_text())["files"]
+
+    # patched copy of the sources
+    if args.patch:
+        copy = out_dir / "rtl_copy"
+        subprocess.run(["rm", "-rf", str(copy)], check=True)
+        copy.mkdir()
+        for source in sources:
+            target = copy / source
+            target.parent.mkdir(parents=True, exist_ok=True)
+            target.write_text(Path(source).read_text())
+        applied = subprocess.run(["patch", "-p1", "-d", str(copy), "-i", str(Path(args.patch).resolve())],
+                                 capture_output=True, text=True)
+        print(applied.stdout.strip())
+        if applied.returncode != 0:
+            print(applied.stderr.strip())
+            print(f"FAIL: {args.patch} does not apply")
+            return 1
+        sources = [copy / source for source in sources]
+
+    files = [Path(source).resolve() for source in sources]
+    files += [Path(path).resolve() for path in SRAM_MODELS + [args.cell_model, BENCH]]
+    for path in files:
+        if not path.is_file():
+            print(f"FAIL: {path} is missing")
+            return 1
+    (out_dir / "files.f").write_text("".join(f"{path}\n" for path in files))
+
+    command = args.simulator.format(top="xcheck_tb", files=out_dir / "files.f")
+    log = out_dir / "sim.log"
+    failures = []
+    try:
+        with open(log, "w") as handle:
+            code = subprocess.run(shlex.split(command), stdout=handle, stderr=subprocess.STDOUT,
+                                  timeout=args.timeout).returncode
+    except subprocess.TimeoutExpired:
+        code = None
+        failures.append(f"simulation passed its {args.timeout} s limit")
+    text = log.read_text(errors="replace")
+    if code is not None and (code != 0 or "XCHECK DONE" not in text):
+        failures.append(f"simulation ended with code {code} before its last line, see {log}")
+
+    # verdict
+    summary = re.search(r"^XCHECK checked (\d+) samples, core outputs from (\S+) ns, "
+                        r"apb outputs from (\S+) ns, (\d+) unknown$", text, re.M)
+    for line in text.splitlines():
+        match = re.match(r"^XCHECK unknown (\S+) (\d+) samples, first at (\S+) ns \((.*)\)$", line)
+        if match:
+            failures.append(f"{match.group(1)} unknown in {match.group(2)} samples, "
+                            f"first at {match.group(3)} ns ({match.group(4)})")
+    start = re.search(r"^XCHECK unknown before reset (\d+) samples$", text, re.M)
+    if not start or int(start.group(1)) == 0:
+        failures.append("no control output was unknown before the reset, so the run did not start from X")
+    if summary:
+        print(f"{summary.group(1)} samples of 14 control outputs at clk_core falling edges, core outputs "
+              f"from {summary.group(2)} ns, apb outputs from {summary.group(3)} ns, {summary.group(4)} unknown")
+        if int(summary.group(1)) == 0:
+            failures.append("no sample was checked")
+    elif not failures:
+        failures.append(f"no summary line in {log}")
+
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    print(f"xcheck: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
