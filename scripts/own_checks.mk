@@ -79,7 +79,7 @@ xcheck:
 	$(XCHECK) --out $(OWN_DIR)/xcheck/rtl
 
 test-xcheck:
-	@dir=$(OWN_DIR)/xcheck/mbist_done_without_reset; \
+	@dir=$(OWN_DIR)/xcheck/mbist_done_without_reset; mkdir -p $$dir; \
 	if $(XCHECK) --patch tests/cases/xcheck_mbist_done_without_reset.patch --out $$dir > $$dir.log 2>&1; then \
 	  echo "test-xcheck: the patched RTL passed"; exit 1; fi; \
 	if ! grep -q '^FAIL: mbist_done unknown' $$dir.log; then \
