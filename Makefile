@@ -5,7 +5,8 @@ SIGNOFF ?= signoff
 SIGNOFF_DIR ?= build/signoff
 
 include tools/flow.mk
--include tb/bench.mk
+include tb/bench.mk
+include scripts/own_checks.mk
 
 .PHONY: help ci model model-faults quick-% mutants-% early-pme_slice early-pme
 
