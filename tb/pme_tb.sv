@@ -642,11 +642,12 @@ module pme_tb;
     return result;
   endfunction
 
-  task automatic wait_remap(page_t page, int limit, string what);
+  // only notices after the first from ones count, so that a page copied again needs a new notice
+  task automatic wait_remap(page_t page, int limit, string what, int from = 0);
     int waited;
     int seen;
     waited = 0;
-    seen = 0;
+    seen = from;
     while (waited < limit) begin
       for (int i = seen; i < board.remapped.size(); i++) begin
         if (board.remapped[i] == page) begin
@@ -762,26 +763,32 @@ module pme_tb;
     end
   endtask
 
-  task automatic wait_remaps(page_t pages [$], int limit, string what);
+  task automatic wait_remaps(page_t pages [$], int limit, string what, int from = 0);
     foreach (pages[i]) begin
-      wait_remap(pages[i], limit, what);
+      wait_remap(pages[i], limit, what, from);
     end
   endtask
 
-  // a load to every page that is still copying, so that its verdict shows the commit
+  // a load to every page that is still copying, so that its verdict shows the commit; the pool is
+  // kept filled meanwhile
   task automatic wait_committed(page_t pages [$], int limit, string what);
     int waited;
     int open;
+    while (!access.idle()) begin
+      wait_cycles(1);
+    end
+    wait_cycles(32);
     waited = 0;
     open = pages.size();
     while (open > 0 && waited < limit) begin
       open = 0;
       foreach (pages[i]) begin
         if (entry_state(pages[i]) == ENTRY_ELIGIBLE || entry_state(pages[i]) == ENTRY_TRACKED) begin
-          access.push(0, pages[i], 0, 1'b0);
+          access.push(i % 2, pages[i], 0, 1'b0);
           open++;
         end
       end
+      top_up_frames(12);
       wait_cycles(100);
       waited += 100;
     end
@@ -944,19 +951,33 @@ module pme_tb;
     wait_idle(4000);
   endtask
 
-  // a sweep halves the count, so the record that would have reached the threshold does not
+  // sets whose addresses hold every bit both ways, reserved for the decay case
+  function automatic int decay_set(int pattern, int bank);
+    return {pattern ? 8'haa : 8'h55, bank[0]};
+  endfunction
+
+  // a sweep halves every counting way, so the record that would have reached the threshold does not
   task automatic decay_case();
-    page_t pages [2];
+    page_t pages [$];
     set_threshold(8);
-    for (int bank = 0; bank < 2; bank++) begin
-      pages[bank] = fresh_page(0, bank);
-      count_records(pages[bank], 7);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int pattern = 0; pattern < 2; pattern++) begin
+          for (int way = 0; way < WAYS; way++) begin
+            pages.push_back(make_page(slice, decay_set(pattern, bank), random.next()));
+            count_records(pages[pages.size() - 1], 7);
+          end
+        end
+      end
     end
-    wait_cycles(40);
+    while (!access.idle()) begin
+      wait_cycles(1);
+    end
+    wait_cycles(100);
     apb_write(ADDR_DECAY, 1000);
     wait_cycles(6000);
-    for (int bank = 0; bank < 2; bank++) begin
-      count_records(pages[bank], 1);
+    foreach (pages[i]) begin
+      access.push(i % 2, pages[i], 7, 1'b0);
     end
     wait_cycles(400);
     apb_write(ADDR_DECAY, 0);
@@ -969,6 +990,12 @@ module pme_tb;
     power_up();
     configure(4, 16, 4, 0);
     push_frames(16);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        used_set[slice][decay_set(0, bank)] = 1'b1;
+        used_set[slice][decay_set(1, bank)] = 1'b1;
+      end
+    end
     entry_request_cases();
     top_up_frames(16);
     lowest_count_cases();
@@ -993,7 +1020,7 @@ module pme_tb;
     page_t page;
     int span;
     int worst;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 150000.0;
     power_up();
     configure(4, 4, 4, 0);
     push_frames(4);
@@ -1026,6 +1053,154 @@ module pme_tb;
       wait_cycles(100);
     end
     $display("FIGURE page_copy_cycles %0d", worst);
+
+    apb_write(ADDR_RETIRE, 100);
+    full_table_round(0, 100);
+    full_table_round(1, 100);
+    start_order_case();
+  endtask
+
+  // the pages of a full table: one round in each bank, the second with every set and tag bit flipped
+  function automatic page_t table_page(int round, int slice, int index);
+    logic [7:0] address;
+    logic [21:0] tag;
+    address = 8'h55 ^ 8'(index);
+    tag = 22'h2aaaaa ^ 22'(index * 5);
+    if (round != 0) begin
+      address = ~address;
+      tag = ~tag;
+    end
+    used_set[slice][{address, round[0]}] = 1'b1;
+    return make_page(slice, {address, round[0]}, tag);
+  endfunction
+
+  // every slice fills its table, each page with records past the threshold; the notices are held
+  // until all have committed, the entries are probed at the end of their retire intervals, and
+  // each page then needs exactly the threshold of records to come back
+  task automatic full_table_round(int round, int retire);
+    page_t pages [$];
+    page_t page;
+    pme_entry entry;
+    int from;
+    int waited;
+    int open;
+    mmu.hold = 1'b1;
+    mmu.latency_min = 10;
+    mmu.latency_max = 10;
+    for (int i = 0; i < MIG_ENTRIES; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        page = table_page(round, slice, i);
+        pages.push_back(page);
+        for (int k = 0; k < 12; k++) begin
+          access.push(k % 2, page, k, 1'b0);
+        end
+      end
+    end
+    from = board.remapped.size();
+    wait_committed(pages, 12000, "full table with notices held");
+
+    // counting stops so that the probes leave the freed ways invalid
+    apb_write(ADDR_CTRL, 2);
+    wait_cycles(2 * CONFIG_LATENCY);
+    mmu.hold = 1'b0;
+    waited = 0;
+    open = pages.size();
+    while (open > 0 && waited < 8000) begin
+      open = 0;
+      foreach (pages[i]) begin
+        entry = entry_of(pages[i]);
+        if (entry != null) begin
+          open++;
+          if (entry.state == ENTRY_RETIRE && cycle >= entry.handshake + retire - 10 && cycle <= entry.handshake + retire + 24) begin
+            access.push(i % 2, pages[i], 1, 1'b0);
+          end
+        end
+      end
+      wait_cycles(1);
+      waited++;
+    end
+    wait_remaps(pages, 100, "full table, notices released", from);
+    if (open > 0) begin
+      pme_log::error($sformatf("full table: %0d pages still in the table after their retire intervals", open));
+    end
+
+    // the retired ways are invalid, so the threshold of records enters each page again
+    apb_write(ADDR_CTRL, 3);
+    wait_cycles(2 * CONFIG_LATENCY);
+    from = board.remapped.size();
+    foreach (pages[i]) begin
+      migrate(pages[i], 4);
+    end
+    wait_committed(pages, 12000, "full table entered again");
+    wait_remaps(pages, 2000, "full table entered again", from);
+    wait_idle(4000);
+  endtask
+
+  // the tables stay full while pages retire and new ones enter, so every waiting page must get its
+  // turn within the table's size
+  task automatic start_order_case();
+    page_t page;
+    page_t pages [$];
+    int from;
+    int refills [SLICES];
+    int due [SLICES][$];
+    int seen;
+    int total;
+    int waited;
+    mmu.latency_min = 2;
+    mmu.latency_max = 2;
+    apb_write(ADDR_RETIRE, 4);
+    top_up_frames(16);
+    feeding = 1'b1;
+    fork
+      feed_frames(8);
+    join_none
+    from = board.remapped.size();
+    for (int i = 0; i < MIG_ENTRIES; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        page = fresh_page(slice, i % 2);
+        pages.push_back(page);
+        migrate(page, 4);
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      refills[slice] = 0;
+    end
+    seen = board.remapped.size();
+    total = 0;
+    waited = 0;
+    while (total < 10 * SLICES && waited < 30000) begin
+
+      // a load shows each new page waiting in the table
+      if (waited % 64 == 32) begin
+        foreach (pages[i]) begin
+          if (entry_state(pages[i]) == ENTRY_ELIGIBLE) begin
+            access.push(i % 2, pages[i], 1, 1'b0);
+          end
+        end
+      end
+      while (seen < board.remapped.size()) begin
+        due[page_slice(board.remapped[seen])].push_back(cycle + 30);
+        seen++;
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (due[slice].size() > 0 && cycle >= due[slice][0] && refills[slice] < 10) begin
+          void'(due[slice].pop_front());
+          page = fresh_page(slice, refills[slice] % 2);
+          pages.push_back(page);
+          migrate(page, 4);
+          refills[slice]++;
+          total++;
+        end
+      end
+      wait_cycles(1);
+      waited++;
+    end
+    feeding = 1'b0;
+    wait_cycles(400);
+    wait_committed(pages, 20000, "pages that waited for the slot");
+    wait_remaps(pages, 2000, "pages that waited for the slot", from);
+    wait_idle(8000);
   endtask
 
   // two accesses a cycle over all slices and both banks, four copies at once, complementary beats
@@ -1529,6 +1704,60 @@ module pme_tb;
     check_counts("review");
   endtask
 
+  // with a redo limit of 0, one store after its line was read aborts a page, so every entry of
+  // every slice aborts once; each way then counts from 0 and needs the threshold of records again
+  task automatic abort_every_entry();
+    page_t pages [$];
+    bit stored [$];
+    page_t page;
+    int from;
+    int done;
+    int waited;
+    link.latency_min = 20;
+    link.latency_max = 20;
+    local_memory.latency_min = 4;
+    local_memory.latency_max = 4;
+    top_up_frames(16);
+    feeding = 1'b1;
+    fork
+      feed_frames(8);
+    join_none
+    for (int i = 0; i < MIG_ENTRIES; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        page = fresh_page(slice, i % 2);
+        pages.push_back(page);
+        stored.push_back(1'b0);
+        migrate(page, 4);
+      end
+    end
+    done = 0;
+    waited = 0;
+    while (done < pages.size() && waited < 30000) begin
+      foreach (pages[i]) begin
+        if (!stored[i] && entry_reads(pages[i], 0) > 0) begin
+          access.push(0, pages[i], 0, 1'b1);
+          stored[i] = 1'b1;
+          done++;
+        end
+      end
+      wait_cycles(1);
+      waited++;
+    end
+    if (done < pages.size()) begin
+      pme_log::error($sformatf("abort in every entry: %0d pages were never read", pages.size() - done));
+    end
+    feeding = 1'b0;
+    wait_idle(8000);
+    model.settle_aborts(cycle);
+
+    from = board.remapped.size();
+    foreach (pages[i]) begin
+      migrate(pages[i], 4);
+    end
+    wait_committed(pages, 20000, "pages counted again after their aborts");
+    wait_remaps(pages, 2000, "pages counted again after their aborts", from);
+  endtask
+
   task automatic run_abort();
     page_t hot;
     page_t first;
@@ -1602,6 +1831,7 @@ module pme_tb;
     if (model.aborts != 1) begin
       pme_log::error("the page stored after its read did not abort with a redo limit of 0");
     end
+    abort_every_entry();
     check_counts("abort");
   endtask
 
