@@ -69,7 +69,8 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds flow/lib
 	  -rd cells="$(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" 2>&1 | tee $(TOP_DIR)/gds.log; \
 	test $${PIPESTATUS[0]} -eq 0
 	$(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd source=$(TOP_DIR)/6_final_top.gds -rd out=$@ \
-	  -rd blocks=$(SLICE_DIR)/6_final.gds -rd allow_empty=fakeram7_64x256 2>&1 | tee -a $(TOP_DIR)/gds.log; \
+	  -rd blocks=$(SLICE_DIR)/6_final.gds -rd block_lefs="$(SLICE_DIR)/views/pme_slice.lef $(KIT)/lef/fakeram7_64x256.lef" \
+	  -rd allow_empty=fakeram7_64x256 2>&1 | tee -a $(TOP_DIR)/gds.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 # both levels' routed netlists and parasitics in one session a corner
