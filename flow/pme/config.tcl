@@ -34,6 +34,7 @@ set clock_cluster_size 24
 set clock_cluster_diameter 30
 set max_clock_skew 40
 set clock_slew_limit 60
+set partition_clock_buffer BUFx4_ASAP7_75t_R
 
 # timing repair
 set port_buffer BUFx2_ASAP7_75t_R

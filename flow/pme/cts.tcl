@@ -49,6 +49,25 @@ run_hook cts_tree
 clock_tree_synthesis {*}$tree_options
 
 hang_on_register_tree $sram_clock_pins $clock_port
+
+# A staging SRAM's clock pin takes 25 fF, on which a leaf's buffer clocked it 40 ps after the
+# latest register with a 79 ps edge. Its own buffer takes the root's cell instead.
+set block [ord::get_db_block]
+foreach iterm $sram_clock_pins {
+  set buffer [$block findInst [[$iterm getInst] getName]_clock_buffer]
+  $buffer swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+}
+
+# Timed flat at SS, the tree reached the partitions' registers 45 ps before the top's own on
+# average, so each partition's clock pin gets one more buffer.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [macros_of $partition] {
+  set name [$inst getName]_clock_delay
+  lassign [iterm_xy [$inst findITerm $clock_port]] x y
+  insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins [$inst getName]/$clock_port] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+  set_dont_touch [get_cells $name]
+}
 detailed_placement
 
 # port budgets now count from the mean arrival of the tree
