@@ -6,3 +6,6 @@ synthesis_1,pme_slice,synthesis,,,,,,,4907.2,14738,synthesis_1.rst
 placement_1,pme_slice,global placement,94.4,0.0,,,,,,,placement_1.rst
 placement_1,pme,global placement,29.3,0.0,,,,,,,placement_1.rst
 pme_slice_signoff_1,pme_slice,sign-off,144.0,0.0,17.9,6.9,0,0,2751.0,19643,pme_slice_signoff_1.rst
+pme_backend_1,pme,detailed route (stopped at DRT-0073),65.4,0.0,22.3,20.0,,,3719.2,28299,pme_backend_1.rst
+pme_backend_2,pme,routed with 4938 router violations,72.2,0.0,32.0,14.9,194,4925,3815.2,30072,pme_backend_2.rst
+pme_backend_3,pme,GDS with 4716 router violations,138.6,0.0,32.1,15.1,154,4717,3750.4,29177,pme_backend_3.rst
