@@ -9,3 +9,4 @@ pme_slice_signoff_1,pme_slice,sign-off,144.0,0.0,17.9,6.9,0,0,2751.0,19643,pme_s
 pme_backend_1,pme,detailed route (stopped at DRT-0073),65.4,0.0,22.3,20.0,,,3719.2,28299,pme_backend_1.rst
 pme_backend_2,pme,routed with 4938 router violations,72.2,0.0,32.0,14.9,194,4925,3815.2,30072,pme_backend_2.rst
 pme_backend_3,pme,GDS with 4716 router violations,138.6,0.0,32.1,15.1,154,4717,3750.4,29177,pme_backend_3.rst
+pme_signoff_1,pme,sign-off without DRC,157.3,0.0,32.2,15.2,154,5434,3750.4,29177,pme_signoff_1.rst
