@@ -8,13 +8,14 @@ include tools/flow.mk
 include tb/bench.mk
 include scripts/own_checks.mk
 
-.PHONY: help ci model model-faults quick-% mutants-% early-pme_slice early-pme
+.PHONY: help ci model model-faults quick-% mutants-% early-pme_slice early-pme bumps signoff signoff-%
 
 help:
 	@echo "make ci            checks of every landing (bench, mutants, partition placement, equivalence, early sign-off)"
 	@echo "make bench         all testbench runs on the RTL"
 	@echo "make model         protocol models (outside CI)"
 	@echo "make synth pnr     synthesis and placement of both levels"
+	@echo "make signoff       both levels to GDS, their whole sign-off and the project's own checks"
 
 # protocol models, outside CI
 model:
@@ -34,8 +35,20 @@ mutants-%:
 early-pme_slice: $(PNR_DIR)/pme_slice/3_place.odb
 	$(SIGNOFF) run signoff/pme_slice.toml --early $(PNR_DIR)/pme_slice/placed.def --out $(SIGNOFF_DIR)/pme_slice.early
 
-early-pme: $(SYNTH_DIR)/pme/synth.v $(PNR_DIR)/pme_slice/3_place.odb
-	$(SIGNOFF) run signoff/pme.toml --early $(SYNTH_DIR)/pme/synth.v --out $(SIGNOFF_DIR)/pme.early
+early-pme: $(PNR_DIR)/pme/3_place.odb $(PNR_DIR)/pme_slice/views/pme_slice_ss.lib \
+	  $(PNR_DIR)/pme_slice/views/pme_slice_tt.lib $(PNR_DIR)/pme_slice/views/pme_slice_ff.lib
+	$(SIGNOFF) run signoff/pme.toml --early $(PNR_DIR)/pme/placed.def --out $(SIGNOFF_DIR)/pme.early
+
+# the committed bump list, taken from the power grid step
+bumps: $(PNR_DIR)/pme/2_pdn.odb
+	cp $(PNR_DIR)/pme/power_sources.toml signoff/pme_bumps.toml
+
+# every level from the sources to GDS, the whole sign-off of each, and the project's own checks
+signoff: backend-pme_slice backend-pme
+	scripts/ci_steps.sh signoff-pme_slice signoff-pme own-checks
+
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_DIR)/$*
 
 CI_STEPS = quick-pme_slice quick-pme mutants-pme_slice mutants-pme \
 	place-pme_slice eqcheck-pme_slice check-floorplan-pme_slice test-check-floorplan \

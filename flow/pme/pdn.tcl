@@ -105,6 +105,7 @@ for {set column $first_column} {1} {incr column} {
   }
 }
 set channel [open $results/power_sources.toml w]
+puts $channel {# supply bumps of the top on the 50 um checkerboard, written by flow/pme/pdn.tcl}
 puts $channel {[power]}
 foreach net {VDD VSS} {
   puts $channel "sources.$net = \[\n  [join [dict get $sources $net] ",\n  "],\n\]"
