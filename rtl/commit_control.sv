@@ -303,7 +303,14 @@ module commit_control
     end
   end
 
-  assign notice_pending = |notice_valid;
+  // registered, since it crosses to pclk through a synchronizer and must not glitch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      notice_pending <= 1'b0;
+    end else begin
+      notice_pending <= |notice_valid;
+    end
+  end
 
   // statistics
   logic commit_count_clk;
