@@ -26,10 +26,10 @@ set staging_height 46.8
 # height from the columns of partitions
 set core_x0 $die_margin
 set core_y0 $die_margin
-# The south copies are flipped about the x axis, so a pin keeps its track only where the copy's
-# bottom edge sits at the complement of the M4 track offset over the partition's height. M4 pins
-# then lie on their tracks, and M6 pins 8 nm off theirs, still inside the 32 nm pin. No single
-# offset serves both layers exactly.
+# The partition's pins are on M4, at 12 nm plus a multiple of 48 nm from its origin, as are the
+# top's M4 tracks from the die's. A north copy (R0, MY) keeps them on track at any multiple of
+# 48 nm. A south copy (MX, R180) puts a pin at y + height - 12 - 48k, which is on track where
+# y + height is 24 nm past a multiple of 48.
 set height_nm [expr {round($slice_height * 1000)}]
 set flip_offset [expr {((2 * 12 - $height_nm) % 48) / 1000.0}]
 set south_y [expr {[snap $core_y0 $track_step] + $flip_offset}]
@@ -57,13 +57,13 @@ proc own_core {} {
 # copies are flipped about the x axis as well (MX and R180), which brings their pins, at the
 # south end of the master's spine edge, up to the middle band beside the north copies' pins.
 proc place_partitions {} {
-  global slices core_x0 core_x1 north_y south_y slice_width track_step spine_x0 spine_x1
-  # The flipped copies' M6 pins lie off their tracks, and the router reaches them only by a via to
-  # an M7 track 16 nm inside the pin's outer end, as the east copies have it by their x. The west
-  # copies start where an M7 track (0.016 um past each 0.064 um) falls there too.
+  global slices core_x0 core_x1 north_y south_y slice_width spine_x0 spine_x1
+  # The partition's M5 tracks meet the top's over its pins, for the vias that reach them: a west
+  # copy starts at a multiple of 48 nm, and a mirrored east copy ends 24 nm past one.
   set width_nm [expr {round($slice_width * 1000)}]
-  set west_x [expr {$core_x0 + ((32 - $width_nm - round($core_x0 * 1000)) % 64) / 1000.0}]
-  set east_x [snap_down [expr {$core_x1 - $slice_width}] $track_step]
+  set west_x [expr {ceil($core_x0 / 0.048 - 1e-9) * 0.048}]
+  set east_offset [expr {((24 - $width_nm) % 48) / 1000.0}]
+  set east_x [expr {[snap_down [expr {$core_x1 - $slice_width - $east_offset}] 0.048] + $east_offset}]
   set spine_x0 [expr {$west_x + $slice_width}]
   set spine_x1 $east_x
   foreach slice $slices {x y orient} [list $west_x $north_y R0 $west_x $south_y MX \

@@ -72,6 +72,8 @@ puts [format "utilization after taps: %.2f%%" [expr {100 * ([scan_cell_area] + [
 # pins
 # The ports are grouped at the south end of the east edge. The top flips its south copies
 # about the x axis, so the group ends up next to the die's middle band in all four copies.
+# Every pin is on M4, on every other track, because a copy flipped about x can keep the pins of
+# only one layer on the top's tracks.
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set ports {}
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -79,11 +81,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     lappend ports [$bterm getName]
   }
 }
-set span [expr {max(20.0, 0.08 * [llength $ports])}]
+set span [expr {max(20.0, 0.11 * [llength $ports])}]
 set pin_low [expr {$core_y0 + 1.0}]
 set pin_high [expr {$pin_low + $span}]
 set_io_pin_constraint -pin_names $ports -region right:$pin_low-$pin_high
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 puts [format "pins: %d ports on the east edge from %.1f to %.1f um" [llength $ports] $pin_low $pin_high]
 
 # scan flops
