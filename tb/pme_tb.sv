@@ -769,6 +769,31 @@ module pme_tb;
     end
   endtask
 
+  // notices for all pages with the pool kept filled; no load is sent, so a page must enter the
+  // table with the record that reaches the threshold
+  task automatic wait_remaps_fed(page_t pages [$], int limit, string what, int from);
+    int waited;
+    int open;
+    waited = 0;
+    open = pages.size();
+    while (open > 0 && waited < limit) begin
+      open = 0;
+      foreach (pages[i]) begin
+        open++;
+        for (int k = from; k < board.remapped.size(); k++) begin
+          if (board.remapped[k] == pages[i]) begin
+            open--;
+            break;
+          end
+        end
+      end
+      top_up_frames(12);
+      wait_cycles(100);
+      waited += 100;
+    end
+    wait_remaps(pages, 1, what, from);
+  endtask
+
   // a load to every page that is still copying, so that its verdict shows the commit; the pool is
   // kept filled meanwhile
   task automatic wait_committed(page_t pages [$], int limit, string what);
@@ -1131,8 +1156,7 @@ module pme_tb;
     foreach (pages[i]) begin
       migrate(pages[i], 4);
     end
-    wait_committed(pages, 12000, "full table entered again");
-    wait_remaps(pages, 2000, "full table entered again", from);
+    wait_remaps_fed(pages, 12000, "full table entered again", from);
     wait_idle(4000);
   endtask
 
@@ -1754,8 +1778,7 @@ module pme_tb;
     foreach (pages[i]) begin
       migrate(pages[i], 4);
     end
-    wait_committed(pages, 20000, "pages counted again after their aborts");
-    wait_remaps(pages, 2000, "pages counted again after their aborts", from);
+    wait_remaps_fed(pages, 20000, "pages counted again after their aborts", from);
   endtask
 
   task automatic run_abort();
