@@ -38,6 +38,9 @@ set partition_clock_buffer BUFx4_ASAP7_75t_R
 
 # timing repair
 set port_buffer BUFx2_ASAP7_75t_R
+# Repair keeps 10% of every slew limit in hand. Sign-off's extraction read a hold buffer's edge 1%
+# over its limit where the router's read it under.
+set slew_margin 10
 set setup_margin 10
 set hold_margin 20
 set dont_use_cells {SDF* ICG* DFF* DHL* DLL* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}

@@ -28,6 +28,27 @@ set_dont_use $dont_use_cells
 unset_dont_use $delay_cells
 
 # port buffers
+# A port that placement had already buffered gets no port buffer, and the buffer removal of later
+# repairs would then take out the one it has. Those buffers are held.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    incr held
+  }
+}
+puts "port buffers: $held ports keep the buffer of placement"
 buffer_ports -buffer_cell $port_buffer
 detailed_placement
 
@@ -80,7 +101,7 @@ report_stage_timing $reports/cts_built
 report_block_clocks $partition $clock_port $reports/cts_built_blocks.rpt
 
 # repair
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

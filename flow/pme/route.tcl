@@ -31,9 +31,11 @@ report_stage_timing $reports/global_route_built
 # repair on global routes
 run_hook route_repair
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# hold buffers land on long wires after the first pass
+repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
