@@ -635,7 +635,8 @@ package pme_bench_pkg;
             void'(expected[i].pop_front());
           end
         end
-        model.core_reset(now, apb_low_in_reset);
+        model.expire(reset_assert);
+        model.core_reset(now, apb_low_in_reset, reset_assert);
         model.commits = 0;
         model.aborts = 0;
         for (int s = 0; s < SLICES; s++) begin

@@ -949,7 +949,7 @@ package pme_ref_pkg;
     endfunction
 
     // core reset: uncommitted entries go, committed ones stay unless the table is cleared too
-    function void core_reset(int release_cycle, bit clear_table);
+    function void core_reset(int release_cycle, bit clear_table, int assert_cycle);
       page_t doomed [$];
       pool.delete();
       frame_owner.delete();
@@ -964,6 +964,10 @@ package pme_ref_pkg;
         entry = entries[page];
         if (entry.state == ENTRY_ELIGIBLE || entry.state == ENTRY_TRACKED || clear_table) begin
           doomed.push_back(page);
+        end else if (entry.state == ENTRY_RETIRE && entry.retire_low <= assert_cycle) begin
+          // its interval may have ended before the reset, so it may be free already
+          entry.retire_low = assert_cycle;
+          entry.retire_high = release_cycle + CLEAR_CYCLES + settings.high(REG_RETIRE, release_cycle) + RESTART_SLACK;
         end else if (entry.state == ENTRY_RETIRE) begin
           entry.retire_low = release_cycle + settings.low(REG_RETIRE, release_cycle);
           entry.retire_high = release_cycle + CLEAR_CYCLES + settings.high(REG_RETIRE, release_cycle) + RESTART_SLACK;

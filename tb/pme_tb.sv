@@ -1375,6 +1375,73 @@ module pme_tb;
     access.push(1, kept_retire, 2, 1'b0);
     wait_cycles(200);
     expect_register(ADDR_STATUS, 32'h1, 32'h0, "status after both resets");
+    committed_across_reset();
+  endtask
+
+  // a core reset clears the counters but keeps committed entries, so a committed page counts up
+  // again and reaches the threshold while it is still in the table, and must not be entered twice;
+  // the other entries abort first, which leaves them free for a second entry of the page
+  task automatic committed_across_reset();
+    page_t pages [$];
+    page_t kept [$];
+    bit stored [$];
+    int from;
+    int done;
+    int waited;
+    access.mode = GEN_OFF;
+    wait_idle(4000);
+    apb_write(ADDR_REDO, 0);
+    apb_write(ADDR_RETIRE, 20000);
+    wait_cycles(2 * CONFIG_LATENCY);
+    top_up_frames(16);
+    feeding = 1'b1;
+    fork
+      feed_frames(8);
+    join_none
+    for (int i = 0; i < MIG_ENTRIES; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (i == MIG_ENTRIES - 1) begin
+          kept.push_back(table_page(0, slice, i));
+          migrate(kept[kept.size() - 1], 4);
+        end else begin
+          pages.push_back(table_page(0, slice, i));
+          stored.push_back(1'b0);
+          migrate(pages[pages.size() - 1], 4);
+        end
+      end
+    end
+    from = board.remapped.size();
+    done = 0;
+    waited = 0;
+    while (done < pages.size() && waited < 30000) begin
+      foreach (pages[i]) begin
+        if (!stored[i] && entry_reads(pages[i], 0) > 0) begin
+          access.push(0, pages[i], 0, 1'b1);
+          stored[i] = 1'b1;
+          done++;
+        end
+      end
+      wait_cycles(1);
+      waited++;
+    end
+    feeding = 1'b0;
+    wait_cycles(400);
+    wait_remaps_fed(kept, 12000, "page committed before the core reset", from);
+    wait_idle(4000);
+    model.settle_aborts(cycle);
+
+    core_reset();
+    wait_ready(600);
+    push_frames(8);
+    foreach (kept[i]) begin
+      migrate(kept[i], 4);
+    end
+    wait_cycles(DRAIN_CYCLES + 600);
+    foreach (kept[i]) begin
+      access.push(i % 2, kept[i], 9, 1'b0);
+    end
+    wait_cycles(100);
+    apb_write(ADDR_REDO, 4);
   endtask
 
   // resets in every cycle of a transfer to a core-side register
