@@ -1162,7 +1162,9 @@ Pins
      - along the east channel
 
 The top's pins are placed on M4 and M6 on the west and east edges and on M5 and M7 on the north
-and south edges. The partition's pins are on M4 and M6.
+and south edges. The partition's pins are on M4 alone, on every other track, because a copy that
+is flipped about x keeps the pins of only one layer on the top's tracks. Each copy is placed so
+that those pins lie on the top's M4 tracks and the partition's M5 tracks meet the top's.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1181,6 +1183,16 @@ other bump is given to sign-off as supply sources on the M9 straps below it. A d
 247 x 324 um holds about 30 bumps. Hot spots found in the IR analysis are cleared with added
 straps and vias and by spreading clock buffers, the grid stays as designed elsewhere, and timing
 must hold afterward.
+
+Three kinds of hot spot are reinforced: the keep-out, which has lost its bump, the staging
+channels, which hold the 256-bit copy path and end at the local-write output buffers, and the
+partitions, each of which draws its whole power through its pins. In these places a strap of
+1.2 um is added in every gap between two M8 straps and between two M9 straps. It belongs to the
+rail of the strap south or west of the gap and has vias to every M7, M8 and M9 strap of that
+rail that it crosses. The places are the keep-out's neighbourhood out to the four nearest VDD
+bumps, a column two bumps wide along the staging channels, the south band out to the VDD bumps
+at its corners, and each partition. Over the partitions the M7 straps also run at 5.4 um, half
+the core's pitch.
 
 Clock tree
 ----------
