@@ -10,3 +10,6 @@ pme_backend_1,pme,detailed route (stopped at DRT-0073),65.4,0.0,22.3,20.0,,,3719
 pme_backend_2,pme,routed with 4938 router violations,72.2,0.0,32.0,14.9,194,4925,3815.2,30072,pme_backend_2.rst
 pme_backend_3,pme,GDS with 4716 router violations,138.6,0.0,32.1,15.1,154,4717,3750.4,29177,pme_backend_3.rst
 pme_signoff_1,pme,sign-off without DRC,157.3,0.0,32.2,15.2,154,5434,3750.4,29177,pme_signoff_1.rst
+pme_backend_4,pme,GDS with 0 router violations,65.5,0.0,48.0,16.0,216,0,3727.2,28592,pme_backend_4.rst
+pme_slice_signoff_2,pme_slice,sign-off (no record row),125.2,0.0,43.7,22.5,1,0,2755.8,19603,pme_slice_signoff_2.rst
+pme_signoff_2,pme,sign-off with DRC,62.5,0.0,47.3,14.6,216,0,3727.2,28592,pme_signoff_2.rst
