@@ -16,23 +16,25 @@ placed four times.
 
 ## Status
 
-The design is not signed off. The partition is routed and passes every sign-off check but
-mutants (and gate-level simulation until commit aff252c). The top is placed, and its back end
-is in progress. The figures below come from the runs named, each recorded in `runs/`.
+The design is not signed off. Both levels are routed. The partition passes every sign-off check
+but its record row. The top routes without markers or LVS shorts and meets its share of the IR
+drop, and it fails on clock-domain crossings, on a power limit that names the counter SRAMs inside
+the partition, and on the levels and record checks (top sign-off 2). The figures below come from
+the runs named, each recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | accepted accesses per 1,000 cycles | at least 1,980 | 2,000 | `+test=throughput`, partition sign-off 1 |
 | verdict latency | at most 7 cycles | 6 | `+test=latency`, partition sign-off 1 |
 | page copy at full response rate | at most 128 cycles | 128 | `+test=copy`, partition sign-off 1 |
-| setup at SS with OCV, partition | slack of 0 or more | +144 ps, routed | partition sign-off 1 |
-| hold at SS and FF, partition | slack of 0 or more | +17.9 ps and +6.9 ps, routed | partition sign-off 1 |
-| setup at SS, top | slack of 0 or more | +29.3 ps after placement, not routed | placement 1 |
-| skew within `clk_core` | at most 100 ps | 28 ps inside the partition; not measured across the hierarchy | partition sign-off 1 |
+| setup at SS with OCV, partition | slack of 0 or more | +125.2 ps, routed | partition sign-off 2 |
+| hold at SS and FF, partition | slack of 0 or more | +43.7 ps and +22.5 ps, routed | partition sign-off 2 |
+| setup at SS, top | slack of 0 or more | +62.5 ps, routed | top sign-off 2 |
+| skew within `clk_core` | at most 100 ps | 81.8 ps at SS and 62.4 ps at FF, timed flat across the hierarchy | top back end 4 |
 | SLVT share | at most 25% of cells | under 1% | synthesis 1 |
 | starting utilization | 53% partition, 52% top | 53.01%, 51.96% | placement 1 |
 | channels between partitions | at most 10 um | 9.85 um | placement 1 |
-| static IR drop at virus power | 0.6% partition, 1.8% top | 0.31% partition; top not measured | partition sign-off 1 |
+| static IR drop at virus power | 0.6% partition, 1.8% top | 0.50% partition; 1.76% VDD and 1.21% VSS top | partition sign-off 2, top sign-off 2 |
 | cells | about 111,000 placed | 73,700 synthesized (14,738 a partition, 14,630 top) | synthesis 1 |
 | mutants caught | 85% of all, 70% of control | partition 63% and 75%, top 83% and 75% | `make mutants-pme_slice mutants-pme` |
 
@@ -61,7 +63,8 @@ views, so paths into the partitions are not judged there.
 
 Builds go to `build/`. The project needs the `signoff` command, which is its sign-off, Verilator,
 OpenROAD, KLayout, rumur for the models, and the synthesis, layout, simulation and equivalence
-tools listed with their versions in `tools/README.rst`.
+tools listed with their versions in `tools/README.rst`. `scripts/ir_map.py` draws the IR maps in
+`doc/images/` from a sign-off run's `ir/` folder and needs Python with matplotlib.
 
 ## Documents
 
