@@ -92,7 +92,7 @@ reason = "outside test pin, asynchronous by the specification"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_access_distributor.clearing", "u_apb_regs.access_request", "u_apb_regs.config_request", "u_copy_engine.draining_q", "u_core_registers.access_acknowledge", "u_core_registers.config_acknowledge", "u_commit_control.notice_valid"]
+from = ["u_access_distributor.clearing", "u_apb_regs.access_request", "u_apb_regs.config_request", "u_copy_engine.draining_q", "u_core_registers.access_acknowledge", "u_core_registers.config_acknowledge", "u_commit_control.notice_pending"]
 reason = "handshake requests and acknowledges and registered status levels, each into a two-flop synchronizer"
 
 [[crossing]]
