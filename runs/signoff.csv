@@ -1,0 +1,18 @@
+name,figure,value
+pme_slice,bench_access_rate_milli,2000
+pme_slice,bench_page_copy_cycles,128
+pme_slice,bench_verdict_latency_cycles,6
+pme_slice,bench_virus_end_ns,6404
+pme_slice,bench_virus_start_ns,2876
+pme_slice,cell_area_um2,2755.78
+pme_slice,core_area_um2,9939.65
+pme_slice,die_area_um2,10169.2
+pme_slice,excepted_endpoints,0
+pme_slice,exceptions,8
+pme_slice,hold_slack_ns,0.022479
+pme_slice,period_ns,1.176
+pme_slice,power_mw,26.7071
+pme_slice,setup_slack_ns,0.125226
+pme_slice,synth_cells,14734
+pme_slice,timed_endpoints,22132
+pme_slice,wire_length_um,107996
