@@ -12,35 +12,44 @@ engine, eight staging SRAMs, commit control, APB registers) and a partition `pme
 queues, counter banks on four SRAMs, decay sweep, migration table), which is hardened once and
 placed four times.
 
-![placed top level with its four partitions](doc/images/pme_placed.png)
+![routed top level with its four partitions and the empty keep-out north of the middle band](doc/images/pme_routed.png)
+
+The picture is drawn from the routed layout of top sign-off 2 by `scripts/layout_picture.tcl`.
 
 ## Status
 
-The design is not signed off. Both levels are routed. The partition passes every sign-off check
-but its record row. The top routes without markers or LVS shorts and meets its share of the IR
-drop, and it fails on clock-domain crossings, on a power limit that names the counter SRAMs inside
-the partition, and on the levels and record checks (top sign-off 2). The figures below come from
-the runs named, each recorded in `runs/`.
+The partition `pme_slice` is signed off: its whole sign-off run gives SIGNOFF PASS (partition
+sign-off 3, commit 77c0c33). The top `pme` is not signed off. It is routed without router
+markers, DRC markers or LVS shorts and meets its share of the IR drop, but sign-off's power and
+IR checks stop on a locked limit that names the counter SRAMs, which sit inside the partition.
+Those two checks stand in `signoff/pending` with the figures measured from a copy of the
+configuration without that line. The figures below come from the runs named, each recorded in
+`runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| accepted accesses per 1,000 cycles | at least 1,980 | 2,000 | `+test=throughput`, partition sign-off 1 |
-| verdict latency | at most 7 cycles | 6 | `+test=latency`, partition sign-off 1 |
-| page copy at full response rate | at most 128 cycles | 128 | `+test=copy`, partition sign-off 1 |
-| setup at SS with OCV, partition | slack of 0 or more | +125.2 ps, routed | partition sign-off 2 |
-| hold at SS and FF, partition | slack of 0 or more | +43.7 ps and +22.5 ps, routed | partition sign-off 2 |
+| accepted accesses per 1,000 cycles | at least 1,980 | 2,000 | `+test=throughput`, partition sign-off 3 |
+| verdict latency | at most 7 cycles | 6 | `+test=latency`, partition sign-off 3 |
+| page copy at full response rate | at most 128 cycles | 128 | `+test=copy`, partition sign-off 3 |
+| setup at SS with OCV, partition | slack of 0 or more | +125.2 ps, routed | partition sign-off 3 |
+| hold at SS and FF, partition | slack of 0 or more | +43.7 ps and +22.5 ps, routed | partition sign-off 3 |
 | setup at SS, top | slack of 0 or more | +62.5 ps, routed | top sign-off 2 |
+| hold at SS and FF, top | slack of 0 or more | +47.3 ps and +14.6 ps, routed | top sign-off 2 |
 | skew within `clk_core` | at most 100 ps | 81.8 ps at SS and 62.4 ps at FF, timed flat across the hierarchy | top back end 4 |
-| SLVT share | at most 25% of cells | under 1% | synthesis 1 |
+| SLVT share | at most 25% of cells | 0.42% of all placed cells (0.29% in the partition) | `make own-checks` on the layouts of top sign-off 2 |
 | starting utilization | 53% partition, 52% top | 53.01%, 51.96% | placement 1 |
-| channels between partitions | at most 10 um | 9.85 um | placement 1 |
-| static IR drop at virus power | 0.6% partition, 1.8% top | 0.50% partition; 1.76% VDD and 1.21% VSS top | partition sign-off 2, top sign-off 2 |
-| cells | about 111,000 placed | 73,700 synthesized (14,738 a partition, 14,630 top) | synthesis 1 |
-| mutants caught | 85% of all, 70% of control | partition 63% and 75%, top 83% and 75% | `make mutants-pme_slice mutants-pme` |
+| channels between partitions | at most 10 um | 9.82 um | top back end 4 |
+| static IR drop at virus power | 0.6% partition, 1.8% top | 0.50% partition; 1.76% VDD and 1.21% VSS top | partition sign-off 3, top sign-off 2 |
+| cells | about 111,000 placed | 73,700 synthesized (14,734 a partition, 14,630 top) | synthesis 1 |
+| mutants caught | 85% of all, 70% of control | partition 100% and 95%, top 97% and 100% | partition sign-off 3, `make mutants-pme` |
 
-Figures of partition sign-off 1 are from commit 4a524ec. Power, IR drop and SRAM paths rest on
-SRAM views that are typical only, so they are estimates. Open items and their causes stand in
-`signoff/pending` and `tb/pending`.
+The figures of top sign-off 2 are from the layout of commit 8a23e1b. Power, IR drop and SRAM
+paths rest on SRAM views that are typical only, so they are estimates. The IR maps of the top
+before and after its grid was reinforced are `doc/images/pme_ir_before.png` and
+`doc/images/pme_ir_after.png`. The design has about two thirds of the cells that the
+requirements estimate, because each slice keeps the copy bitmaps of its one copying entry only
+(review finding R18); no logic was added to reach the estimate. The VDD drop at the top and the
+top's port skew (53.5 ps against 58.8 ps) have little margin.
 
 ## Building and testing
 
@@ -48,9 +57,11 @@ The test command is `make ci`. It runs sign-off's lock, design and bench checks 
 the mutants of both levels, synthesis and placement of the partition (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), equivalence of the placed partition against its RTL, the floorplan and scan check with
-its own failing case, and sign-off's early checks of the placed partition and of the
-synthesized top. The top's early check reads the partition's placement abstract without timing
-views, so paths into the partitions are not judged there.
+its own failing case, and sign-off's early checks of the placed partition and of the placed
+top, which reads the partition's routed corner views. `make signoff` rebuilds both levels to GDS
+and runs their whole sign-off and the project's own checks (scan shift through every chain,
+control outputs known after each reset in four states, SLVT share), which are described in
+`scripts/README.rst`.
 
 | command | what it does |
 |---|---|
