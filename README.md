@@ -22,8 +22,9 @@ The partition `pme_slice` is signed off: its whole sign-off run gives SIGNOFF PA
 sign-off 3, commit 77c0c33). The top `pme` is not signed off. It is routed without router
 markers, DRC markers or LVS shorts and meets its share of the IR drop, but sign-off's power and
 IR checks stop on a locked limit that names the counter SRAMs, which sit inside the partition.
-Those two checks stand in `signoff/pending` with the figures measured from a copy of the
-configuration without that line. The figures below come from the runs named, each recorded in
+Its last whole sign-off run gives SIGNOFF OPEN with only those two checks open
+(`runs/signoff_reports.rst`). They stand in `signoff/pending` with the figures measured from a
+copy of the configuration without that line. The figures below come from the runs named, each recorded in
 `runs/`.
 
 | target | limit | measured | run |
