@@ -8,7 +8,7 @@ SYNTH_DIR ?= build/synth
 PME_PKG ?= rtl/pme_pkg.sv
 RTL_FILES = $(PME_PKG) $(sort $(filter-out rtl/pme_pkg.sv,$(wildcard rtl/*.sv)))
 
-.PHONY: synth synth-pme synth-pme_slice eqcheck-pme_slice
+.PHONY: synth synth-pme synth-pme_slice equivalence-pme_slice
 
 synth: synth-pme_slice synth-pme
 
@@ -32,7 +32,7 @@ EQ_DIR = $(SYNTH_DIR)/pme_slice/eqcheck
 EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-eqcheck-pme_slice: $(EQ_NETLIST) $(SYNTH_DIR)/pme_slice/synth.v tools/eqcheck_pme_slice.yaml tools/drop_ports.py
+equivalence-pme_slice: $(EQ_NETLIST) $(SYNTH_DIR)/pme_slice/synth.v tools/eqcheck_pme_slice.yaml tools/drop_ports.py
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top pme_slice $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
