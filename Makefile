@@ -51,7 +51,7 @@ signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_DIR)/$*
 
 CI_STEPS = quick-pme_slice quick-pme mutants-pme_slice mutants-pme \
-	place-pme_slice eqcheck-pme_slice check-floorplan-pme_slice test-check-floorplan \
+	place-pme_slice equivalence-pme_slice check-floorplan-pme_slice test-check-floorplan \
 	early-pme_slice early-pme
 
 ci:
