@@ -152,7 +152,7 @@ var
   resets_left: 0..RESETS;
   clearing: boolean;
 
--- queue helpers
+-- queue functions
 
 procedure pop_access();
 begin
@@ -232,7 +232,7 @@ begin
   return WRITE_DEPTH;
 end;
 
--- table helpers
+-- table functions
 
 function next_read(): pointer_t;
 begin

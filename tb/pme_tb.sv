@@ -358,7 +358,7 @@ module pme_tb;
     $finish(0);
   end
 
-  // helpers
+  // bench tasks
   task automatic wait_cycles(int count);
     repeat (count) @(cycle_done);
   endtask
