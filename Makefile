@@ -43,9 +43,9 @@ early-pme: $(PNR_DIR)/pme/3_place.odb $(PNR_DIR)/pme_slice/views/pme_slice_ss.li
 bumps: $(PNR_DIR)/pme/2_pdn.odb
 	cp $(PNR_DIR)/pme/power_sources.toml signoff/pme_bumps.toml
 
-# every level from the sources to GDS, the whole sign-off of each, and the project's own checks
+# every level from the sources to GDS, its floorplan check, its whole sign-off, and the project's own checks
 signoff: backend-pme_slice backend-pme
-	scripts/ci_steps.sh signoff-pme_slice signoff-pme own-checks
+	scripts/ci_steps.sh check-floorplan signoff-pme_slice signoff-pme own-checks
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_DIR)/$*
