@@ -6,6 +6,9 @@ set block_libs [list $::env(PNR_BLOCK_DIR)/pme_slice.lib]
 
 # floorplan
 set target_utilization 0.52
+# RTL freeze: the spine that 52% gave on the frozen netlists; the core's height follows from the
+# partition's (specification, section RTL freeze)
+set frozen_spine_width 96.336
 set die_margin 1.08
 set partition_channel 10.0
 set middle_band_height 110.0

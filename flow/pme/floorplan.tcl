@@ -160,6 +160,11 @@ set spine_for_area [expr {($own_area + $keepout_area - 2 * $slice_width * $chann
 set spine_width [snap [expr {max($spine_for_area, $spine_for_staging)}] [expr {2 * $site_width}]]
 puts [format "outline: spine %.2f um for area, %.2f um for the staging columns, %.3f um taken" \
   $spine_for_area $spine_for_staging $spine_width]
+# The outline is frozen (config.tcl); the floorplan check then measures the utilization.
+if {[info exists frozen_spine_width]} {
+  puts [format "outline: spine frozen at %.3f um" $frozen_spine_width]
+  set spine_width $frozen_spine_width
+}
 build_floorplan $spine_width
 source $platform/openRoad/make_tracks.tcl
 puts [format "outline: core %.3f x %.3f um, channel between partitions %.3f um" $core_width $core_height $channel]

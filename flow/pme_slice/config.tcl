@@ -5,6 +5,8 @@ set block_libs {}
 
 # floorplan
 set target_utilization 0.53
+# RTL freeze: the core that 53% gave on the frozen netlist (specification, section RTL freeze)
+set frozen_core {70.524 140.940}
 set height_over_width 2.0
 set die_margin 0.54
 set macro_halo 2.0

@@ -14,10 +14,16 @@ set cell_area [scan_cell_area]
 set sram_area [macro_area]
 puts [format "outline: cells as scan flops %.1f um2, SRAMs %.1f um2" $cell_area $sram_area]
 
+# The outline is frozen (config.tcl): the area still gives the outline it would need, which is
+# printed beside the frozen one, and the floorplan check then measures the utilization.
 proc make_core {area} {
-  global height_over_width die_margin site_width row_height
+  global height_over_width die_margin site_width row_height frozen_core
   set width [snap [expr {sqrt($area / $height_over_width)}] [expr {2 * $site_width}]]
   set height [snap [expr {$width * $height_over_width}] [expr {2 * $row_height}]]
+  if {[info exists frozen_core]} {
+    puts [format "outline: %.3f x %.3f um for the area, frozen at %.3f x %.3f um" $width $height {*}$frozen_core]
+    lassign $frozen_core width height
+  }
   set x1 [expr {$die_margin + $width}]
   set y1 [expr {$die_margin + $height}]
   initialize_floorplan -site asap7sc7p5t \
