@@ -49,7 +49,7 @@ SLICE_VIEWS = $(SLICE_DIR)/views/pme_slice_ss.lib $(SLICE_DIR)/views/pme_slice_f
 top_run = $(call pnr_env,pme) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit flow/pme/$(1).tcl 2>&1 | tee $(TOP_DIR)/$(1).log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: cts-pme route-pme finish-pme gds-pme flat-pme backend-pme
+.PHONY: cts-pme route-pme finish-pme gds-pme backend-pme
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(SLICE_VIEWS) flow/pme/cts.tcl flow/pme/config.tcl flow/lib/clock.tcl \
   flow/lib/blocks.tcl $(BACKEND_LIBS) $(PNR_HOOKS)/cts_tree.tcl
@@ -73,14 +73,36 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds flow/lib
 	  -rd allow_empty=fakeram7_64x256 2>&1 | tee -a $(TOP_DIR)/gds.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-# both levels' routed netlists and parasitics in one session a corner
-$(TOP_DIR)/flat_%.rpt: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb flow/pme/flat.tcl
-	$(call pnr_env,pme) FLAT_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) -exit flow/pme/flat.tcl 2>&1 \
-	  | tee $(TOP_DIR)/flat_$*.log; test $${PIPESTATUS[0]} -eq 0
+# flat timing across the hierarchy: both levels' routed netlists and every copy's parasitics, in one
+# session a mode and corner. These are checks, so they run each time; a run that fails exits non-zero.
+FLAT_RUNS = func_ss func_ff shift_ss shift_ff mbist_ss mbist_ff
+flat_run = $(call pnr_env,pme) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_FAULT=$(3) $(PNR) -exit flow/pme/flat.tcl 2>&1 \
+	| tee $(TOP_DIR)/flat_$(4).log; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: flat-timing $(addprefix flat-,$(FLAT_RUNS)) test-flat-timing
+
+flat-timing:
+	@status=0; for run in $(FLAT_RUNS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-$$run > /dev/null 2>&1 || status=1; \
+	  grep -h '^flat: .*\(skew\|wns\|pass\)\|^FAIL' $(TOP_DIR)/flat_$$run.rpt || { echo "FAIL: $$run wrote no report"; status=1; }; \
+	done; exit $$status
+
+$(addprefix flat-,$(FLAT_RUNS)): flat-%: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb
+	rm -f $(TOP_DIR)/flat_$*.rpt
+	$(call flat_run,$(word 1,$(subst _, ,$*)),$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z),,$*)
+
+# a 150 ps delay planted on u_slice2's clock root must fail the skew limit and hold
+test-flat-timing: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb
+	rm -f $(TOP_DIR)/flat_func_ss_fault.rpt
+	@if $(call flat_run,func,SS,150,func_ss_fault) > /dev/null 2>&1; then \
+	  echo "test-flat-timing: the planted fault passed"; exit 1; fi
+	@grep -q '^FAIL: func_ss_fault clk_core skew .* over the limit' $(TOP_DIR)/flat_func_ss_fault.rpt || \
+	  { echo "test-flat-timing: the planted fault did not fail the skew limit"; exit 1; }
+	@grep '^FAIL' $(TOP_DIR)/flat_func_ss_fault.rpt | sed 's/^/test-flat-timing: /'
+	@echo "test-flat-timing: pass"
 
 cts-pme: $(TOP_DIR)/4_cts.odb ;
 route-pme: $(TOP_DIR)/5_route.odb ;
 finish-pme: $(TOP_DIR)/6_final.odb ;
 gds-pme: $(TOP_DIR)/6_final.gds ;
-flat-pme: $(TOP_DIR)/flat_ss.rpt $(TOP_DIR)/flat_ff.rpt ;
-backend-pme: gds-pme flat-pme
+backend-pme: gds-pme
