@@ -8,10 +8,10 @@ include tools/flow.mk
 include tb/bench.mk
 include scripts/own_checks.mk
 
-.PHONY: help ci model model-faults quick-% mutants-% early-pme_slice early-pme bumps signoff signoff-%
+.PHONY: help ci model model-faults quick-% coverage-% mutants-% early-pme_slice early-pme bumps signoff signoff-%
 
 help:
-	@echo "make ci            checks of every landing (bench, mutants, partition placement, equivalence, early sign-off)"
+	@echo "make ci            checks of every landing (bench, coverage, mutants, partition placement, equivalence, early sign-off)"
 	@echo "make bench         all testbench runs on the RTL"
 	@echo "make model         protocol models (outside CI)"
 	@echo "make synth pnr     synthesis and placement of both levels"
@@ -27,6 +27,10 @@ model-faults:
 # sign-off groups that need only the sources
 quick-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_DIR)/$*.quick
+
+# the benches' line and branch coverage of the RTL, in every landing since the RTL freeze
+coverage-%:
+	$(SIGNOFF) run signoff/$*.toml --only coverage --out $(SIGNOFF_DIR)/$*.coverage
 
 mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants --out $(SIGNOFF_DIR)/$*.mutants
@@ -50,7 +54,7 @@ signoff: backend-pme_slice backend-pme
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_DIR)/$*
 
-CI_STEPS = quick-pme_slice quick-pme mutants-pme_slice mutants-pme \
+CI_STEPS = quick-pme_slice quick-pme coverage-pme_slice coverage-pme mutants-pme_slice mutants-pme \
 	place-pme_slice equivalence-pme_slice check-floorplan-pme_slice test-check-floorplan \
 	early-pme_slice early-pme
 
