@@ -8,7 +8,7 @@ include tools/flow.mk
 include tb/bench.mk
 include scripts/own_checks.mk
 
-.PHONY: help ci model model-faults quick-% coverage-% mutants-% early-pme_slice early-pme bumps signoff signoff-%
+.PHONY: help ci model model-faults quick-% coverage-% mutants-% early-pme_slice early-pme congestion-map bumps signoff signoff-%
 
 help:
 	@echo "make ci            checks of every landing (bench, coverage, mutants, partition placement, equivalence, early sign-off)"
@@ -42,6 +42,13 @@ early-pme_slice: $(PNR_DIR)/pme_slice/3_place.odb
 early-pme: $(PNR_DIR)/pme/3_place.odb $(PNR_DIR)/pme_slice/views/pme_slice_ss.lib \
 	  $(PNR_DIR)/pme_slice/views/pme_slice_tt.lib $(PNR_DIR)/pme_slice/views/pme_slice_ff.lib
 	$(SIGNOFF) run signoff/pme.toml --early $(PNR_DIR)/pme/placed.def --out $(SIGNOFF_DIR)/pme.early
+
+# the map of the top's global-route congestion, drawn from the routing step's report
+congestion-map: $(PNR_DIR)/pme/6_final.odb
+	python3 scripts/congestion_map.py --report $(PNR_DIR)/pme/reports/congestion_repaired.rpt \
+	  --def $(PNR_DIR)/pme/6_final.def --lef $(PNR_DIR)/pme_slice/views/pme_slice.lef \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef --master pme_slice --master fakeram7_64x256 \
+	  --label "pme: gcells over capacity after the routing step's global route" --out doc/images/pme_congestion.png
 
 # the committed bump list, taken from the power grid step
 bumps: $(PNR_DIR)/pme/2_pdn.odb
