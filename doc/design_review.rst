@@ -102,15 +102,18 @@ Findings on the plan
      - Spine in three bands: staging north and south, logic in a middle band where the
        partitions' pins are grouped, and the keep-out at the north edge of the middle band with
        the buses passing on both sides.
-     - The floorplan check ``scripts/check_floorplan.tcl`` in ``make ci``, and the layout picture
-       of the top. The global-route congestion map of the top, not yet run.
+     - The floorplan check ``scripts/check_floorplan.tcl`` in ``make ci``, the layout picture
+       of the top, and the map of the top's global-route congestion (``make congestion-map``,
+       rebuild 1): 184 gcells over the adjusted capacity by at most 5 tracks, all in the north
+       staging channel at the keep-out's north edge, and detailed routing without violations.
    * - R10
      - medium
      - Partition budgets of 45% on each side leave 118 ps for 35 ps of uncertainty, up to 100 ps
        of skew and OCV, and a reference at the partition's clock pin hides its insertion delay.
      - Partition input and output delays are 60% of the period, counted from the mean clock
        arrival at its port registers.
-     - Flat timing across the hierarchy at SS and FF, not yet run.
+     - Flat timing across the hierarchy in ``make own-checks``, every mode at SS and FF
+       (rebuild 1): setup +64.9 ps at SS, hold +16.0 ps at FF, ``clk_core`` skew 81.8 ps.
 
 Findings on the migration protocol
 ----------------------------------

@@ -1049,8 +1049,10 @@ Each slice has four chains, and the top has four ``clk_core`` chains and one ``p
 makes 21 chains on ``scan_in[20:0]`` and ``scan_out[20:0]``. The scan ports are declared in the RTL
 of both levels, and the top connects each slice's four chains to the die ports. Every clock-gate
 wrapper drives the SE pin of its ICG cell from ``scan_en | test_mode``, so every gate is open in
-shift and capture. The chains are stitched by scan insertion in the flow, and their lengths are
-not yet measured.
+shift and capture. The flow swaps every flop for a scan flop after the floorplan and stitches the
+chains by location after global placement. On the frozen RTL a partition's 3,411 flops form
+chains of 852, 853, 853 and 853, the top's ``clk_core`` chains 16 to 19 hold 1,103, 1,104, 1,107
+and 1,103 flops and the ``pclk`` chain 20 holds 192 (placement stitching report of each level).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -1088,8 +1090,10 @@ halos and their center channel of 18 um, 2 x (33.25 + 2) + 18 = 88.5 um. The cor
 
 With the first estimate of the area (section Area below) a partition is 78 x 156 um, and the core
 is 322 um tall. The area would need a spine of 84.2 um, so the staging columns set it at 88.5 um.
-The core is then 244.5 x 322 um and the die about 247 x 324 um. The outline is frozen from the
-figures of the first synthesis.
+The core is then 244.5 x 322 um and the die about 247 x 324 um. The outline was frozen from the
+measured areas at the RTL freeze (section RTL freeze below): the partition's core is
+70.524 x 140.940 um, and the top's core 239.544 x 294.030 um with a spine of 96.336 um, set by the
+area rather than by the staging columns.
 
 Partitions
 ~~~~~~~~~~
@@ -1250,27 +1254,91 @@ less the keep-out of 400 um2, which is 29,660 um2 and puts the top at 49.6%, bel
 on the scan netlist after tap insertion and before timing repair, and the floorplan scripts size
 each outline from that netlist.
 
-The figures of the first synthesis replace this estimate, and the outline is frozen from them.
-The first synthesis of the partition gave 11,693 cells at two table entries, 12,745 at four and
-14,569 at eight, which is why ``MIG_ENTRIES`` is 8. No run record of that synthesis has been
-written yet, and the figures below are filled in from the record when it exists.
+The figures of the first synthesis replaced this estimate, and the outline is frozen from the
+figures at the RTL freeze. The first synthesis of the partition gave 11,693 cells at two table
+entries, 12,745 at four and 14,569 at eight, which is why ``MIG_ENTRIES`` is 8 (synthesis 1).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 2c3c692, the last commit that changed ``rtl/`` or ``design.json``.
+From the freeze on, the benches' line and branch coverage of both levels runs in every landing
+(``make ci``), and a change to the RTL needs a reason from a report, a review finding or a failing
+test, named in its commit message. The outline of each level is fixed from the areas below in its
+floorplan configuration. The floorplan script still prints the outline that the netlist's area
+would need, and the floorplan check measures the utilization on the frozen outline, which must
+stay within half a point of the target.
+
+The areas are measured on the frozen netlists. The synthesized area counts the netlist as
+synthesis maps it, and the scan area counts it as the floorplan will hold it: every flop as its
+scan twin, plus an inverter where that twin lacks the true output. Taps are measured on a trial
+floorplan of the same outline. Figures come from the rebuild of commit fb6b8ae (``make signoff``
+from a clean checkout).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - measured after the first synthesis
+   * - measured at the freeze
+     - partition
+     - top (own logic)
+   * - cells after synthesis
+     - 14,738, of them 3,411 registers
+     - 14,622, of them 4,609 registers
+   * - cell area after synthesis
+     - 2,098.2 um2
+     - 1,992.9 um2
+   * - cell area as scan netlist
+     - 2,404.0 um2
+     - 2,638.4 um2
+   * - taps
+     - 55.8 um2, 0.57% of the core
+     - 169.1 um2
+   * - SRAMs
+     - 4 x 16.72 x 42.0 um = 2,809.0 um2
+     - 8 x 33.25 x 46.8 um = 12,448.8 um2
+   * - target utilization
+     - 53%
+     - 52%
+
+Partition. The core must hold the scan cells and the SRAMs at 53% less the taps' share:
+(2,404.0 + 2,809.0) / (0.53 - 0.00565) = 9,941.8 um2. At a height of twice the width, the width is
+the square root of half that area, 70.50 um, rounded to two sites (0.108 um) as 70.524 um, and the
+height 141.05 um, rounded to two rows (0.54 um) as 140.940 um. The core of 9,939.7 um2 puts the
+partition at 53.01%, and the die, with its margin of 0.54 um, is 71.604 x 142.020 um.
+
+Top. The core's height is set by two partition dies and the channel between them: 2 x 142.020 um
+and a channel of 9.816 um, the widest under 10 um that keeps the north copies' pins on the top's
+M4 tracks, with the south copies' offset onto those tracks and rounded up to whole rows, make
+294.030 um. The top's own cells, taps and staging SRAMs at 52% need
+(2,638.4 + 169.1 + 12,448.8) / 0.52 = 29,339.0 um2. That area lies in the spine, less the keep-out
+of 20 x 20 um, and in the two channels of 71.604 x 9.816 um beside the spine, so the spine is
+(29,339.0 + 400 - 2 x 71.604 x 9.816) / 294.030 = 96.36 um wide. This is wider than the 88.5 um
+that the staging columns need, and rounds to 96.336 um. The core is then
+2 x 71.604 + 96.336 = 239.544 um wide, the top may place in
+239.544 x 294.030 - 4 x 71.604 x 142.020 - 400 = 29,356.3 um2, which puts it at 51.97%, and the
+die, with its margin of 1.08 um, is 241.704 x 296.190 um against the estimate of about
+247 x 324 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - frozen outline
      - partition
      - top
-   * - cells
-     - 14,569, run record not yet written
-     - not yet measured
-   * - cell area
-     - not yet measured
-     - not yet measured
-   * - outline
-     - not yet measured
-     - not yet measured
+   * - core
+     - 70.524 x 140.940 um
+     - 239.544 x 294.030 um (spine 96.336 um)
+   * - die
+     - 71.604 x 142.020 um
+     - 241.704 x 296.190 um
+   * - starting utilization
+     - 53.01%
+     - 51.97%
+   * - channel between partitions
+     -
+     - 9.816 um
 
 Port timing
 ~~~~~~~~~~~

@@ -24,7 +24,9 @@ markers, DRC markers or LVS shorts and meets its share of the IR drop, but sign-
 IR checks stop on a locked limit that names the counter SRAMs, which sit inside the partition.
 Its last whole sign-off run gives SIGNOFF OPEN with only those two checks open
 (`runs/signoff_reports.rst`). They stand in `signoff/pending` with the figures measured from a
-copy of the configuration without that line. The figures below come from the runs named, each recorded in
+copy of the configuration without that line. `make signoff` from a clean checkout of commit
+fb6b8ae rebuilt both levels to layouts identical to those of the runs below, with the same
+verdicts and figures (rebuild 1). The figures below come from the runs named, each recorded in
 `runs/`.
 
 | target | limit | measured | run |
@@ -36,12 +38,13 @@ copy of the configuration without that line. The figures below come from the run
 | hold at SS and FF, partition | slack of 0 or more | +43.7 ps and +22.5 ps, routed | partition sign-off 3 |
 | setup at SS, top | slack of 0 or more | +62.5 ps, routed | top sign-off 2 |
 | hold at SS and FF, top | slack of 0 or more | +47.3 ps and +14.6 ps, routed | top sign-off 2 |
-| skew within `clk_core` | at most 100 ps | 81.8 ps at SS and 62.4 ps at FF, timed flat across the hierarchy | top back end 4 |
+| skew within `clk_core` | at most 100 ps | 81.8 ps at SS and 62.4 ps at FF, timed flat across the hierarchy in each mode | `make own-checks`, rebuild 1 |
+| flat timing across the hierarchy, all modes | slack of 0 or more | setup +64.9 ps at SS, hold +16.0 ps at FF (func and mbist); shift +442.0 and +16.0 ps | `make own-checks`, rebuild 1 |
 | SLVT share | at most 25% of cells | 0.42% of all placed cells (0.29% in the partition) | `make own-checks` on the layouts of top sign-off 2 |
-| starting utilization | 53% partition, 52% top | 53.01%, 51.96% | placement 1 |
-| channels between partitions | at most 10 um | 9.82 um | top back end 4 |
+| starting utilization | 53% partition, 52% top | 53.01%, 51.97% on the frozen outline | rebuild 1 |
+| channels between partitions | at most 10 um | 9.82 um | rebuild 1 |
 | static IR drop at virus power | 0.6% partition, 1.8% top | 0.50% partition; 1.76% VDD and 1.21% VSS top | partition sign-off 3, top sign-off 2 |
-| cells | about 111,000 placed | 73,700 synthesized (14,734 a partition, 14,630 top) | synthesis 1 |
+| cells | about 111,000 placed | 73,574 synthesized (14,738 a partition, 14,622 top) | rebuild 1 |
 | mutants caught | 85% of all, 70% of control | partition 100% and 95%, top 97% and 100% | partition sign-off 3, `make mutants-pme` |
 
 The figures of top sign-off 2 are from the layout of commit 8a23e1b. Power, IR drop and SRAM
@@ -52,17 +55,30 @@ requirements estimate, because each slice keeps the copy bitmaps of its one copy
 (review finding R18); no logic was added to reach the estimate. The VDD drop at the top and the
 top's port skew (53.5 ps against 58.8 ps) have little margin.
 
+## RTL freeze
+
+The RTL is frozen at commit 2c3c692, the last change to `rtl/` or `design.json`. From the freeze
+on, the benches' line and branch coverage of both levels runs in `make ci`, and a change to the
+RTL needs a reason from a report, a review finding or a failing test, named in its commit
+message. The outline of each level is frozen from the measured areas: the partition's core is
+70.524 x 140.940 um (die 71.604 x 142.020 um, 53.01%), the top's core 239.544 x 294.030 um with a
+spine of 96.336 um (die 241.704 x 296.190 um, 51.97%). The derivation from the cell and SRAM
+areas is in `doc/specification.rst`, section RTL freeze.
+
 ## Building and testing
 
 The test command is `make ci`. It runs sign-off's lock, design and bench checks at both levels,
-the mutants of both levels, synthesis and placement of the partition (which stops on an
+the benches' coverage and the mutants of both levels, synthesis and placement of the partition (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), equivalence of the placed partition against its RTL, the floorplan and scan check with
 its own failing case, and sign-off's early checks of the placed partition and of the placed
 top, which reads the partition's routed corner views. `make signoff` rebuilds both levels to GDS
 and runs their whole sign-off and the project's own checks (scan shift through every chain,
-control outputs known after each reset in four states, SLVT share), which are described in
-`scripts/README.rst`.
+control outputs known after each reset in four states, SLVT share, and setup, hold and
+`clk_core` skew timed flat across the hierarchy in every mode at SS and FF), which are described
+in `scripts/README.rst`; from a clean checkout it took 18 minutes here (rebuild 1). The design
+constraints set no maximum transition, so clock-path slew is judged by sign-off against Liberty's
+limits and not measured by an own script.
 
 | command | what it does |
 |---|---|
@@ -72,6 +88,7 @@ control outputs known after each reset in four states, SLVT share), which are de
 | `make synth pnr` | synthesis and placement of both levels |
 | `make backend-pme_slice` | clock tree, routing, fill, GDS and timing views of the partition |
 | `make check-floorplan` | floorplan, pin, keep-out, channel and scan checks of both placed levels |
+| `make congestion-map` | the map of the top's global-route congestion, `doc/images/pme_congestion.png` |
 
 Builds go to `build/`. The project needs the `signoff` command, which is its sign-off, Verilator,
 OpenROAD, KLayout, rumur for the models, and the synthesis, layout, simulation and equivalence
