@@ -44,15 +44,17 @@ verdicts and figures (rebuild 1). The figures below come from the runs named, ea
 | starting utilization | 53% partition, 52% top | 53.01%, 51.97% on the frozen outline | rebuild 1 |
 | channels between partitions | at most 10 um | 9.82 um | rebuild 1 |
 | static IR drop at virus power | 0.6% partition, 1.8% top | 0.50% partition; 1.76% VDD and 1.21% VSS top | partition sign-off 3, top sign-off 2 |
-| cells | about 111,000 placed | 73,574 synthesized (14,738 a partition, 14,622 top) | rebuild 1 |
+| cells | about 111,000 placed | 107,004 placed (19,603 a partition, 28,592 top; taps and fillers left out), 73,574 synthesized (14,738 a partition, 14,622 top) | rebuild 1 |
 | mutants caught | 85% of all, 70% of control | partition 100% and 95%, top 97% and 100% | partition sign-off 3, `make mutants-pme` |
 
 The figures of top sign-off 2 are from the layout of commit 8a23e1b. Power, IR drop and SRAM
 paths rest on SRAM views that are typical only, so they are estimates. The IR maps of the top
 before and after its grid was reinforced are `doc/images/pme_ir_before.png` and
-`doc/images/pme_ir_after.png`. The design has about two thirds of the cells that the
-requirements estimate, because each slice keeps the copy bitmaps of its one copying entry only
-(review finding R18); no logic was added to reach the estimate. The VDD drop at the top and the
+`doc/images/pme_ir_after.png`. The synthesized logic is about two thirds of the requirements'
+estimate (a partition has 14,738 cells against about 24,000), because each slice keeps the copy
+bitmaps of its one copying entry only (review finding R18); no logic was added to reach the
+estimate. Placed, with scan, the clock trees, buffering and hold repair, the block has 107,004
+cells against the estimate of about 111,000. The VDD drop at the top and the
 top's port skew (53.5 ps against 58.8 ps) have little margin.
 
 ## RTL freeze
