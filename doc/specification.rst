@@ -1267,7 +1267,8 @@ From the freeze on, the benches' line and branch coverage of both levels runs in
 test, named in its commit message. The outline of each level is fixed from the areas below in its
 floorplan configuration. The floorplan script still prints the outline that the netlist's area
 would need, and the floorplan check measures the utilization on the frozen outline, which must
-stay within half a point of the target.
+stay within half a point of the target. The frozen die of each level is also a goal of its
+sign-off configuration, so a run on any other outline fails.
 
 The areas are measured on the frozen netlists. The synthesized area counts the netlist as
 synthesis maps it, and the scan area counts it as the floorplan will hold it: every flop as its

@@ -109,3 +109,14 @@ reason = "core-side register transfer held stable while the synchronized access 
 scheme = "qualified"
 from = ["u_core_registers.response_data", "u_core_registers.response_error"]
 reason = "response held stable while the acknowledge is high, and taken in pclk only once the synchronized acknowledge is seen"
+
+# the outline frozen at the RTL freeze (specification, section RTL freeze)
+[[goal]]
+figure = "die_width_um"
+min = 241.7035
+max = 241.7045
+
+[[goal]]
+figure = "die_height_um"
+min = 296.1895
+max = 296.1905

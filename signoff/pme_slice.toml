@@ -54,3 +54,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# the outline frozen at the RTL freeze (specification, section RTL freeze)
+[[goal]]
+figure = "die_width_um"
+min = 71.6035
+max = 71.6045
+
+[[goal]]
+figure = "die_height_um"
+min = 142.0195
+max = 142.0205

@@ -65,7 +65,8 @@ RTL needs a reason from a report, a review finding or a failing test, named in i
 message. The outline of each level is frozen from the measured areas: the partition's core is
 70.524 x 140.940 um (die 71.604 x 142.020 um, 53.01%), the top's core 239.544 x 294.030 um with a
 spine of 96.336 um (die 241.704 x 296.190 um, 51.97%). The derivation from the cell and SRAM
-areas is in `doc/specification.rst`, section RTL freeze.
+areas is in `doc/specification.rst`, section RTL freeze. Each level's frozen die size is a
+goal of its sign-off configuration.
 
 ## Building and testing
 
