@@ -38,3 +38,22 @@ Top (``signoff run signoff/pme.toml --record``)
 Power and IR drop stop on the locked counter-SRAM power, which names macros that only the
 partition holds; both stand in ``signoff/pending`` with the figures of top sign-off 2, measured
 from a copy of the configuration without that line.
+
+Rebuild 1 (``make signoff`` from a clean checkout of commit fb6b8ae) gave the same verdict lines
+at both levels, with every ``record`` item within its bound, and the own checks passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS pme_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+   goals, faults
+   SIGNOFF OPEN pme (not signed off): 28 passed; open: power, ir; not applicable: lock, frozen,
+   antenna, faults
+   flat: func_ss clk_core skew 81.8 late, 75.7 early, over 18085 clock pins (limit 100.0)
+   flat: func_ss setup wns 64.9 tns 0.0
+   flat: func_ff hold wns 16.0 tns 0.0
+   ci: 4 passed, 0 failed
+
+The lock check had nothing to compare in the clone, which has no locked copies beside it. The
+power and ir checks were tried again with sign-off 1.6d on the same layouts and stopped on the
+same line (``power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above
+zero``).
