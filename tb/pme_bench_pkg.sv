@@ -8,6 +8,14 @@ package pme_bench_pkg;
     logic store;
   } record_t;
 
+  // an accepted record whose verdict a core reset cleared
+  typedef struct {
+    record_t record;
+    logic [3:0] tag;
+    int accepted;
+    int lane;
+  } retry_t;
+
   // generator modes
   localparam int GEN_OFF = 0;
   localparam int GEN_UNIFORM = 1;
@@ -22,7 +30,9 @@ package pme_bench_pkg;
   class pme_access_agent;
     pme_random random;
     record_t directed [2][$];
+    retry_t retries [$];
     bit valid [2];
+    bit again [2];
     record_t current [2];
     logic [3:0] tag [2];
     int mode;
@@ -50,6 +60,7 @@ package pme_bench_pkg;
       hot_burst = 0;
       for (int i = 0; i < 2; i++) begin
         valid[i] = 1'b0;
+        again[i] = 1'b0;
         current[i] = '0;
         tag[i] = 4'd0;
       end
@@ -72,15 +83,36 @@ package pme_bench_pkg;
     endfunction
 
     function bit idle();
-      return !valid[0] && !valid[1] && directed[0].size() == 0 && directed[1].size() == 0;
+      return !valid[0] && !valid[1] && directed[0].size() == 0 && directed[1].size() == 0 && retries.size() == 0;
+    endfunction
+
+    // kept in the order of acceptance, lane 0 first within a cycle
+    function void retry(int lane, record_t record, logic [3:0] record_tag, int accepted);
+      retry_t entry;
+      int index;
+      entry.record = record;
+      entry.tag = record_tag;
+      entry.accepted = accepted;
+      entry.lane = lane;
+      index = retries.size();
+      while (index > 0 && (retries[index - 1].accepted > accepted
+                           || retries[index - 1].accepted == accepted && retries[index - 1].lane > lane)) begin
+        index--;
+      end
+      retries.insert(index, entry);
     endfunction
 
     function bit pending(page_t page);
+      foreach (retries[k]) begin
+        if (retries[k].record.page == page) begin
+          return 1'b1;
+        end
+      end
       for (int i = 0; i < 2; i++) begin
         if (valid[i] && current[i].page == page) begin
           return 1'b1;
         end
-        foreach (directed[i][k]) begin
+        for (int k = 0; k < directed[i].size(); k++) begin
           if (directed[i][k].page == page) begin
             return 1'b1;
           end
@@ -165,16 +197,28 @@ package pme_bench_pkg;
       for (int i = 0; i < 2; i++) begin
         if (taken[i]) begin
           valid[i] = 1'b0;
+          again[i] = 1'b0;
         end
-        if (!valid[i]) begin
-          if (directed[i].size() > 0) begin
+      end
+
+      // records offered again go ahead of new ones in their old order, and lane 0 waits while lane 1
+      // holds one, because lane 0 counts as the older at a shared edge
+      for (int i = 0; i < 2; i++) begin
+        if (!valid[i] && !(i == 0 && valid[1] && again[1])) begin
+          if (retries.size() > 0) begin
+            current[i] = retries[0].record;
+            tag[i] = retries[0].tag;
+            void'(retries.pop_front());
+            valid[i] = 1'b1;
+            again[i] = 1'b1;
+          end else if (directed[i].size() > 0) begin
             current[i] = directed[i].pop_front();
             valid[i] = 1'b1;
           end else if (mode != GEN_OFF && offer[i]) begin
             current[i] = generate_record(i, now);
             valid[i] = 1'b1;
           end
-          if (valid[i]) begin
+          if (valid[i] && !again[i]) begin
             tag[i] = tag[i] + 4'd1;
             offered++;
           end
@@ -505,6 +549,7 @@ package pme_bench_pkg;
     int verdicts;
     int accepted;
     int accepted_window;
+    int retries;
 
     // resets
     bit started;
@@ -553,6 +598,7 @@ package pme_bench_pkg;
       verdicts = 0;
       accepted = 0;
       accepted_window = 0;
+      retries = 0;
       started = 1'b0;
       in_reset = 1'b0;
       reset_assert = 0;
@@ -606,7 +652,7 @@ package pme_bench_pkg;
         quiet_from = now + 8;
         quiet_to = 32'h7fffffff;
         for (int i = 0; i < 2; i++) begin
-          foreach (expected[i][k]) begin
+          for (int k = 0; k < expected[i].size(); k++) begin
             if (expected[i][k].accepted + VERDICT_LATENCY + 1 >= now) begin
               expected[i][k].optional = 1'b1;
             end
@@ -632,7 +678,7 @@ package pme_bench_pkg;
         clear_to = now + CLEAR_CYCLES;
         for (int i = 0; i < 2; i++) begin
           while (expected[i].size() > 0 && expected[i][0].optional) begin
-            void'(expected[i].pop_front());
+            offer_again(i, expected[i].pop_front());
           end
         end
         model.expire(reset_assert);
@@ -712,18 +758,41 @@ package pme_bench_pkg;
       record.line = line;
       record.store = store;
       record.tag = tag;
-      record.optional = 1'b0;
+      record.optional = in_reset;
       expected[lane].push_back(record);
       accepted++;
       accepted_window++;
       model.access(page, now);
     endfunction
 
+    // the endpoint keeps an access without a verdict and offers it again
+    function void offer_again(int lane, expect_t record);
+      record_t access_record;
+      access_record.page = record.page;
+      access_record.line = record.line;
+      access_record.store = record.store;
+      access.retry(lane, access_record, record.tag, record.accepted);
+      retries++;
+    endfunction
+
+    // an access to the page is still held by the endpoint for its verdict
+    function bit awaiting(page_t page);
+      for (int i = 0; i < 2; i++) begin
+        for (int k = 0; k < expected[i].size(); k++) begin
+          if (expected[i][k].page == page) begin
+            return 1'b1;
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // verdicts still on the ports in the first cycles of a core reset release their accesses too
     function void verdict(int lane, logic valid, logic [1:0] code, logic [3:0] tag, logic [23:0] frame, int now,
                           ref logic [1:0] other_code, ref page_t other_page, ref bit other_valid);
       expect_t record;
       int latency;
-      if (!judging(now)) begin
+      if (!started) begin
         return;
       end
       if (valid === 1'b1) begin
@@ -759,6 +828,8 @@ package pme_bench_pkg;
         record = expected[lane].pop_front();
         if (!record.optional) begin
           pme_log::error($sformatf("lane %0d access of page %h accepted at cycle %0d has no verdict", lane, record.page, record.accepted));
+        end else begin
+          offer_again(lane, record);
         end
       end
     endfunction

@@ -262,7 +262,7 @@ module pme_tb;
     access.step(taken0, taken1, cycle);
     link.step(rsp_taken, cycle);
     local_memory.step(cycle);
-    mmu.step(remap_valid === 1'b1, remap_taken, access.pending(remap_page), cycle);
+    mmu.step(remap_valid === 1'b1, remap_taken, access.pending(remap_page) || board.awaiting(remap_page), cycle);
     access0_valid = access.valid[0];
     access0_page = access.current[0].page;
     access0_line = access.current[0].line;
@@ -296,7 +296,7 @@ module pme_tb;
       ready_rise_offered = access0_valid;
     end
     ready_prev = access0_ready === 1'b1;
-    if (board.judging(cycle)) begin
+    if (board.started) begin
       if (taken0) begin
         board.accept(0, access0_page, access0_line, access0_store, access0_tag, cycle);
       end
@@ -675,8 +675,8 @@ module pme_tb;
     access.mode = GEN_OFF;
     wait_idle(30000);
     board.final_checks(cycle);
-    $display("bench: %s: %0d accesses, %0d verdicts, %0d link beats, %0d local writes, %0d notices, %0d commits, %0d aborts",
-             test_name, board.accepted, board.verdicts, link.responses, board.local_writes, board.notices,
+    $display("bench: %s: %0d accesses, %0d verdicts, %0d offered again, %0d link beats, %0d local writes, %0d notices, %0d commits, %0d aborts",
+             test_name, board.accepted, board.verdicts, board.retries, link.responses, board.local_writes, board.notices,
              model.commits, model.aborts);
     if (pme_log::errors == 0) begin
       $display("BENCH PASS");
