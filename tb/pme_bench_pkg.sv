@@ -8,13 +8,14 @@ package pme_bench_pkg;
     logic store;
   } record_t;
 
-  // an accepted record whose verdict a core reset cleared
+  // a record held back by a core reset, either accepted with its verdict cleared or withdrawn
+  // from its lane; accepted is -1 for a withdrawn one
   typedef struct {
     record_t record;
     logic [3:0] tag;
     int accepted;
     int lane;
-  } retry_t;
+  } held_t;
 
   // generator modes
   localparam int GEN_OFF = 0;
@@ -30,9 +31,11 @@ package pme_bench_pkg;
   class pme_access_agent;
     pme_random random;
     record_t directed [2][$];
-    retry_t retries [$];
+    held_t held [$];
+    bit resetting;
     bit valid [2];
     bit again [2];
+    int offer_time [2];
     record_t current [2];
     logic [3:0] tag [2];
     int mode;
@@ -58,9 +61,11 @@ package pme_bench_pkg;
       next_slice = 0;
       offered = 0;
       hot_burst = 0;
+      resetting = 1'b0;
       for (int i = 0; i < 2; i++) begin
         valid[i] = 1'b0;
         again[i] = 1'b0;
+        offer_time[i] = 0;
         current[i] = '0;
         tag[i] = 4'd0;
       end
@@ -83,28 +88,53 @@ package pme_bench_pkg;
     endfunction
 
     function bit idle();
-      return !valid[0] && !valid[1] && directed[0].size() == 0 && directed[1].size() == 0 && retries.size() == 0;
+      return !valid[0] && !valid[1] && directed[0].size() == 0 && directed[1].size() == 0 && held.size() == 0;
     endfunction
 
-    // kept in the order of acceptance, lane 0 first within a cycle
+    // cleared records go ahead of every withdrawn one, in the order of their acceptance, lane 0 first
+    // within a cycle
     function void retry(int lane, record_t record, logic [3:0] record_tag, int accepted);
-      retry_t entry;
+      held_t entry;
       int index;
       entry.record = record;
       entry.tag = record_tag;
       entry.accepted = accepted;
       entry.lane = lane;
-      index = retries.size();
-      while (index > 0 && (retries[index - 1].accepted > accepted
-                           || retries[index - 1].accepted == accepted && retries[index - 1].lane > lane)) begin
-        index--;
+      index = 0;
+      while (index < held.size() && held[index].accepted >= 0
+             && (held[index].accepted < accepted || held[index].accepted == accepted && held[index].lane < lane)) begin
+        index++;
       end
-      retries.insert(index, entry);
+      held.insert(index, entry);
+    endfunction
+
+    // the lanes' records are older than every record still held, and the held ones now count as
+    // withdrawn, so that the records whose verdicts this reset clears go ahead of them all
+    function void withdraw();
+      held_t entry;
+      int older;
+      int lane;
+      foreach (held[k]) begin
+        held[k].accepted = -1;
+      end
+      older = (valid[0] && valid[1] && offer_time[1] < offer_time[0]) ? 1 : 0;
+      for (int n = 0; n < 2; n++) begin
+        lane = (n == 0) ? 1 - older : older;
+        if (valid[lane]) begin
+          entry.record = current[lane];
+          entry.tag = tag[lane];
+          entry.accepted = -1;
+          entry.lane = lane;
+          held.push_front(entry);
+          valid[lane] = 1'b0;
+          again[lane] = 1'b0;
+        end
+      end
     endfunction
 
     function bit pending(page_t page);
-      foreach (retries[k]) begin
-        if (retries[k].record.page == page) begin
+      foreach (held[k]) begin
+        if (held[k].record.page == page) begin
           return 1'b1;
         end
       end
@@ -181,7 +211,7 @@ package pme_bench_pkg;
     endfunction
 
     // called once a cycle after the monitor saw which lanes transferred
-    function void step(bit taken0, bit taken1, int now);
+    function void step(bit taken0, bit taken1, bit core_reset, int now);
       bit taken [2];
       bit offer [2];
       taken[0] = taken0;
@@ -201,14 +231,24 @@ package pme_bench_pkg;
         end
       end
 
-      // records offered again go ahead of new ones in their old order, and lane 0 waits while lane 1
-      // holds one, because lane 0 counts as the older at a shared edge
+      // both lanes stay empty while rst_core_n is low, because the access ports stay ready for a
+      // few cycles after it falls and would take a record ahead of those whose verdicts it clears
+      if (core_reset) begin
+        if (!resetting) begin
+          withdraw();
+        end
+        resetting = 1'b1;
+        return;
+      end
+      resetting = 1'b0;
+
+      // held records go ahead of new ones, lane 0 first
       for (int i = 0; i < 2; i++) begin
-        if (!valid[i] && !(i == 0 && valid[1] && again[1])) begin
-          if (retries.size() > 0) begin
-            current[i] = retries[0].record;
-            tag[i] = retries[0].tag;
-            void'(retries.pop_front());
+        if (!valid[i]) begin
+          if (held.size() > 0) begin
+            current[i] = held[0].record;
+            tag[i] = held[0].tag;
+            void'(held.pop_front());
             valid[i] = 1'b1;
             again[i] = 1'b1;
           end else if (directed[i].size() > 0) begin
@@ -217,6 +257,9 @@ package pme_bench_pkg;
           end else if (mode != GEN_OFF && offer[i]) begin
             current[i] = generate_record(i, now);
             valid[i] = 1'b1;
+          end
+          if (valid[i]) begin
+            offer_time[i] = now;
           end
           if (valid[i] && !again[i]) begin
             tag[i] = tag[i] + 4'd1;
@@ -537,6 +580,18 @@ package pme_bench_pkg;
     bit owned;
   } credit_t;
 
+  // a record that must be taken ahead of every new one after a core reset
+  typedef struct {
+    record_t record;
+    logic [3:0] tag;
+    bit cleared;
+    int reset;
+    int accepted;
+    int since;
+    int found;
+    int lane;
+  } owed_t;
+
   class pme_scoreboard;
     pme_model model;
     pme_access_agent access;
@@ -550,6 +605,16 @@ package pme_bench_pkg;
     int accepted;
     int accepted_window;
     int retries;
+
+    // records held across core resets, and what each lane offered at the last edge
+    owed_t owed [$];
+    int core_resets;
+    int withdrawn;
+    bit standing [2];
+    record_t standing_record [2];
+    logic [3:0] standing_tag [2];
+    int standing_since [2];
+    bit offer_reported;
 
     // resets
     bit started;
@@ -599,6 +664,15 @@ package pme_bench_pkg;
       accepted = 0;
       accepted_window = 0;
       retries = 0;
+      core_resets = 0;
+      withdrawn = 0;
+      for (int i = 0; i < 2; i++) begin
+        standing[i] = 1'b0;
+        standing_record[i] = '0;
+        standing_tag[i] = '0;
+        standing_since[i] = 0;
+      end
+      offer_reported = 1'b0;
       started = 1'b0;
       in_reset = 1'b0;
       reset_assert = 0;
@@ -648,6 +722,7 @@ package pme_bench_pkg;
       if (core_n !== 1'b1 && !in_reset) begin
         in_reset = 1'b1;
         reset_assert = now;
+        core_resets++;
         apb_low_in_reset = 1'b0;
         quiet_from = now + 8;
         quiet_to = 32'h7fffffff;
@@ -753,6 +828,7 @@ package pme_bench_pkg;
       if ($isunknown({page, line, store, tag})) begin
         pme_log::error("bench drove an unknown access");
       end
+      check_order(lane, page, line, store, tag);
       record.accepted = now;
       record.page = page;
       record.line = line;
@@ -768,11 +844,110 @@ package pme_bench_pkg;
     // the endpoint keeps an access without a verdict and offers it again
     function void offer_again(int lane, expect_t record);
       record_t access_record;
+      owed_t entry;
+      int index;
       access_record.page = record.page;
       access_record.line = record.line;
       access_record.store = record.store;
       access.retry(lane, access_record, record.tag, record.accepted);
       retries++;
+
+      // owed ahead of everything held before this reset, in the order of acceptance
+      entry.record = access_record;
+      entry.tag = record.tag;
+      entry.cleared = 1'b1;
+      entry.reset = core_resets;
+      entry.accepted = record.accepted;
+      entry.since = record.accepted;
+      entry.found = pme_log::now;
+      entry.lane = lane;
+      index = 0;
+      while (index < owed.size() && owed[index].cleared && owed[index].reset == core_resets
+             && (owed[index].accepted < record.accepted
+                 || owed[index].accepted == record.accepted && owed[index].lane < lane)) begin
+        index++;
+      end
+      owed.insert(index, entry);
+    endfunction
+
+    // a record that leaves its lane without a transfer has been withdrawn, and is owed behind every
+    // record already held, in the order in which the lanes first offered them
+    function void watch(int lane, logic core_n, logic valid, page_t page, logic [5:0] line, logic store,
+                        logic [3:0] tag, bit taken, int now);
+      record_t record;
+      bit same;
+      owed_t entry;
+      int index;
+      if (core_n === 1'b1) begin
+        offer_reported = 1'b0;
+      end else if (valid !== 1'b0 && !offer_reported) begin
+        pme_log::error($sformatf("lane %0d offers a record while rst_core_n is low", lane));
+        offer_reported = 1'b1;
+      end
+      record.page = page;
+      record.line = line;
+      record.store = store;
+      same = valid === 1'b1 && standing[lane] && record === standing_record[lane] && tag === standing_tag[lane];
+      if (standing[lane] && !same && find_owed(standing_record[lane], standing_tag[lane]) < 0) begin
+        entry.record = standing_record[lane];
+        entry.tag = standing_tag[lane];
+        entry.cleared = 1'b0;
+        entry.reset = core_resets;
+        entry.accepted = -1;
+        entry.since = standing_since[lane];
+        entry.found = now;
+        entry.lane = lane;
+        index = owed.size();
+        while (index > 0 && !owed[index - 1].cleared && owed[index - 1].found == now
+               && (owed[index - 1].since > entry.since
+                   || owed[index - 1].since == entry.since && owed[index - 1].lane > lane)) begin
+          index--;
+        end
+        owed.insert(index, entry);
+        withdrawn++;
+      end
+      if (valid === 1'b1 && !same) begin
+        standing_since[lane] = now;
+      end
+      standing[lane] = valid === 1'b1 && !taken;
+      standing_record[lane] = record;
+      standing_tag[lane] = tag;
+    endfunction
+
+    function int find_owed(record_t record, logic [3:0] tag);
+      foreach (owed[k]) begin
+        if (owed[k].record === record && owed[k].tag === tag) begin
+          return k;
+        end
+      end
+      return -1;
+    endfunction
+
+    // owed records are taken before any other and in their order, so that stores to one line
+    // keep their order across a core reset
+    function void check_order(int lane, page_t page, logic [5:0] line, logic store, logic [3:0] tag);
+      record_t record;
+      int index;
+      if (owed.size() == 0) begin
+        return;
+      end
+      record.page = page;
+      record.line = line;
+      record.store = store;
+      index = find_owed(record, tag);
+      if (index < 0) begin
+        pme_log::error($sformatf("lane %0d took page %h line %0d, not held across the core reset, ahead of %0d records that are (page %h line %0d first)",
+                                 lane, page, line, owed.size(), owed[0].record.page, owed[0].record.line));
+        return;
+      end
+      if (index > 0 && owed[0].cleared && !owed[index].cleared) begin
+        pme_log::error($sformatf("lane %0d took withdrawn page %h line %0d ahead of page %h line %0d, whose verdict the core reset cleared",
+                                 lane, page, line, owed[0].record.page, owed[0].record.line));
+      end else if (index > 0) begin
+        pme_log::error($sformatf("lane %0d took page %h line %0d ahead of page %h line %0d, held longer across the core reset",
+                                 lane, page, line, owed[0].record.page, owed[0].record.line));
+      end
+      owed.delete(index);
     endfunction
 
     // an access to the page is still held by the endpoint for its verdict

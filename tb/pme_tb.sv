@@ -192,9 +192,11 @@ module pme_tb;
   bit ready_prev;
   int ready_rise;
   bit ready_rise_offered;
+  bit core_reset_due;
 
   initial begin
     cycle = 0;
+    core_reset_due = 1'b0;
     taken0 = 1'b0;
     taken1 = 1'b0;
     rsp_taken = 1'b0;
@@ -259,7 +261,12 @@ module pme_tb;
     pme_log::now = cycle;
     board.resets(rst_core_n, presetn, cycle);
 
-    access.step(taken0, taken1, cycle);
+    // a core reset falls here, so that the lanes are withdrawn before the edge that first sees it
+    if (core_reset_due) begin
+      rst_core_n = 1'b0;
+      core_reset_due = 1'b0;
+    end
+    access.step(taken0, taken1, rst_core_n !== 1'b1, cycle);
     link.step(rsp_taken, cycle);
     local_memory.step(cycle);
     mmu.step(remap_valid === 1'b1, remap_taken, access.pending(remap_page) || board.awaiting(remap_page), cycle);
@@ -297,6 +304,8 @@ module pme_tb;
     end
     ready_prev = access0_ready === 1'b1;
     if (board.started) begin
+      board.watch(0, rst_core_n, access0_valid, access0_page, access0_line, access0_store, access0_tag, taken0, cycle);
+      board.watch(1, rst_core_n, access1_valid, access1_page, access1_line, access1_store, access1_tag, taken1, cycle);
       if (taken0) begin
         board.accept(0, access0_page, access0_line, access0_store, access0_tag, cycle);
       end
@@ -510,9 +519,9 @@ module pme_tb;
   endtask
 
   task automatic core_reset(int cycles = CORE_RESET_CYCLES);
+    core_reset_due = 1'b1;
     wait_cycles(1);
     core_reset_ns = $realtime;
-    rst_core_n = 1'b0;
     wait_cycles(cycles);
     rst_core_n = 1'b1;
     pme_log::note("core reset released");
@@ -528,8 +537,8 @@ module pme_tb;
   endtask
 
   task automatic both_resets();
+    core_reset_due = 1'b1;
     wait_cycles(1);
-    rst_core_n = 1'b0;
     presetn = 1'b0;
     fork
       begin
@@ -675,9 +684,9 @@ module pme_tb;
     access.mode = GEN_OFF;
     wait_idle(30000);
     board.final_checks(cycle);
-    $display("bench: %s: %0d accesses, %0d verdicts, %0d offered again, %0d link beats, %0d local writes, %0d notices, %0d commits, %0d aborts",
-             test_name, board.accepted, board.verdicts, board.retries, link.responses, board.local_writes, board.notices,
-             model.commits, model.aborts);
+    $display("bench: %s: %0d accesses, %0d verdicts, %0d offered again, %0d withdrawn, %0d link beats, %0d local writes, %0d notices, %0d commits, %0d aborts",
+             test_name, board.accepted, board.verdicts, board.retries, board.withdrawn, link.responses, board.local_writes,
+             board.notices, model.commits, model.aborts);
     if (pme_log::errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1375,7 +1384,41 @@ module pme_tb;
     access.push(1, kept_retire, 2, 1'b0);
     wait_cycles(200);
     expect_register(ADDR_STATUS, 32'h1, 32'h0, "status after both resets");
+    withdrawn_across_reset();
     committed_across_reset();
+  endtask
+
+  // stores to one bank of one slice fill its queue, and the core reset falls while the ports are
+  // not ready with a record on each lane and verdicts of the last records taken still due
+  task automatic withdrawn_across_reset();
+    int waited;
+    int last;
+    int earlier;
+    access.mode = GEN_OFF;
+    wait_idle(4000);
+    for (int i = 0; i < 96; i++) begin
+      access.push(i % 2, make_page(2, random.below(SETS / 2) * 2, random.next()), i % 4, 1'b1);
+    end
+    waited = 0;
+    while (waited < 400) begin
+      last = board.expected[1].size() - 1;
+      if (access0_ready !== 1'b1 && access0_valid && access1_valid && last >= 0
+          && board.expected[1][last].accepted >= cycle - 3) begin
+        break;
+      end
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= 400) begin
+      pme_log::error("bench: the bank queue never held the access ports not ready with both lanes on offer");
+    end
+    earlier = board.withdrawn;
+    core_reset();
+    check_first_access("core reset with both lanes withdrawn", cycle);
+    wait_idle(4000);
+    if (board.withdrawn - earlier != 2) begin
+      pme_log::error($sformatf("bench: %0d records withdrawn at the core reset, not 2", board.withdrawn - earlier));
+    end
   endtask
 
   // a core reset clears the counters but keeps committed entries, so a committed page counts up
