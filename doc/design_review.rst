@@ -140,8 +140,8 @@ models. The six findings below changed the protocol as the Specification now sta
        that the verdict names (R19). The entry is freed a retire interval after that.
      - Model run ``messages`` with the rule of R19, and fault run
        ``messages_remap_ready_early``. ``+test=review``, stores in the retire interval, with the
-       bench's MMU raising ``remap_ready`` only once no access to the page waits upstream or at
-       an access port.
+       bench's MMU raising ``remap_ready`` only once no access to the page waits upstream, at an
+       access port or for its verdict.
    * - R12
      - high
      - A returned credit was taken as proof that the local write is visible. A credit that only
@@ -254,5 +254,35 @@ The rule was changed in the Interface document and the integration notes.
        and has been forwarded by the endpoint to the memory that the verdict names. The endpoint
        lets the MMU know when that is the case.
      - Fault run ``messages_ready_on_accept``, which stops with a store lost in local memory,
-       and model run ``messages`` with the corrected rule. No bench case, because the bench's GPU
-       makes no access through the new translation.
+       and model run ``messages`` with the corrected rule. The bench's MMU keeps the corrected
+       rule, but no bench case shows the loss, because the bench's GPU makes no access through
+       the new translation.
+
+Findings of the testbench
+-------------------------
+
+Making the bench's endpoint offer again the records whose verdict a core reset cleared showed a
+gap in the endpoint's rule. The rule was changed in the Interface document and the integration
+notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R20
+     - medium
+     - The access ports stay ready for a few cycles after ``rst_core_n`` falls. A record still on
+       offer when the endpoint finds a verdict missing cannot be withdrawn, so it is taken
+       ahead of the records offered again, and a store held that way lands after an older store
+       to the same line.
+     - The access lanes' valid may fall without a transfer while ``rst_core_n`` is low. The
+       endpoint withdraws every record on offer then, and after the reset offers the records
+       whose verdict was cleared, then the withdrawn ones, then new ones.
+     - ``+test=resets``, with a core reset that falls while both lanes hold a record, and the
+       scoreboard's check of the order after every core reset, seen to fail with the withdrawal
+       left out.

@@ -19,7 +19,11 @@ the page to peer memory.
 An access whose verdict a core reset has cleared (Interface document, section Access records)
 shows no verdict six cycles after its acceptance. The endpoint must keep such an access and offer
 it again once the access ports are ready, ahead of every access that it has not offered before,
-so that stores to one line keep their order.
+so that stores to one line keep their order. To avoid a younger record overtaking them, the
+endpoint must also withdraw every record on offer while ``rst_core_n`` is low, since the access
+ports stay ready for a few cycles after the reset falls, and a record still on offer when a
+missing verdict is found would otherwise be taken first. The withdrawn records are offered
+again after the records whose verdict was cleared, in their old order.
 
 The endpoint must queue every access released by a ``peer`` or ``peer_tracked`` verdict ahead of
 any engine read that is presented on ``link_req`` in a later cycle. This ordering is what keeps a

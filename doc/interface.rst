@@ -6,7 +6,8 @@ register file (``pclk``, 100 MHz, asynchronous to ``clk_core``) and an asynchron
 reset for each. Every interface below is synchronous to ``clk_core`` unless its table says
 otherwise. All signals are active high unless their name ends in ``_n``. A transfer on a
 valid/ready interface takes place at a rising edge of its clock at which both are high. A valid
-that is high stays high with its payload unchanged until the transfer.
+that is high stays high with its payload unchanged until the transfer. The one exception is the
+access lanes, whose valid may fall without a transfer while ``rst_core_n`` is low.
 
 Access records
 --------------

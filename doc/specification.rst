@@ -900,10 +900,16 @@ check.
        requests wait in the copy engine until the drain ends.
      - No read reaches ``link_req`` and no local write is issued during the drain in either.
 
-The bench checks the design, not every rule of its neighbours. Its MMU raises ``remap_ready`` once
-no access to the page waits upstream or at an access port, and its endpoint sends an access on in
-the cycle of its verdict. Its endpoint does not offer again a record whose verdict a core reset
-cleared, and it accepts such a record without a verdict.
+The bench's neighbours follow the rules that the integration notes give them. Its endpoint sends
+an access on in the cycle of its verdict. It withdraws the records on both access lanes while
+``rst_core_n`` is low and keeps every record whose verdict the core reset cleared. Once the access
+ports are ready, it offers those records again in the order of their acceptance, then the
+withdrawn records in their old order, and only then any record that it has not offered before.
+The bench expects a verdict for a record offered again as for a new record. It fails the run if,
+after a core reset, a record that was offered or accepted before the reset is taken after one
+that was not, or a withdrawn record is taken ahead of one whose verdict was cleared. Its MMU
+raises ``remap_ready`` only when no access to the page waits upstream, at an access port or for
+its verdict, so every access of the old translation has been sent on when the notice is taken.
 
 Clocks, resets and modes
 ------------------------
