@@ -13,6 +13,16 @@ package pme_ref_pkg;
   localparam int POOL_PUSH_LIMIT = 16;
   localparam int VERDICT_LATENCY = 6;
 
+  // bist run from the pin, in clk_core edges from the first that samples mbist_start high
+  // to the one that raises mbist_done (specification, Memory BIST)
+  localparam int MARCH_OPERATIONS = 10;
+  localparam int COUNTER_WORDS = 256;
+  localparam int BIST_START_EDGES = 5;
+  localparam int BIST_SETTLE_EDGES = 8;
+  localparam int BIST_END_EDGES = 5;
+  localparam int BIST_PIN_EDGES = BIST_START_EDGES + BIST_SETTLE_EDGES + MARCH_OPERATIONS * COUNTER_WORDS
+                                  + BIST_END_EDGES;
+
   // allowances where the timing is left open
   localparam int CONFIG_LATENCY = 64;
   localparam int SWEEP_CYCLES = 2048;

@@ -1660,15 +1660,17 @@ module pme_tb;
     expect_register(ADDR_BIST_FAIL, 32'hffffffff, mask, what);
   endtask
 
-  task automatic pin_start();
+  // the pin rises a little before a clk_core edge, which counts as edge 1
+  task automatic pin_start(output int rise);
     wait_cycles(1);
     #(period_ns * 0.37);
     mbist_start = 1'b1;
+    rise = cycle;
     wait_cycles(16);
     mbist_start = 1'b0;
   endtask
 
-  task automatic pin_wait(int limit, string what);
+  task automatic pin_wait(int rise, int limit, string what);
     int start;
     start = cycle;
     while (mbist_done === 1'b1 && cycle - start < 64) begin
@@ -1680,12 +1682,16 @@ module pme_tb;
     end
     if (mbist_done !== 1'b1) begin
       pme_log::error($sformatf("%s: mbist_done not high after %0d cycles", what, limit));
+    end else if (cycle - rise != BIST_PIN_EDGES) begin
+      pme_log::error($sformatf("%s: mbist_done rose %0d edges after the pin, expected %0d", what, cycle - rise,
+                               BIST_PIN_EDGES));
     end
   endtask
 
   task automatic run_bist();
     int took;
     int again;
+    int rise;
     page_t page;
     watchdog_ns = 100000.0;
     power_up();
@@ -1703,8 +1709,8 @@ module pme_tb;
     end
     bist_check(1'b0, 0, "BIST with a second start");
 
-    pin_start();
-    pin_wait(took + 400, "BIST from the pin");
+    pin_start(rise);
+    pin_wait(rise, took + 400, "BIST from the pin");
     bist_check(1'b0, 0, "BIST from the pin");
 
     // mission traffic needs a core reset after the BIST
@@ -1722,6 +1728,7 @@ module pme_tb;
 
   task automatic run_bist_fault();
     int took;
+    int rise;
     logic [31:0] mask;
     watchdog_ns = 100000.0;
     if (!$value$plusargs("bist_expect=%h", mask)) begin
@@ -1732,8 +1739,8 @@ module pme_tb;
     apb_write(ADDR_BIST_CTRL, 1);
     bist_wait(20000, "BIST with a stuck bit", took);
     bist_check(1'b1, mask, "BIST with a stuck bit");
-    pin_start();
-    pin_wait(took + 400, "BIST from the pin with a stuck bit");
+    pin_start(rise);
+    pin_wait(rise, took + 400, "BIST from the pin with a stuck bit");
     bist_check(1'b1, mask, "BIST from the pin with a stuck bit");
   endtask
 
