@@ -167,7 +167,8 @@ must abandon a transfer in progress.
 Memory BIST
 -----------
 
-The BIST tests all 24 SRAMs in about 2,600 cycles, 3.1 us. It overwrites the counter and staging
+The BIST tests all 24 SRAMs in 2,578 ``clk_core`` cycles from the pin (3.03 us, Specification,
+section Memory BIST). It overwrites the counter and staging
 SRAMs and stops the counting until the next core reset, so a BIST run in operation follows these
 steps.
 

@@ -1075,6 +1075,36 @@ edge. Each SRAM wrapper holds the multiplexers that give the BIST its port, and 
 wrappers also register the SRAM inputs. The read data of each SRAM is compared with a solid
 background of zeros or ones.
 
+A run started from the pin has a fixed length, which the tester program relies on. Counting as
+the first the ``clk_core`` edge at which the synchronizer's first stage takes ``mbist_start``
+high, ``mbist_done`` rises at edge 2,578 (3.03 us at 850 MHz). This is the 2,560 steps of March C-
+on the counter SRAMs and 18 edges of fixed stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edges
+   * - synchronizer of ``mbist_start``
+     - 2
+   * - start register of ``mbist_control``
+     - 1
+   * - input register of the slice
+     - 1
+   * - start of ``mbist_slice``
+     - 1
+   * - wait for the counter banks' last write to land (it needs at least 4)
+     - 8
+   * - last read, its compare and the slice's done
+     - 3
+   * - the top's input register for the slice's done
+     - 1
+   * - ``mbist_done`` register
+     - 1
+
+A run started from ``BIST_CTRL`` takes 2,575 edges from the edge at which ``mbist_control``
+takes the request, which the ports do not fix.
+
 The counter banks stop when the BIST starts and stay stopped after it, until the next core reset,
 because the run leaves the counter SRAMs overwritten. With traffic the bank queues then fill and
 the access ports stop taking records. The run also overwrites the staging SRAMs, so it must not
