@@ -57,3 +57,7 @@ The lock check had nothing to compare in the clone, which has no locked copies b
 power and ir checks were tried again with sign-off 1.6d on the same layouts and stopped on the
 same line (``power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above
 zero``).
+
+Rebuild 2 (commit 7e99e2d) gave the same verdicts, with the die-size goals in both runs:
+``SIGNOFF PASS pme_slice: 28 passed`` and ``SIGNOFF OPEN pme (not signed off): 28 passed; open:
+power, ir`` (``runs/rebuild_2.rst``).

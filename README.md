@@ -24,9 +24,10 @@ markers, DRC markers or LVS shorts and meets its share of the IR drop, but sign-
 IR checks stop on a locked limit that names the counter SRAMs, which sit inside the partition.
 Its last whole sign-off run gives SIGNOFF OPEN with only those two checks open
 (`runs/signoff_reports.rst`). They stand in `signoff/pending` with the figures measured from a
-copy of the configuration without that line. `make signoff` from a clean checkout of commit
-fb6b8ae rebuilt both levels to layouts identical to those of the runs below, with the same
-verdicts and figures (rebuild 1). The figures below come from the runs named, each recorded in
+copy of the configuration without that line. `make signoff` from a clean checkout rebuilt both
+levels to layouts identical to those of the runs below, with the same verdicts and figures, at
+commit fb6b8ae (rebuild 1) and again at commit 7e99e2d with the bench's latest checks and the
+frozen die sizes as goals (rebuild 2). The figures below come from the runs named, each recorded in
 `runs/`.
 
 | target | limit | measured | run |
@@ -45,7 +46,7 @@ verdicts and figures (rebuild 1). The figures below come from the runs named, ea
 | channels between partitions | at most 10 um | 9.82 um | rebuild 1 |
 | static IR drop at virus power | 0.6% partition, 1.8% top | 0.50% partition; 1.76% VDD and 1.21% VSS top | partition sign-off 3, top sign-off 2 |
 | cells | about 111,000 placed | 107,004 placed (19,603 a partition, 28,592 top; taps and fillers left out), 73,574 synthesized (14,738 a partition, 14,622 top) | rebuild 1 |
-| mutants caught | 85% of all, 70% of control | partition 100% and 95%, top 97% and 100% | partition sign-off 3, `make mutants-pme` |
+| mutants caught | 85% of all, 70% of control | partition 100% and 100%, top 97% and 100% | rebuild 2 |
 
 The figures of top sign-off 2 are from the layout of commit 8a23e1b. Power, IR drop and SRAM
 paths rest on SRAM views that are typical only, so they are estimates. The IR maps of the top
@@ -79,7 +80,7 @@ top, which reads the partition's routed corner views. `make signoff` rebuilds bo
 and runs their whole sign-off and the project's own checks (scan shift through every chain,
 control outputs known after each reset in four states, SLVT share, and setup, hold and
 `clk_core` skew timed flat across the hierarchy in every mode at SS and FF), which are described
-in `scripts/README.rst`; from a clean checkout it took 18 minutes here (rebuild 1). The design
+in `scripts/README.rst`; from a clean checkout it took 18 to 24 minutes here (rebuilds 1 and 2). The design
 constraints set no maximum transition, so clock-path slew is judged by sign-off against Liberty's
 limits and not measured by an own script.
 
