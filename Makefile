@@ -8,7 +8,7 @@ include tools/flow.mk
 include tb/bench.mk
 include scripts/own_checks.mk
 
-.PHONY: help ci model model-faults quick-% coverage-% mutants-% early-pme_slice early-pme congestion-map bumps signoff signoff-%
+.PHONY: help ci model model-faults quick-% coverage-% mutants-% early-pme_slice early-pme congestion-map handoff bumps signoff signoff-%
 
 help:
 	@echo "make ci            checks of every landing (bench, coverage, mutants, partition placement, equivalence, early sign-off)"
@@ -16,6 +16,7 @@ help:
 	@echo "make model         protocol models (outside CI)"
 	@echo "make synth pnr     synthesis and placement of both levels"
 	@echo "make signoff       both levels to GDS, their whole sign-off and the project's own checks"
+	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 
 # protocol models, outside CI
 model:
@@ -49,6 +50,33 @@ congestion-map: $(PNR_DIR)/pme/6_final.odb
 	  --def $(PNR_DIR)/pme/6_final.def --lef $(PNR_DIR)/pme_slice/views/pme_slice.lef \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef --master pme_slice --master fakeram7_64x256 \
 	  --label "pme: gcells over capacity after the routing step's global route" --out doc/images/pme_congestion.png
+
+# views for chip integration: GDS, LEF, Liberty at each corner, netlist, parasitics and the resolved
+# constraints of each mode, for the top and for the partition that it places four times
+HANDOFF_DIR ?= build/handoff
+HANDOFF_MODES = func shift mbist
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_SLICE = $(PNR_DIR)/pme_slice
+HANDOFF_TOP = $(PNR_DIR)/pme
+HANDOFF_VIEWS = $(HANDOFF_SLICE)/6_final.gds $(HANDOFF_SLICE)/views/pme_slice.lef \
+	$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/views/pme_slice_$(c).lib $(HANDOFF_TOP)/views/pme_$(c).lib) \
+	$(foreach m,$(HANDOFF_MODES),$(HANDOFF_SLICE)/views/pme_slice_$(m).sdc $(HANDOFF_TOP)/views/pme_$(m).sdc) \
+	$(HANDOFF_TOP)/6_final.gds
+
+handoff: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/pme_slice $(HANDOFF_DIR)/pme
+	cp $(HANDOFF_SLICE)/6_final.gds $(HANDOFF_DIR)/pme_slice/pme_slice.gds
+	cp $(HANDOFF_SLICE)/6_final.v $(HANDOFF_DIR)/pme_slice/pme_slice.v
+	cp $(HANDOFF_SLICE)/6_final.spef $(HANDOFF_DIR)/pme_slice/pme_slice.spef
+	cp $(HANDOFF_SLICE)/views/pme_slice.lef $(HANDOFF_SLICE)/views/pme_slice_*.lib $(HANDOFF_SLICE)/views/pme_slice_*.sdc \
+	  $(HANDOFF_DIR)/pme_slice/
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF_DIR)/pme/pme.gds
+	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF_DIR)/pme/pme.v
+	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF_DIR)/pme/pme.spef
+	cp $(HANDOFF_TOP)/views/pme.lef $(HANDOFF_TOP)/views/pme_*.lib $(HANDOFF_TOP)/views/pme_*.sdc $(HANDOFF_DIR)/pme/
+	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS
+	@echo "handoff: $$(ls $(HANDOFF_DIR)/*/* | wc -l) files in $(HANDOFF_DIR)"
 
 # the committed bump list, taken from the power grid step
 bumps: $(PNR_DIR)/pme/2_pdn.odb

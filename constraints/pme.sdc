@@ -44,7 +44,11 @@ switch $pme_mode {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# timing views are written with pme_views set, because the abstract would count the driver into
+# every arc
+if {![info exists pme_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # port budgets, from the mean clock arrival at the port registers

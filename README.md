@@ -92,6 +92,7 @@ limits and not measured by an own script.
 | `make synth pnr` | synthesis and placement of both levels |
 | `make backend-pme_slice` | clock tree, routing, fill, GDS and timing views of the partition |
 | `make check-floorplan` | floorplan, pin, keep-out, channel and scan checks of both placed levels |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the resolved SDC of each mode, for both levels, in `build/handoff/` with their checksums |
 | `make congestion-map` | the map of the top's global-route congestion, `doc/images/pme_congestion.png` |
 
 Builds go to `build/`. The project needs the `signoff` command, which is its sign-off, Verilator,
