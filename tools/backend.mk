@@ -49,7 +49,7 @@ SLICE_VIEWS = $(SLICE_DIR)/views/pme_slice_ss.lib $(SLICE_DIR)/views/pme_slice_f
 top_run = $(call pnr_env,pme) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit flow/pme/$(1).tcl 2>&1 | tee $(TOP_DIR)/$(1).log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: cts-pme route-pme finish-pme gds-pme backend-pme
+.PHONY: cts-pme route-pme finish-pme gds-pme views-pme backend-pme
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(SLICE_VIEWS) flow/pme/cts.tcl flow/pme/config.tcl flow/lib/clock.tcl \
   flow/lib/blocks.tcl $(BACKEND_LIBS) $(PNR_HOOKS)/cts_tree.tcl
@@ -101,8 +101,26 @@ test-flat-timing: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb
 	@grep '^FAIL' $(TOP_DIR)/flat_func_ss_fault.rpt | sed 's/^/test-flat-timing: /'
 	@echo "test-flat-timing: pass"
 
+# the top's own timing views and abstract for chip integration, one session a corner
+$(TOP_DIR)/views/pme_%.lib: $(TOP_DIR)/6_final.odb $(SLICE_VIEWS) $(SLICE_DIR)/views/pme_slice_tt.lib flow/pme/views.tcl \
+  flow/lib/views.tcl constraints/pme.sdc
+	$(call pnr_env,pme) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) -exit flow/pme/views.tcl 2>&1 \
+	  | tee $(TOP_DIR)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+# resolved constraints of each mode for the hand-off, one session a level and mode
+$(SLICE_DIR)/views/pme_slice_%.sdc: $(SLICE_DIR)/6_final.odb flow/lib/handoff_sdc.tcl constraints/pme_slice.sdc \
+  constraints/pme_slice_%.sdc
+	$(call pnr_env,pme_slice) SDC_LEVEL=pme_slice SDC_MODE=$* $(PNR) -exit flow/lib/handoff_sdc.tcl 2>&1 \
+	  | tee $(SLICE_DIR)/sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TOP_DIR)/views/pme_%.sdc: $(TOP_DIR)/6_final.odb $(SLICE_VIEWS) flow/lib/handoff_sdc.tcl constraints/pme.sdc \
+  constraints/pme_%.sdc
+	$(call pnr_env,pme) SDC_LEVEL=pme SDC_MODE=$* $(PNR) -exit flow/lib/handoff_sdc.tcl 2>&1 \
+	  | tee $(TOP_DIR)/sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
+
 cts-pme: $(TOP_DIR)/4_cts.odb ;
 route-pme: $(TOP_DIR)/5_route.odb ;
 finish-pme: $(TOP_DIR)/6_final.odb ;
 gds-pme: $(TOP_DIR)/6_final.gds ;
+views-pme: $(TOP_DIR)/views/pme_ss.lib $(TOP_DIR)/views/pme_tt.lib $(TOP_DIR)/views/pme_ff.lib ;
 backend-pme: gds-pme
