@@ -55,7 +55,9 @@ module access_distributor
     input_tag <= access_tag;
   end
 
-  assign access_ready = ready_q;
+  // ready falls with the reset itself, not an edge after it, so that no record is taken into
+  // registers that this edge clears
+  assign access_ready = ready_q & rst_n;
 
   // page hash
   always_comb begin

@@ -352,7 +352,8 @@ module copy_engine
     response_data <= link_rsp_data;
   end
 
-  assign link_rsp_ready = rsp_ready_q;
+  // ready falls with the reset itself, as on the access ports
+  assign link_rsp_ready = rsp_ready_q & rst_n;
   assign response_slot = response_tag[LINK_TAG_W-1:LINE_W];
   assign response_line = response_tag[LINE_W-1:0];
 
