@@ -286,3 +286,77 @@ notes.
      - ``+test=resets``, with a core reset that falls while both lanes hold a record, and the
        scoreboard's check of the order after every core reset, seen to fail with the withdrawal
        left out.
+
+Review of the endpoint's reset rule
+-----------------------------------
+
+The rule of R20 was reviewed in the same way, by working the cycles around a core reset through
+the documents and the RTL. The findings below changed the Interface document, the integration
+notes and the access and link response ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R21
+     - medium
+     - A second core reset falls while the records of the first are offered again during the
+       counter clear. Read as "cleared records first, then withdrawn ones", the rule puts two
+       later stores to a line ahead of two earlier ones that the second reset withdrew.
+     - One queue: the endpoint keeps every record that it has offered and that has no verdict,
+       in the order in which it first offered them, and after every core reset offers it from
+       the oldest, ahead of every record not offered before.
+     - ``+test=resets`` with a second core reset during the counter clear, and the scoreboard's
+       order check after every core reset.
+   * - R22
+     - medium
+     - An endpoint registers ``rst_core_n`` like any other input, so it cannot lower its valids
+       at the fall itself, as R20 asked.
+     - The access lanes' valid may fall without a transfer from the fall of ``rst_core_n`` until
+       the ports are next ready. Both lanes are withdrawn at one edge before the reset rises, and
+       a record taken before that edge counts as accepted.
+     - ``+test=resets``, with the bench's endpoint withdrawing a few edges after the fall.
+   * - R23
+     - medium
+     - An APB reset alone and a core reset alone that overlap in operation clear a committed
+       entry whose notice was not taken. The MMU then waits for a notice that never comes, or
+       restores the translation and loses the stores already written to the frame.
+     - In operation the two resets must not overlap. An overlap is a restart of the whole system,
+       in which the endpoint drops its kept records and the MMU its pending remaps.
+     - None in the bench, which applies overlapping resets only as a restart. It is a rule for
+       the system's reset control.
+   * - R24
+     - low
+     - The documents said only that a verdict due after the fall "may" be missing, so a design
+       that gave a later record its verdict and an earlier one none would comply, and the
+       endpoint would reverse them.
+     - The Interface document states the cut: records accepted up to edge *e* - 3 get their
+       verdicts, and none accepted from *e* - 2 on, on both lanes alike.
+     - The scoreboard's check of the cut after every core reset.
+   * - R25
+     - low
+     - The access ports, and ``link_rsp``, stayed ready for one edge after their unit's reset
+       had been applied, so a record or a beat was taken into registers that the same edge
+       cleared, against the rule that no port takes a transfer while the logic behind it is in
+       reset.
+     - The ready outputs are gated with the unit's reset, and the access ports are not ready
+       from edge *e* + 4 on.
+     - The bench's check of ``access0_ready`` after every core reset.
+   * - R26
+     - low
+     - The Interface document named the access lanes as the only valid that may fall without a
+       transfer, but ``remap_valid`` and ``link_req_valid`` also fall at a core reset.
+     - All three are named with the valid/ready rule.
+     - The documents.
+   * - R27
+     - low
+     - The message model's core reset is atomic, so no record is taken after the fall and none
+       is withdrawn, and the documents did not say so.
+     - The models' documents list it among what they leave out.
+     - The bench's reset cases of R21 to R25.
+

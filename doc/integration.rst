@@ -17,13 +17,15 @@ releases it to local memory at the frame carried with the verdict, also while th
 the page to peer memory.
 
 An access whose verdict a core reset has cleared (Interface document, section Access records)
-shows no verdict six cycles after its acceptance. The endpoint must keep such an access and offer
-it again once the access ports are ready, ahead of every access that it has not offered before,
-so that stores to one line keep their order. To avoid a younger record overtaking them, the
-endpoint must also withdraw every record on offer while ``rst_core_n`` is low, since the access
-ports stay ready for a few cycles after the reset falls, and a record still on offer when a
-missing verdict is found would otherwise be taken first. The withdrawn records are offered
-again after the records whose verdict was cleared, in their old order.
+shows no verdict six cycles after its acceptance. The endpoint keeps every record that it has
+offered and for which no verdict has arrived, in the order in which it first offered them, with
+lane 0 ahead of lane 1 within a cycle. Records still on offer at a core reset are kept too: the
+endpoint withdraws them, on both lanes at one edge, at any edge after ``rst_core_n`` falls and
+before it rises. A record taken before that edge counts as accepted and keeps its place. Once
+the access ports are ready again, the endpoint offers the kept records from the oldest, ahead of
+every record that it has not offered before, so that stores to one line keep their order. The
+same queue serves after a second core reset that falls before every kept record has been taken
+again.
 
 The endpoint must queue every access released by a ``peer`` or ``peer_tracked`` verdict ahead of
 any engine read that is presented on ``link_req`` in a later cycle. This ordering is what keeps a
@@ -159,7 +161,12 @@ pushed from then on. The access ports become ready 256 cycles after the core res
 first link read is issued after the drain interval.
 
 A core reset alone may be applied in operation. It keeps the configuration and the committed
-pages, drops the frames as described above and clears the statistics. An APB reset alone returns
+pages, drops the frames as described above and clears the statistics. In operation the two
+resets must not overlap: ``presetn`` must stay high in every cycle in which ``rst_core_n`` is low,
+and the reverse. Any overlap clears the committed entries (Specification, section Resets), and a
+committed page whose notice was not taken then never gets one, so an overlap is only allowed as
+a restart of the whole system, in which the endpoint drops its kept records and the MMU its
+pending remaps. An APB reset alone returns
 the configuration to its reset values and sends them to the core logic, so software must program
 the configuration again after it. The APB master is expected to be reset with ``presetn`` and
 must abandon a transfer in progress.

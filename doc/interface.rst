@@ -6,8 +6,10 @@ register file (``pclk``, 100 MHz, asynchronous to ``clk_core``) and an asynchron
 reset for each. Every interface below is synchronous to ``clk_core`` unless its table says
 otherwise. All signals are active high unless their name ends in ``_n``. A transfer on a
 valid/ready interface takes place at a rising edge of its clock at which both are high. A valid
-that is high stays high with its payload unchanged until the transfer. The one exception is the
-access lanes, whose valid may fall without a transfer while ``rst_core_n`` is low.
+that is high stays high with its payload unchanged until the transfer. There are three
+exceptions, all at a core reset. The access lanes' valid may fall without a transfer from the
+fall of ``rst_core_n`` until ``access0_ready`` is next high, and ``remap_valid`` and
+``link_req_valid`` fall without a transfer when the core logic enters reset.
 
 Access records
 --------------
@@ -51,9 +53,13 @@ in reset, while the slices clear their counter SRAMs after a core reset (256 cyc
 memory BIST runs, and while any bank queue of any slice might not take every record that is
 already in flight. In the same cycle lane 0 is older than lane 1.
 
-Every accepted record gets exactly one verdict, except that a record whose verdict would be on
-the ports after ``rst_core_n`` falls may get none, because the core reset clears the verdict
-pipeline.
+Every accepted record gets exactly one verdict, except around a core reset, which clears the
+verdict pipeline at one edge. Let edge *e* be the first rising edge of ``clk_core`` at which the
+reset synchronizer's first stage takes ``rst_core_n`` low (the fall may be caught one edge later
+if it comes close to an edge). ``access0_ready`` and ``access1_ready`` are low from edge *e* + 4
+on. Every record accepted at edge *e* - 3 or earlier gets its verdict, and no record accepted at
+edge *e* - 2 or later gets one, on both lanes alike, so the records without a verdict are those
+accepted at edges *e* - 2 to *e* + 3.
 
 Verdicts
 --------
@@ -531,6 +537,10 @@ table says that the order is free, a testbench must accept every outcome that th
        after the reset with the same page and frame, unless the reset also clears committed
        entries. The MMU must take a repeated notice, and ``remap_ready`` for it again means
        completion.
+   * - an access record and a core reset
+     - Records taken up to edge *e* + 3 count as accepted (section Access records). Those
+       accepted from edge *e* - 2 on get no verdict, and from the first missing verdict on no
+       later record on either lane gets one.
    * - a BIST start and a core reset
      - A core reset stops a BIST run and clears its results. A rising edge of ``mbist_start``
        while the core logic is in reset is ignored.

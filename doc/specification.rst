@@ -797,7 +797,7 @@ The last column names the bench case that follows the counterexample.
      - the MMU takes the notice while a store of the old translation waits at the access port
      - store routed to peer memory after its page committed
      - no directed case. In every run the bench's MMU holds ``remap_ready`` while an access to
-       the page waits upstream or at an access port.
+       the page waits upstream, at an access port or for its verdict.
    * - 8
      - ``messages_reset_frees_committed``
      - a core reset frees a ``NOTIFY`` entry
@@ -942,7 +942,9 @@ ASAP7 scan flop has an asynchronous reset. The core reset passes a two-flop
 synchronizer, one pipeline register and one register for each unit, and the slices register it
 once more on their side of the boundary. The APB reset passes a two-flop synchronizer and one
 pipeline register. Every clock-gate wrapper opens its gate while its domain is in reset, so gated
-registers see the reset too. The gates of a committed table entry's page and frame are the
+registers see the reset too. The ready outputs of the access ports and of ``link_rsp`` are gated
+with their unit's reset, so they fall in the cycle before the edge that resets the unit, and no
+transfer is taken into registers that the same edge clears. The gates of a committed table entry's page and frame are the
 exception: they take the entry's own reset, which a core reset alone leaves off, so that the
 entry keeps its page and frame. What each reset does at the ports is specified in the Interface
 document, section Resets.
