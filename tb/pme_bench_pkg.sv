@@ -8,14 +8,26 @@ package pme_bench_pkg;
     logic store;
   } record_t;
 
-  // a record held back by a core reset, either accepted with its verdict cleared or withdrawn
-  // from its lane; accepted is -1 for a withdrawn one
+  // a record that the endpoint has offered; first and lane give the cycle and lane of its first
+  // offer, which order the endpoint's queue after a core reset
   typedef struct {
     record_t record;
     logic [3:0] tag;
-    int accepted;
+    int first;
     int lane;
   } held_t;
+
+  // an edge named from the first edge of a core reset, such as e-2
+  function automatic string reset_edge(int edge_number, int fall);
+    if (edge_number >= fall) begin
+      return $sformatf("e+%0d", edge_number - fall);
+    end
+    return $sformatf("e-%0d", fall - edge_number);
+  endfunction
+
+  function automatic bit offered_before(int first, int lane, int other_first, int other_lane);
+    return first < other_first || first == other_first && lane < other_lane;
+  endfunction
 
   // generator modes
   localparam int GEN_OFF = 0;
@@ -32,10 +44,13 @@ package pme_bench_pkg;
     pme_random random;
     record_t directed [2][$];
     held_t held [$];
+    held_t in_flight [2][$];
     bit resetting;
+    int withdraw_edge;
     bit valid [2];
     bit again [2];
-    int offer_time [2];
+    int first_offer [2];
+    int first_lane [2];
     record_t current [2];
     logic [3:0] tag [2];
     int mode;
@@ -62,10 +77,12 @@ package pme_bench_pkg;
       offered = 0;
       hot_burst = 0;
       resetting = 1'b0;
+      withdraw_edge = 0;
       for (int i = 0; i < 2; i++) begin
         valid[i] = 1'b0;
         again[i] = 1'b0;
-        offer_time[i] = 0;
+        first_offer[i] = 0;
+        first_lane[i] = i;
         current[i] = '0;
         tag[i] = 4'd0;
       end
@@ -91,41 +108,43 @@ package pme_bench_pkg;
       return !valid[0] && !valid[1] && directed[0].size() == 0 && directed[1].size() == 0 && held.size() == 0;
     endfunction
 
-    // cleared records go ahead of every withdrawn one, in the order of their acceptance, lane 0 first
-    // within a cycle
-    function void retry(int lane, record_t record, logic [3:0] record_tag, int accepted);
-      held_t entry;
+    // one queue for every record kept across core resets, oldest first offer at the front
+    function void keep(held_t entry);
       int index;
-      entry.record = record;
-      entry.tag = record_tag;
-      entry.accepted = accepted;
-      entry.lane = lane;
-      index = 0;
-      while (index < held.size() && held[index].accepted >= 0
-             && (held[index].accepted < accepted || held[index].accepted == accepted && held[index].lane < lane)) begin
-        index++;
+      index = held.size();
+      while (index > 0 && offered_before(entry.first, entry.lane, held[index - 1].first, held[index - 1].lane)) begin
+        index--;
       end
       held.insert(index, entry);
     endfunction
 
-    // the lanes' records are older than every record still held, and the held ones now count as
-    // withdrawn, so that the records whose verdicts this reset clears go ahead of them all
+    // the record accepted longest ago on a lane has its verdict
+    function void released(int lane);
+      if (in_flight[lane].size() > 0) begin
+        void'(in_flight[lane].pop_front());
+      end
+    endfunction
+
+    // the record accepted longest ago on a lane had its verdict cleared by a core reset
+    function void retry(int lane, record_t record, logic [3:0] record_tag);
+      held_t entry;
+      if (in_flight[lane].size() == 0 || in_flight[lane][0].record !== record || in_flight[lane][0].tag !== record_tag) begin
+        pme_log::error($sformatf("bench: lane %0d lost track of the record of page %h tag %h", lane, record.page, record_tag));
+        return;
+      end
+      entry = in_flight[lane].pop_front();
+      keep(entry);
+    endfunction
+
     function void withdraw();
       held_t entry;
-      int older;
-      int lane;
-      foreach (held[k]) begin
-        held[k].accepted = -1;
-      end
-      older = (valid[0] && valid[1] && offer_time[1] < offer_time[0]) ? 1 : 0;
-      for (int n = 0; n < 2; n++) begin
-        lane = (n == 0) ? 1 - older : older;
+      for (int lane = 0; lane < 2; lane++) begin
         if (valid[lane]) begin
           entry.record = current[lane];
           entry.tag = tag[lane];
-          entry.accepted = -1;
-          entry.lane = lane;
-          held.push_front(entry);
+          entry.first = first_offer[lane];
+          entry.lane = first_lane[lane];
+          keep(entry);
           valid[lane] = 1'b0;
           again[lane] = 1'b0;
         end
@@ -214,6 +233,7 @@ package pme_bench_pkg;
     function void step(bit taken0, bit taken1, bit core_reset, int now);
       bit taken [2];
       bit offer [2];
+      held_t entry;
       taken[0] = taken0;
       taken[1] = taken1;
       offer[0] = random.chance(rate);
@@ -226,14 +246,19 @@ package pme_bench_pkg;
       end
       for (int i = 0; i < 2; i++) begin
         if (taken[i]) begin
+          entry.record = current[i];
+          entry.tag = tag[i];
+          entry.first = first_offer[i];
+          entry.lane = first_lane[i];
+          in_flight[i].push_back(entry);
           valid[i] = 1'b0;
           again[i] = 1'b0;
         end
       end
 
-      // both lanes stay empty while rst_core_n is low, because the access ports stay ready for a
-      // few cycles after it falls and would take a record ahead of those whose verdicts it clears
-      if (core_reset) begin
+      // the lanes go on offering for a few edges after rst_core_n falls, and are then withdrawn
+      // together and stay empty until it rises
+      if (core_reset && now >= withdraw_edge) begin
         if (!resetting) begin
           withdraw();
         end
@@ -242,12 +267,14 @@ package pme_bench_pkg;
       end
       resetting = 1'b0;
 
-      // held records go ahead of new ones, lane 0 first
+      // kept records go ahead of new ones, oldest on lane 0
       for (int i = 0; i < 2; i++) begin
         if (!valid[i]) begin
           if (held.size() > 0) begin
             current[i] = held[0].record;
             tag[i] = held[0].tag;
+            first_offer[i] = held[0].first;
+            first_lane[i] = held[0].lane;
             void'(held.pop_front());
             valid[i] = 1'b1;
             again[i] = 1'b1;
@@ -258,11 +285,10 @@ package pme_bench_pkg;
             current[i] = generate_record(i, now);
             valid[i] = 1'b1;
           end
-          if (valid[i]) begin
-            offer_time[i] = now;
-          end
           if (valid[i] && !again[i]) begin
             tag[i] = tag[i] + 4'd1;
+            first_offer[i] = now;
+            first_lane[i] = i;
             offered++;
           end
         end
@@ -570,7 +596,9 @@ package pme_bench_pkg;
     int line;
     bit store;
     logic [3:0] tag;
-    bit optional;
+    int first;
+    int first_lane;
+    bit cleared;
   } expect_t;
 
   typedef struct {
@@ -580,15 +608,11 @@ package pme_bench_pkg;
     bit owned;
   } credit_t;
 
-  // a record that must be taken ahead of every new one after a core reset
+  // a record that the endpoint keeps across a core reset, by its first offer
   typedef struct {
     record_t record;
     logic [3:0] tag;
-    bit cleared;
-    int reset;
-    int accepted;
-    int since;
-    int found;
+    int first;
     int lane;
   } owed_t;
 
@@ -606,15 +630,21 @@ package pme_bench_pkg;
     int accepted_window;
     int retries;
 
-    // records held across core resets, and what each lane offered at the last edge
+    // records kept across core resets, and what each lane offered at the last edge
     owed_t owed [$];
-    int core_resets;
     int withdrawn;
     bit standing [2];
     record_t standing_record [2];
     logic [3:0] standing_tag [2];
     int standing_since [2];
-    bit offer_reported;
+
+    // the edge at which rst_core_n is first seen low, and the lanes' withdrawal in that reset
+    int fall_edge;
+    bit lanes_in_reset;
+    bit withdraw_window;
+    int withdrawal_edge;
+    bit offered_last [2];
+    bit withdrawal_reported;
 
     // resets
     bit started;
@@ -664,15 +694,19 @@ package pme_bench_pkg;
       accepted = 0;
       accepted_window = 0;
       retries = 0;
-      core_resets = 0;
       withdrawn = 0;
       for (int i = 0; i < 2; i++) begin
         standing[i] = 1'b0;
         standing_record[i] = '0;
         standing_tag[i] = '0;
         standing_since[i] = 0;
+        offered_last[i] = 1'b0;
       end
-      offer_reported = 1'b0;
+      fall_edge = -1;
+      lanes_in_reset = 1'b0;
+      withdraw_window = 1'b0;
+      withdrawal_edge = -1;
+      withdrawal_reported = 1'b0;
       started = 1'b0;
       in_reset = 1'b0;
       reset_assert = 0;
@@ -722,14 +756,14 @@ package pme_bench_pkg;
       if (core_n !== 1'b1 && !in_reset) begin
         in_reset = 1'b1;
         reset_assert = now;
-        core_resets++;
         apb_low_in_reset = 1'b0;
         quiet_from = now + 8;
         quiet_to = 32'h7fffffff;
+        // the verdict cut: records accepted from edge e - 2 on get no verdict
         for (int i = 0; i < 2; i++) begin
           for (int k = 0; k < expected[i].size(); k++) begin
-            if (expected[i][k].accepted + VERDICT_LATENCY + 1 >= now) begin
-              expected[i][k].optional = 1'b1;
+            if (expected[i][k].accepted >= fall_edge - 2) begin
+              expected[i][k].cleared = 1'b1;
             end
           end
         end
@@ -752,7 +786,7 @@ package pme_bench_pkg;
         quiet_to = now + DRAIN_CYCLES;
         clear_to = now + CLEAR_CYCLES;
         for (int i = 0; i < 2; i++) begin
-          while (expected[i].size() > 0 && expected[i][0].optional) begin
+          while (expected[i].size() > 0 && expected[i][0].cleared) begin
             offer_again(i, expected[i].pop_front());
           end
         end
@@ -786,6 +820,13 @@ package pme_bench_pkg;
     // levels that the interface fixes while the core is in reset or clearing
     function void levels(logic ready0, logic ready1, logic verdict0, logic verdict1, logic req_valid,
                          logic rsp_ready, logic wr_valid, logic remap_valid, logic bist_done, int now);
+      if (started && in_reset && now >= fall_edge + 4 && (ready0 !== 1'b0 || ready1 !== 1'b0)) begin
+        pme_log::error($sformatf("access ready %b%b at edge %s of the core reset, low from e+4 on",
+                                 ready0, ready1, reset_edge(now, fall_edge)));
+      end
+      if (withdraw_window && now >= fall_edge + 4 && ready0 === 1'b1) begin
+        withdraw_window = 1'b0;
+      end
       if (!judging(now)) begin
         return;
       end
@@ -825,90 +866,107 @@ package pme_bench_pkg;
     // accepted records, lane 0 first
     function void accept(int lane, page_t page, logic [5:0] line, logic store, logic [3:0] tag, int now);
       expect_t record;
+      owed_t kept;
       if ($isunknown({page, line, store, tag})) begin
         pme_log::error("bench drove an unknown access");
       end
-      check_order(lane, page, line, store, tag);
       record.accepted = now;
       record.page = page;
       record.line = line;
       record.store = store;
       record.tag = tag;
-      record.optional = in_reset;
+      record.first = standing_since[lane];
+      record.first_lane = lane;
+      if (check_order(lane, page, line, store, tag, kept)) begin
+        record.first = kept.first;
+        record.first_lane = kept.lane;
+      end
+      record.cleared = in_reset;
       expected[lane].push_back(record);
       accepted++;
       accepted_window++;
       model.access(page, now);
     endfunction
 
-    // the endpoint keeps an access without a verdict and offers it again
-    function void offer_again(int lane, expect_t record);
-      record_t access_record;
-      owed_t entry;
+    function void owe(owed_t entry);
       int index;
-      access_record.page = record.page;
-      access_record.line = record.line;
-      access_record.store = record.store;
-      access.retry(lane, access_record, record.tag, record.accepted);
-      retries++;
-
-      // owed ahead of everything held before this reset, in the order of acceptance
-      entry.record = access_record;
-      entry.tag = record.tag;
-      entry.cleared = 1'b1;
-      entry.reset = core_resets;
-      entry.accepted = record.accepted;
-      entry.since = record.accepted;
-      entry.found = pme_log::now;
-      entry.lane = lane;
-      index = 0;
-      while (index < owed.size() && owed[index].cleared && owed[index].reset == core_resets
-             && (owed[index].accepted < record.accepted
-                 || owed[index].accepted == record.accepted && owed[index].lane < lane)) begin
-        index++;
+      index = owed.size();
+      while (index > 0 && offered_before(entry.first, entry.lane, owed[index - 1].first, owed[index - 1].lane)) begin
+        index--;
       end
       owed.insert(index, entry);
     endfunction
 
-    // a record that leaves its lane without a transfer has been withdrawn, and is owed behind every
-    // record already held, in the order in which the lanes first offered them
+    // the endpoint keeps an access without a verdict and offers it again
+    function void offer_again(int lane, expect_t record);
+      record_t access_record;
+      owed_t entry;
+      access_record.page = record.page;
+      access_record.line = record.line;
+      access_record.store = record.store;
+      access.retry(lane, access_record, record.tag);
+      retries++;
+      entry.record = access_record;
+      entry.tag = record.tag;
+      entry.first = record.first;
+      entry.lane = record.first_lane;
+      owe(entry);
+    endfunction
+
+    // a record that leaves its lane without a transfer has been withdrawn and is kept by its first
+    // offer. Both lanes must be withdrawn at one edge before rst_core_n rises and stay empty from
+    // then on, and outside a core reset a record may leave only until access0_ready is next high.
     function void watch(int lane, logic core_n, logic valid, page_t page, logic [5:0] line, logic store,
                         logic [3:0] tag, bit taken, int now);
       record_t record;
       bit same;
       owed_t entry;
-      int index;
-      if (core_n === 1'b1) begin
-        offer_reported = 1'b0;
-      end else if (valid !== 1'b0 && !offer_reported) begin
-        pme_log::error($sformatf("lane %0d offers a record while rst_core_n is low", lane));
-        offer_reported = 1'b1;
+      if (lane == 0) begin
+        if (core_n !== 1'b1 && !lanes_in_reset) begin
+          lanes_in_reset = 1'b1;
+          withdraw_window = 1'b1;
+          withdrawal_edge = -1;
+          withdrawal_reported = 1'b0;
+        end else if (core_n === 1'b1 && lanes_in_reset) begin
+          lanes_in_reset = 1'b0;
+          if ((offered_last[0] || offered_last[1]) && !withdrawal_reported) begin
+            pme_log::error($sformatf("lanes %b%b still offer at edge %s, the last of the core reset",
+                                     offered_last[1], offered_last[0], reset_edge(now - 1, fall_edge)));
+          end
+        end
       end
       record.page = page;
       record.line = line;
       record.store = store;
       same = valid === 1'b1 && standing[lane] && record === standing_record[lane] && tag === standing_tag[lane];
-      if (standing[lane] && !same && find_owed(standing_record[lane], standing_tag[lane]) < 0) begin
-        entry.record = standing_record[lane];
-        entry.tag = standing_tag[lane];
-        entry.cleared = 1'b0;
-        entry.reset = core_resets;
-        entry.accepted = -1;
-        entry.since = standing_since[lane];
-        entry.found = now;
-        entry.lane = lane;
-        index = owed.size();
-        while (index > 0 && !owed[index - 1].cleared && owed[index - 1].found == now
-               && (owed[index - 1].since > entry.since
-                   || owed[index - 1].since == entry.since && owed[index - 1].lane > lane)) begin
-          index--;
+      if (standing[lane] && !same) begin
+        if (valid === 1'b1) begin
+          pme_log::error($sformatf("lane %0d changed its record without a transfer (page %h line %0d)", lane, page, line));
         end
-        owed.insert(index, entry);
+        if (!withdraw_window) begin
+          pme_log::error($sformatf("lane %0d withdrew page %h line %0d outside a core reset",
+                                   lane, standing_record[lane].page, standing_record[lane].line));
+        end else if (lanes_in_reset && withdrawal_edge < 0) begin
+          withdrawal_edge = now;
+        end
+        if (find_owed(standing_record[lane], standing_tag[lane]) < 0) begin
+          entry.record = standing_record[lane];
+          entry.tag = standing_tag[lane];
+          entry.first = standing_since[lane];
+          entry.lane = lane;
+          owe(entry);
+        end
         withdrawn++;
+      end
+      if (lanes_in_reset && withdrawal_edge >= 0 && valid !== 1'b0 && !withdrawal_reported) begin
+        pme_log::error($sformatf("lane %0d offers at edge %s of the core reset, after the lanes were withdrawn at %s",
+                                 lane, reset_edge(now, fall_edge), reset_edge(withdrawal_edge, fall_edge)));
+        withdrawal_reported = 1'b1;
       end
       if (valid === 1'b1 && !same) begin
         standing_since[lane] = now;
       end
+      offered_last[lane] = valid !== 1'b0;
       standing[lane] = valid === 1'b1 && !taken;
       standing_record[lane] = record;
       standing_tag[lane] = tag;
@@ -923,31 +981,31 @@ package pme_bench_pkg;
       return -1;
     endfunction
 
-    // owed records are taken before any other and in their order, so that stores to one line
-    // keep their order across a core reset
-    function void check_order(int lane, page_t page, logic [5:0] line, logic store, logic [3:0] tag);
+    // kept records are taken before any other and in the order of their first offer, so that
+    // stores to one line keep their order across core resets
+    function bit check_order(int lane, page_t page, logic [5:0] line, logic store, logic [3:0] tag, output owed_t kept);
       record_t record;
       int index;
+      kept = '{default: 0};
       if (owed.size() == 0) begin
-        return;
+        return 1'b0;
       end
       record.page = page;
       record.line = line;
       record.store = store;
       index = find_owed(record, tag);
       if (index < 0) begin
-        pme_log::error($sformatf("lane %0d took page %h line %0d, not held across the core reset, ahead of %0d records that are (page %h line %0d first)",
+        pme_log::error($sformatf("lane %0d took page %h line %0d, never offered before, ahead of %0d kept records (page %h line %0d first)",
                                  lane, page, line, owed.size(), owed[0].record.page, owed[0].record.line));
-        return;
+        return 1'b0;
       end
-      if (index > 0 && owed[0].cleared && !owed[index].cleared) begin
-        pme_log::error($sformatf("lane %0d took withdrawn page %h line %0d ahead of page %h line %0d, whose verdict the core reset cleared",
-                                 lane, page, line, owed[0].record.page, owed[0].record.line));
-      end else if (index > 0) begin
-        pme_log::error($sformatf("lane %0d took page %h line %0d ahead of page %h line %0d, held longer across the core reset",
-                                 lane, page, line, owed[0].record.page, owed[0].record.line));
+      if (index > 0) begin
+        pme_log::error($sformatf("lane %0d took page %h line %0d ahead of page %h line %0d, which was offered earlier (cycle %0d, not %0d)",
+                                 lane, page, line, owed[0].record.page, owed[0].record.line, owed[0].first, owed[index].first));
       end
+      kept = owed[index];
       owed.delete(index);
+      return 1'b1;
     endfunction
 
     // an access to the page is still held by the endpoint for its verdict
@@ -976,9 +1034,13 @@ package pme_bench_pkg;
           return;
         end
         record = expected[lane].pop_front();
+        access.released(lane);
         latency = now - record.accepted - 1;
         verdicts++;
-        if (!record.optional && latency > worst_latency) begin
+        if (record.cleared) begin
+          pme_log::error($sformatf("lane %0d verdict for the record accepted at edge %s of the core reset, after the cut at e-3",
+                                   lane, reset_edge(record.accepted, fall_edge)));
+        end else if (latency > worst_latency) begin
           worst_latency = latency;
         end
         if (latency != VERDICT_LATENCY) begin
@@ -1001,8 +1063,10 @@ package pme_bench_pkg;
       end
       while (expected[lane].size() > 0 && expected[lane][0].accepted + VERDICT_LATENCY + 3 < now) begin
         record = expected[lane].pop_front();
-        if (!record.optional) begin
-          pme_log::error($sformatf("lane %0d access of page %h accepted at cycle %0d has no verdict", lane, record.page, record.accepted));
+        if (!record.cleared) begin
+          access.released(lane);
+          pme_log::error($sformatf("lane %0d access of page %h accepted at cycle %0d has no verdict (edge %s of the last core reset)",
+                                   lane, record.page, record.accepted, reset_edge(record.accepted, fall_edge)));
         end else begin
           offer_again(lane, record);
         end

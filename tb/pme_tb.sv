@@ -193,10 +193,12 @@ module pme_tb;
   int ready_rise;
   bit ready_rise_offered;
   bit core_reset_due;
+  bit core_release_due;
 
   initial begin
     cycle = 0;
     core_reset_due = 1'b0;
+    core_release_due = 1'b0;
     taken0 = 1'b0;
     taken1 = 1'b0;
     rsp_taken = 1'b0;
@@ -261,10 +263,17 @@ module pme_tb;
     pme_log::now = cycle;
     board.resets(rst_core_n, presetn, cycle);
 
-    // a core reset falls here, so that the lanes are withdrawn before the edge that first sees it
+    // a core reset falls and rises here, ahead of the agents, so that the edge after this one is
+    // the first to see the new level and the endpoint withdraws a random 0 to 3 edges later
     if (core_reset_due) begin
       rst_core_n = 1'b0;
       core_reset_due = 1'b0;
+      board.fall_edge = cycle;
+      access.withdraw_edge = cycle + random.below(4);
+    end
+    if (core_release_due) begin
+      rst_core_n = 1'b1;
+      core_release_due = 1'b0;
     end
     access.step(taken0, taken1, rst_core_n !== 1'b1, cycle);
     link.step(rsp_taken, cycle);
@@ -522,8 +531,9 @@ module pme_tb;
     core_reset_due = 1'b1;
     wait_cycles(1);
     core_reset_ns = $realtime;
-    wait_cycles(cycles);
-    rst_core_n = 1'b1;
+    wait_cycles(cycles - 1);
+    core_release_due = 1'b1;
+    wait_cycles(1);
     pme_log::note("core reset released");
   endtask
 
@@ -542,8 +552,9 @@ module pme_tb;
     presetn = 1'b0;
     fork
       begin
-        wait_cycles(CORE_RESET_CYCLES);
-        rst_core_n = 1'b1;
+        wait_cycles(CORE_RESET_CYCLES - 1);
+        core_release_due = 1'b1;
+        wait_cycles(1);
       end
       begin
         repeat (APB_RESET_CYCLES) @(negedge pclk);
@@ -1384,8 +1395,43 @@ module pme_tb;
     access.push(1, kept_retire, 2, 1'b0);
     wait_cycles(200);
     expect_register(ADDR_STATUS, 32'h1, 32'h0, "status after both resets");
+    nested_reset();
     withdrawn_across_reset();
     committed_across_reset();
+  endtask
+
+  // lane 0 stores to one line in every cycle when the first core reset falls, and the second falls
+  // during the counter clear while the oldest kept records are on offer; a queue that put the
+  // records whose verdicts were cleared ahead of the withdrawn ones would reorder the stores
+  task automatic nested_reset();
+    page_t page;
+    int stores;
+    access.mode = GEN_UNIFORM;
+    access.rate = 100;
+    page = page_in(3);
+    wait_ready(600);
+    for (int i = 0; i < 8; i++) begin
+      access.push(0, page, 3, 1'b1);
+    end
+    while (access.directed[0].size() > 5) begin
+      wait_cycles(1);
+    end
+    core_reset();
+    wait_cycles(100);
+    stores = 0;
+    foreach (board.owed[k]) begin
+      if (board.owed[k].record.page == page && board.owed[k].record.store) begin
+        stores++;
+      end
+    end
+    if (!(access0_valid && access.again[0] && access1_valid && board.owed.size() >= 4 && stores >= 2)) begin
+      pme_log::error($sformatf("bench: %0d records and %0d stores to the line kept at the second core reset, lanes %b%b",
+                               board.owed.size(), stores, access1_valid, access0_valid));
+    end
+    core_reset();
+    check_first_access("second core reset during the counter clear", cycle);
+    access.rate = 60;
+    wait_cycles(200);
   endtask
 
   // stores to one bank of one slice fill its queue, and the core reset falls while the ports are
