@@ -901,15 +901,26 @@ check.
      - No read reaches ``link_req`` and no local write is issued during the drain in either.
 
 The bench's neighbours follow the rules that the integration notes give them. Its endpoint sends
-an access on in the cycle of its verdict. It withdraws the records on both access lanes while
-``rst_core_n`` is low and keeps every record whose verdict the core reset cleared. Once the access
-ports are ready, it offers those records again in the order of their acceptance, then the
-withdrawn records in their old order, and only then any record that it has not offered before.
-The bench expects a verdict for a record offered again as for a new record. It fails the run if,
-after a core reset, a record that was offered or accepted before the reset is taken after one
-that was not, or a withdrawn record is taken ahead of one whose verdict was cleared. Its MMU
-raises ``remap_ready`` only when no access to the page waits upstream, at an access port or for
-its verdict, so every access of the old translation has been sent on when the notice is taken.
+an access on in the cycle of its verdict. At a core reset it goes on offering for 0 to 3 edges
+after ``rst_core_n`` falls, a number drawn from the run's seed, then withdraws both lanes at one
+edge and offers nothing until the reset rises. It keeps every record that it has offered and
+that has no verdict in one queue, in the order of first offer with lane 0 ahead of lane 1 within
+a cycle. Once the access ports are ready again it offers that queue from the oldest, ahead of
+every record that it has not offered before. The same queue serves a second core reset that
+falls during the counter clear. The bench expects a verdict for a record offered again as for a
+new record. With edge *e* as in the Interface document, section Access records, it fails the run
+in these cases:
+
+* a record accepted at edge *e* - 3 or earlier gets no verdict, or one accepted at edge *e* - 2
+  or later gets one,
+* ``access0_ready`` or ``access1_ready`` is high from edge *e* + 4 until the counter clear is
+  over,
+* a lane drops a record other than as the Interface document and the integration notes allow,
+* after a core reset, a record is taken ahead of an older kept record.
+
+Its MMU raises ``remap_ready`` only when no access to the page waits upstream, at an access port
+or for its verdict, so every access of the old translation has been sent on when the notice is
+taken.
 
 Clocks, resets and modes
 ------------------------
