@@ -18,7 +18,7 @@ pnr_run = mkdir -p $(PNR_DIR)/$(1) && $(pnr_env) $(PNR) -exit flow/$(1)/$(2).tcl
 SHELL := /bin/bash
 .SECONDARY:
 
-.PHONY: floorplan-% pdn-% place-% check-floorplan-% pictures pnr check-floorplan test-check-floorplan
+.PHONY: floorplan-% pdn-% place-% check-floorplan-% pictures routed-picture pnr check-floorplan test-check-floorplan
 
 $(PNR_DIR)/%/1_floorplan.odb: flow/%/floorplan.tcl flow/%/config.tcl flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl
 	$(call pnr_run,$*,floorplan)
@@ -62,4 +62,10 @@ pictures: place-pme_slice place-pme
 	mkdir -p doc/images
 	$(call picture,pme_slice)
 	$(call picture,pme)
+
+# the README's picture, from the routed top
+routed-picture: $(PNR_DIR)/pme/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=pme PICTURE_DEF=$(PNR_DIR)/pme/6_final.def \
+	  PICTURE_PNG=$(PNR_DIR)/pme/routed_large.png $(OPENROAD) -exit -no_init scripts/layout_picture.tcl && \
+	convert $(PNR_DIR)/pme/routed_large.png -resize 800x800 -colors 64 doc/images/pme_routed.png
 include tools/backend.mk
