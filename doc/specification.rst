@@ -1069,9 +1069,9 @@ makes 21 chains on ``scan_in[20:0]`` and ``scan_out[20:0]``. The scan ports are 
 of both levels, and the top connects each slice's four chains to the die ports. Every clock-gate
 wrapper drives the SE pin of its ICG cell from ``scan_en | test_mode``, so every gate is open in
 shift and capture. The flow swaps every flop for a scan flop after the floorplan and stitches the
-chains by location after global placement. On the frozen RTL a partition's 3,411 flops form
-chains of 852, 853, 853 and 853, the top's ``clk_core`` chains 16 to 19 hold 1,103, 1,104, 1,107
-and 1,103 flops and the ``pclk`` chain 20 holds 192 (placement stitching report of each level).
+chains by location after global placement. A partition's 3,411 flops form chains of 852, 853,
+853 and 853, the top's ``clk_core`` chains 16 to 19 hold 1,103, 1,106, 1,105 and 1,103 flops and
+the ``pclk`` chain 20 holds 192 (placement stitching report of each level, rebuild 3).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -1310,7 +1310,8 @@ entries, 12,745 at four and 14,569 at eight, which is why ``MIG_ENTRIES`` is 8 (
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 2c3c692, the last commit that changed ``rtl/`` or ``design.json``.
+The RTL is frozen at commit 2c3c692. It has changed once since, for review finding R25, which
+gates two ready outputs of the top with their unit's reset (commit edaf2dc).
 From the freeze on, the benches' line and branch coverage of both levels runs in every landing
 (``make ci``), and a change to the RTL needs a reason from a report, a review finding or a failing
 test, named in its commit message. The outline of each level is fixed from the areas below in its
@@ -1369,6 +1370,10 @@ that the staging columns need, and rounds to 96.336 um. The core is then
 239.544 x 294.030 - 4 x 71.604 x 142.020 - 400 = 29,356.3 um2, which puts it at 51.97%, and the
 die, with its margin of 1.08 um, is 241.704 x 296.190 um against the estimate of about
 247 x 324 um.
+
+After the change for R25 synthesis maps the top to 15,177 cells of 2,025.0 um2 (2,670.5 um2 as
+scan netlist). At 52% that would need a spine of 96.57 um, and on the frozen spine of 96.336 um
+the top starts at 52.08%, within the floorplan check's half point (rebuild 3).
 
 .. list-table::
    :header-rows: 1

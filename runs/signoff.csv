@@ -4,18 +4,18 @@ pme,bench_page_copy_cycles,128
 pme,bench_verdict_latency_cycles,6
 pme,bench_virus_end_ns,6404
 pme,bench_virus_start_ns,2876
-pme,cell_area_um2,3727.22
+pme,cell_area_um2,3693.13
 pme,core_area_um2,70433.1
 pme,die_area_um2,71590.3
 pme,excepted_endpoints,966
 pme,exceptions,14
-pme,hold_slack_ns,0.014574
+pme,hold_slack_ns,0.015382
 pme,max_delays_ns,1.176
 pme,period_ns,1.176
-pme,setup_slack_ns,0.062512
-pme,synth_cells,14610
+pme,setup_slack_ns,0.126452
+pme,synth_cells,15165
 pme,timed_endpoints,37750
-pme,wire_length_um,462132
+pme,wire_length_um,454022
 pme_slice,bench_access_rate_milli,2000
 pme_slice,bench_page_copy_cycles,128
 pme_slice,bench_verdict_latency_cycles,6

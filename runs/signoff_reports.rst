@@ -61,3 +61,15 @@ zero``).
 Rebuild 2 (commit 7e99e2d) gave the same verdicts, with the die-size goals in both runs:
 ``SIGNOFF PASS pme_slice: 28 passed`` and ``SIGNOFF OPEN pme (not signed off): 28 passed; open:
 power, ir`` (``runs/rebuild_2.rst``).
+
+Top sign-off 3 (commit 98f429e, ``signoff run signoff/pme.toml --record``, after the change for
+review finding R25) wrote the top's new figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  power        0 of 1 items passed
+   OPEN  ir           0 of 1 items passed
+   figures: synth_cells=15165 cell_area_um2=3693.1 setup_slack_ns=0.126452 hold_slack_ns=0.015382
+
+Its ``levels`` check failed only because that clone had not run the partition's sign-off; the
+whole runs of rebuilds 3 and 4 run it first (``runs/pme_signoff_3.rst``).

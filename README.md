@@ -14,7 +14,8 @@ placed four times.
 
 ![routed top level with its four partitions and the empty keep-out north of the middle band](doc/images/pme_routed.png)
 
-The picture is drawn from the routed layout of top sign-off 2 by `scripts/layout_picture.tcl`.
+The picture is drawn from the routed layout of top sign-off 3 by `scripts/layout_picture.tcl`
+(`make routed-picture`).
 
 ## Status
 
@@ -24,11 +25,10 @@ markers, DRC markers or LVS shorts and meets its share of the IR drop, but sign-
 IR checks stop on a locked limit that names the counter SRAMs, which sit inside the partition.
 Its last whole sign-off run gives SIGNOFF OPEN with only those two checks open
 (`runs/signoff_reports.rst`). They stand in `signoff/pending` with the figures measured from a
-copy of the configuration without that line. `make signoff` from a clean checkout rebuilt both
-levels to layouts identical to those of the runs below, with the same verdicts and figures, at
-commit fb6b8ae (rebuild 1) and again at commit 7e99e2d with the bench's latest checks and the
-frozen die sizes as goals (rebuild 2). The figures below come from the runs named, each recorded in
-`runs/`.
+copy of the configuration without that line. After review finding R25 gated two ready outputs
+with their reset, the top was rebuilt and its figures recorded again (top sign-off 3). `make
+signoff` from a clean checkout reproduces the layouts and figures of the runs below (rebuilds 1
+to 4, `runs/`). The figures below come from the runs named, each recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,31 +37,34 @@ frozen die sizes as goals (rebuild 2). The figures below come from the runs name
 | page copy at full response rate | at most 128 cycles | 128 | `+test=copy`, partition sign-off 3 |
 | setup at SS with OCV, partition | slack of 0 or more | +125.2 ps, routed | partition sign-off 3 |
 | hold at SS and FF, partition | slack of 0 or more | +43.7 ps and +22.5 ps, routed | partition sign-off 3 |
-| setup at SS, top | slack of 0 or more | +62.5 ps, routed | top sign-off 2 |
-| hold at SS and FF, top | slack of 0 or more | +47.3 ps and +14.6 ps, routed | top sign-off 2 |
-| skew within `clk_core` | at most 100 ps | 81.8 ps at SS and 62.4 ps at FF, timed flat across the hierarchy in each mode | `make own-checks`, rebuild 1 |
-| flat timing across the hierarchy, all modes | slack of 0 or more | setup +64.9 ps at SS, hold +16.0 ps at FF (func and mbist); shift +442.0 and +16.0 ps | `make own-checks`, rebuild 1 |
-| SLVT share | at most 25% of cells | 0.42% of all placed cells (0.29% in the partition) | `make own-checks` on the layouts of top sign-off 2 |
-| starting utilization | 53% partition, 52% top | 53.01%, 51.97% on the frozen outline | rebuild 1 |
-| channels between partitions | at most 10 um | 9.82 um | rebuild 1 |
-| static IR drop at virus power | 0.6% partition, 1.8% top | 0.50% partition; 1.76% VDD and 1.21% VSS top | partition sign-off 3, top sign-off 2 |
-| cells | about 111,000 placed | 107,004 placed (19,603 a partition, 28,592 top; taps and fillers left out), 73,574 synthesized (14,738 a partition, 14,622 top) | rebuild 1 |
-| mutants caught | 85% of all, 70% of control | partition 100% and 100%, top 97% and 100% | rebuild 2 |
+| setup at SS, top | slack of 0 or more | +126.5 ps, routed | top sign-off 3 |
+| hold at SS and FF, top | slack of 0 or more | +28.5 ps and +15.4 ps, routed | top sign-off 3 |
+| port skew, top | at most 58.8 ps | 33.1 ps | top sign-off 3 |
+| skew within `clk_core` | at most 100 ps | 76.9 ps at SS and 43.4 ps at FF, timed flat across the hierarchy in each mode | `make own-checks`, rebuild 3 |
+| flat timing across the hierarchy, all modes | slack of 0 or more | setup +130.9 ps at SS, hold +14.9 ps at FF (func and mbist); shift +289.7 and +14.9 ps | `make own-checks`, rebuild 3 |
+| SLVT share | at most 25% of cells | 1.35% of all placed cells (0.29% in the partition, 4.33% in the top) | `make own-checks`, rebuild 3 |
+| starting utilization | 53% partition, 52% top | 53.01%, 52.08% on the frozen outline | rebuild 3 |
+| channels between partitions | at most 10 um | 9.82 um | rebuild 3 |
+| static IR drop at virus power | 0.6% partition, 1.8% top | 0.50% partition; 1.76% VDD and 1.21% VSS top | partition sign-off 3, top sign-off 3 |
+| cells | about 111,000 placed | 106,248 placed (19,603 a partition, 27,836 top; taps and fillers left out), 74,129 synthesized (14,738 a partition, 15,177 top) | rebuild 3 |
+| mutants caught | 85% of all, 70% of control | partition 100% and 100%, top 97% and 100% | rebuild 2, top sign-off 3 |
 
-The figures of top sign-off 2 are from the layout of commit 8a23e1b. Power, IR drop and SRAM
+The figures of top sign-off 3 are from the layout of commit 98f429e. Power, IR drop and SRAM
 paths rest on SRAM views that are typical only, so they are estimates. The IR maps of the top
 before and after its grid was reinforced are `doc/images/pme_ir_before.png` and
 `doc/images/pme_ir_after.png`. The synthesized logic is about two thirds of the requirements'
 estimate (a partition has 14,738 cells against about 24,000), because each slice keeps the copy
 bitmaps of its one copying entry only (review finding R18); no logic was added to reach the
-estimate. Placed, with scan, the clock trees, buffering and hold repair, the block has 107,004
-cells against the estimate of about 111,000. The VDD drop at the top and the
-top's port skew (53.5 ps against 58.8 ps) have little margin.
+estimate. Placed, with scan, the clock trees, buffering and hold repair, the block has 106,248
+cells against the estimate of about 111,000. The VDD drop at the top (1.763% against 1.8%) has
+little margin. The top's own mutant that survives is listed in `tb/README.rst` as one that no
+use of the BIST allowed by the documents can show at the ports.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2c3c692, the last change to `rtl/` or `design.json`. From the freeze
-on, the benches' line and branch coverage of both levels runs in `make ci`, and a change to the
+The RTL is frozen at commit 2c3c692. It has changed once since, for review finding R25 (commit
+edaf2dc), which gates the access and link response ready outputs with their unit's reset. From
+the freeze on, the benches' line and branch coverage of both levels runs in `make ci`, and a change to the
 RTL needs a reason from a report, a review finding or a failing test, named in its commit
 message. The outline of each level is frozen from the measured areas: the partition's core is
 70.524 x 140.940 um (die 71.604 x 142.020 um, 53.01%), the top's core 239.544 x 294.030 um with a
