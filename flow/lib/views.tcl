@@ -9,3 +9,23 @@ proc write_block_abstract {file} {
   puts -nonewline $channel $abstract
   close $channel
 }
+
+# Timing view of the routed level at the session's one corner, and its abstract with the SS view.
+# The view leaves the driver of each input to the level above, which would otherwise find it
+# counted into every arc of the model.
+proc write_level_views {abstract_command} {
+  read_db $::results/6_final.odb
+  set ::pme_views 1
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  read_spef $::results/6_final.spef
+
+  set folder $::results/views
+  file mkdir $folder
+  set corner [string tolower $::env(VIEW_CORNER)]
+  write_timing_model -library_name ${::design}_$corner $folder/${::design}_$corner.lib
+  if {$corner eq "ss"} {
+    {*}$abstract_command $folder/$::design.lef
+  }
+}
