@@ -53,19 +53,18 @@ test-check-floorplan: $(PNR_DIR)/pme_slice/3_place.odb
 	! ( $(call check_run,pme_slice,placed,$(PNR_DIR)/pme_slice/turned_sram.def,$(PNR_DIR)/pme_slice/check_turned.log) )
 	grep -q "turns its pins west" $(PNR_DIR)/pme_slice/check_turned.log
 
-# drawn at three times the size and scaled down, so that standard cells show at the top
-picture = QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$(1) PICTURE_DEF=$(PNR_DIR)/$(1)/placed.def \
-	PICTURE_PNG=$(PNR_DIR)/$(1)/placed_large.png $(OPENROAD) -exit -no_init scripts/layout_picture.tcl && \
-	convert $(PNR_DIR)/$(1)/placed_large.png -resize 800x800 -colors 64 doc/images/$(1)_placed.png
+# drawn at three times the size and scaled down, so that standard cells show at the top;
+# arguments: level, DEF stage, picture name
+picture = QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$(1) PICTURE_DEF=$(PNR_DIR)/$(1)/$(2).def \
+	PICTURE_PNG=$(PNR_DIR)/$(1)/$(3)_large.png $(OPENROAD) -exit -no_init scripts/layout_picture.tcl && \
+	convert $(PNR_DIR)/$(1)/$(3)_large.png -resize 800x800 -colors 64 doc/images/$(1)_$(3).png
 
 pictures: place-pme_slice place-pme
 	mkdir -p doc/images
-	$(call picture,pme_slice)
-	$(call picture,pme)
+	$(call picture,pme_slice,placed,placed)
+	$(call picture,pme,placed,placed)
 
 # the README's picture, from the routed top
 routed-picture: $(PNR_DIR)/pme/6_final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=pme PICTURE_DEF=$(PNR_DIR)/pme/6_final.def \
-	  PICTURE_PNG=$(PNR_DIR)/pme/routed_large.png $(OPENROAD) -exit -no_init scripts/layout_picture.tcl && \
-	convert $(PNR_DIR)/pme/routed_large.png -resize 800x800 -colors 64 doc/images/pme_routed.png
+	$(call picture,pme,6_final,routed)
 include tools/backend.mk
