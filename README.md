@@ -23,12 +23,12 @@ The partition `pme_slice` is signed off: its whole sign-off run gives SIGNOFF PA
 sign-off 3, commit 77c0c33). The top `pme` is not signed off. It is routed without router
 markers, DRC markers or LVS shorts and meets its share of the IR drop, but sign-off's power and
 IR checks stop on a locked limit that names the counter SRAMs, which sit inside the partition.
-Its last whole sign-off run gives SIGNOFF OPEN with only those two checks open
-(`runs/signoff_reports.rst`). They stand in `signoff/pending` with the figures measured from a
+Its last whole sign-off run (rebuild 4, commit 7064cee) gives SIGNOFF OPEN with only those two
+checks open (`runs/signoff_reports.rst`). They stand in `signoff/pending` with the figures measured from a
 copy of the configuration without that line. After review finding R25 gated two ready outputs
-with their reset, the top was rebuilt and its figures recorded again (top sign-off 3). `make
-signoff` from a clean checkout reproduces the layouts and figures of the runs below (rebuilds 1
-to 4, `runs/`). The figures below come from the runs named, each recorded in `runs/`.
+with their reset, the top was rebuilt and its figures recorded again (top sign-off 3), and
+`make signoff` from a clean checkout (rebuild 4) reproduced that layout line for line with both
+record checks passing. The figures below come from the runs named, each recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
