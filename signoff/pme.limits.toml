@@ -88,12 +88,12 @@ output_ns = [0.0, 3.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# power-virus load, SRAM power as specified
+# power-virus load and staging SRAM power
+# Each partition counts with the power of its own run, which holds its counter SRAMs.
 [power]
 workload = "test=virus"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_64x256 = 4.0
 
 [[goal]]
@@ -107,3 +107,9 @@ max = 7
 [[goal]]
 figure = "bench_page_copy_cycles"
 max = 128
+
+# frozen outline, from 52% starting utilization of the top
+[[goal]]
+figure = "die_area_um2"
+min = 71232
+max = 71948

@@ -28,3 +28,9 @@ workload = "test=virus"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 macro_mw.fakeram_256x64 = 3.0
+
+# frozen outline, from 53% starting utilization of the partition
+[[goal]]
+figure = "die_area_um2"
+min = 10118
+max = 10220
