@@ -6,3 +6,6 @@ BENCH_SIM_RANDOM_START ?= --two-state=random:1 --two-state-module pme
 # own checks in four states; the scripts fill in {top} and {files}
 CHECK_SIM_GATES ?= poppy sim -nospecify --threads 4 --top {top} -f {files}
 CHECK_SIM_RTL ?= poppy sim --threads 4 --top {top} -f {files}
+
+# memory BIST on the routed netlists; the script fills in {top} and {files}
+GATE_BIST_SIM ?= poppy sim -nospecify --threads 4 --top {top} -f {files}
