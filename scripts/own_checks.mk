@@ -1,4 +1,5 @@
-# scan shift, unknown outputs after reset, SLVT share and flat timing, outside the sign-off command.
+# scan shift, unknown outputs after reset, SLVT share, flat timing and the memory BIST on the
+# routed netlists, outside the sign-off command.
 # The flat-timing targets run the layout tool, so their rules stand with the back end in tools/
 include tools/sim.mk
 
@@ -9,8 +10,8 @@ KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 SLVT_LIMIT ?= 25
 
-OWN_CHECKS := scan-shift xcheck slvt-share flat-timing
-OWN_TESTS := test-scan-shift test-xcheck test-slvt-share test-flat-timing
+OWN_CHECKS := scan-shift xcheck slvt-share flat-timing gate-bist
+OWN_TESTS := test-scan-shift test-xcheck test-slvt-share test-flat-timing test-gate-bist
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_TESTS) scan-shift-pme_slice scan-shift-pme \
 	scan-shift-pme_slice-placed scan-shift-pme_slice-final scan-shift-pme-placed scan-shift-pme-final
@@ -99,3 +100,5 @@ test-slvt-share:
 	  echo "test-slvt-share: a layout over the limit passed"; exit 1; fi
 	@grep '^FAIL:' $(OWN_DIR)/slvt/over.log | sed 's/^/test-slvt-share: /'
 	@echo "test-slvt-share: pass"
+
+include scripts/gate_bist.mk
