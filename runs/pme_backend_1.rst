@@ -7,11 +7,9 @@ DEF against the routed partition's LEF and its SS and FF views, and ``make route
 First attempt
 -------------
 
-Global routing passed, and detailed routing stopped before its first pass::
-
-  [ERROR DRT-0073] No access point for u_slice1/rd_line[0] (pme_slice). 4772 pins have none
-  (fakeram7_64x256/addr_in[0] FN: 4, fakeram7_64x256/addr_in[0] N: 4, ...
-  pme_slice/cfg_decay_interval[19] FS: 1, pme_slice/cfg_decay_interval[19] S: 1, ...)
+Global routing passed, and detailed routing stopped before its first pass: 4,772 pins of the
+staging SRAMs and of the partitions had no access point (the router's message is in the tools
+folder's Log excerpts, section Top back end 1).
 
 Two faults of the floorplan showed here.
 
@@ -31,10 +29,8 @@ of the south copies lies 8 nm off its track, inside its 32 nm width.
 Second attempt
 --------------
 
-Detailed routing then stopped on the M6 pins of the south-west copy alone (``u_slice1``, FS)::
-
-  [ERROR DRT-0073] No access point for u_slice1/rd_line[0] (pme_slice). 164 pins have none
-  (pme_slice/acc0_line[0] FS: 1, pme_slice/acc0_line[4] FS: 1, ...
+Detailed routing then stopped on the M6 pins of the south-west copy alone (``u_slice1``, FS):
+164 of them had no access point.
 
 The south-east copy (R180) had the same pins 8 nm off their tracks and was reached. Trials that
 only ran pin access (global route and one pass of detailed routing on ``4_cts.odb``, with

@@ -7,12 +7,9 @@ With the block pins reachable (back end 1), ``make route-pme`` ran to the end th
 Crosstalk cures over the partitions
 -----------------------------------
 
-The repair on global routes added 9,401 buffers, a third of the cells of the top::
-
-  [INFO RSZ-9972] Found 9169 net(s) into or over blocks that need sharper edges.
-  [INFO RSZ-0038] Inserted 9401 buffers in 8943 nets.
-
-These are the layout tool's cures against crosstalk on nets into and over hardened blocks. No limit of the
+The repair on global routes added 9,401 buffers on 8,943 nets, a third of the cells of the top.
+They were the layout step's cures against crosstalk on 9,169 nets into and over hardened blocks
+(the log lines are in the tools folder's Log excerpts, section Top back end 2). No limit of the
 specification or of sign-off asks for them. The route hook now turns them off, and the same repair
 added 3 buffers.
 
@@ -36,7 +33,7 @@ horizontal layer alone (M4 or M6), which a flip about x keeps on the tracks at a
 south copies that are not flipped. Neither was done here, since both change the partition or the
 floorplan of the plan.
 
-The layout tool's extraction refuses a layout with shorts (``RCX-0577``), so the extraction hook keeps the
+The layout step's extraction refuses a layout with shorts, so the extraction hook keeps the
 parasitics, and the layout is timed as it stands.
 
 Figures

@@ -23,10 +23,9 @@ ungated net of the register tree.
 Routing
 -------
 
-Global routing passed, but detailed routing stopped before its first pass::
-
-  [ERROR DRT-0073] No access point for g_bank\[1\].g_sram\[1\].u_sram.u_ram/rd_out[0] (fakeram_256x64).
-  556 pins have none ... 556 pins of blocks lie on no track of their layer
+Global routing passed, but detailed routing stopped before its first pass: 556 pins of the
+counter SRAMs lay on no track of their layer and had no access point (the router's message is in
+the tools folder's Log excerpts, section Partition back end 1).
 
 The SRAM pins are 24 nm squares on M4 at 12 nm plus a multiple of 48 nm from the macro's origin.
 The floorplan snapped the macros' y to the row height (0.27 um), which put every pin 42 nm off the
