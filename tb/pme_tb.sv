@@ -1252,6 +1252,8 @@ module pme_tb;
     real start_ns;
     int busy;
     int beats;
+    int accepted;
+    int writes;
     watchdog_ns = 80000.0;
     power_up();
     configure(2, 4, 4, 0);
@@ -1285,6 +1287,8 @@ module pme_tb;
     wait_cycles(200);
     start_ns = $realtime;
     beats = link.responses;
+    accepted = board.accepted;
+    writes = board.local_writes;
     wait_cycles(3000);
     $display("FIGURE virus_start_ns %0d", $rtoi(start_ns));
     $display("FIGURE virus_end_ns %0d", $rtoi($realtime));
@@ -1292,7 +1296,8 @@ module pme_tb;
     for (int s = 0; s < SLICES; s++) begin
       busy += model.slot_busy[s] ? 1 : 0;
     end
-    $display("bench: virus window: %0d link beats in %0d cycles, %0d slots busy at its end", link.responses - beats, 3000, busy);
+    $display("bench: virus window: %0d records accepted, %0d link beats and %0d local writes in %0d cycles, %0d slots busy at its end",
+             board.accepted - accepted, link.responses - beats, board.local_writes - writes, 3000, busy);
     feeding = 1'b0;
     access.mode = GEN_OFF;
     wait_cycles(200);
