@@ -4,8 +4,9 @@ Integration notes
 The engine sits between the peer-link endpoint, the link, the local memory and the MMU. It
 decides where every peer access goes, reads pages over the link, writes them into local frames
 that software gives it, and tells the MMU when a page has moved. These notes state what the
-surrounding blocks and software must do for that to work. The ports and registers are specified
-in the Interface document, and the design in the Specification.
+surrounding blocks and software must do for that to work, and what the chip sees of the block's
+layout: its views, pins, clocks, budgets, supply and test access. The ports and registers are
+specified in the Interface document, and the design in the Specification.
 
 Endpoint
 --------
@@ -146,49 +147,59 @@ therefore be pushed too, because its old writes are visible before the drain int
 both resets clear the committed entries as well, the same rule applies, and a frame whose notice
 was never taken returns to software's free frames.
 
+
 Power-up and resets
 -------------------
 
+Both resets are asynchronous at the ports and synchronous inside, so each clock must run while
+its reset is asserted. Their minimum lengths are those of the Interface document, section Resets,
+and are derived in the Specification, section Minimum reset lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock that must run
+     - minimum length at the port
+     - after the release
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 64 cycles (75.3 ns at 850 MHz)
+     - access ports ready after 256 cycles of counter clear, first link read after the drain
+       interval of 2048 cycles
+   * - ``presetn``
+     - ``pclk``
+     - 8 cycles (80 ns)
+     - ``pclk`` logic out of reset within 5 ``pclk`` cycles
+   * - both, at power-up or a restart of the system
+     - both
+     - each its own length, and low together for at least 64 ``clk_core`` cycles
+     - as for each reset alone, with the committed entries cleared
+
 At power-up both resets are asserted together while both clocks run, because every register is
-reset synchronously. ``rst_core_n`` must be low for at least 64 ``clk_core`` cycles, ``presetn``
-for at least 8 ``pclk`` cycles, and the two must be low together for at least 64 ``clk_core``
-cycles, so that the table is cleared too. The two may be released in either order. The APB
-master may start a transfer as soon as ``presetn`` rises, and the registers at 0x00 to 0x10 can
-be written from then on. The slave holds ``apb_pready`` low on a transfer that comes while its
-own logic is still in reset and completes it afterwards. Core-side registers answer with
-``apb_pslverr`` until the core reset has ended, which ``STATUS`` bit 0 shows, and frames may be
-pushed from then on. The access ports become ready 256 cycles after the core reset ends, and the
-first link read is issued after the drain interval.
+reset synchronously, and the overlap of 64 ``clk_core`` cycles clears the table too. The two may
+be released in either order. The APB master may start a transfer as soon as ``presetn`` rises,
+and the registers at 0x00 to 0x10 can be written from then on. The slave holds ``apb_pready`` low
+on a transfer that comes while its own logic is still in reset and completes it afterwards.
+Core-side registers answer with ``apb_pslverr`` until the core reset has ended, which ``STATUS``
+bit 0 shows, and frames may be pushed from then on. The access ports become ready 256 cycles
+after the core reset ends, and the first link read is issued after the drain interval.
 
 A core reset alone may be applied in operation. It keeps the configuration and the committed
-pages, drops the frames as described above and clears the statistics. In operation the two
-resets must not overlap: ``presetn`` must stay high in every cycle in which ``rst_core_n`` is low,
-and the reverse. Any overlap clears the committed entries (Specification, section Resets), and a
-committed page whose notice was not taken then never gets one, so an overlap is only allowed as
-a restart of the whole system, in which the endpoint drops its kept records and the MMU its
-pending remaps. An APB reset alone returns
+pages, drops the frames as described above and clears the statistics. An APB reset alone returns
 the configuration to its reset values and sends them to the core logic, so software must program
 the configuration again after it. The APB master is expected to be reset with ``presetn`` and
 must abandon a transfer in progress.
 
-Memory BIST
------------
-
-The BIST tests all 24 SRAMs in 2,578 ``clk_core`` cycles from the pin (3.03 us, Specification,
-section Memory BIST). It overwrites the counter and staging
-SRAMs and stops the counting until the next core reset, so a BIST run in operation follows these
-steps.
-
-#. Apply a core reset. It frees every migration that had not committed and empties the frame
-   pool, so no copy can use the staging SRAMs.
-#. Wait until ``STATUS`` bit 0 is low, and push no frame.
-#. Start the BIST by writing 1 to ``BIST_CTRL`` bit 0, or by a rising edge on ``mbist_start``.
-#. Wait until ``BIST_CTRL`` bit 9 or ``mbist_done`` is high, and read the result in bit 10 and
-   ``BIST_FAIL``.
-#. Apply a core reset again, and recover and push the frames as described under Frame pool.
-
-The access ports are not ready while the BIST runs, and after it they stop taking records as soon
-as a bank queue is full, until the second core reset.
+In operation the two resets must not overlap: ``presetn`` must stay high in every cycle in which
+``rst_core_n`` is low, and the reverse. The core logic clears the committed entries if it sees
+``presetn`` low in any cycle of a core reset, and an overlap of 64 ``clk_core`` cycles or more
+always clears them. A committed page whose notice was not taken then never gets one, and the MMU
+either waits for it or restores the old translation and loses the stores already written to the
+frame (Design review, finding R23). An overlap is therefore allowed only as a restart of the
+whole system, in which the endpoint drops its kept records and the MMU its pending remaps. The
+testbench applies overlapping resets only as such a restart, so this rule is kept by the chip's
+reset control alone.
 
 Clocks
 ------
@@ -196,6 +207,129 @@ Clocks
 ``clk_core`` runs at 850 MHz and ``pclk`` at 100 MHz, and the two need no phase or frequency
 relation. Both must run while their resets are asserted. In scan shift every clock is driven at
 100 MHz, and ``scan_en`` and ``test_mode`` are high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func`` and ``mbist``
+     - period in ``shift``
+     - uncertainty, setup and hold
+     - loads
+   * - ``clk_core``
+     - 1.176 ns
+     - 10 ns
+     - 35 ps, 8 ps
+     - every datapath, the four partitions, all 24 SRAMs and the BIST
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 35 ps, 8 ps
+     - the APB register file and its side of the crossings
+
+The constraints (``constraints/pme.sdc``) treat the two clocks as asynchronous. Every path between
+them ends at a synchronizer or at data held by a handshake, and is bounded to one core period
+without a hold check.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each clock has its own tree, which starts at the block's clock port. The chip's tree must deliver
+the clock to those ports early by the block's insertion delay, because the port budgets count from
+the clock at the port registers (section Port timing). The arrivals below were timed flat across
+both levels in ``func`` mode, with the routed netlists and parasitics of both levels, on the
+layouts of rebuild 4 (commit 7064cee). The ``clk_core`` figures are those of the flat timing
+reports ``build/pnr/pme/flat_func_ss.rpt`` and ``flat_func_ff.rpt`` of that rebuild, and the
+``pclk`` figures come from a flat session with the same setup. The ``clk_core`` tree drives the
+SRAM clock pins, whose loads come from the typical-only SRAM views, so its figures in this section
+are estimates.
+
+.. list-table:: Arrival from the clock port at every register and SRAM clock pin, flat timing
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest
+     - latest
+     - skew
+   * - ``clk_core``
+     - SS
+     - 446.8 ps
+     - 598.9 ps
+     - 76.9 ps
+   * - ``clk_core``
+     - FF
+     - 236.7 ps
+     - 316.4 ps
+     - 43.4 ps
+   * - ``pclk``
+     - SS
+     - 146.6 ps
+     - 184.7 ps
+     - not measured
+   * - ``pclk``
+     - FF
+     - 77.4 ps
+     - 98.7 ps
+     - not measured
+
+A chip-level timer that reads the block's Liberty views (``build/pnr/pme/views/pme_ss.lib``,
+``pme_tt.lib`` and ``pme_ff.lib``) takes the insertion delay from their minimum and maximum clock
+tree paths. These views rest on the partition's timing views, so they are estimates. The table
+gives their values for a rising edge at an input transition of 20 ps.
+
+.. list-table:: Clock tree paths of the top's timing views, rebuild 4
+   :header-rows: 1
+
+   * - clock
+     - SS, min and max
+     - TT, min and max
+     - FF, min and max
+     - pin capacitance, SS to FF
+   * - ``clk_core``
+     - 444.5 and 541.2 ps
+     - 319.3 and 382.2 ps
+     - 241.3 and 292.3 ps
+     - 5.9 to 6.3 fF
+   * - ``pclk``
+     - 144.7 and 162.4 ps
+     - 103.8 and 116.9 ps
+     - 79.7 and 90.7 ps
+     - 3.0 to 3.4 fF
+
+The partition ``pme_slice`` builds its own ``clk_core`` tree from its clock pin. The top's tree
+reaches each partition's pin early by the partition's insertion delay, through one
+``BUFx4_ASAP7_75t_R`` that the clock tree step places at each pin (``flow/pme/cts.tcl``), so that
+the registers of all five trees see the edge together within the skew above. The partition's
+insertion delay runs from its clock pin to its register and SRAM clock pins. Its timing views
+(``build/pnr/pme_slice/views/pme_slice_*.lib``) give it as clock tree paths, which are estimates
+because they are the partition's abstract. A flat session of rebuild 4's layouts, with the setup
+of the flat timing check, measured it inside the top from the arrival at each copy's pin to the
+arrivals below it.
+
+.. list-table:: Insertion delay of the partition, rebuild 4
+   :header-rows: 1
+
+   * - source
+     - SS
+     - TT
+     - FF
+   * - timing views, min and max clock tree path, rising edge at 20 ps
+     - 218.4 and 273.8 ps
+     - 160.0 and 192.2 ps
+     - 123.1 and 146.8 ps
+   * - flat timing, early arrivals less the pin's early arrival
+     - 207.0 to 249.9 ps
+     - not timed
+     - 114.2 to 130.7 ps
+   * - flat timing, late arrivals less the pin's late arrival
+     - 248.4 to 288.1 ps
+     - not timed
+     - 134.5 to 151.7 ps
+   * - transition at the partition's clock pin, flat timing
+     - 20.7 to 21.2 ps
+     - not timed
+     - 10.6 to 10.8 ps
 
 Port timing
 -----------
@@ -229,10 +363,14 @@ larger load needs a buffer outside the engine.
      - east
      - ``pclk``
      - 3.5 ns
-   * - ``scan_*``, ``mbist_done``, ``mbist_fail``
+   * - ``scan_in``, ``scan_out``, ``mbist_done``, ``mbist_fail``
      - east
      - ``clk_core``, chain 20 on ``pclk``
      - 235 ps, 3.5 ns for chain 20 and in shift
+   * - ``scan_en``, ``test_mode``
+     - east
+     - ``clk_core``
+     - constant in each mode
    * - ``rst_core_n``, ``presetn``, ``mbist_start``
      - east
      - asynchronous
@@ -240,4 +378,440 @@ larger load needs a buffer outside the engine.
 
 An input must be stable at the engine's port by its budget after the clock edge, and an output is
 valid a full period less its budget after the edge. In scan shift every port has a budget of
-3.5 ns in the 10 ns period.
+3.5 ns in the 10 ns period. ``scan_en`` and ``test_mode`` are held by case analysis in every timed
+mode. The constraints of synthesis and layout give them a whole core period with a hold check,
+so that ``scan_en`` may change between shift and capture on the 10 ns shift clock. The resets and
+``mbist_start`` reach only synchronizer first stages, and the engine bounds their path to those
+stages to one core period.
+
+The budgets are counted from the mean clock arrival at the port registers, so the insertion delay
+neither helps nor costs a port. The resolved constraints of each mode in the hand-off name one
+register clock pin of each clock as the reference of every external delay. In rebuild 4 these are
+``u_commit_control.g_pool[10].frame_q[17]`` for ``clk_core`` and
+``u_apb_regs.config_retire_interval[4]`` for ``pclk``, whose clocks arrive 489.7 to 569.1 ps and
+152.7 to 181.0 ps after the port at SS, and 250.3 to 288.9 ps and 83.0 to 97.4 ps at FF (flat
+timing, early to late, the ``clk_core`` figures estimates as above). The reference register is
+chosen again in every layout.
+
+Sign-off checks the budgets of the specification by port group (``signoff/pme.limits.toml``)
+and gives the test pins, clocks and resets a fifth of the core period in ``func`` and ``mbist``
+(``signoff/pme.toml``). It also checks the skew between the port registers, which was 33.1 ps
+against a limit of 58.8 ps in top sign-off 3, whose layout rebuild 4 reproduced.
+
+Views and outline
+-----------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/`` with their checksums:
+GDS, LEF, Liberty at SS, TT and FF, the routed netlist, SPEF, and the resolved constraints of the
+modes ``func``, ``shift`` and ``mbist``. The chip places the top ``pme`` alone. The partition's
+views serve to time the top flat, with one copy of the partition's netlist and parasitics for each
+of ``u_slice0`` to ``u_slice3``. Figures in this and the following sections are read from the
+layouts of rebuild 4 (``make signoff`` and ``make handoff`` from a clean checkout of commit
+7064cee, recorded in ``runs/``), whose top is the same line for line as that of top sign-off 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - top ``pme``
+     - partition ``pme_slice``
+   * - die
+     - 241.704 x 296.190 um
+     - 71.604 x 142.020 um
+   * - signal routing
+     - M2 to M7
+     - M2 to M6
+   * - obstructed in the LEF
+     - M1 to M9 over the whole die
+     - M1 to M6 over the whole die
+   * - signal pins
+     - 946, on M4 to M7
+     - 384, on M4
+   * - supply pins
+     - ``VDD`` and ``VSS`` on M8 and M9
+     - ``VDD`` and ``VSS`` on M6
+
+The top's LEF obstructs every routing layer over the whole die, so chip wiring cannot cross the
+block. Inside the top the partitions are placed as in the table below, with a channel of 9.816 um
+between the two partitions of a column and the spine between the columns. Every copy has its
+pins toward the spine, next to the die's middle band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+   * - ``u_slice0``
+     - north-west
+     - R0
+   * - ``u_slice1``
+     - south-west
+     - MX
+   * - ``u_slice2``
+     - north-east
+     - MY
+   * - ``u_slice3``
+     - south-east
+     - R180
+
+The thermal monitor's keep-out is 20 x 20 um in the spine, north of the die's center. It holds no
+cells and no wires, vias or straps below M8, and only the M8 and M9 grid crosses it. Its place is
+set by ``flow/pme/floorplan.tcl`` and may move with the floorplan, and the monitor's bump moves
+with it (section Supply and bumps).
+
+Pins
+----
+
+``flow/pme/floorplan.tcl`` places each interface on its own edge. The west and east pins lie
+within the channel between the two partitions of their column, at the die's mid-height, on the
+horizontal layers M4 and M6. The north and south pins are centered on the spine, on the vertical
+layers M5 and M7, over 0.06 um a pin and at least 12 um. Pins are at least two tracks apart. The
+counts below are those of the top's final DEF (``build/pnr/pme/6_final.def``) of rebuild 4.
+
+.. list-table:: Signal pins of the top
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - in
+     - out
+     - lower layer
+     - upper layer
+   * - west
+     - ``access0_*``, ``access1_*``
+     - 90
+     - 2
+     - M4: 50
+     - M6: 42
+   * - west
+     - ``verdict0_*``, ``verdict1_*``
+     -
+     - 62
+     - M4: 39
+     - M6: 23
+   * - north
+     - ``link_req_*``
+     - 1
+     - 48
+     - M5: 28
+     - M7: 21
+   * - north
+     - ``link_rsp_*``
+     - 266
+     - 1
+     - M5: 153
+     - M7: 114
+   * - south
+     - ``local_wr_*``
+     - 1
+     - 288
+     - M5: 165
+     - M7: 124
+   * - south
+     - ``remap_*``
+     - 1
+     - 58
+     - M5: 33
+     - M7: 26
+   * - east
+     - ``apb_*``
+     - 43
+     - 34
+     - M4: 47
+     - M6: 30
+   * - east
+     - ``scan_in``, ``scan_out``
+     - 21
+     - 21
+     - M4: 24
+     - M6: 18
+   * - east
+     - ``mbist_start``, ``mbist_done``, ``mbist_fail``
+     - 1
+     - 2
+     - M4: 3
+     -
+   * - east
+     - ``scan_en``, ``test_mode``
+     - 2
+     -
+     - M4: 1
+     - M6: 1
+   * - east
+     - ``clk_core``, ``pclk``
+     - 2
+     -
+     - M4: 1 (``clk_core``)
+     - M6: 1 (``pclk``)
+   * - east
+     - ``rst_core_n``, ``presetn``
+     - 2
+     -
+     - M4: 1 (``presetn``)
+     - M6: 1 (``rst_core_n``)
+
+.. list-table:: Signal pins of the top by edge
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - lower layer
+     - upper layer
+     - span along the edge
+   * - west
+     - 154
+     - M4: 89
+     - M6: 65
+     - 9.3 um, within the channel
+   * - north
+     - 316
+     - M5: 181
+     - M7: 135
+     - 18.8 um
+   * - south
+     - 348
+     - M5: 198
+     - M7: 150
+     - 20.9 um
+   * - east
+     - 128
+     - M4: 77
+     - M6: 51
+     - 9.7 um, within the channel
+
+The partition's 384 signal pins are all on M4, on every other track of its spine-facing edge, and
+lie within 44 um of the master's south end (``build/pnr/pme_slice/views/pme_slice.lef`` of rebuild
+4). The Specification, section Partition boundary, gives their meaning.
+
+.. list-table:: Signal pins of the partition
+   :header-rows: 1
+
+   * - group
+     - ports
+     - in
+     - out
+   * - access lanes
+     - ``acc0_*``, ``acc1_*``, ``acc_ready``
+     - 78
+     - 1
+   * - verdicts
+     - ``vrd0_*``, ``vrd1_*``
+     -
+     - 52
+   * - configuration
+     - ``cfg_*``
+     - 54
+     -
+   * - frame pool
+     - ``frame_*``
+     - 25
+     - 26
+   * - line reads
+     - ``rd_*``, ``line_done*``
+     - 8
+     - 62
+   * - commits
+     - ``commit_*``, ``abort_pulse``
+     - 1
+     - 57
+   * - BIST
+     - ``bist_*``
+     - 1
+     - 6
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - 4
+     - 4
+   * - clock, reset and test
+     - ``clk_core``, ``core_rst_n``, ``table_clear``, ``scan_en``, ``test_mode``
+     - 5
+     -
+
+Supply and bumps
+----------------
+
+The block has one supply, ``VDD`` and ``VSS``, with no second domain and no power switch. The
+partitions route up to M6 and the top up to M7, and M8 and M9 carry only power.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - layer
+     - top
+     - partition
+   * - M1, M2
+     - rails along the rows
+     - rails along the rows
+   * - M5, M6
+     - straps at a pitch of 5.4 um
+     - straps at a pitch of 5.4 um, the M6 straps being its supply pins
+   * - M7
+     - straps at 10.8 um, and at 5.4 um over each partition
+     -
+   * - M8, M9
+     - straps 1.6 um wide at 10 um for each rail over the whole die, the keep-out included,
+       with the two rails 5 um apart
+     -
+
+The top's ``VDD`` and ``VSS`` pins are the ends of its M8 and M9 straps at the die edge. In
+rebuild 4 ``VDD`` has 29 M8 ends on each of the west and east edges and 24 M9 ends on each of the
+north and south edges, and ``VSS`` has 30 and 24 (``build/pnr/pme/6_final.def``). The block is
+fed through bumps on its M9 straps, and these bumps are the only supply sources that sign-off is
+given. The partition's supply pins are its M6 straps, 26 for each rail, 0.288 um wide at a pitch
+of 5.4 um across its core, and the top reaches each of them from its M7 straps over the
+partition. The grid is reinforced with straps of 1.2 um in the gaps of M8 and M9 at the keep-out,
+along the staging channels, over the south band and over each partition (Specification, section
+Layers and power grid).
+
+VDD and VSS bumps of 16 um alternate at a pitch of 50 um in a checkerboard, so the bumps of one
+rail are 100 um apart along a row. The grid of bumps is centered on the keep-out. One bump
+position lies on the keep-out's center, and the others follow at 50 um steps as far as a whole
+bump fits on the die. The position over the keep-out is a VDD position of the checkerboard, and
+its bump feeds the thermal monitor and not the core, so the core has one VDD bump fewer than the
+checkerboard gives. Every other bump is a supply source on each M9 strap of its own rail below
+it, at three points along the strap: the bump's center and 4 um to either side.
+
+``flow/pme/pdn.tcl`` writes the bump list beside the layout as ``power_sources.toml``, and
+``make bumps`` copies it to ``signoff/pme_bumps.toml``, which every sign-off run of the top reads.
+Sign-off fails when the committed list differs from the one that the power grid step wrote, so a
+keep-out that moves brings a new list with it. The chip's bump map is taken from that file. In
+rebuild 4 the grid has five columns and six rows of positions, which give 29 supply bumps (14 VDD
+and 15 VSS) and 120 VDD and 156 VSS source points on M9 (``build/pnr/pme/pdn.log``).
+
+Sign-off takes the bumps as its supply sources, so the limit on static IR drop, 3% at 1.25 times
+the power-virus power, covers the block's grid from the bumps to the cells, and the drop in the
+package and in the bumps themselves is the chip's to budget. The block's power at the virus load and its IR
+drop are given, with the run and layout of each, in the README's table of targets and in
+``runs/``. They rest on the SRAMs' stated power and typical-only views, so they are estimates.
+
+Memory BIST
+-----------
+
+The BIST tests all 24 SRAMs in 2,578 ``clk_core`` cycles from the pin (3.03 us, Specification,
+section Memory BIST). It overwrites the counter and staging SRAMs and stops the counting until the
+next core reset, so a BIST run in operation follows these steps.
+
+#. Apply a core reset. It frees every migration that had not committed and empties the frame
+   pool, so no copy can use the staging SRAMs.
+#. Wait until ``STATUS`` bit 0 is low, and push no frame.
+#. Start the BIST by writing 1 to ``BIST_CTRL`` bit 0, or by a rising edge on ``mbist_start``.
+#. Wait until ``BIST_CTRL`` bit 9 or ``mbist_done`` is high, and read the result in bit 10 and
+   ``BIST_FAIL``.
+#. Apply a core reset again, and recover and push the frames as described under Frame pool.
+
+The access ports are not ready while the BIST runs, and after it they stop taking records as soon
+as a bank queue is full, until the second core reset.
+
+A tester starts a run with a rising edge on ``mbist_start``, which is asynchronous and passes a
+two-flop synchronizer. The pin must be low when the core reset ends, because a pin that is already
+high then does not count as an edge. ``clk_core`` runs at 850 MHz, since the BIST paths into the
+SRAMs are timed at speed in the ``mbist`` mode, and ``scan_en`` is low. ``mbist_done`` rises at
+exactly edge 2,578, counted from the ``clk_core`` edge at which the synchronizer's first stage
+takes the pin high, so the tester may strobe ``mbist_done`` and ``mbist_fail`` at a fixed cycle.
+Both stay as they are until the next start. Which SRAM failed is read from ``BIST_FAIL`` over APB:
+bit 4\ *s* + *k* is counter SRAM *k* of slice *s*, and bits 16 to 23 are staging SRAMs 0 to 7.
+``test_mode`` is low, as in mission use, and the ``mbist`` mode is timed so. ``make gate-bist``
+simulates runs from ``BIST_CTRL`` and from the pin on the routed netlists of both levels. On the
+netlists of rebuild 4 it found ``mbist_done`` at edge 2,578 of the pin run, with ``test_mode`` low
+and high, and reported a stuck bit in a counter SRAM and in a staging SRAM in ``BIST_FAIL`` and on
+``mbist_fail`` (record Gate BIST 1 in ``runs/``).
+
+Scan
+----
+
+The block has full scan in 21 chains, kept separate by clock, so no lockup latches are needed.
+``scan_in[i]`` and ``scan_out[i]`` are on the east edge. Chains 0 to 15 run through the
+partitions, chain 4\ *s* + *c* being chain *c* of ``u_slice``\ *s*. Chains 16 to 19 are the top's
+``clk_core`` chains and chain 20 its ``pclk`` chain. The chains are set by ``chains`` in
+``flow/pme/config.tcl`` and ``flow/pme_slice/config.tcl``. The flow swaps every flop for a scan
+flop after the floorplan and stitches the chains of each clock by location after global placement
+(``flow/lib/scan.tcl``), keeping the two stages of each synchronizer next to each other.
+
+In shift ``scan_en`` and ``test_mode`` are high and every clock runs at 100 MHz
+(``constraints/pme_shift.sdc``), with 3.5 ns of each 10 ns period outside the engine at every
+port. Every clock-gate wrapper drives its cell's SE pin from ``scan_en | test_mode``, so every gate
+is open in shift and capture. The scan flop has only a QN output, so every stage inverts, and a
+chain's polarity is the parity of its flops and inverters. The chain lengths come from the
+stitching report in ``place.log`` of each level of rebuild 4, and the polarities from the scan
+shift check (``make own-checks``), which shifted a stream through every chain of both routed
+netlists in that rebuild. Both change whenever the chains are stitched again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+     - polarity
+   * - 0, 4, 8, 12
+     - ``clk_core``, partitions
+     - 852
+     - true
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+     - ``clk_core``, partitions
+     - 853
+     - inverting
+   * - 16
+     - ``clk_core``, top
+     - 1,103
+     - inverting
+   * - 17
+     - ``clk_core``, top
+     - 1,106
+     - true
+   * - 18
+     - ``clk_core``, top
+     - 1,105
+     - inverting
+   * - 19
+     - ``clk_core``, top
+     - 1,103
+     - inverting
+   * - 20
+     - ``pclk``, top
+     - 192
+     - true
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - limit
+     - recorded in
+   * - The top is not signed off. Its last whole sign-off run (rebuild 4) gave SIGNOFF OPEN with
+       the power and IR checks open, because the limits then in force named the counter SRAMs,
+       which only the partition holds. The limits now count each partition with its own run's
+       power, and ``signoff/pending`` is empty, but no whole sign-off of the top has been run
+       under them.
+     - README, section Status; Sign-off reports
+   * - The top's VDD drop at the virus load has little margin against its share of 1.8%.
+     - README, table of targets; the record of top sign-off 3
+   * - Both SRAM types have typical views only and carry a 10% derate. The staging SRAM has no
+       model in the kit and uses the project's own. Power, IR drop, SRAM paths and the insertion
+       delays above are estimates.
+     - README; Specification, section Memories
+   * - The constraints set no maximum transition, so clock-path slew is judged by sign-off
+       against the Liberty limits and is not measured by a script of the project.
+     - README, section Building and testing
+   * - The router's global route leaves 171 gcells over the adjusted capacity in the north
+       staging channel at the keep-out, and detailed routing has no violations. A keep-out that
+       moves changes this.
+     - the record of top sign-off 3; ``doc/images/pme_congestion.png``
+   * - Capture (``scan_en`` low with ``test_mode`` high) is not timed as a mode of its own, and no
+       test patterns are delivered. Only the shift through every chain is simulated.
+     - Own checks, section Scan shift
+   * - The rule against overlapping resets in operation (R23) and the MMU's completion rule
+       (R19) have no bench case. R19 is covered by the protocol model.
+     - Design review, findings R19 and R23
+   * - The bench does not check the round-robin order on ``link_req`` and ``remap``, the pass
+       boundary of a redo pass, decay beyond its bounds, the order of frame grants among waiting
+       slices, a ``FRAME_PUSH`` cut by a reset beyond the pool count, or the length of the
+       staging SRAMs' BIST.
+     - Testbench, section Known misses
+   * - A mutant of the top survives in the staging BIST's hold of its done, which no use of the
+       BIST that the documents allow can show at the ports.
+     - README, section Status; Testbench, section Known misses
