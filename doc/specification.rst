@@ -1459,6 +1459,61 @@ M8 and M9 grid carries the current of the whole block, and because it has lost t
 keep-out next to its densest load, the staging SRAMs at 4 mW each with the 256-bit copy path and
 the clock buffers at the macros. The counter SRAMs are analysed at 3 mW each.
 
+Power virus
+~~~~~~~~~~~
+
+The power-virus test is a deliverable of the block. It is the testbench run ``+test=virus``
+(``make bench-one TEST=virus``), and sign-off reads its activity for the power and IR-drop checks
+of both levels. It loads every part of the block at once, the copy path hardest. The run is
+``run_virus`` in ``tb/pme_tb.sv``, and its records come from the generator mode ``GEN_VIRUS`` in
+``tb/pme_bench_pkg.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - load
+     - what the run drives
+   * - accesses
+     - Both lanes offer a record in every cycle. Successive records, lane 0 before lane 1, go to
+       the four slices in turn. Nine in ten take a random page of the slice in a random set, with
+       a random line, and a quarter of these are stores. Those of each slice alternate between
+       its even and its odd sets, so both banks of every slice are kept busy.
+   * - migrations
+     - ``THRESHOLD`` is 2. One record in ten goes instead to the slice's current hot page, as a
+       load to the next line of that page. After two such records the page has reached the
+       threshold and a new hot page is chosen, so every slice always has a page waiting for its
+       slot.
+   * - copies
+     - Sixteen frames are pushed after reset, and two more whenever ``POOL_COUNT`` is found below
+       10 (it is read every 64 cycles), so the frame pool never runs dry. The link answers every
+       read after 16 cycles, in order and at up to one beat a cycle, the local memory returns
+       each credit after 4 cycles and the MMU takes each notice after 1. All four slots copy at
+       once at the full response rate.
+   * - data
+     - Beat 1 of every line is the bitwise complement of beat 0, so every bit of
+       ``link_rsp_data`` and ``local_wr_data`` toggles between the two beats of a line.
+   * - other settings
+     - ``REDO_LIMIT`` 4, ``RETIRE_INTERVAL`` 4, decay off (``DECAY_INTERVAL`` 0).
+
+After power-up and the configuration, the run waits until all four staging slots are busy, for
+at most 3,000 cycles, and then for 200 cycles more. It then counts a window of 3,000 cycles and
+prints ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns`` at its edges, followed by a line
+with the records accepted, the link beats and the local writes of the window and the slots still
+busy at its end. It stops the records and idles for 200 cycles before it ends. The Testbench
+document, section Power-virus run, gives what the ports carry in the window. The power section of each level's sign-off limits names the run
+(``workload = "test=virus"``) and the two figures as the window, and sign-off counts activity in
+that window only. The last power check of the top counted it from 2,876 ns to 6,404 ns of a run
+that ended at 8,226.12 ns (rebuild 4, ``build/signoff/pme/activity/run.log``).
+
+The analysis takes 3 mW for each counter SRAM, counted in the partition's own run, and 4 mW for
+each staging SRAM, counted at the top, which takes each partition with the power of the
+partition's run. Every power and IR figure names the run and the layout that gave it. The
+figures stand in the README's table of targets and in the run records of ``runs/``, together with
+the IR maps before and after the grid's reinforcement, and are not repeated here, because each new
+layout moves them. They rest on the SRAMs' stated power and typical-only views, so they are
+estimates.
+
 Clock skew and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
