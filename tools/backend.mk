@@ -9,7 +9,7 @@ KIT = $(FLOW_HOME)/platforms/asap7
 backend_run = $(call pnr_env,pme_slice) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit flow/pme_slice/$(1).tcl 2>&1 | tee $(SLICE_DIR)/$(1).log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: cts-pme_slice route-pme_slice finish-pme_slice gds-pme_slice views-pme_slice backend-pme_slice
+.PHONY: cts-pme_slice route-pme_slice power-pme_slice finish-pme_slice gds-pme_slice views-pme_slice backend-pme_slice
 
 # the tree starts from a copy, so that placement can run again beside it
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb flow/pme_slice/cts.tcl flow/lib/clock.tcl $(BACKEND_LIBS) $(PNR_HOOKS)/cts_tree.tcl
@@ -19,7 +19,11 @@ $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb flow/pme_slice/cts.tcl flow/lib
 $(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/4_cts.odb flow/pme_slice/route.tcl
 	$(call backend_run,route)
 
-$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_route.odb flow/pme_slice/finish.tcl
+# IR repair on the routed partition
+$(SLICE_DIR)/5_power.odb: $(SLICE_DIR)/5_route.odb flow/pme_slice/power.tcl flow/lib/ir_repair.tcl flow/lib/clock.tcl
+	$(call backend_run,power)
+
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_power.odb flow/pme_slice/finish.tcl
 	$(call backend_run,finish)
 
 # the kit's cells have drawn layouts; the counter SRAMs have none and stay empty
@@ -37,6 +41,7 @@ $(SLICE_DIR)/views/pme_slice_%.lib: $(SLICE_DIR)/6_final.odb flow/pme_slice/view
 
 cts-pme_slice: $(SLICE_DIR)/4_cts.odb ;
 route-pme_slice: $(SLICE_DIR)/5_route.odb ;
+power-pme_slice: $(SLICE_DIR)/5_power.odb ;
 finish-pme_slice: $(SLICE_DIR)/6_final.odb ;
 gds-pme_slice: $(SLICE_DIR)/6_final.gds ;
 views-pme_slice: $(SLICE_DIR)/views/pme_slice_ss.lib $(SLICE_DIR)/views/pme_slice_tt.lib $(SLICE_DIR)/views/pme_slice_ff.lib ;
@@ -49,7 +54,7 @@ SLICE_VIEWS = $(SLICE_DIR)/views/pme_slice_ss.lib $(SLICE_DIR)/views/pme_slice_f
 top_run = $(call pnr_env,pme) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit flow/pme/$(1).tcl 2>&1 | tee $(TOP_DIR)/$(1).log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: cts-pme route-pme finish-pme gds-pme views-pme backend-pme
+.PHONY: cts-pme route-pme power-pme finish-pme gds-pme views-pme backend-pme
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(SLICE_VIEWS) flow/pme/cts.tcl flow/pme/config.tcl flow/lib/clock.tcl \
   flow/lib/blocks.tcl $(BACKEND_LIBS) $(PNR_HOOKS)/cts_tree.tcl
@@ -58,7 +63,12 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(SLICE_VIEWS) flow/pme/cts.tcl flo
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/pme/route.tcl $(PNR_HOOKS)/route_repair.tcl $(PNR_HOOKS)/extract.tcl
 	$(call top_run,route)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb flow/pme/finish.tcl $(PNR_HOOKS)/extract.tcl
+# IR repair on the routed top
+$(TOP_DIR)/5_power.odb: $(TOP_DIR)/5_route.odb flow/pme/power.tcl flow/lib/ir_repair.tcl flow/lib/clock.tcl \
+  $(PNR_HOOKS)/extract.tcl
+	$(call top_run,power)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_power.odb flow/pme/finish.tcl $(PNR_HOOKS)/extract.tcl
 	$(call top_run,finish)
 
 # the partition's GDS then replaces its empty cell; the staging SRAMs have no layout and stay empty
@@ -120,6 +130,7 @@ $(TOP_DIR)/views/pme_%.sdc: $(TOP_DIR)/6_final.odb $(SLICE_VIEWS) flow/lib/hando
 
 cts-pme: $(TOP_DIR)/4_cts.odb ;
 route-pme: $(TOP_DIR)/5_route.odb ;
+power-pme: $(TOP_DIR)/5_power.odb ;
 finish-pme: $(TOP_DIR)/6_final.odb ;
 gds-pme: $(TOP_DIR)/6_final.gds ;
 views-pme: $(TOP_DIR)/views/pme_ss.lib $(TOP_DIR)/views/pme_tt.lib $(TOP_DIR)/views/pme_ff.lib ;
