@@ -19,12 +19,17 @@ NUMBER = r"(-?[0-9.]+)"
 BBOX = re.compile(rf"\s*bbox = \({NUMBER}, {NUMBER}\) - \({NUMBER}, {NUMBER}\) on Layer (\S+)$")
 COMMENT = re.compile(r"\s*comment: capacity:(\d+) usage:(\d+) congestion:(\d+)$")
 TYPE = re.compile(r"violation type: (Horizontal|Vertical) congestion$")
+# written by the routing step where the router left no report
+CLEAR = "no gcell over the adjusted capacity"
 
 
 def read_report(path):
+    lines = path.read_text().splitlines()
+    if lines == [CLEAR]:
+        return []
     entries = []
     entry = None
-    for number, line in enumerate(path.read_text().splitlines(), 1):
+    for number, line in enumerate(lines, 1):
         if not line.strip():
             continue
         match = TYPE.match(line)

@@ -13,8 +13,11 @@ set die_margin 1.08
 set partition_channel 10.0
 set middle_band_height 110.0
 set keepout_size 20.0
+# The keep-out stands this far below the north staging group, so that the channel's wires can turn
+# east and west above it.
+set keepout_gap 10.8
 set macro_halo 2.0
-set staging_channel 18.0
+set staging_channel 24.0
 
 # routing
 set min_route_layer M2
@@ -39,13 +42,20 @@ set max_clock_skew 40
 set clock_slew_limit 60
 set partition_clock_buffer BUFx4_ASAP7_75t_R
 
+# IR repair
+# A staging SRAM's clock buffer keeps 4 um from every macro and from the keep-out, and 10 um from
+# the other SRAMs' clock buffers, and is sought within 20 um of its SRAM's clock pin.
+set clock_buffer_clearance 4.0
+set clock_buffer_spacing 10.0
+set clock_buffer_search 20.0
+
 # timing repair
 set port_buffer BUFx2_ASAP7_75t_R
 # Repair keeps 10% of every slew limit in hand. Sign-off's extraction read a hold buffer's edge 1%
 # over its limit where the router's read it under.
 set slew_margin 10
 set setup_margin 10
-set hold_margin 20
+set hold_margin 10
 set dont_use_cells {SDF* ICG* DFF* DHL* DLL* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
 set delay_cells {HB*xp67_ASAP7_75t_*}
 set route_adjustment 0.25

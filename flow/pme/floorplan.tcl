@@ -95,18 +95,19 @@ proc place_staging {} {
 }
 
 # thermal monitor keep-out
-# No cells and no wires below M8, at the north edge of the middle band on the buses' path.
+# No cells and no wires below M8, near the north edge of the middle band on the buses' path.
 proc place_keepout {} {
   global core_y0 core_y1 staging_height macro_halo middle_band_height spine_center keepout_size
-  global band_top band_bottom keepout dbu
+  global band_top band_bottom keepout dbu keepout_gap
   set north_band [expr {$core_y1 - 2 * $staging_height - 2 * $macro_halo}]
   set south_band [expr {$core_y0 + 2 * $staging_height + 2 * $macro_halo}]
   set middle_height [expr {min($middle_band_height, $north_band - $south_band)}]
   set middle_y [expr {($core_y0 + $core_y1) / 2}]
   set band_top [expr {$middle_y + $middle_height / 2}]
   set band_bottom [expr {$middle_y - $middle_height / 2}]
-  set keepout [list [expr {$spine_center - $keepout_size / 2}] [expr {$band_top - $keepout_size}] \
-                    [expr {$spine_center + $keepout_size / 2}] $band_top]
+  set keepout_top [expr {$band_top - $keepout_gap}]
+  set keepout [list [expr {$spine_center - $keepout_size / 2}] [expr {$keepout_top - $keepout_size}] \
+                    [expr {$spine_center + $keepout_size / 2}] $keepout_top]
   lassign $keepout kx0 ky0 kx1 ky1
   set block [ord::get_db_block]
   set box [list [expr {round($kx0 * $dbu)}] [expr {round($ky0 * $dbu)}] \
@@ -117,7 +118,10 @@ proc place_keepout {} {
       odb::dbObstruction_create $block $layer {*}$box
     }
   }
-  cut_rows_at $keepout
+  # Rows stop a halo short of the keep-out, so that the gcells along its edges keep their tracks for
+  # the wires that pass it.
+  cut_rows_at [list [expr {$kx0 - $macro_halo}] [expr {$ky0 - $macro_halo}] \
+                    [expr {$kx1 + $macro_halo}] [expr {$ky1 + $macro_halo}]]
 }
 
 proc build_floorplan {spine_width} {

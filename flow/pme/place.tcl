@@ -13,7 +13,9 @@ check_macros {R0 MY MX R180}
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
 # global placement
-global_placement -timing_driven -density [expr {$target_utilization + 0.12}]
+# Not timing-driven: that mode repairs slew on wire estimates taken before the cells have spread,
+# and on this floorplan it left about 6,000 buffers that the repairs after the tree do not need.
+global_placement -density [expr {$target_utilization + 0.12}]
 detailed_placement
 check_supplies {VDD VSS}
 save_stage 3_place

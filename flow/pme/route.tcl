@@ -24,6 +24,8 @@ unset_dont_use $delay_cells
 # Signal and clock wires stay on M2 to M7, and M8 and M9 carry the grid alone.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+# The router writes a congestion report only where some gcell is over capacity.
+file delete -force $reports/congestion.rpt $reports/congestion_repaired.rpt
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing $reports/global_route_built
@@ -39,6 +41,13 @@ repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+# detailed routing starts only from a global route with no overflow
+if {[file exists $reports/congestion_repaired.rpt]} {
+  error "the repaired global route overflows, see $reports/congestion_repaired.rpt"
+}
+set channel [open $reports/congestion_repaired.rpt w]
+puts $channel "no gcell over the adjusted capacity"
+close $channel
 estimate_parasitics -global_routing
 report_stage_timing $reports/global_route
 report_block_clocks $partition $clock_port $reports/global_route_blocks.rpt
