@@ -3,12 +3,14 @@ SHELL := /bin/bash
 
 SIGNOFF ?= signoff
 SIGNOFF_DIR ?= build/signoff
+# --record writes the run's figures into runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 include tools/flow.mk
 include tb/bench.mk
 include scripts/own_checks.mk
 
-.PHONY: help ci model model-faults quick-% coverage-% mutants-% early-pme_slice early-pme congestion-map handoff bumps signoff signoff-%
+.PHONY: help ci model model-faults quick-% coverage-% mutants-% early-pme_slice early-pme congestion-map handoff bumps signoff signoff-% ir-maps
 
 help:
 	@echo "make ci            checks of every landing (bench, coverage, mutants, partition placement, equivalence, early sign-off)"
@@ -87,7 +89,24 @@ signoff: backend-pme_slice backend-pme
 	scripts/ci_steps.sh check-floorplan signoff-pme_slice signoff-pme own-checks
 
 signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_DIR)/$*
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$*
+
+# the static drop at the virus load before the IR repair stage of each level and after it; the
+# after maps read the whole sign-off runs, so make signoff comes first
+IR_MAP = python3 scripts/ir_map.py --limit
+IR_TOP_BOXES = --keepout-def $(PNR_DIR)/pme/6_final.def --block 'u_slice[0-3]'
+
+ir-maps:
+	$(SIGNOFF) run signoff/pme_slice.toml --only power,ir -D layout=ir_before --out $(SIGNOFF_DIR)/pme_slice.ir_before
+	$(SIGNOFF) run signoff/pme.toml --only power,ir -D layout=ir_before --out $(SIGNOFF_DIR)/pme.ir_before
+	$(IR_MAP) 0.6 $(SIGNOFF_DIR)/pme_slice.ir_before --level pme_slice \
+	  --label "before the IR repair stage" --out doc/images/pme_slice_ir_before.png
+	$(IR_MAP) 0.6 $(SIGNOFF_DIR)/pme_slice --level pme_slice \
+	  --label "after the IR repair stage" --out doc/images/pme_slice_ir_after.png
+	$(IR_MAP) 1.8 $(SIGNOFF_DIR)/pme.ir_before --level pme $(IR_TOP_BOXES) \
+	  --label "before the IR repair stage" --out doc/images/pme_ir_before.png
+	$(IR_MAP) 1.8 $(SIGNOFF_DIR)/pme --level pme $(IR_TOP_BOXES) \
+	  --label "after the IR repair stage" --out doc/images/pme_ir_after.png
 
 CI_STEPS = quick-pme_slice quick-pme coverage-pme_slice coverage-pme mutants-pme_slice mutants-pme \
 	place-pme_slice equivalence-pme_slice check-floorplan-pme_slice test-check-floorplan \

@@ -45,9 +45,18 @@ def main():
     parser.add_argument("--step", type=float, default=2.0, help="bin size in um")
     parser.add_argument("--box", type=float, nargs=4, action="append", default=[],
                         help="outline to draw, x0 y0 x1 y1 in um")
+    parser.add_argument("--keepout-def", type=Path,
+                        help="DEF whose placement blockages are drawn as outlines, the keep-out")
     parser.add_argument("--block", action="append", default=[],
                         help="pattern of the instances fed at one point, drawn as squares with their drop")
     args = parser.parse_args()
+    if args.keepout_def:
+        text = args.keepout_def.read_text()
+        units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        found = re.findall(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        if not found:
+            raise SystemExit(f"{args.keepout_def}: no placement blockage")
+        args.box += [[float(v) / units for v in box] for box in found]
 
     figure, axes = plt.subplots(1, 2, figsize=(8.0, 4.6), dpi=90)
     for axis, net in zip(axes, ("VDD", "VSS")):

@@ -7,10 +7,12 @@ patience = 2
 [vars]
 synth = "build/synth"
 pnr = "build/pnr"
+# the layout read as DEF; ir_before, the routed layout ahead of its IR repair, gives the drop before that stage
+layout = "6_final"
 
 [files]
 synth = "$synth/pme/synth.v"
-def = "$pnr/pme/6_final.def"
+def = "$pnr/pme/$layout.def"
 gds = "$pnr/pme/6_final.gds"
 
 # test pins, clocks and resets, which the specification gives no budget: a fifth of the period

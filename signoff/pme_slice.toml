@@ -5,10 +5,12 @@ design = "designs/pme_slice.json"
 [vars]
 synth = "build/synth"
 pnr = "build/pnr"
+# the layout read as DEF; ir_before, the routed layout ahead of its IR repair, gives the drop before that stage
+layout = "6_final"
 
 [files]
 synth = "$synth/pme_slice/synth.v"
-def = "$pnr/pme_slice/6_final.def"
+def = "$pnr/pme_slice/$layout.def"
 gds = "$pnr/pme_slice/6_final.gds"
 
 # partition ports: 60% of the period outside, from the mean clock arrival at the port registers

@@ -10,7 +10,7 @@ source flow/lib/reports.tcl
 source flow/lib/blocks.tcl
 read_block_views $views $partition
 
-read_db $results/5_route.odb
+read_db $results/5_power.odb
 set reports $results/reports
 
 set ::clock_tree_built 1

@@ -33,6 +33,13 @@ set clock_cluster_diameter 30
 set max_clock_skew 30
 set clock_slew_limit 60
 
+# IR repair
+# A counter SRAM's clock buffer keeps 4 um from every SRAM, where the core's straps stop short, and
+# 10 um from the other SRAMs' clock buffers, and is sought within 20 um of its SRAM's clock pin.
+set clock_buffer_clearance 4.0
+set clock_buffer_spacing 10.0
+set clock_buffer_search 20.0
+
 # timing repair
 set port_buffer BUFx2_ASAP7_75t_R
 # Hold repair aims 30 ps past the requirement. Extraction took 12 ps from the global-route estimate

@@ -5,7 +5,7 @@ source flow/lib/floorplan.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 
-read_db $results/5_route.odb
+read_db $results/5_power.odb
 set reports $results/reports
 
 set ::clock_tree_built 1
