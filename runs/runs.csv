@@ -1,12 +1,12 @@
 run,level,stage reached,setup wns SS (ps),setup tns SS (ps),hold SS (ps),hold FF (ps),overflow,DRC,cell area (um2),cells,record
-pme_slice_backend_1,pme_slice,global route (detailed route stopped at DRT-0073),141.1,0.0,21.5,15.0,,,2586.6,17059,pme_slice_backend_1.rst
+pme_slice_backend_1,pme_slice,global route (detailed route stopped: pins without access points),141.1,0.0,21.5,15.0,,,2586.6,17059,pme_slice_backend_1.rst
 pme_slice_backend_2,pme_slice,sign-off,179.1,0.0,16.3,2.9,0,0,2614.5,17713,pme_slice_backend_2.rst
 pme_slice_backend_3,pme_slice,sign-off,153.9,0.0,38.6,16.6,0,0,2731.7,19365,pme_slice_backend_3.rst
 synthesis_1,pme_slice,synthesis,,,,,,,4907.2,14738,synthesis_1.rst
 placement_1,pme_slice,global placement,94.4,0.0,,,,,,,placement_1.rst
 placement_1,pme,global placement,29.3,0.0,,,,,,,placement_1.rst
 pme_slice_signoff_1,pme_slice,sign-off,144.0,0.0,17.9,6.9,0,0,2751.0,19643,pme_slice_signoff_1.rst
-pme_backend_1,pme,detailed route (stopped at DRT-0073),65.4,0.0,22.3,20.0,,,3719.2,28299,pme_backend_1.rst
+pme_backend_1,pme,detailed route (stopped: pins without access points),65.4,0.0,22.3,20.0,,,3719.2,28299,pme_backend_1.rst
 pme_backend_2,pme,routed with 4938 router violations,72.2,0.0,32.0,14.9,194,4925,3815.2,30072,pme_backend_2.rst
 pme_backend_3,pme,GDS with 4716 router violations,138.6,0.0,32.1,15.1,154,4717,3750.4,29177,pme_backend_3.rst
 pme_signoff_1,pme,sign-off without DRC,157.3,0.0,32.2,15.2,154,5434,3750.4,29177,pme_signoff_1.rst
