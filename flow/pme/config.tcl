@@ -16,6 +16,7 @@ set keepout_size 20.0
 # The keep-out stands this far below the north staging group, so that the channel's wires can turn
 # east and west above it.
 set keepout_gap 10.8
+set keepout_halo 4.0
 set macro_halo 2.0
 set staging_channel 24.0
 

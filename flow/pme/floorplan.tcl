@@ -98,7 +98,7 @@ proc place_staging {} {
 # No cells and no wires below M8, near the north edge of the middle band on the buses' path.
 proc place_keepout {} {
   global core_y0 core_y1 staging_height macro_halo middle_band_height spine_center keepout_size
-  global band_top band_bottom keepout dbu keepout_gap
+  global band_top band_bottom keepout dbu keepout_gap keepout_halo
   set north_band [expr {$core_y1 - 2 * $staging_height - 2 * $macro_halo}]
   set south_band [expr {$core_y0 + 2 * $staging_height + 2 * $macro_halo}]
   set middle_height [expr {min($middle_band_height, $north_band - $south_band)}]
@@ -120,8 +120,8 @@ proc place_keepout {} {
   }
   # Rows stop a halo short of the keep-out, so that the gcells along its edges keep their tracks for
   # the wires that pass it.
-  cut_rows_at [list [expr {$kx0 - $macro_halo}] [expr {$ky0 - $macro_halo}] \
-                    [expr {$kx1 + $macro_halo}] [expr {$ky1 + $macro_halo}]]
+  cut_rows_at [list [expr {$kx0 - $keepout_halo}] [expr {$ky0 - $keepout_halo}] \
+                    [expr {$kx1 + $keepout_halo}] [expr {$ky1 + $keepout_halo}]]
 }
 
 proc build_floorplan {spine_width} {

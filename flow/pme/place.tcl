@@ -15,7 +15,9 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 # global placement
 # Not timing-driven: that mode repairs slew on wire estimates taken before the cells have spread,
 # and on this floorplan it left about 6,000 buffers that the repairs after the tree do not need.
-global_placement -density [expr {$target_utilization + 0.12}]
+# The density stays close to the target, so that the staging channels and the keep-out's sides
+# are not packed.
+global_placement -density [expr {$target_utilization + 0.06}]
 detailed_placement
 check_supplies {VDD VSS}
 save_stage 3_place

@@ -40,7 +40,10 @@ repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+global_route -end_incremental
+# The incremental update leaves a few gcells over capacity after its short rounds, so the repaired
+# netlist is routed afresh, with the full rounds, before detailed routing.
+global_route -congestion_report_file $reports/congestion_repaired.rpt
 # detailed routing starts only from a global route with no overflow
 if {[file exists $reports/congestion_repaired.rpt]} {
   error "the repaired global route overflows, see $reports/congestion_repaired.rpt"
