@@ -4,18 +4,19 @@ pme,bench_page_copy_cycles,128
 pme,bench_verdict_latency_cycles,6
 pme,bench_virus_end_ns,6404
 pme,bench_virus_start_ns,2876
-pme,cell_area_um2,3693.13
+pme,cell_area_um2,3207.45
 pme,core_area_um2,70433.1
 pme,die_area_um2,71590.3
 pme,excepted_endpoints,966
 pme,exceptions,14
-pme,hold_slack_ns,0.015382
+pme,hold_slack_ns,0.005077
 pme,max_delays_ns,1.176
 pme,period_ns,1.176
-pme,setup_slack_ns,0.126452
+pme,power_mw,171.357
+pme,setup_slack_ns,0.130078
 pme,synth_cells,15165
 pme,timed_endpoints,37750
-pme,wire_length_um,454022
+pme,wire_length_um,432329
 pme_slice,bench_access_rate_milli,2000
 pme_slice,bench_page_copy_cycles,128
 pme_slice,bench_verdict_latency_cycles,6
@@ -26,10 +27,10 @@ pme_slice,core_area_um2,9939.65
 pme_slice,die_area_um2,10169.2
 pme_slice,excepted_endpoints,0
 pme_slice,exceptions,8
-pme_slice,hold_slack_ns,0.022479
+pme_slice,hold_slack_ns,0.022619
 pme_slice,period_ns,1.176
-pme_slice,power_mw,26.7071
-pme_slice,setup_slack_ns,0.125226
+pme_slice,power_mw,26.7076
+pme_slice,setup_slack_ns,0.125279
 pme_slice,synth_cells,14734
 pme_slice,timed_endpoints,22132
-pme_slice,wire_length_um,107996
+pme_slice,wire_length_um,108001
