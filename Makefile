@@ -63,7 +63,7 @@ HANDOFF_TOP = $(PNR_DIR)/pme
 HANDOFF_VIEWS = $(HANDOFF_SLICE)/6_final.gds $(HANDOFF_SLICE)/views/pme_slice.lef \
 	$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/views/pme_slice_$(c).lib $(HANDOFF_TOP)/views/pme_$(c).lib) \
 	$(foreach m,$(HANDOFF_MODES),$(HANDOFF_SLICE)/views/pme_slice_$(m).sdc $(HANDOFF_TOP)/views/pme_$(m).sdc) \
-	$(HANDOFF_TOP)/6_final.gds
+	$(HANDOFF_TOP)/6_final.gds doc/handoff.txt
 
 handoff: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_DIR)
@@ -77,7 +77,12 @@ handoff: $(HANDOFF_VIEWS)
 	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF_DIR)/pme/pme.v
 	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF_DIR)/pme/pme.spef
 	cp $(HANDOFF_TOP)/views/pme.lef $(HANDOFF_TOP)/views/pme_*.lib $(HANDOFF_TOP)/views/pme_*.sdc $(HANDOFF_DIR)/pme/
-	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS
+	cp $(HANDOFF_SLICE)/6_final.odb $(HANDOFF_DIR)/pme_slice/pme_slice.odb
+	cp $(HANDOFF_SLICE)/6_final.def $(HANDOFF_DIR)/pme_slice/pme_slice.def
+	cp $(HANDOFF_TOP)/6_final.odb $(HANDOFF_DIR)/pme/pme.odb
+	cp $(HANDOFF_TOP)/6_final.def $(HANDOFF_DIR)/pme/pme.def
+	cp doc/handoff.txt $(HANDOFF_DIR)/README.txt
+	cd $(HANDOFF_DIR) && sha256sum README.txt */* > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF_DIR)/*/* | wc -l) files in $(HANDOFF_DIR)"
 
 # the committed bump list, taken from the power grid step
@@ -96,9 +101,11 @@ signoff-%:
 IR_MAP = python3 scripts/ir_map.py --limit
 IR_TOP_BOXES = --keepout-def $(PNR_DIR)/pme/6_final.def --block 'u_slice[0-3]'
 
+# A drop over the share before the stage fails those runs, which is expected; a run that wrote no
+# drops leaves the map script without its input, and that stops the target.
 ir-maps:
-	$(SIGNOFF) run signoff/pme_slice.toml --only power,ir -D layout=ir_before --out $(SIGNOFF_DIR)/pme_slice.ir_before
-	$(SIGNOFF) run signoff/pme.toml --only power,ir -D layout=ir_before --out $(SIGNOFF_DIR)/pme.ir_before
+	-$(SIGNOFF) run signoff/pme_slice.toml --only power,ir -D layout=ir_before --out $(SIGNOFF_DIR)/pme_slice.ir_before
+	-$(SIGNOFF) run signoff/pme.toml --only power,ir -D layout=ir_before --out $(SIGNOFF_DIR)/pme.ir_before
 	$(IR_MAP) 0.6 $(SIGNOFF_DIR)/pme_slice.ir_before --level pme_slice \
 	  --label "before the IR repair stage" --out doc/images/pme_slice_ir_before.png
 	$(IR_MAP) 0.6 $(SIGNOFF_DIR)/pme_slice --level pme_slice \
