@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and saw only the
-requirements and the plan. They worked concrete cases through it and reported only faults that
-they could show with a failing case. Every finding below changed the plan, and the Specification
+The plan was reviewed before any design work, from the requirements and the plan alone. The
+review worked concrete cases through it and reports only faults that a failing case shows. Every finding below changed the plan, and the Specification
 describes the design after the change. Bench runs are named by their ``+test`` plusarg, and a run
 with several cases is followed by the case that covers the finding. The twelve runs of
 ``make bench`` pass in Verilator and in the simulator. Model runs are named as ``make model`` and

@@ -1118,6 +1118,16 @@ on the counter SRAMs and 18 edges of fixed stages:
 A run started from ``BIST_CTRL`` takes 2,575 edges from the edge at which ``mbist_control``
 takes the request, which the ports do not fix.
 
+The staging BIST ends with a flush of three cycles. It holds ``mbist_staging``'s done until the
+compare of the last read, which passes the wrapper's input register and the macro, has updated
+its fail flag, and it keeps the wrappers' inputs on the BIST's side for those cycles. The flush
+cannot be seen at the ports. ``mbist_control`` ends a run only when the counter SRAMs of every
+slice are done too, about 1,930 cycles after the staging SRAMs, and takes the staging fail flag
+as it stands then, which the last compare has long updated. Only if the staging SRAMs were the
+last to finish would a missing flush show, as a fault found by the last two reads of the final
+March element missing from ``mbist_fail`` and ``BIST_FAIL`` at the done edge. The mutation check
+of the top therefore leaves a mutant of the flush count uncaught.
+
 The counter banks stop when the BIST starts and stay stopped after it, until the next core reset,
 because the run leaves the counter SRAMs overwritten. With traffic the bank queues then fill and
 the access ports stop taking records. The run also overwrites the staging SRAMs, so it must not
@@ -1134,7 +1144,8 @@ the top's logic and the eight staging SRAMs. The two partitions of a column are 
 widest channel that the specification allows, so the core is two partition heights and 10 um
 tall. The spine takes the wider of two widths: the width at which the top's cells and SRAMs fill
 the top's area at its target utilization, and the width of the staging columns with their 2 um
-halos and their center channel of 18 um, 2 x (33.25 + 2) + 18 = 88.5 um. The core has a margin of
+halos and their center channel of 18 um, 2 x (33.25 + 2) + 18 = 88.5 um. The frozen spine is
+wider than that, and the channel takes the difference up to 24 um (section Spine). The core has a margin of
 1.08 um to the die edge, and the partition's own core a margin of 0.54 um.
 
 With the first estimate of the area (section Area below) a partition is 78 x 156 um, and the core
@@ -1168,8 +1179,11 @@ The spine has three bands. The north band holds staging slots 0 and 1 and the li
 the south band holds slots 2 and 3 with the local-write and remap logic. In each band the four
 SRAMs stand in two columns of two. The two SRAMs of a slot share a row, macro 2\ *s* in the west
 column, mirrored (MY), and macro 2\ *s* + 1 in the east column, placed R0, so that the pin edges of
-both face the 18 um center channel, which carries the 256-bit buses. Each staging band is two
-macros (93.6 um) tall. The middle band is 110 um tall about the core's mid-height. Its west side
+both face the center channel, which carries the 256-bit buses. The channel is 24 um wide, which
+the frozen spine of 96.336 um leaves room for (2 x (33.25 + 2) + 24 = 94.5 um). At 18 um the
+global route overflowed at the channel's south end, where its wires turn round the keep-out. Each
+staging band is two macros (93.6 um) tall. The middle band stands about the core's mid-height and
+takes the height left between the staging bands and their halos, 98.8 um of the 110 um planned. Its west side
 holds the distributor and the verdict merge, where the west channel enters, its east side holds
 the commit control and the APB register file, where the east channel enters, and its center holds
 the copy engine's control. The two 256-bit buses run north to south through the center channels
@@ -1178,13 +1192,16 @@ and the middle band.
 Keep-out
 ~~~~~~~~
 
-The thermal monitor takes a keep-out of 20 x 20 um at the north edge of the middle band, in the
+The thermal monitor takes a keep-out of 20 x 20 um near the north edge of the middle band, in the
 center of the spine. This is north of the die's center and below the north staging group, where
 the block is expected to run hottest. It is a placement blockage and an obstruction on every
 routing and cut layer below M8, so it takes no cells and no wires or straps there, and the 256-bit
-buses pass it on both sides. The keep-out is wider than the 18 um channel between the staging
+buses pass it on both sides. The keep-out is nearly as wide as the channel between the staging
 columns, so it cannot sit in that channel without closing the copy paths there on every layer
-below M8.
+below M8. Its north edge stands 10.8 um below the middle band's north edge. The channel's wires
+turn east and west in that gap, and with the keep-out directly against the staging group, 1.2 um
+below it, 171 gcells overflowed there. The rows stop 4 um short of the keep-out on every side, so
+that the gcells along its edges keep their tracks for the wires that pass it.
 
 Pins
 ~~~~
@@ -1237,15 +1254,41 @@ other bump is given to sign-off as supply sources on the M9 straps below it. A d
 straps and vias and by spreading clock buffers, the grid stays as designed elsewhere, and timing
 must hold afterward.
 
-Three kinds of hot spot are reinforced: the keep-out, which has lost its bump, the staging
-channels, which hold the 256-bit copy path and end at the local-write output buffers, and the
-partitions, each of which draws its whole power through its pins. In these places a strap of
-1.2 um is added in every gap between two M8 straps and between two M9 straps. It belongs to the
-rail of the strap south or west of the gap and has vias to every M7, M8 and M9 strap of that
-rail that it crosses. The places are the keep-out's neighbourhood out to the four nearest VDD
-bumps, a column two bumps wide along the staging channels, the south band out to the VDD bumps
-at its corners, and each partition. Over the partitions the M7 straps also run at 5.4 um, half
-the core's pitch.
+The power grid stage builds the grid as designed. The hot spots are cleared afterwards by an IR
+repair stage on the routed layout of each level, which keeps the layout before it (``ir_before``)
+so that the drop can be measured on both sides of the stage.
+
+The stage first spreads the clock buffers at the macros. Each SRAM clock pin has a buffer of its
+own, placed at the pin by the clock tree step, and there it stands in the strip beside the macro
+where the core's straps stop short, so its current runs along the M2 rails. A buffer within 4 um
+of any macro or of the keep-out, or within 10 um of another SRAM clock buffer, is moved to the
+nearest free site that keeps those distances, within 20 um of its pin, and its nets are routed
+again. The buffers are not split. Each feeds a single clock pin, whose load stays the same, and
+a buffer draws about 17 uW at the virus load (sign-off's power report), too little for a split
+to lower the local current.
+
+At the top the stage then reinforces four windows. In each, a strap of 1.2 um is added in every
+gap between two M8 straps and between two M9 straps. It belongs to the rail of the strap south or
+west of the gap and has vias to every M7, M8 and M9 strap of that rail that it crosses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - reason
+   * - the keep-out's neighbourhood out to the four nearest VDD bumps
+     - the keep-out has lost its bump next to the staging SRAMs
+   * - a column two bumps wide along the staging channels, over the whole height
+     - the 256-bit copy path, the densest logic of the die
+   * - the south band out to the VDD bumps at its corners
+     - the local-write output buffers at the south edge, far from the column's VDD bumps
+   * - each partition
+     - each draws its whole power through its pins
+
+Over the partitions the M7 straps also run at 5.4 um, half the core's pitch, as part of the
+designed grid. The partition takes no added straps. Its signal wires use M5 and M6 up to the
+macros' halos, so a strap added after routing would cut them, and after the clock buffers have
+moved its drop is well inside its share.
 
 Clock tree
 ----------
