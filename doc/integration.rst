@@ -237,12 +237,12 @@ Insertion delay
 Each clock has its own tree, which starts at the block's clock port. The chip's tree must deliver
 the clock to those ports early by the block's insertion delay, because the port budgets count from
 the clock at the port registers (section Port timing). The arrivals below were timed flat across
-both levels in ``func`` mode, with the routed netlists and parasitics of both levels, on the
-layouts of rebuild 4 (commit 7064cee). The ``clk_core`` figures are those of the flat timing
-reports ``build/pnr/pme/flat_func_ss.rpt`` and ``flat_func_ff.rpt`` of that rebuild, and the
-``pclk`` figures come from a flat session with the same setup. The ``clk_core`` tree drives the
-SRAM clock pins, whose loads come from the typical-only SRAM views, so its figures in this section
-are estimates.
+both levels in ``func`` mode, with the routed netlists and parasitics of both levels, on the layouts
+of commit 90a19c8. The ``clk_core`` figures are those of the flat timing reports
+``build/pnr/pme/flat_func_ss.rpt`` and ``flat_func_ff.rpt`` that ``make signoff`` wrote from a clean
+checkout of that commit, and the ``pclk`` figures come from a flat session with the same setup. The
+``clk_core`` tree drives the SRAM clock pins, whose loads come from the typical-only SRAM views, so
+its figures in this section are estimates.
 
 .. list-table:: Arrival from the clock port at every register and SRAM clock pin, flat timing
    :header-rows: 1
@@ -254,23 +254,23 @@ are estimates.
      - skew
    * - ``clk_core``
      - SS
-     - 446.8 ps
-     - 598.9 ps
-     - 76.9 ps
+     - 396.1 ps
+     - 515.7 ps
+     - 51.4 ps
    * - ``clk_core``
      - FF
-     - 236.7 ps
-     - 316.4 ps
-     - 43.4 ps
+     - 215.0 ps
+     - 279.9 ps
+     - 32.6 ps
    * - ``pclk``
      - SS
-     - 146.6 ps
-     - 184.7 ps
+     - 165.5 ps
+     - 212.1 ps
      - not measured
    * - ``pclk``
      - FF
-     - 77.4 ps
-     - 98.7 ps
+     - 88.2 ps
+     - 114.6 ps
      - not measured
 
 A chip-level timer that reads the block's Liberty views (``build/pnr/pme/views/pme_ss.lib``,
@@ -278,7 +278,7 @@ A chip-level timer that reads the block's Liberty views (``build/pnr/pme/views/p
 tree paths. These views rest on the partition's timing views, so they are estimates. The table
 gives their values for a rising edge at an input transition of 20 ps.
 
-.. list-table:: Clock tree paths of the top's timing views, rebuild 4
+.. list-table:: Clock tree paths of the top's timing views, layouts of commit 90a19c8
    :header-rows: 1
 
    * - clock
@@ -287,15 +287,15 @@ gives their values for a rising edge at an input transition of 20 ps.
      - FF, min and max
      - pin capacitance, SS to FF
    * - ``clk_core``
-     - 444.5 and 541.2 ps
-     - 319.3 and 382.2 ps
-     - 241.3 and 292.3 ps
-     - 5.9 to 6.3 fF
+     - 399.7 and 470.1 ps
+     - 288.4 and 336.6 ps
+     - 221.6 and 260.5 ps
+     - 4.3 to 4.8 fF
    * - ``pclk``
-     - 144.7 and 162.4 ps
-     - 103.8 and 116.9 ps
-     - 79.7 and 90.7 ps
-     - 3.0 to 3.4 fF
+     - 159.9 and 183.9 ps
+     - 115.5 and 133.4 ps
+     - 89.2 and 104.1 ps
+     - 3.8 to 4.2 fF
 
 The partition ``pme_slice`` builds its own ``clk_core`` tree from its clock pin. The top's tree
 reaches each partition's pin early by the partition's insertion delay, through one
@@ -303,11 +303,11 @@ reaches each partition's pin early by the partition's insertion delay, through o
 the registers of all five trees see the edge together within the skew above. The partition's
 insertion delay runs from its clock pin to its register and SRAM clock pins. Its timing views
 (``build/pnr/pme_slice/views/pme_slice_*.lib``) give it as clock tree paths, which are estimates
-because they are the partition's abstract. A flat session of rebuild 4's layouts, with the setup
-of the flat timing check, measured it inside the top from the arrival at each copy's pin to the
-arrivals below it.
+because they are the partition's abstract. A flat session of the layouts of commit 90a19c8, with
+the setup of the flat timing check, measured it inside the top from the arrival at each copy's pin
+to the arrivals below it.
 
-.. list-table:: Insertion delay of the partition, rebuild 4
+.. list-table:: Insertion delay of the partition, layouts of commit 90a19c8
    :header-rows: 1
 
    * - source
@@ -315,19 +315,19 @@ arrivals below it.
      - TT
      - FF
    * - timing views, min and max clock tree path, rising edge at 20 ps
-     - 218.4 and 273.8 ps
-     - 160.0 and 192.2 ps
+     - 218.4 and 274.5 ps
+     - 160.0 and 192.9 ps
      - 123.1 and 146.8 ps
    * - flat timing, early arrivals less the pin's early arrival
-     - 207.0 to 249.9 ps
+     - 207.1 to 250.5 ps
      - not timed
-     - 114.2 to 130.7 ps
+     - 114.3 to 131.2 ps
    * - flat timing, late arrivals less the pin's late arrival
-     - 248.4 to 288.1 ps
+     - 248.5 to 288.8 ps
      - not timed
-     - 134.5 to 151.7 ps
+     - 134.6 to 151.7 ps
    * - transition at the partition's clock pin, flat timing
-     - 20.7 to 21.2 ps
+     - 20.8 to 21.1 ps
      - not timed
      - 10.6 to 10.8 ps
 
@@ -386,28 +386,31 @@ stages to one core period.
 
 The budgets are counted from the mean clock arrival at the port registers, so the insertion delay
 neither helps nor costs a port. The resolved constraints of each mode in the hand-off name one
-register clock pin of each clock as the reference of every external delay. In rebuild 4 these are
-``u_commit_control.g_pool[10].frame_q[17]`` for ``clk_core`` and
-``u_apb_regs.config_retire_interval[4]`` for ``pclk``, whose clocks arrive 489.7 to 569.1 ps and
-152.7 to 181.0 ps after the port at SS, and 250.3 to 288.9 ps and 83.0 to 97.4 ps at FF (flat
-timing, early to late, the ``clk_core`` figures estimates as above). The reference register is
+register clock pin of each clock as the reference of every external delay. In the layouts of commit
+90a19c8 these are ``u_staging_buffer.south_data[126]`` for ``clk_core`` and
+``u_apb_regs.access_data[0]`` for ``pclk``, in all three modes. Their clocks arrive 412.5 to 482.2
+ps and 175.6 to 208.0 ps after the port at SS, and 223.2 to 259.1 ps and 93.0 to 108.5 ps at FF
+(flat timing, early to late, the ``clk_core`` figures estimates as above). The reference register is
 chosen again in every layout.
 
 Sign-off checks the budgets of the specification by port group (``signoff/pme.limits.toml``)
 and gives the test pins, clocks and resets a fifth of the core period in ``func`` and ``mbist``
-(``signoff/pme.toml``). It also checks the skew between the port registers, which was 33.1 ps
-against a limit of 58.8 ps in top sign-off 3, whose layout rebuild 4 reproduced.
+(``signoff/pme.toml``). It also checks the skew between the port registers, which was 32.4 ps
+at SS against a limit of 58.8 ps in the sign-off of the layouts of commit 90a19c8.
 
 Views and outline
 -----------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/`` with their checksums:
-GDS, LEF, Liberty at SS, TT and FF, the routed netlist, SPEF, and the resolved constraints of the
-modes ``func``, ``shift`` and ``mbist``. The chip places the top ``pme`` alone. The partition's
-views serve to time the top flat, with one copy of the partition's netlist and parasitics for each
-of ``u_slice0`` to ``u_slice3``. Figures in this and the following sections are read from the
-layouts of rebuild 4 (``make signoff`` and ``make handoff`` from a clean checkout of commit
-7064cee, recorded in ``runs/``), whose top is the same line for line as that of top sign-off 3.
+GDS, LEF, Liberty at SS, TT and FF, the routed netlist, SPEF, the resolved constraints of the
+modes ``func``, ``shift`` and ``mbist``, and the routed database and DEF. The chip places the top
+``pme`` alone. The partition's views serve to time the top flat, with one copy of the partition's
+netlist and parasitics for each of ``u_slice0`` to ``u_slice3``.
+
+Figures in this and the following sections are read from the layouts of commit 90a19c8, which
+``make signoff`` built from a clean checkout of that commit. Its sign-off gave SIGNOFF PASS at both
+levels, and the project's own checks passed. The top's timing views and resolved constraints
+quoted in these notes were written from those layouts by the scripts that ``make handoff`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -456,9 +459,12 @@ pins toward the spine, next to the die's middle band.
      - R180
 
 The thermal monitor's keep-out is 20 x 20 um in the spine, north of the die's center. It holds no
-cells and no wires, vias or straps below M8, and only the M8 and M9 grid crosses it. Its place is
-set by ``flow/pme/floorplan.tcl`` and may move with the floorplan, and the monitor's bump moves
-with it (section Supply and bumps).
+cells and no wires, vias or straps below M8, and only the M8 and M9 grid crosses it. In the
+layouts of commit 90a19c8 it spans 110.852 to 130.852 um east and 166.71 to 186.71 um north, so its
+center is at 120.852, 176.71 um, 10.8 um below the north edge of the middle band. The staging
+channel between the two staging columns above and below it is 24 um wide, and the rows stop 4 um
+short of the keep-out. Its place is set by ``flow/pme/floorplan.tcl`` and may move with the
+floorplan, and the monitor's bump moves with it (section Supply and bumps).
 
 Pins
 ----
@@ -467,7 +473,8 @@ Pins
 within the channel between the two partitions of their column, at the die's mid-height, on the
 horizontal layers M4 and M6. The north and south pins are centered on the spine, on the vertical
 layers M5 and M7, over 0.06 um a pin and at least 12 um. Pins are at least two tracks apart. The
-counts below are those of the top's final DEF (``build/pnr/pme/6_final.def``) of rebuild 4.
+counts below are those of the top's final DEF (``build/pnr/pme/6_final.def``) of the layouts of
+commit 90a19c8.
 
 .. list-table:: Signal pins of the top
    :header-rows: 1
@@ -482,44 +489,44 @@ counts below are those of the top's final DEF (``build/pnr/pme/6_final.def``) of
      - ``access0_*``, ``access1_*``
      - 90
      - 2
-     - M4: 50
-     - M6: 42
+     - M4: 54
+     - M6: 38
    * - west
      - ``verdict0_*``, ``verdict1_*``
      -
      - 62
-     - M4: 39
-     - M6: 23
+     - M4: 36
+     - M6: 26
    * - north
      - ``link_req_*``
      - 1
      - 48
-     - M5: 28
-     - M7: 21
+     - M5: 27
+     - M7: 22
    * - north
      - ``link_rsp_*``
      - 266
      - 1
-     - M5: 153
-     - M7: 114
+     - M5: 151
+     - M7: 116
    * - south
      - ``local_wr_*``
      - 1
      - 288
-     - M5: 165
-     - M7: 124
+     - M5: 161
+     - M7: 128
    * - south
      - ``remap_*``
      - 1
      - 58
-     - M5: 33
-     - M7: 26
+     - M5: 34
+     - M7: 25
    * - east
      - ``apb_*``
      - 43
      - 34
-     - M4: 47
-     - M6: 30
+     - M4: 43
+     - M6: 34
    * - east
      - ``scan_in``, ``scan_out``
      - 21
@@ -530,14 +537,14 @@ counts below are those of the top's final DEF (``build/pnr/pme/6_final.def``) of
      - ``mbist_start``, ``mbist_done``, ``mbist_fail``
      - 1
      - 2
-     - M4: 3
-     -
+     - M4: 2 (``mbist_done``, ``mbist_fail``)
+     - M6: 1 (``mbist_start``)
    * - east
      - ``scan_en``, ``test_mode``
      - 2
      -
-     - M4: 1
-     - M6: 1
+     - M4: 1 (``scan_en``)
+     - M6: 1 (``test_mode``)
    * - east
      - ``clk_core``, ``pclk``
      - 2
@@ -548,8 +555,8 @@ counts below are those of the top's final DEF (``build/pnr/pme/6_final.def``) of
      - ``rst_core_n``, ``presetn``
      - 2
      -
-     - M4: 1 (``presetn``)
-     - M6: 1 (``rst_core_n``)
+     - M4: 2
+     -
 
 .. list-table:: Signal pins of the top by edge
    :header-rows: 1
@@ -561,28 +568,28 @@ counts below are those of the top's final DEF (``build/pnr/pme/6_final.def``) of
      - span along the edge
    * - west
      - 154
-     - M4: 89
-     - M6: 65
-     - 9.3 um, within the channel
+     - M4: 90
+     - M6: 64
+     - 9.7 um, within the channel
    * - north
      - 316
-     - M5: 181
-     - M7: 135
-     - 18.8 um
+     - M5: 178
+     - M7: 138
+     - 18.9 um
    * - south
      - 348
-     - M5: 198
-     - M7: 150
+     - M5: 195
+     - M7: 153
      - 20.9 um
    * - east
      - 128
-     - M4: 77
-     - M6: 51
+     - M4: 73
+     - M6: 55
      - 9.7 um, within the channel
 
 The partition's 384 signal pins are all on M4, on every other track of its spine-facing edge, and
-lie within 44 um of the master's south end (``build/pnr/pme_slice/views/pme_slice.lef`` of rebuild
-4). The Specification, section Partition boundary, gives their meaning.
+lie within 44 um of the master's south end (``build/pnr/pme_slice/views/pme_slice.lef`` of the
+layouts of commit 90a19c8). The Specification, section Partition boundary, gives their meaning.
 
 .. list-table:: Signal pins of the partition
    :header-rows: 1
@@ -654,15 +661,16 @@ partitions route up to M6 and the top up to M7, and M8 and M9 carry only power.
        with the two rails 5 um apart
      -
 
-The top's ``VDD`` and ``VSS`` pins are the ends of its M8 and M9 straps at the die edge. In
-rebuild 4 ``VDD`` has 29 M8 ends on each of the west and east edges and 24 M9 ends on each of the
-north and south edges, and ``VSS`` has 30 and 24 (``build/pnr/pme/6_final.def``). The block is
-fed through bumps on its M9 straps, and these bumps are the only supply sources that sign-off is
-given. The partition's supply pins are its M6 straps, 26 for each rail, 0.288 um wide at a pitch
-of 5.4 um across its core, and the top reaches each of them from its M7 straps over the
-partition. The grid is reinforced with straps of 1.2 um in the gaps of M8 and M9 at the keep-out,
-along the staging channels, over the south band and over each partition (Specification, section
-Layers and power grid).
+The top's ``VDD`` and ``VSS`` pins are the ends of its M8 and M9 straps at the die edge. In the
+layouts of commit 90a19c8 ``VDD`` has 29 M8 ends on each of the west and east edges and 24 M9 ends
+on each of the north and south edges, and ``VSS`` has 30 and 24 (``build/pnr/pme/6_final.def``). The
+block is fed through bumps on its M9 straps, and these bumps are the only supply sources that
+sign-off is given. The partition's supply pins are its M6 straps, 26 for each rail, 0.288 um wide at
+a pitch of 5.4 um across its core, and the top reaches each of them from its M7 straps over the
+partition. After routing, the IR repair stage of each level moves the SRAMs' clock buffers clear of
+the macros and, in the top, of the keep-out. In the top it then adds straps of 1.2 um in the gaps of
+M8 and M9 around the keep-out, along the staging channels, over the south band and over each
+partition (Specification, section Layers and power grid).
 
 VDD and VSS bumps of 16 um alternate at a pitch of 50 um in a checkerboard, so the bumps of one
 rail are 100 um apart along a row. The grid of bumps is centered on the keep-out. One bump
@@ -670,14 +678,18 @@ position lies on the keep-out's center, and the others follow at 50 um steps as 
 bump fits on the die. The position over the keep-out is a VDD position of the checkerboard, and
 its bump feeds the thermal monitor and not the core, so the core has one VDD bump fewer than the
 checkerboard gives. Every other bump is a supply source on each M9 strap of its own rail below
-it, at three points along the strap: the bump's center and 4 um to either side.
+it, at three points along the strap: the bump's center and 4 um to either side. The list is
+written by the power grid step, before the IR repair stage adds its straps, so each bump feeds the
+two 1.6 um M9 straps of its rail that it covers.
 
 ``flow/pme/pdn.tcl`` writes the bump list beside the layout as ``power_sources.toml``, and
 ``make bumps`` copies it to ``signoff/pme_bumps.toml``, which every sign-off run of the top reads.
 Sign-off fails when the committed list differs from the one that the power grid step wrote, so a
 keep-out that moves brings a new list with it. The chip's bump map is taken from that file. In
-rebuild 4 the grid has five columns and six rows of positions, which give 29 supply bumps (14 VDD
-and 15 VSS) and 120 VDD and 156 VSS source points on M9 (``build/pnr/pme/pdn.log``).
+the layouts of commit 90a19c8 the grid has five columns of positions, at 20.852 to 220.852 um
+east, and six rows, at 26.71 to 276.71 um north. They give 29 supply bumps (14 VDD and 15 VSS) and
+84 VDD and 90 VSS source points on M9 (``build/pnr/pme/pdn.log``), and the monitor's bump is at
+120.852, 176.71 um.
 
 Sign-off takes the bumps as its supply sources, so the limit on static IR drop, 3% at 1.25 times
 the power-virus power, covers the block's grid from the bumps to the cells, and the drop in the
@@ -712,10 +724,10 @@ takes the pin high, so the tester may strobe ``mbist_done`` and ``mbist_fail`` a
 Both stay as they are until the next start. Which SRAM failed is read from ``BIST_FAIL`` over APB:
 bit 4\ *s* + *k* is counter SRAM *k* of slice *s*, and bits 16 to 23 are staging SRAMs 0 to 7.
 ``test_mode`` is low, as in mission use, and the ``mbist`` mode is timed so. ``make gate-bist``
-simulates runs from ``BIST_CTRL`` and from the pin on the routed netlists of both levels. On the
-netlists of rebuild 4 it found ``mbist_done`` at edge 2,578 of the pin run, with ``test_mode`` low
-and high, and reported a stuck bit in a counter SRAM and in a staging SRAM in ``BIST_FAIL`` and on
-``mbist_fail`` (record Gate BIST 1 in ``runs/``).
+simulates runs from ``BIST_CTRL`` and from the pin on the routed netlists of both levels (record
+Gate BIST 1 in ``runs/``). On the netlists of commit 90a19c8, as part of ``make signoff``, it found
+``mbist_done`` at edge 2,578 of the pin run, with ``test_mode`` low and high, and reported a stuck
+bit in a counter SRAM and in a staging SRAM in ``BIST_FAIL`` and on ``mbist_fail``.
 
 Scan
 ----
@@ -733,9 +745,10 @@ In shift ``scan_en`` and ``test_mode`` are high and every clock runs at 100 MHz
 port. Every clock-gate wrapper drives its cell's SE pin from ``scan_en | test_mode``, so every gate
 is open in shift and capture. The scan flop has only a QN output, so every stage inverts, and a
 chain's polarity is the parity of its flops and inverters. The chain lengths come from the
-stitching report in ``place.log`` of each level of rebuild 4, and the polarities from the scan
-shift check (``make own-checks``), which shifted a stream through every chain of both routed
-netlists in that rebuild. Both change whenever the chains are stitched again.
+stitching report in ``place.log`` of each level of the layouts of commit 90a19c8, and the
+polarities from the scan shift check (``make own-checks``), which shifted a stream through every
+chain of both routed netlists of those layouts. Both change whenever the chains are stitched
+again.
 
 .. list-table::
    :header-rows: 1
@@ -758,11 +771,11 @@ netlists in that rebuild. Both change whenever the chains are stitched again.
      - inverting
    * - 17
      - ``clk_core``, top
-     - 1,106
+     - 1,104
      - true
    * - 18
      - ``clk_core``, top
-     - 1,105
+     - 1,107
      - inverting
    * - 19
      - ``clk_core``, top
@@ -782,14 +795,9 @@ Known limits
 
    * - limit
      - recorded in
-   * - The top is not signed off. Its last whole sign-off run (rebuild 4) gave SIGNOFF OPEN with
-       the power and IR checks open, because the limits then in force named the counter SRAMs,
-       which only the partition holds. The limits now count each partition with its own run's
-       power, and ``signoff/pending`` is empty, but no whole sign-off of the top has been run
-       under them.
-     - README, section Status; Sign-off reports
-   * - The top's VDD drop at the virus load has little margin against its share of 1.8%.
-     - README, table of targets; the record of top sign-off 3
+   * - The top's VDD drop at the virus load, 1.63% against its share of 1.8% (1.54% on VSS), leaves
+       little margin.
+     - README, table of targets; the record IR repair 1
    * - Both SRAM types have typical views only and carry a 10% derate. The staging SRAM has no
        model in the kit and uses the project's own. Power, IR drop, SRAM paths and the insertion
        delays above are estimates.
@@ -797,10 +805,11 @@ Known limits
    * - The constraints set no maximum transition, so clock-path slew is judged by sign-off
        against the Liberty limits and is not measured by a script of the project.
      - README, section Building and testing
-   * - The router's global route leaves 171 gcells over the adjusted capacity in the north
-       staging channel at the keep-out, and detailed routing has no violations. A keep-out that
-       moves changes this.
-     - the record of top sign-off 3; ``doc/images/pme_congestion.png``
+   * - The top's repaired global route has no gcell over the adjusted capacity, and detailed
+       routing ends without violations, since the keep-out was moved 10.8 um south, the staging
+       channel widened to 24 um and the rows held 4 um clear of the keep-out. A keep-out that
+       moves again changes this.
+     - the record Top congestion 1; ``doc/images/pme_congestion.png``
    * - Capture (``scan_en`` low with ``test_mode`` high) is not timed as a mode of its own, and no
        test patterns are delivered. Only the shift through every chain is simulated.
      - Own checks, section Scan shift
@@ -812,6 +821,13 @@ Known limits
        slices, a ``FRAME_PUSH`` cut by a reset beyond the pool count, or the length of the
        staging SRAMs' BIST.
      - Testbench, section Known misses
-   * - A mutant of the top survives in the staging BIST's hold of its done, which no use of the
-       BIST that the documents allow can show at the ports.
-     - README, section Status; Testbench, section Known misses
+   * - Mutant 12 of the top survives. It shortens the staging BIST's flush, which holds its done
+       until the last compare has updated its fail flag, from three cycles to one. No use of the
+       BIST that the documents allow shows this at the ports, because a run ends only when the
+       counter SRAMs finish, about 1,930 cycles after the staging SRAMs.
+     - Specification, section Memory BIST; Testbench, section Known misses
+   * - A frame pushed during a BIST run while a page waits for a frame starts a copy through the
+       staging SRAMs that the BIST is overwriting, and the page commits with wrong data. The
+       engine does not refuse the push, so only the rule of use under Memory BIST (no frame is
+       pushed until the second core reset) prevents it.
+     - Interface document, section Test and BIST; the record Top mutant 12
