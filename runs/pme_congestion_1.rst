@@ -104,7 +104,7 @@ Result
 
 The map after the change is ``doc/images/pme_congestion.png``, beside the one before. Detailed
 routing then ended with no violation. Timing, port skew and IR drop after the change are those of
-the top's sign-off in the record Release 1.0.
+the top's sign-off in the record Release 1.
 
 Not done: the layer use of the 256-bit buses was left to the router. M7 carries 10% of its
 capacity, and the channel's vertical wires could be steered onto it over the SRAMs if the channel

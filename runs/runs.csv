@@ -19,3 +19,14 @@ rebuild_2,pme,flat timing of both levels after make signoff from a clean checkou
 pme_signoff_3,pme,sign-off (record updated after the R25 change),126.5,0.0,28.5,15.4,171,0,3693.1,27836,pme_signoff_3.rst
 rebuild_4,pme,flat timing of both levels after make signoff from a clean checkout,130.9,0.0,24.2,14.9,171,0,3693.1,27836,rebuild_4.rst
 rebuild_3,pme,make signoff from a clean checkout after the R25 change (top record check failed: setup and cell count moved),126.5,0.0,28.5,15.4,171,0,3693.1,27836,pme_signoff_3.rst
+gate_bist_1,pme,memory BIST on the routed netlists of rebuild 4,,,,,,,,,gate_bist_1.rst
+pme_congestion_1,pme,routed with no gcell over capacity (layout of commit 90a19c8),130.1,0.0,27.0,5.1,0,0,3207.5,21433,pme_congestion_1.rst
+pme_cells_1,pme,cells added by the top's layout (layout of commit 90a19c8),130.1,0.0,27.0,5.1,0,0,3207.5,21433,pme_cells_1.rst
+pme_mutant_12,pme,mutation check (29 of 30 caught),,,,,,,,,pme_mutant_12.rst
+tool_messages_1,pme,records only (no run),,,,,,,,,tool_messages_1.rst
+ir_repair_1,pme_slice,IR repair stage (0.504% to 0.401% VDD),125.3,0.0,44.1,22.6,,0,2755.8,19603,ir_repair_1.rst
+ir_repair_1,pme,IR repair stage (2.180% to 1.633% VDD),130.1,0.0,27.0,5.1,0,0,3207.5,21433,ir_repair_1.rst
+signoff_4,pme_slice,sign-off (PASS; recorded),125.3,0.0,44.1,22.6,,0,2755.8,19603,signoff_4.rst
+signoff_4,pme,sign-off (PASS; recorded),130.1,0.0,27.0,5.1,0,0,3207.5,21433,signoff_4.rst
+release_1,pme_slice,make signoff with the release bars (PASS),125.3,0.0,44.1,22.6,,0,2755.8,19603,release_1.rst
+release_1,pme,make signoff with the release bars (PASS),130.1,0.0,27.0,5.1,0,0,3207.5,21433,release_1.rst

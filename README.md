@@ -14,51 +14,61 @@ placed four times.
 
 ![routed top level with its four partitions and the empty keep-out north of the middle band](doc/images/pme_routed.png)
 
-The picture is drawn from the routed layout of top sign-off 3 by `scripts/layout_picture.tcl`
+The picture is drawn from the routed layout of commit 90a19c8 by `scripts/layout_picture.tcl`
 (`make routed-picture`).
 
 ## Status
 
-The partition `pme_slice` is signed off: its whole sign-off run gives SIGNOFF PASS (partition
-sign-off 3, commit 77c0c33). The top `pme` is not signed off. It is routed without router
-markers, DRC markers or LVS shorts and meets its share of the IR drop, but sign-off's power and
-IR checks stop on a locked limit that names the counter SRAMs, which sit inside the partition.
-Its last whole sign-off run (rebuild 4, commit 7064cee) gives SIGNOFF OPEN with only those two
-checks open (`runs/signoff_reports.rst`). They stand in `signoff/pending` with the figures measured from a
-copy of the configuration without that line. After review finding R25 gated two ready outputs
-with their reset, the top was rebuilt and its figures recorded again (top sign-off 3), and
-`make signoff` from a clean checkout (rebuild 4) reproduced that layout line for line with both
-record checks passing. The figures below come from the runs named, each recorded in `runs/`.
+Release 1.0 is commit 6d89dc2. Both levels are signed off: from a clean checkout of that
+commit, `make signoff` with sign-off's release bars (`SIGNOFF_FLAGS=--release`) gives SIGNOFF PASS
+at `pme_slice` and at `pme`, every own check passes, and `signoff/pending` is empty (release 1,
+`runs/release_1.rst`). The layouts are those first built and recorded at commit 90a19c8
+(sign-off 4, `runs/signoff_4.rst`), and the release run rebuilt them from the sources. Every
+figure below comes from the release run.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| accepted accesses per 1,000 cycles | at least 1,980 | 2,000 | `+test=throughput`, partition sign-off 3 |
-| verdict latency | at most 7 cycles | 6 | `+test=latency`, partition sign-off 3 |
-| page copy at full response rate | at most 128 cycles | 128 | `+test=copy`, partition sign-off 3 |
-| setup at SS with OCV, partition | slack of 0 or more | +125.2 ps, routed | partition sign-off 3 |
-| hold at SS and FF, partition | slack of 0 or more | +43.7 ps and +22.5 ps, routed | partition sign-off 3 |
-| setup at SS, top | slack of 0 or more | +126.5 ps, routed | top sign-off 3 |
-| hold at SS and FF, top | slack of 0 or more | +28.5 ps and +15.4 ps, routed | top sign-off 3 |
-| port skew, top | at most 58.8 ps | 33.1 ps | top sign-off 3 |
-| skew within `clk_core` | at most 100 ps | 76.9 ps at SS and 43.4 ps at FF, timed flat across the hierarchy in each mode | `make own-checks`, rebuild 3 |
-| flat timing across the hierarchy, all modes | slack of 0 or more | setup +130.9 ps at SS, hold +14.9 ps at FF (func and mbist); shift +289.7 and +14.9 ps | `make own-checks`, rebuild 3 |
-| SLVT share | at most 25% of cells | 1.35% of all placed cells (0.29% in the partition, 4.33% in the top) | `make own-checks`, rebuild 3 |
-| starting utilization | 53% partition, 52% top | 53.01%, 52.08% on the frozen outline | rebuild 3 |
-| channels between partitions | at most 10 um | 9.82 um | rebuild 3 |
-| static IR drop at virus power | 0.6% partition, 1.8% top | 0.50% partition; 1.76% VDD and 1.21% VSS top | partition sign-off 3, top sign-off 3 |
-| cells | about 111,000 placed | 106,248 placed (19,603 a partition, 27,836 top; taps and fillers left out), 74,129 synthesized (14,738 a partition, 15,177 top) | rebuild 3 |
-| mutants caught | 85% of all, 70% of control | partition 100% and 100%, top 97% and 100% | rebuild 2, top sign-off 3 |
+| target | limit | measured |
+|---|---|---|
+| accepted accesses per 1,000 cycles | at least 1,980 | 2,000 (`+test=throughput`) |
+| verdict latency | at most 7 cycles | 6 (`+test=latency`) |
+| page copy at full response rate | at most 128 cycles | 128 (`+test=copy`) |
+| setup at SS with OCV | slack of 0 or more | partition +125.3 ps, top +130.1 ps, routed |
+| hold at SS and FF | slack of 0 or more | partition +44.1 and +22.6 ps, top +27.0 and +5.1 ps, routed |
+| port skew of `clk_core` | at most 58.8 ps | partition 12.4 ps, top 32.4 ps |
+| skew within `clk_core` | at most 100 ps | 51.4 ps at SS and 32.6 ps at FF, timed flat across the hierarchy in each mode |
+| flat timing across the hierarchy, all modes | slack of 0 or more | setup +75.9 ps at SS, hold +7.3 ps at FF (func and mbist); shift +459.6 and +7.3 ps |
+| SLVT share | at most 25% of cells | 1.17% of all placed cells (0.29% in the partition, 4.39% in the top) |
+| starting utilization | 53% partition, 52% top | 53.01%, 52.08% on the frozen outline |
+| channels between partitions | at most 10 um | 9.82 um |
+| global route of the top | no overflow | no gcell over capacity (171 before the floorplan change) |
+| power at the virus load | | partition 26.71 mW, top 171.4 mW with its four partitions |
+| static IR drop at virus power, partition | share 0.6% | 0.401% VDD, 0.388% VSS (0.504% and 0.491% before the IR repair stage) |
+| static IR drop at virus power, top | share 1.8% | 1.633% VDD, 1.536% VSS (2.180% and 1.672% before the IR repair stage) |
+| static IR drop of the whole block at 1.25 times virus power | at most 3% | 2.54% VDD, 2.41% VSS (partition and top added) |
+| cells | about 111,000 placed | 99,845 placed (19,603 a partition, 21,433 top; taps and fillers left out), 74,101 synthesized (14,734 a partition, 15,165 top) |
+| mutants caught | 85% of all, 70% of control | partition 100% and 100%, top 97% and 100% |
 
-The figures of top sign-off 3 are from the layout of commit 98f429e. Power, IR drop and SRAM
-paths rest on SRAM views that are typical only, so they are estimates. The IR maps of the top
-before and after its grid was reinforced are `doc/images/pme_ir_before.png` and
-`doc/images/pme_ir_after.png`. The synthesized logic is about two thirds of the requirements'
-estimate (a partition has 14,738 cells against about 24,000), because each slice keeps the copy
-bitmaps of its one copying entry only (review finding R18); no logic was added to reach the
-estimate. Placed, with scan, the clock trees, buffering and hold repair, the block has 106,248
-cells against the estimate of about 111,000. The VDD drop at the top (1.763% against 1.8%) has
-little margin. The top's own mutant that survives is listed in `tb/README.rst` as one that no
-use of the BIST allowed by the documents can show at the ports.
+Power, IR drop and SRAM paths rest on SRAM views that are typical only, so they are estimates.
+The IR maps of both levels before and after the IR repair stage are in `doc/images/`
+(`make ir-maps`, record `runs/ir_repair_1.rst`), and the top's congestion map before and after
+the floorplan change beside them (`runs/pme_congestion_1.rst`). The synthesized logic is about two
+thirds of the requirements' estimate (a partition has 14,734 cells against about 24,000), because
+each slice keeps the copy bitmaps of its one copying entry only (review finding R18). The layout
+adds scan, clock trees, buffering and hold repair, broken down by step in `runs/pme_cells_1.rst`.
+No logic was added to reach the estimate.
+
+Open and known weaknesses:
+
+- Hold at FF at the top has +5.1 ps, on an input path from `link_rsp_data`, since hold repair
+  keeps 10 ps above the bar instead of 20 ps.
+- The top's mutant of the staging BIST's flush count survives. No use of the BIST that the
+  documents allow shows it at the ports (Specification, Memory BIST; `runs/pme_mutant_12.rst`).
+- A frame pushed during a BIST while a page waits starts a copy that the BIST overwrites, and the
+  page is then committed with wrong data. Only the documented rule of use (no BIST while a
+  migration holds a frame) prevents it.
+- Overlapping resets in operation (review finding R23) are a system rule with no bench case.
+- The BIST's gate-level runs use single stuck bits in behavioural SRAM models, without timing.
+- Limits found wrong along the way: the plan's R0/MY partition orientation (R17) and the
+  24,000-cell partition estimate (R18).
 
 ## RTL freeze
 
@@ -83,7 +93,7 @@ top, which reads the partition's routed corner views. `make signoff` rebuilds bo
 and runs their whole sign-off and the project's own checks (scan shift through every chain,
 control outputs known after each reset in four states, SLVT share, and setup, hold and
 `clk_core` skew timed flat across the hierarchy in every mode at SS and FF), which are described
-in `scripts/README.rst`; from a clean checkout it took 18 to 24 minutes here (rebuilds 1 and 2). The design
+in `scripts/README.rst`, and the memory BIST on both levels' routed netlists; from a clean checkout it took 28 minutes here (release 1). The design
 constraints set no maximum transition, so clock-path slew is judged by sign-off against Liberty's
 limits and not measured by an own script.
 
@@ -93,10 +103,11 @@ limits and not measured by an own script.
 | `make -f tb/bench.mk bench-sim` | the same runs in the four-state simulator, and one from a random start state |
 | `make model` | the two protocol models (`model/README.rst`), outside CI |
 | `make synth pnr` | synthesis and placement of both levels |
-| `make backend-pme_slice` | clock tree, routing, fill, GDS and timing views of the partition |
+| `make backend-pme_slice` | clock tree, routing, IR repair, fill, GDS and timing views of the partition |
 | `make check-floorplan` | floorplan, pin, keep-out, channel and scan checks of both placed levels |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the resolved SDC of each mode, for both levels, in `build/handoff/` with their checksums |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the resolved SDC of each mode and the routed database and DEF, for both levels, in `build/handoff/` with a note on the estimated views and their checksums |
 | `make congestion-map` | the map of the top's global-route congestion, `doc/images/pme_congestion.png` |
+| `make ir-maps` | the static drop of both levels before and after the IR repair stage, after `make signoff` |
 
 Builds go to `build/`. The project needs the `signoff` command, which is its sign-off, Verilator,
 OpenROAD, KLayout, rumur for the models, and the synthesis, layout, simulation and equivalence
