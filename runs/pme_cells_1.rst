@@ -56,9 +56,10 @@ Most came from two steps.
   placement no longer buffers the ports itself.
 * Hold repair kept 20 ps above the sign-off bar. On the layout of top sign-off 3 the flow's
   estimate on extracted wires (14.9 ps at FF) and sign-off (15.4 ps) agreed within 1 ps. It now
-  keeps 10 ps. 839 of the 1,899 chains end at a scan input, where a
-  flop's output meets the next flop of its chain directly and only the clock skew between them
-  counts, and 263 at output ports, whose minimum budget of 0 counts from the tree's mean arrival.
+  keeps 10 ps. Of the 1,859 chains, 839 end at a scan input, where a flop's output meets the
+  next flop of its chain directly and only the clock skew between them counts, 436 at a
+  register's data input, 276 at the write data, address and enable inputs of the staging SRAMs,
+  whose models need about 50 ps of hold, and 308 at other logic or buffers.
 
 The rest stays because a limit needs it: the slew and capacitance limits of the cells' Liberty,
 setup at SS, hold at FF in every mode (the scan shift paths included) and the port budgets.

@@ -4,7 +4,11 @@ import collections
 import re
 from pathlib import Path
 
+from scan_shift import parse_netlist
+
 MACROS = {"pme_slice", "fakeram7_64x256", "fakeram_256x64"}
+HOLD = re.compile(r"hold\d+$")
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN"}
 KINDS = [
     ("hold repair", re.compile(r"hold\d+$")),
     ("clock tree", re.compile(r"(clkbuf_|clkload).*|.*_clock_buffer$|.*_clock_delay\d*$")),
@@ -44,38 +48,48 @@ def components(path):
 
 
 def hold_ends(path):
-    text = path.read_text()
+    modules = parse_netlist(path)
+    if len(modules) != 1:
+        raise SystemExit(f"{path}: {len(modules)} modules, one expected")
+    module = next(iter(modules.values()))
     drivers, loads, cells = {}, collections.defaultdict(list), {}
-    for master, name, body in re.findall(r"\n\s*(\w+)\s+(\\?\S+)\s*\((.*?)\);", text, re.S):
-        if master in ("module", "input", "output", "wire", "assign"):
-            continue
-        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*?)\)", body)}
+    for master, name, pins in module.instances:
+        name = name.lstrip("\\")
         cells[name] = (master, pins)
-        for pin, net in pins.items():
-            if pin in ("Y", "Q", "QN", "CON", "SN") or pin.startswith("rd_out"):
-                drivers[net] = name
-            else:
-                loads[net].append((name, pin))
+        for pin, bits in pins.items():
+            for bit in bits:
+                if pin in OUTPUT_PINS:
+                    drivers[bit] = name
+                else:
+                    loads[bit].append((name, pin))
+    outputs = {bit for left, right in module.assigns for bit in [right]
+               if left.split("[")[0] in module.ports and module.ports[left.split("[")[0]] == "output"}
+    outputs |= {bit for bit in drivers if bit.split("[")[0] in module.ports}
     ends = collections.Counter()
     for name, (master, pins) in cells.items():
-        if not re.match(r"\\?hold\d+$", name) or drivers.get(pins.get("A"), "").lstrip("\\").startswith("hold"):
+        if not HOLD.match(name) or HOLD.match(drivers.get(pins["A"][0], "")):
             continue
-        net = pins["Y"]
+        net = pins["Y"][0]
         for _ in range(64):
-            following = [(n, p) for n, p in loads[net] if re.match(r"\\?hold\d+$", n)]
+            following = [load for load, pin in loads[net] if HOLD.match(load)]
             if not following:
                 break
-            net = cells[following[0][0]][1]["Y"]
-        for load, pin in loads[net][:1]:
-            load_master = cells[load][0]
-            if load_master in MACROS:
-                ends[f"{load_master} pin"] += 1
-            elif load_master.startswith(("SDF", "DFF", "ASYNC")):
-                ends["register scan input" if pin == "SI" else "register data input"] += 1
-            else:
-                ends["logic or buffer"] += 1
-        if not loads[net]:
+            net = cells[following[0]][1]["Y"][0]
+        else:
+            raise SystemExit(f"{path}: hold chain from {name} longer than 64 buffers")
+        if net in outputs:
             ends["output port"] += 1
+            continue
+        if not loads[net]:
+            raise SystemExit(f"{path}: hold chain from {name} ends on {net}, which has no load")
+        load, pin = loads[net][0]
+        load_master = cells[load][0]
+        if load_master in MACROS:
+            ends[f"{load_master} pin"] += 1
+        elif load_master.startswith(("SDF", "DFF", "ASYNC")):
+            ends["register scan input" if pin == "SI" else "register data input"] += 1
+        else:
+            ends["logic or buffer"] += 1
     return ends
 
 
