@@ -1259,8 +1259,8 @@ repair stage on the routed layout of each level, which keeps the layout before i
 so that the drop can be measured on both sides of the stage.
 
 The stage first spreads the clock buffers at the macros. Each SRAM clock pin has a buffer of its
-own, placed at the pin by the clock tree step, and there it stands in the strip beside the macro
-where the core's straps stop short, so its current runs along the M2 rails. A buffer within 4 um
+own, placed at the pin by the clock tree step, right beside the macro, and there the designed
+grid gave both levels their worst drop (record IR repair 1 in ``runs/``). A buffer within 4 um
 of any macro or of the keep-out, or within 10 um of another SRAM clock buffer, is moved to the
 nearest free site that keeps those distances, within 20 um of its pin, and its nets are routed
 again. The buffers are not split. Each feeds a single clock pin, whose load stays the same, and

@@ -1,75 +1,54 @@
 Sign-off reports
 ================
 
-Verdict lines of the last whole sign-off run of each level, on the layouts rebuilt at commit
-77c0c33 (partition) and 8a23e1b (top, with the partition's GDS and views of the same build).
-Both runs wrote their figures to ``runs/signoff.csv``.
+Lines of the release run's reports (``runs/release_1.rst``): ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 6d89dc2, on the layouts of commit
+90a19c8. Every check not listed as not applicable passed at both levels.
 
-Partition (``signoff run signoff/pme_slice.toml --record``)
------------------------------------------------------------
-
-.. code-block:: text
-
-   SIGNOFF PASS pme_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
-   faults, record
-   figures: bench_access_rate_milli=2000 bench_verdict_latency_cycles=6
-   bench_page_copy_cycles=128 synth_cells=14734 cell_area_um2=2755.8 power_mw=26.707
-   setup_slack_ns=0.12523 hold_slack_ns=0.022479
-
-Top (``signoff run signoff/pme.toml --record``)
------------------------------------------------
+Partition (``signoff run signoff/pme_slice.toml --release``)
+------------------------------------------------------------
 
 .. code-block:: text
 
-   OPEN  power        0 of 1 items passed
-   OPEN  ir           0 of 1 items passed
-   PASS  crossings    12 of 12 items passed
-   PASS  slack        54 of 54 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  mutants      2 of 2 items passed
-   PASS  levels       1 of 1 items passed
-   SIGNOFF OPEN pme (not signed off): 28 passed; open: power, ir; not applicable: frozen,
-   antenna, faults, record
-   figures: synth_cells=14610 die_area_um2=71590 cell_area_um2=3727.2 setup_slack_ns=0.062512
-   hold_slack_ns=0.014574
+   SIGNOFF PASS pme_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   slack setup/func/SS 0.12528 ns (at least 0), acc0_tag[4] to lane_tag[4]$_DFF_P_/D
+   slack output_setup/func/SS 0.1881 ns (at least 0), u_table.commit_tag[10]$_DFFE_PP_/QN to commit_tag[10]
+   slack hold/func/SS 0.044099 ns (at least 0), scan_in[1] to g_bank[0].u_counter.compute_addr[0]$_DFFE_PP_/SI
+   slack hold/func/FF 0.022619 ns (at least 0), scan_in[1] to g_bank[0].u_counter.compute_addr[0]$_DFFE_PP_/SI
+   ir drop/VDD 0.40129 % (at most 0.6), 2.81 mV at g_bank[0].u_counter.sram_write_data[47]$_DFFE_PP_ (20.061, 117.45)
+   ir drop/VSS 0.38786 % (at most 0.6), 2.71 mV at hold4899 (19.494, 117.18)
+   power total 26.71 mW on the run test=virus, mode func, corner TT
+   clocks port_skew/func/SS/clk_core 0.012442 ns (at most 0.0588), u_table.g_entry[7].tag_q[4]$_DFF_P_/CLK at 0.2601, mean 0.2476; 0 of 380 port re
+   drc gds/wires 0 wires, vias or pins of the database are missing from the GDS
+   drc gds/cells 0 cells differ between the GDS and the database
+   drc deck ran 258 rules; markers in build/signoff/pme_slice/drc/violations.txt
+   routing inside 0 signal nets have a wire or pin wholly outside the die
+   routing opens 0 of 20044 signal nets open
+   routing rules 0 violations
+   routing shorts 0 shorts
+   routing top_layer 0 nets above M6
+   routing top_supply_layer 0 nets above M6
 
-Power and IR drop stop on the locked counter-SRAM power, which names macros that only the
-partition holds; both stand in ``signoff/pending`` with the figures of top sign-off 2, measured
-from a copy of the configuration without that line.
-
-Rebuild 1 (``make signoff`` from a clean checkout of commit fb6b8ae) gave the same verdict lines
-at both levels, with every ``record`` item within its bound, and the own checks passed:
-
-.. code-block:: text
-
-   SIGNOFF PASS pme_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
-   goals, faults
-   SIGNOFF OPEN pme (not signed off): 28 passed; open: power, ir; not applicable: lock, frozen,
-   antenna, faults
-   flat: func_ss clk_core skew 81.8 late, 75.7 early, over 18085 clock pins (limit 100.0)
-   flat: func_ss setup wns 64.9 tns 0.0
-   flat: func_ff hold wns 16.0 tns 0.0
-   ci: 4 passed, 0 failed
-
-The lock check had nothing to compare in the clone, which has no locked copies beside it. The
-power and ir checks were tried again with sign-off 1.6d on the same layouts and stopped on the
-same line (``power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above
-zero``).
-
-Rebuild 2 (commit 7e99e2d) gave the same verdicts, with the die-size goals in both runs:
-``SIGNOFF PASS pme_slice: 28 passed`` and ``SIGNOFF OPEN pme (not signed off): 28 passed; open:
-power, ir`` (``runs/rebuild_2.rst``).
-
-Top sign-off 3 (commit 98f429e, ``signoff run signoff/pme.toml --record``, after the change for
-review finding R25) wrote the top's new figures to ``runs/signoff.csv``:
+Top (``signoff run signoff/pme.toml --release``)
+------------------------------------------------
 
 .. code-block:: text
 
-   OPEN  power        0 of 1 items passed
-   OPEN  ir           0 of 1 items passed
-   figures: synth_cells=15165 cell_area_um2=3693.1 setup_slack_ns=0.126452 hold_slack_ns=0.015382
-
-Its ``levels`` check failed only because that clone had not run the partition's sign-off; the
-whole runs of rebuilds 3 and 4 run it first (``runs/pme_signoff_3.rst``).
+   SIGNOFF PASS pme: 31 passed; not applicable: frozen, antenna, faults
+   slack setup/func/SS 0.1426 ns (at least 0), u_copy_engine.response_tag[6]$_DFF_P_/QN to u_staging_buffer.g_band[1].u_wd_gate.u_icg
+   slack output_setup/func/SS 0.13008 ns (at least 0), u_commit_control.remap_valid$_DFFE_PP_/QN to remap_valid
+   slack hold/func/SS 0.02696 ns (at least 0), u_staging_buffer.north_data[74]$_DFF_P_/QN to u_copy_engine.output_page[41]$_DFFE_PP_
+   slack hold/func/FF 0.005077 ns (at least 0), link_rsp_data[218] to u_copy_engine.response_data[218]$_DFF_P_/D
+   ir drop/VDD 1.6334 % (at most 1.8), 11.4 mV at output559 (130.464, 2.43)
+   ir drop/VSS 1.536 % (at most 1.8), 10.8 mV at input360 (118.287, 294.84)
+   power total 171.4 mW on the run test=virus, mode func, corner TT
+   clocks port_skew/func/SS/clk_core 0.032428 ns (at most 0.0588), u_copy_engine.response_tag[5]$_DFF_P_/CLK at 0.4821, mean 0.4497; 0 of 870 port
+   drc gds/wires 0 wires, vias or pins of the database are missing from the GDS
+   drc gds/cells 0 cells differ between the GDS and the database
+   drc deck ran 258 rules; markers in build/signoff/pme/drc/violations.txt
+   routing inside 0 signal nets have a wire or pin wholly outside the die
+   routing opens 0 of 24857 signal nets open
+   routing rules 0 violations
+   routing shorts 0 shorts
+   routing top_layer 0 nets above M7
+   routing top_supply_layer 0 nets above M9

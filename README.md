@@ -24,7 +24,7 @@ commit, `make signoff` with sign-off's release bars (`SIGNOFF_FLAGS=--release`) 
 at `pme_slice` and at `pme`, every own check passes, and `signoff/pending` is empty (release 1,
 `runs/release_1.rst`). The layouts are those first built and recorded at commit 90a19c8
 (sign-off 4, `runs/signoff_4.rst`), and the release run rebuilt them from the sources. Every
-figure below comes from the release run.
+figure below comes from the release run, whose report lines are in `runs/signoff_reports.rst`.
 
 | target | limit | measured |
 |---|---|---|
