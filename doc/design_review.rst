@@ -8,6 +8,8 @@ with several cases is followed by the case that covers the finding. The twelve r
 ``make bench`` pass in Verilator and in the simulator. Model runs are named as ``make model`` and
 ``make model-faults`` report them (Specification, section Model checking). Every run of
 ``make model`` passes, and every fault run stops on its seeded fault.
+The plan of release 1.1, a functional ECO on the released layout, was reviewed in the same way
+(section Review of the release 1.1 plan).
 
 Findings on the plan
 --------------------
@@ -359,3 +361,47 @@ notes and the access and link response ports.
      - The models' documents list it among what they leave out.
      - The bench's reset cases of R21 to R25.
 
+Review of the release 1.1 plan
+------------------------------
+
+Release 1.1 adds the BIST interlock to the released design as a functional ECO (Specification,
+section BIST interlock). Its plan was reviewed like the first, by working concrete cases
+through the requirements, the plan's section on release 1.1, and the released Specification,
+Interface document and top RTL, in ordinary operation, at limits and mode changes, and against
+the sign-off budgets. Both findings were checked against the RTL and changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R28
+     - high
+     - The first plan held only frame pops and new remap notices during a run. A run starts while
+       page P of slice 0 is being copied. The staging SRAMs switch to the BIST, and the copy
+       engine, which has no BIST input, writes BIST data to P's frame and reports the lines done.
+       The pass ends clean and the slice commits on its own, so lookups give ``local`` with the
+       corrupt frame at once, and after the core reset, which keeps committed entries, the notice
+       goes out.
+     - From the start of a run until the next core reset (``busy | done`` of ``mbist_control``)
+       the top reports no line done to the slices and the commit control pops no frame. No pass
+       ends on a line reported after the start, so P stays in ``COPY`` with ``peer_tracked``
+       verdicts until the core reset frees it. The gate on remap notices was dropped.
+     - The ECO's testbench runs for a BIST started mid-copy and a frame pushed during a run while
+       a page waits, each checking verdicts, local data and the notices after the next core
+       reset. Each must fail on release 1.0 and pass on release 1.1.
+   * - R29
+     - high
+     - The first plan started the ECO from the routed top. Before the IR repair stage that
+       layout's drop is 2.180% against the top's share of 1.8%, running the stage again moves
+       the eight staging SRAM clock buffers, which breaks the kept placement and clock tree, and
+       the filled layout has no free rows.
+     - The ECO starts from the top's layout after the IR repair stage and before fill, which is
+       also the reference of the ``frozen`` check, and ends with the flow's finish (fill, GDS, SPEF
+       and views).
+     - The ECO's sign-off, in which the ``frozen`` check passes and the top's IR drop stays
+       within its share of 1.8%.

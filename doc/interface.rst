@@ -444,9 +444,57 @@ until the next start. ``mbist_fail`` and bit 10 are high with them if any SRAM f
 ``BIST_FAIL`` names the SRAMs. A start while the BIST runs is ignored. The BIST overwrites the
 counter SRAMs, so a core reset must follow it before mission traffic. Counting stays stopped
 from the start of a run until the next core reset, so with traffic after a run the access ports
-stop taking records once a bank queue is full. The BIST also overwrites the staging SRAMs, so it
-may be started only while no migration holds a frame, for example after a core reset and before
-any frame is pushed.
+stop taking records once a bank queue is full.
+
+The BIST also overwrites the staging SRAMs. In release 1.1 an interlock therefore holds the copy
+path from the start of a run until the next core reset, which is while ``BIST_CTRL`` bit 8 or bit 9
+reads 1. During the hold no line of a page in flight becomes done and no frame is granted from the
+pool, so no page can commit with data that the run has overwritten. A run may then be started at
+any time, and frames may be pushed during it. Release 1.0 has no interlock. There a run may be
+started only while no migration holds a frame, for example after a core reset and before any frame
+is pushed, and no frame may be pushed from the start of the run until the next core reset.
+
+.. list-table:: Release 1.1, from the start of a run
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - register or port
+     - until the next core reset
+     - after that core reset
+   * - ``BIST_CTRL``, ``BIST_FAIL``, ``mbist_done``, ``mbist_fail``
+     - bit 8 high while the run lasts, then bit 9 and ``mbist_done`` high with the result, until
+       the next start
+     - 0
+   * - ``POOL_COUNT``
+     - Never falls. Pushes are taken and refused as usual, and the frame of a page that aborts
+       returns to the pool.
+     - 0
+   * - ``COMMIT_COUNT``, ``ABORT_COUNT``
+     - count as usual
+     - 0
+   * - ``STATUS``
+     - bit 3 high while the notice of a committed page is pending
+     - as after any core reset
+   * - verdicts
+     - ``peer_tracked`` for every page that is waiting for a frame or being copied, ``local``
+       for every committed page
+     - ``peer`` for the pages that were in flight, which count again from zero, and ``local``
+       for the committed pages
+   * - ``remap``
+     - Notices of committed pages are offered and taken as usual. None is withdrawn, and no
+       page in flight gets one.
+     - Notices not taken before the reset are offered again.
+   * - ``link_req``, ``link_rsp``, ``local_wr``
+     - Reads of the lines of a page in flight may still be issued, and its frame written with
+       data from the BIST. No verdict or notice names that frame.
+     - as after any core reset
+
+After a run, software reads the result from ``BIST_CTRL`` and ``BIST_FAIL``, because a core
+reset clears it, and then applies a core reset alone, which ends the hold. It then recovers and
+pushes the frames lost at the reset as after any core reset (Integration notes, section Frame
+pool). These include the frames pushed during the run and the frames of the pages that the run
+held. The latter were written with data from the BIST, but they are free once the core reset has
+freed their pages.
 
 Resets
 ------
@@ -544,3 +592,13 @@ table says that the order is free, a testbench must accept every outcome that th
    * - a BIST start and a core reset
      - A core reset stops a BIST run and clears its results. A rising edge of ``mbist_start``
        while the core logic is in reset is ignored.
+   * - a ``FRAME_PUSH`` and a BIST start, while a page waits for a frame (release 1.1)
+     - The push takes effect. Whether the waiting page is granted the frame before the start is
+       free. Either way the page does not commit and stays ``peer_tracked`` until the next core
+       reset, and the frame is lost at that reset.
+   * - the last line of a pass becoming done and a BIST start (release 1.1)
+     - Whether the pass ends is free. If it ends clean, the page commits with good data and its
+       notice is offered during the run as usual. If it ends with an abort, the frame returns to
+       the pool. Otherwise the page stays ``peer_tracked`` until the next core reset.
+   * - a remap notice and a BIST start
+     - The notice stays on offer and is taken as usual.

@@ -290,7 +290,8 @@ after the verdict of a store that was looked up in the cycle before *m*. A reset
 of the slice does not return request credits: the top's copy engine resets its side with the
 same reset, so the slice restarts with 4 credits. ``line_done`` and ``rd_credit`` are not sent
 during the drain interval, because the copy engine then takes no request from its queues and
-counts no local-write credit.
+counts no local-write credit. In release 1.1 the top also holds ``line_done`` low from the start
+of a BIST run until the next core reset (section BIST interlock).
 
 Verdict pipeline
 ----------------
@@ -615,9 +616,10 @@ cycle as long as the local memory returns each credit within 10 cycles of its wr
 Frame pool
 ~~~~~~~~~~
 
-Software pushes free local frames through ``FRAME_PUSH``, and the commit control grants them to
-the slices in push order, one a cycle. Aborted frames return at the tail, ahead of a push that
-waits in the same cycle. A push is refused while 16 frames or more are in the pool. Each slice
+Software pushes free local frames through ``FRAME_PUSH``, and the commit control grants them to the
+slices in push order, one a cycle. In release 1.1 it grants none from the start of a BIST run until
+the next core reset (section BIST interlock). Aborted frames return at the tail, ahead of a push
+that waits in the same cycle. A push is refused while 16 frames or more are in the pool. Each slice
 holds at most one frame that has not committed, and only such a frame can come back through an
 abort, so at most four frames can return to a pool that software has filled to 16. The pool is 20
 frames deep, so a returned frame always fits.
@@ -1130,8 +1132,71 @@ of the top therefore leaves a mutant of the flush count uncaught.
 
 The counter banks stop when the BIST starts and stay stopped after it, until the next core reset,
 because the run leaves the counter SRAMs overwritten. With traffic the bank queues then fill and
-the access ports stop taking records. The run also overwrites the staging SRAMs, so it must not
-be started while a migration holds a frame.
+the access ports stop taking records.
+
+BIST interlock
+~~~~~~~~~~~~~~
+
+The run also overwrites the staging SRAMs, which the copy path shares with the staging BIST, and
+the copy engine has no BIST input. Left alone, it would write BIST data into the frame of a page
+in flight, report those lines done, and let the page commit with that frame. Release 1.1
+therefore holds the copy path from the start of a run until the next core reset. Release 1.0 has
+no interlock and relies instead on a rule of use, by which a run is started only while no
+migration holds a frame, and no frame is pushed from then until the next core reset.
+
+The hold is ``bist_hold = bist_busy | bist_done`` in the top. ``mbist_control`` raises ``busy`` at
+the edge at which it registers a start, called the start edge below (edge 3 of a pin-started run,
+counted as above), and at the end of the run ``done`` rises at the edge at which ``busy`` falls.
+``done`` stays high until the next start or core reset, so the hold is high without a gap from the
+start edge until the next core reset. It drives two gates:
+
+* ``line_done`` to each slice is the copy engine's ``line_done`` register ANDed with the inverse
+  of the hold, so no line done reaches a slice,
+* the commit control's ``pool_pop`` is ANDed with the inverse of the hold, so no frame leaves the
+  pool.
+
+Both gates are combinational on registers that already exist, so no register, clock sink or scan
+flop is added, and the partition is unchanged. The BIST is unchanged too, and a pin-started run
+still ends at edge 2,578. While no run has started since the last core reset the hold is low and
+the design behaves as release 1.0.
+
+These gates are enough because of the start edge. ``mbist_staging`` takes the start one edge
+after the start edge and only then switches the multiplexers of the staging wrappers to the
+BIST. A line is reported done only after both of its beats have been read out of staging,
+written to local memory and credited, which takes several cycles. The last report that passes
+the gate is the one on the copy engine's output in the cycle that ends at the start edge, and
+its line was read out of staging before the BIST's select reached the SRAM multiplexers, so its
+data in the frame is good. A line whose beats are read out of staging after that may carry BIST
+data, and its report comes later and is held.
+
+During the hold the engine behaves as follows.
+
+* A page in ``COPY`` goes on with its pass. Its reads are still issued, the copy engine takes the
+  responses and writes whatever it reads from staging to the page's frame, but no line becomes
+  done, so the pass never ends and the page stays in ``COPY`` with ``peer_tracked`` verdicts
+  until the next core reset frees it. A page granted a frame at or before the start edge does the
+  same. The one exception is a pass whose last line was reported done in the cycle that ends at
+  the start edge or earlier. The slice registers that report at the start edge at the latest, so
+  the pass can still end up to two edges after the start edge. The page then commits with good
+  data, aborts, or starts another pass, which never ends.
+* An entry in ``WAIT`` keeps its frame request pending in the commit control, which grants
+  nothing, so it stays in ``WAIT`` with ``peer_tracked`` verdicts until the next core reset.
+* The pool is popped no more. ``FRAME_PUSH`` still adds frames, with the usual refusal at 16, and
+  a frame returned by one of the aborts above still enters the pool. ``POOL_COUNT`` can therefore
+  only rise.
+* Entries in ``NOTIFY`` and ``RETIRE``, and a page that commits in the first edges as above, send
+  their notices and retire as usual. The hold never withdraws a notice on offer.
+
+The next core reset clears ``busy`` and ``done`` with the BIST results. ``mbist_control``, the copy
+engine and the commit control are reset at the same edge of the reset pipeline, so the hold falls
+together with the copy engine's ``line_done`` register and the commit control's frame requests, and
+no report or grant from before the reset leaks through. As after every core reset, the entries in
+``WAIT`` and ``COPY`` are freed, so the pages held by the run get ``peer`` again and count from
+zero after the counter clear, the pool is emptied with the frames pushed during the hold, and the
+entries in ``NOTIFY`` and ``RETIRE`` keep their page and frame. The frames of the freed pages hold
+data from the BIST, but no verdict or notice has named them, and their writes still in flight land
+before the drain interval ends, so software can push them again with the other frames lost at the
+reset (Interface document, section Test and BIST).
 
 Floorplan
 ---------
@@ -1354,7 +1419,10 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 2c3c692. It has changed once since, for review finding R25, which
-gates two ready outputs of the top with their unit's reset (commit edaf2dc).
+gates two ready outputs of the top with their unit's reset (commit edaf2dc). Release 1.1 changes
+the top's RTL again, for review finding R28 (section BIST interlock). That change is a patch that
+the build applies to a copy of the RTL, so the frozen RTL still builds release 1.0, and the top's
+released layout takes it as an ECO (review finding R29).
 From the freeze on, the benches' line and branch coverage of both levels runs in every landing
 (``make ci``), and a change to the RTL needs a reason from a report, a review finding or a failing
 test, named in its commit message. The outline of each level is fixed from the areas below in its
