@@ -68,3 +68,4 @@ pictures: place-pme_slice place-pme
 routed-picture: $(PNR_DIR)/pme/6_final.odb
 	$(call picture,pme,6_final,routed)
 include tools/backend.mk
+include tools/eco.mk
