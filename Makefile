@@ -10,6 +10,7 @@ include tools/flow.mk
 include tb/bench.mk
 include scripts/own_checks.mk
 
+.PHONY: eco eco-sources release-layouts test-release-layouts own-checks-eco
 .PHONY: help ci model model-faults quick-% coverage-% mutants-% early-pme_slice early-pme congestion-map handoff bumps signoff signoff-% ir-maps
 
 help:
@@ -19,6 +20,7 @@ help:
 	@echo "make synth pnr     synthesis and placement of both levels"
 	@echo "make signoff       both levels to GDS, their whole sign-off and the project's own checks"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make eco           release 1.1: the BIST interlock, patched in a copy and laid on the released top"
 
 # protocol models, outside CI
 model:
@@ -59,7 +61,8 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES = func shift mbist
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_SLICE = $(PNR_DIR)/pme_slice
-HANDOFF_TOP = $(PNR_DIR)/pme
+# release 1.1: the top from its ECO; HANDOFF_TOP=build/pnr/pme gives release 1.0
+HANDOFF_TOP ?= $(ECO_PNR)
 HANDOFF_VIEWS = $(HANDOFF_SLICE)/6_final.gds $(HANDOFF_SLICE)/views/pme_slice.lef \
 	$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/views/pme_slice_$(c).lib $(HANDOFF_TOP)/views/pme_$(c).lib) \
 	$(foreach m,$(HANDOFF_MODES),$(HANDOFF_SLICE)/views/pme_slice_$(m).sdc $(HANDOFF_TOP)/views/pme_$(m).sdc) \
@@ -89,9 +92,70 @@ handoff: $(HANDOFF_VIEWS)
 bumps: $(PNR_DIR)/pme/2_pdn.odb
 	cp $(PNR_DIR)/pme/power_sources.toml signoff/pme_bumps.toml
 
-# every level from the sources to GDS, its floorplan check, its whole sign-off, and the project's own checks
+# release 1.1
+# The BIST interlock is an ECO on the released top. The RTL and bench change is a patch applied to a
+# copy of the sources, and the rebuilt release layouts must equal the released ones before the ECO
+# stage reads the top's database.
+ECO_PATCH = eco/bist_interlock.patch
+ECO_RELEASE = eco/release_1.0.sha256
+ECO_RELEASE_LAYOUTS = pme_slice/6_final.def pme_slice/6_final.gds pme/5_power.def pme/6_final.def pme/6_final.gds
+ECO_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['files']))")
+
+eco-sources: $(ECO_DIR)/design.json
+
+# the sign-off groups of release 1.1 read the patched copy
+quick-pme_eco coverage-pme_eco mutants-pme_eco: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: $(ECO_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv) scripts/eco_sources.py
+	python3 scripts/eco_sources.py --patch $(ECO_PATCH) --out $(ECO_DIR)
+
+release-layouts: $(ECO_PNR)/release_layouts.txt
+
+$(ECO_PNR)/release_layouts.txt: $(ECO_RELEASE) scripts/layout_digest.py $(addprefix $(PNR_DIR)/,$(ECO_RELEASE_LAYOUTS))
+	mkdir -p $(@D)
+	python3 scripts/layout_digest.py --root $(PNR_DIR) --list $(ECO_RELEASE) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# a changed byte in the partition's DEF must stop the ECO
+test-release-layouts: $(ECO_PNR)/release_layouts.txt
+	@dir=$(ECO_DIR)/changed_layout; rm -rf $$dir; mkdir -p $$dir/pme_slice $$dir/pme; \
+	for name in $(ECO_RELEASE_LAYOUTS); do ln -s $(abspath $(PNR_DIR))/$$name $$dir/$$name; done; \
+	rm $$dir/pme_slice/6_final.def; sed '0,/^COMPONENTS/s//COMPONENTS /' $(PNR_DIR)/pme_slice/6_final.def > $$dir/pme_slice/6_final.def; \
+	if python3 scripts/layout_digest.py --root $$dir --list $(ECO_RELEASE) > $$dir/check.log; then \
+	  echo "test-release-layouts: the changed layout passed"; exit 1; fi; \
+	grep -q '^FAIL: pme_slice/6_final.def differs' $$dir/check.log || \
+	  { echo "test-release-layouts: the change was not found, see $$dir/check.log"; exit 1; }; \
+	grep '^FAIL' $$dir/check.log | sed 's/^/test-release-layouts: /'; echo "test-release-layouts: pass"
+
+eco: backend-eco views-eco
+
+# scan shift, unknown outputs after reset, SLVT share, flat timing and the memory BIST on release 1.1
+ECO_OWN_DIR = $(OWN_DIR)/eco
+ECO_LEVELS = $(ECO_DIR)/levels
+
+own-checks-eco: $(ECO_PNR)/6_final.odb $(ECO_DIR)/design.json
+	@mkdir -p $(ECO_LEVELS); ln -sfn $(abspath $(ECO_PNR)) $(ECO_LEVELS)/pme; ln -sfn $(abspath $(SLICE_DIR)) $(ECO_LEVELS)/pme_slice
+	@status=0; \
+	echo "=== scan-shift pme eco"; $(SCAN_SHIFT) $(SCAN_TOP) --netlist $(ECO_PNR)/6_final.v \
+	  --partition-netlist $(SLICE_DIR)/6_final.v --out $(ECO_OWN_DIR)/scan_shift || status=1; \
+	echo "=== xcheck eco"; $(XCHECK) --design $(ECO_DIR)/design.json --out $(ECO_OWN_DIR)/xcheck || status=1; \
+	echo "=== slvt-share eco"; python3 scripts/slvt_share.py --partition $(SLICE_DIR) --top $(ECO_PNR) --limit $(SLVT_LIMIT) || status=1; \
+	echo "=== flat-timing eco"; $(OWN_MAKE) flat-timing-eco || status=1; \
+	echo "=== gate-bist pme eco"; \
+	$(GATE_BIST_ECO) --out $(ECO_OWN_DIR)/gate_bist/pass || status=1; \
+	$(GATE_BIST_ECO) --plusargs '+test_mode' --out $(ECO_OWN_DIR)/gate_bist/test_mode || status=1; \
+	$(GATE_BIST_ECO) --plusargs '$(STUCK_SLICE2) +bist_expect=400' --out $(ECO_OWN_DIR)/gate_bist/stuck_counter || status=1; \
+	$(GATE_BIST_ECO) --plusargs '$(STUCK_STAGING) +bist_expect=200000' --out $(ECO_OWN_DIR)/gate_bist/stuck_staging || status=1; \
+	echo "=== test-release-layouts"; $(OWN_MAKE) test-release-layouts || status=1; \
+	exit $$status
+
+GATE_BIST_ECO = python3 tb/gate/gate_bist.py --pnr-dir $(ECO_LEVELS) --kit-models $(KIT_CELLS) --simulator '$(GATE_BIST_SIM)' --level pme
+
+# every level from the sources to GDS, its floorplan check, its whole sign-off, and the project's own
+# checks; then release 1.1 on the released top, its sign-off and the same checks
 signoff: backend-pme_slice backend-pme
-	scripts/ci_steps.sh check-floorplan signoff-pme_slice signoff-pme own-checks
+	scripts/ci_steps.sh check-floorplan signoff-pme_slice signoff-pme own-checks eco signoff-pme_eco own-checks-eco
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$*
@@ -115,7 +179,7 @@ ir-maps:
 	$(IR_MAP) 1.8 $(SIGNOFF_DIR)/pme --level pme $(IR_TOP_BOXES) \
 	  --label "after the IR repair stage" --out doc/images/pme_ir_after.png
 
-CI_STEPS = quick-pme_slice quick-pme coverage-pme_slice coverage-pme mutants-pme_slice mutants-pme \
+CI_STEPS = quick-pme_slice quick-pme quick-pme_eco coverage-pme_slice coverage-pme mutants-pme_slice mutants-pme \
 	place-pme_slice equivalence-pme_slice check-floorplan-pme_slice test-check-floorplan \
 	early-pme_slice early-pme
 

@@ -1,0 +1,36 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 adds the BIST interlock (Specification, section BIST interlock) to the released top as
+a functional ECO. The sources in ``rtl/`` and ``tb/`` and every flow script stay those of release
+1.0, so that ``make`` still rebuilds the released database. This folder holds what the ECO adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``bist_interlock.patch``
+     - the change to the top's RTL (``pme.sv``, ``commit_control.sv``) and to the testbench and
+       its run list, for ``patch -p1``
+   * - ``release_1.0.sha256``
+     - digests of the released DEF and GDS of both levels and of the top's layout after its IR
+       repair stage, written by ``scripts/layout_digest.py --write`` from a clean rebuild at commit
+       77ff9ad, whose build inputs are those of release 1.0 (commit 6d89dc2). Its files equal
+       those of sign-off 4, whose DEFs the release run matched byte for byte. The GDS times of
+       writing are taken as zero.
+
+``make eco`` copies ``rtl/``, ``tb/`` and ``design.json`` to ``build/eco/src/``, applies the patch
+there, and writes ``build/eco/design.json``, which names the patched files in the copy and every
+other file in place. It synthesizes the patched top into ``build/eco/synth/pme/``, the netlist
+that sign-off proves the ECO against. It then compares the rebuilt release layouts with the
+digests and stops on any difference, before the ECO stage reads ``build/pnr/pme/5_power.odb``.
+
+The ECO stage (``flow/pme/eco.tcl``) places seven gates in free sites beside the pins they join,
+moves no other cell, routes the 14 nets that they cut or join, and saves ``5_eco``. The flow's
+finish (``flow/pme/finish.tcl``) then fills, checks and extracts it as for release 1.0, and
+``build/pnr/pme_eco/`` holds the GDS, views and constraints. ``signoff/pme_eco.toml`` signs it off
+against the top's limits, with the layout before fill as its frozen start.
+
+``make handoff`` writes the 1.1 views, with the top from the ECO. ``make handoff
+HANDOFF_TOP=build/pnr/pme`` writes those of release 1.0.
