@@ -10,7 +10,7 @@ include tools/flow.mk
 include tb/bench.mk
 include scripts/own_checks.mk
 
-.PHONY: eco eco-sources release-layouts test-release-layouts own-checks-eco
+.PHONY: eco eco-sources release-layouts test-release-layouts own-checks-eco test-xcheck-netlist
 .PHONY: help ci model model-faults quick-% coverage-% mutants-% early-pme_slice early-pme congestion-map handoff bumps signoff signoff-% ir-maps
 
 help:
@@ -126,6 +126,8 @@ test-release-layouts: $(ECO_PNR)/release_layouts.txt
 	  echo "test-release-layouts: the changed layout passed"; exit 1; fi; \
 	grep -q '^FAIL: pme_slice/6_final.def differs' $$dir/check.log || \
 	  { echo "test-release-layouts: the change was not found, see $$dir/check.log"; exit 1; }; \
+	test $$(grep -c '^FAIL' $$dir/check.log) -eq 1 || \
+	  { echo "test-release-layouts: other layouts failed too, see $$dir/check.log"; exit 1; }; \
 	grep '^FAIL' $$dir/check.log | sed 's/^/test-release-layouts: /'; echo "test-release-layouts: pass"
 
 eco: backend-eco views-eco
@@ -140,6 +142,8 @@ own-checks-eco: $(ECO_PNR)/6_final.odb $(ECO_DIR)/design.json
 	echo "=== scan-shift pme eco"; $(SCAN_SHIFT) $(SCAN_TOP) --netlist $(ECO_PNR)/6_final.v \
 	  --partition-netlist $(SLICE_DIR)/6_final.v --out $(ECO_OWN_DIR)/scan_shift || status=1; \
 	echo "=== xcheck eco"; $(XCHECK) --design $(ECO_DIR)/design.json --out $(ECO_OWN_DIR)/xcheck || status=1; \
+	echo "=== xcheck eco netlist"; $(XCHECK_NETLIST) --netlist $(ECO_PNR)/6_final.v --out $(ECO_OWN_DIR)/xcheck_netlist || status=1; \
+	echo "=== test-xcheck-netlist"; $(OWN_MAKE) test-xcheck-netlist || status=1; \
 	echo "=== slvt-share eco"; python3 scripts/slvt_share.py --partition $(SLICE_DIR) --top $(ECO_PNR) --limit $(SLVT_LIMIT) || status=1; \
 	echo "=== flat-timing eco"; $(OWN_MAKE) flat-timing-eco || status=1; \
 	echo "=== gate-bist pme eco"; \
@@ -149,6 +153,21 @@ own-checks-eco: $(ECO_PNR)/6_final.odb $(ECO_DIR)/design.json
 	$(GATE_BIST_ECO) --plusargs '$(STUCK_STAGING) +bist_expect=200000' --out $(ECO_OWN_DIR)/gate_bist/stuck_staging || status=1; \
 	echo "=== test-release-layouts"; $(OWN_MAKE) test-release-layouts || status=1; \
 	exit $$status
+
+# the four-state check on the routed netlists of the patched top and the partition
+XCHECK_NETLIST = python3 scripts/xcheck.py --kit-models $(KIT_CELLS) --simulator '$(CHECK_SIM_GATES)' \
+	--netlist $(SLICE_DIR)/6_final.v
+
+# the ECO netlist with the D pin of the BIST's done register left open must show mbist_done unknown
+test-xcheck-netlist: $(ECO_PNR)/6_final.odb
+	@dir=$(ECO_OWN_DIR)/xcheck_open_done; mkdir -p $$dir; \
+	perl -0pe 's/(\\u_mbist_control\.done\$$_DFFE_PP_  \(\.CLK\([^)]*\),\s*\.QN\([^)]*\),\s*)\.D\([^)]*\)/$$1.D()/' \
+	  $(ECO_PNR)/6_final.v > $$dir/pme.v; \
+	if cmp -s $(ECO_PNR)/6_final.v $$dir/pme.v; then echo "test-xcheck-netlist: the D pin was not found"; exit 1; fi; \
+	if $(XCHECK_NETLIST) --netlist $$dir/pme.v --out $$dir > $$dir.log 2>&1; then \
+	  echo "test-xcheck-netlist: the broken netlist passed"; exit 1; fi; \
+	grep -q '^FAIL: mbist_done unknown' $$dir.log || { echo "test-xcheck-netlist: mbist_done was not found unknown, see $$dir.log"; exit 1; }; \
+	grep '^FAIL:' $$dir.log | sed 's/^/test-xcheck-netlist: /'; echo "test-xcheck-netlist: pass"
 
 GATE_BIST_ECO = python3 tb/gate/gate_bist.py --pnr-dir $(ECO_LEVELS) --kit-models $(KIT_CELLS) --simulator '$(GATE_BIST_SIM)' --level pme
 

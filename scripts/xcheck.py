@@ -7,14 +7,20 @@ import subprocess
 import sys
 from pathlib import Path
 
+from scan_shift import cell_models
+
 SRAM_MODELS = ["tb/sram/fakeram_256x64.sv", "tb/sram/fakeram7_64x256.sv"]
 BENCH = "scripts/xcheck_tb.sv"
+PACKAGE = "rtl/pme_pkg.sv"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--cell-model", required=True)
+    parser.add_argument("--cell-model", help="the flip-flop and clock gate models that the RTL instantiates")
+    parser.add_argument("--netlist", action="append", default=[],
+                        help="a routed netlist in place of the RTL, the partition's first")
+    parser.add_argument("--kit-models", help="the kit's cell models, for netlists")
     parser.add_argument("--patch", help="a patch applied to a copy of the RTL first")
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -23,6 +29,12 @@ def main():
 
     out_dir = Path(args.out).resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
+    if args.netlist and (args.patch or not args.kit_models):
+        print("FAIL: a netlist run takes --kit-models and no --patch")
+        return 1
+    if not args.netlist and not args.cell_model:
+        print("FAIL: an RTL run takes --cell-model")
+        return 1
     sources = json.loads(Path(args.design).read_text())["files"]
 
     # patched copy of the sources
@@ -43,8 +55,13 @@ def main():
             return 1
         sources = [copy / source for source in sources]
 
-    files = [Path(source).resolve() for source in sources]
-    files += [Path(path).resolve() for path in SRAM_MODELS + [args.cell_model, BENCH]]
+    if args.netlist:
+        files = [Path(PACKAGE).resolve()] + [Path(path).resolve() for path in SRAM_MODELS]
+        files += cell_models(args.kit_models, out_dir / "cells")
+        files += [Path(path).resolve() for path in args.netlist + [BENCH]]
+    else:
+        files = [Path(source).resolve() for source in sources]
+        files += [Path(path).resolve() for path in SRAM_MODELS + [args.cell_model, BENCH]]
     for path in files:
         if not path.is_file():
             print(f"FAIL: {path} is missing")
