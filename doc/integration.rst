@@ -412,6 +412,13 @@ Figures in this and the following sections are read from the layouts of commit 9
 levels, and the project's own checks passed. The top's timing views and resolved constraints
 quoted in these notes were written from those layouts by the scripts that ``make handoff`` runs.
 
+The top of release 1.1 is the top of release 1.0 with the seven gates of the BIST interlock added
+by an ECO in free sites (``eco/README.rst``). Its sign-off holds the placement of every cell of
+release 1.0, the pins and their order, the outline and the clock tree, so the pins, grid, bumps,
+keep-out, clock figures and scan chains given in these notes hold for both releases. ``make
+handoff`` writes the top of release 1.1, and ``make handoff HANDOFF_TOP=build/pnr/pme`` that of
+release 1.0.
+
 .. list-table::
    :header-rows: 1
 
@@ -702,15 +709,21 @@ Memory BIST
 
 The BIST tests all 24 SRAMs in 2,578 ``clk_core`` cycles from the pin (3.03 us, Specification,
 section Memory BIST). It overwrites the counter and staging SRAMs and stops the counting until the
-next core reset, so a BIST run in operation follows these steps.
+next core reset. In release 1.1 the BIST interlock holds the copy path from the start of a run
+until the next core reset (Specification, section BIST interlock), so a run in operation follows
+these steps.
 
-#. Apply a core reset. It frees every migration that had not committed and empties the frame
-   pool, so no copy can use the staging SRAMs.
-#. Wait until ``STATUS`` bit 0 is low, and push no frame.
 #. Start the BIST by writing 1 to ``BIST_CTRL`` bit 0, or by a rising edge on ``mbist_start``.
+   Frames may still be pushed, and pages in flight stay ``peer_tracked``.
 #. Wait until ``BIST_CTRL`` bit 9 or ``mbist_done`` is high, and read the result in bit 10 and
    ``BIST_FAIL``.
-#. Apply a core reset again, and recover and push the frames as described under Frame pool.
+#. Apply a core reset, and recover and push the frames as described under Frame pool, with the
+   frames pushed during the run and those of the pages that the run held.
+
+Release 1.0 has no interlock, and its runs need a core reset first, which frees every migration
+that had not committed and empties the frame pool. No frame may then be pushed until the core
+reset after the run, because a copy started meanwhile would go through the staging SRAMs that the
+BIST overwrites and commit with wrong data.
 
 The access ports are not ready while the BIST runs, and after it they stop taking records as soon
 as a bank queue is full, until the second core reset.
@@ -823,11 +836,11 @@ Known limits
      - Testbench, section Known misses
    * - Mutant 12 of the top survives. It shortens the staging BIST's flush, which holds its done
        until the last compare has updated its fail flag, from three cycles to one. No use of the
-       BIST that the documents allow shows this at the ports, because a run ends only when the
-       counter SRAMs finish, about 1,930 cycles after the staging SRAMs.
+       BIST shows this at the ports, because a run ends only when the counter SRAMs finish,
+       about 1,930 cycles after the staging SRAMs.
      - Specification, section Memory BIST; Testbench, section Known misses
-   * - A frame pushed during a BIST run while a page waits for a frame starts a copy through the
-       staging SRAMs that the BIST is overwriting, and the page commits with wrong data. The
-       engine does not refuse the push, so only the rule of use under Memory BIST (no frame is
-       pushed until the second core reset) prevents it.
-     - Interface document, section Test and BIST; the record Top mutant 12
+   * - Release 1.0 only: a frame pushed during a BIST run while a page waits for a frame, or a run
+       started while a page is copied, lets the BIST's data into the page's frame, and the page
+       commits with wrong data. Only the rule of use under Memory BIST prevents it. Release 1.1
+       holds the copy path in hardware.
+     - Interface document, section Test and BIST; design review, finding R28
