@@ -234,3 +234,16 @@ write_spef $results/5_eco.spef
 read_spef $results/5_eco.spef
 report_stage_timing $reports/eco
 report_block_clocks $partition $clock_port $reports/eco_blocks.rpt
+
+# slack through each new gate
+set channel [open $reports/eco_gates.rpt w]
+foreach inst $added {
+  set pin [get_pins [$inst getName]/Y]
+  foreach corner $timing_corners {
+    set setup [get_property [lindex [find_timing_paths -through $pin -path_delay max -corner $corner] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -through $pin -path_delay min -corner $corner] 0] slack]
+    puts $channel [format "%s %s %s setup %.1f ps hold %.1f ps" [$inst getName] [[$inst getMaster] getName] \
+      $corner $setup $hold]
+  }
+}
+close $channel
