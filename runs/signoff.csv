@@ -17,6 +17,24 @@ pme,setup_slack_ns,0.130078
 pme,synth_cells,15165
 pme,timed_endpoints,37750
 pme,wire_length_um,432329
+pme_eco,bench_access_rate_milli,2000
+pme_eco,bench_page_copy_cycles,128
+pme_eco,bench_verdict_latency_cycles,6
+pme_eco,bench_virus_end_ns,6404
+pme_eco,bench_virus_start_ns,2876
+pme_eco,cell_area_um2,3208.12
+pme_eco,core_area_um2,70433.1
+pme_eco,die_area_um2,71590.3
+pme_eco,excepted_endpoints,966
+pme_eco,exceptions,14
+pme_eco,hold_slack_ns,0.004244
+pme_eco,max_delays_ns,1.176
+pme_eco,period_ns,1.176
+pme_eco,power_mw,171.358
+pme_eco,setup_slack_ns,0.131102
+pme_eco,synth_cells,14604
+pme_eco,timed_endpoints,37750
+pme_eco,wire_length_um,432518
 pme_slice,bench_access_rate_milli,2000
 pme_slice,bench_page_copy_cycles,128
 pme_slice,bench_verdict_latency_cycles,6
