@@ -391,9 +391,10 @@ the sign-off budgets. Both findings were checked against the RTL and changed the
        the top reports no line done to the slices and the commit control pops no frame. No pass
        ends on a line reported after the start, so P stays in ``COPY`` with ``peer_tracked``
        verdicts until the core reset frees it. The gate on remap notices was dropped.
-     - The ECO's testbench runs for a BIST started mid-copy and a frame pushed during a run while
-       a page waits, each checking verdicts, local data and the notices after the next core
-       reset. Each must fail on release 1.0 and pass on release 1.1.
+     - The two interlock cases of the ECO's ``bist`` run, a BIST started mid-copy and a frame
+       pushed during a run while a page waits, each checking verdicts, local data, the pool and
+       the notices before and after the next core reset. Both fail on the release 1.0 RTL and
+       pass on release 1.1, and each fault of the gates fails the bench (the record ECO 1).
    * - R29
      - high
      - The first plan started the ECO from the routed top. Before the IR repair stage that
@@ -403,5 +404,6 @@ the sign-off budgets. Both findings were checked against the RTL and changed the
      - The ECO starts from the top's layout after the IR repair stage and before fill, which is
        also the reference of the ``frozen`` check, and ends with the flow's finish (fill, GDS, SPEF
        and views).
-     - The ECO's sign-off, in which the ``frozen`` check passes and the top's IR drop stays
-       within its share of 1.8%.
+     - The ECO's sign-off: ``frozen`` found no change to placement, pins, pin order, outline
+       or clock tree, and the top's drop stayed at 1.633% VDD and 1.536% VSS against 1.8% (the
+       record ECO 1).
