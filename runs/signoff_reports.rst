@@ -1,9 +1,10 @@
 Sign-off reports
 ================
 
-Lines of the release run's reports (``runs/release_1.rst``): ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of commit 6d89dc2, on the layouts of commit
-90a19c8. Every check not listed as not applicable passed at both levels.
+Lines of the release run's reports (``runs/release_2.rst``): ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit df0fc20. Release 1.0's layouts are those
+of commit 90a19c8, and release 1.1's top is that layout with the ECO. Every check not listed as not
+applicable passed in all three configurations. Long lines are cut at 150 characters.
 
 Partition (``signoff run signoff/pme_slice.toml --release``)
 ------------------------------------------------------------
@@ -18,7 +19,7 @@ Partition (``signoff run signoff/pme_slice.toml --release``)
    ir drop/VDD 0.40129 % (at most 0.6), 2.81 mV at g_bank[0].u_counter.sram_write_data[47]$_DFFE_PP_ (20.061, 117.45)
    ir drop/VSS 0.38786 % (at most 0.6), 2.71 mV at hold4899 (19.494, 117.18)
    power total 26.71 mW on the run test=virus, mode func, corner TT
-   clocks port_skew/func/SS/clk_core 0.012442 ns (at most 0.0588), u_table.g_entry[7].tag_q[4]$_DFF_P_/CLK at 0.2601, mean 0.2476; 0 of 380 port re
+   clocks port_skew/func/SS/clk_core 0.012442 ns (at most 0.0588), u_table.g_entry[7].tag_q[4]$_DFF_P_/CLK at 0.2601, mean 0.2476; 0 of 380 port regis
    drc gds/wires 0 wires, vias or pins of the database are missing from the GDS
    drc gds/cells 0 cells differ between the GDS and the database
    drc deck ran 258 rules; markers in build/signoff/pme_slice/drc/violations.txt
@@ -28,21 +29,23 @@ Partition (``signoff run signoff/pme_slice.toml --release``)
    routing shorts 0 shorts
    routing top_layer 0 nets above M6
    routing top_supply_layer 0 nets above M6
+   lock files 0 of 2 locked files are missing or changed
+   lock limits 0 locked limits files of this name are not included
 
-Top (``signoff run signoff/pme.toml --release``)
-------------------------------------------------
+Top of release 1.0 (``signoff run signoff/pme.toml --release``)
+---------------------------------------------------------------
 
 .. code-block:: text
 
    SIGNOFF PASS pme: 31 passed; not applicable: frozen, antenna, faults
-   slack setup/func/SS 0.1426 ns (at least 0), u_copy_engine.response_tag[6]$_DFF_P_/QN to u_staging_buffer.g_band[1].u_wd_gate.u_icg
+   slack setup/func/SS 0.1426 ns (at least 0), u_copy_engine.response_tag[6]$_DFF_P_/QN to u_staging_buffer.g_band[1].u_wd_gate.u_icg/ENA
    slack output_setup/func/SS 0.13008 ns (at least 0), u_commit_control.remap_valid$_DFFE_PP_/QN to remap_valid
-   slack hold/func/SS 0.02696 ns (at least 0), u_staging_buffer.north_data[74]$_DFF_P_/QN to u_copy_engine.output_page[41]$_DFFE_PP_
+   slack hold/func/SS 0.02696 ns (at least 0), u_staging_buffer.north_data[74]$_DFF_P_/QN to u_copy_engine.output_page[41]$_DFFE_PP_/SI
    slack hold/func/FF 0.005077 ns (at least 0), link_rsp_data[218] to u_copy_engine.response_data[218]$_DFF_P_/D
    ir drop/VDD 1.6334 % (at most 1.8), 11.4 mV at output559 (130.464, 2.43)
    ir drop/VSS 1.536 % (at most 1.8), 10.8 mV at input360 (118.287, 294.84)
    power total 171.4 mW on the run test=virus, mode func, corner TT
-   clocks port_skew/func/SS/clk_core 0.032428 ns (at most 0.0588), u_copy_engine.response_tag[5]$_DFF_P_/CLK at 0.4821, mean 0.4497; 0 of 870 port
+   clocks port_skew/func/SS/clk_core 0.032428 ns (at most 0.0588), u_copy_engine.response_tag[5]$_DFF_P_/CLK at 0.4821, mean 0.4497; 0 of 870 port reg
    drc gds/wires 0 wires, vias or pins of the database are missing from the GDS
    drc gds/cells 0 cells differ between the GDS and the database
    drc deck ran 258 rules; markers in build/signoff/pme/drc/violations.txt
@@ -52,3 +55,48 @@ Top (``signoff run signoff/pme.toml --release``)
    routing shorts 0 shorts
    routing top_layer 0 nets above M7
    routing top_supply_layer 0 nets above M9
+   lock files 0 of 2 locked files are missing or changed
+   lock limits 0 locked limits files of this name are not included
+
+Top of release 1.1 (``signoff run signoff/pme_eco.toml --release``)
+-------------------------------------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS pme_eco: 33 passed; not applicable: antenna
+   slack setup/func/SS 0.14259 ns (at least 0), u_copy_engine.response_tag[6]$_DFF_P_/QN to u_staging_buffer.g_band[1].u_wd_gate.u_icg/ENA
+   slack output_setup/func/SS 0.1311 ns (at least 0), u_commit_control.remap_valid$_DFFE_PP_/QN to remap_valid
+   slack hold/func/SS 0.026961 ns (at least 0), u_staging_buffer.north_data[74]$_DFF_P_/QN to u_copy_engine.output_page[41]$_DFFE_PP_/SI
+   slack hold/func/FF 0.004244 ns (at least 0), link_rsp_data[218] to u_copy_engine.response_data[218]$_DFF_P_/D
+   ir drop/VDD 1.6334 % (at most 1.8), 11.4 mV at output559 (130.464, 2.43)
+   ir drop/VSS 1.536 % (at most 1.8), 10.8 mV at input360 (118.287, 294.84)
+   power total 171.4 mW on the run test=virus, mode func, corner TT
+   clocks port_skew/func/SS/clk_core 0.032417 ns (at most 0.0588), u_copy_engine.response_tag[5]$_DFF_P_/CLK at 0.482, mean 0.4496; 0 of 870 port regi
+   drc gds/wires 0 wires, vias or pins of the database are missing from the GDS
+   drc gds/cells 0 cells differ between the GDS and the database
+   drc deck ran 258 rules; markers in build/signoff/pme_eco/drc/violations.txt
+   routing inside 0 signal nets have a wire or pin wholly outside the die
+   routing opens 0 of 24864 signal nets open
+   routing rules 0 violations
+   routing shorts 0 shorts
+   routing top_layer 0 nets above M7
+   routing top_supply_layer 0 nets above M9
+   frozen placement 0 changes
+   frozen pins 0 changes
+   frozen pin_order 0 changes
+   frozen outline 0 changes
+   frozen clock_tree 0 changes
+   faults hold_while_busy_only caught by bench:run/test=bist: BENCH FAIL, after: bench: cycle 16857: BIST mid-copy: 64 lines of page 1282cc97e read, 1
+   faults hold_once_done_only caught by bench:run/test=bist: BENCH FAIL, after: BENCH ERROR cycle 14304 (16822680): remap notice for page 1282cc97e wi
+   faults frame_pop_not_held caught by bench:run/test=bist: BENCH FAIL, after: bench: cycle 16857: BIST mid-copy: 64 lines of page 1282cc97e read, 112
+   faults line_done_not_held caught by bench:run/test=bist: BENCH FAIL, after: BENCH ERROR cycle 14304 (16822680): remap notice for page 1282cc97e wit
+   faults hold_inverted caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 5543 (6519744): records past the threshold: no remap no
+   faults release_1_0_rtl caught by bench:run/test=bist: BENCH FAIL, after: BENCH ERROR cycle 14304 (16822680): remap notice for page 1282cc97e with f
+   faults hold_always caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 5543 (6519744): records past the threshold: no remap noti
+   goals cells_added 7 (at most 7)
+   goals cells_removed 0 (at most 0)
+   goals cells_moved 0 (at most 0)
+   goals nets_rerouted 14 (at most 14)
+   equiv outputs 495 of 495 outputs proved equal to the synthesised netlist
+   equiv registers 4609 of 4609 registers' next states proved equal to the synthesised netlist
+   lock files 0 of 2 locked files are missing or changed

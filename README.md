@@ -14,29 +14,33 @@ placed four times.
 
 ![routed top level with its four partitions and the empty keep-out north of the middle band](doc/images/pme_routed.png)
 
-The picture is drawn from the routed layout of commit 90a19c8 by `scripts/layout_picture.tcl`
-(`make routed-picture`).
+The picture is drawn from the routed layout of commit 90a19c8, release 1.0's, by
+`scripts/layout_picture.tcl` (`make routed-picture`). The top of release 1.1 adds seven small
+gates to it, too small to show at this scale.
 
 ## Status
 
-Release 1.0 is commit 6d89dc2. Both levels are signed off: from a clean checkout of that
-commit, `make signoff` with sign-off's release bars (`SIGNOFF_FLAGS=--release`) gives SIGNOFF PASS
-at `pme_slice` and at `pme`, every own check passes, and `signoff/pending` is empty (release 1,
-`runs/release_1.rst`). The layouts are those first built and recorded at commit 90a19c8
-(sign-off 4, `runs/signoff_4.rst`), and the release run rebuilt them from the sources. Every
-figure below comes from the release run, whose report lines are in `runs/signoff_reports.rst`.
+Release 1.1 is commit df0fc20. It is release 1.0 (commit 6d89dc2) with the BIST interlock
+(Specification, section BIST interlock; review finding R28), added as a functional ECO on the
+released top: seven gates in free sites, 14 nets routed again, and nothing else moved
+(`eco/README.rst`, record `runs/eco_1.rst`). The partition is that of release 1.0. From a clean
+checkout of commit df0fc20, `make signoff` with sign-off's release bars
+(`SIGNOFF_FLAGS=--release`) gives SIGNOFF PASS at `pme_slice`, at `pme` (the top of release 1.0)
+and at `pme_eco` (the top of release 1.1, with `frozen` passing), every own check passes, and
+`signoff/pending` is empty (release 2, `runs/release_2.rst`). Every figure below comes from that
+run, whose report lines are in `runs/signoff_reports.rst`.
 
-| target | limit | measured |
+| target | limit | measured (release 1.1) |
 |---|---|---|
 | accepted accesses per 1,000 cycles | at least 1,980 | 2,000 (`+test=throughput`) |
 | verdict latency | at most 7 cycles | 6 (`+test=latency`) |
 | page copy at full response rate | at most 128 cycles | 128 (`+test=copy`) |
-| setup at SS with OCV | slack of 0 or more | partition +125.3 ps, top +130.1 ps, routed |
-| hold at SS and FF | slack of 0 or more | partition +44.1 and +22.6 ps, top +27.0 and +5.1 ps, routed |
+| setup at SS with OCV | slack of 0 or more | partition +125.3 ps, top +131.1 ps, routed |
+| hold at SS and FF | slack of 0 or more | partition +44.1 and +22.6 ps, top +27.0 and +4.2 ps, routed |
 | port skew of `clk_core` | at most 58.8 ps | partition 12.4 ps, top 32.4 ps |
 | skew within `clk_core` | at most 100 ps | 51.4 ps at SS and 32.6 ps at FF, timed flat across the hierarchy in each mode |
-| flat timing across the hierarchy, all modes | slack of 0 or more | setup +75.9 ps at SS, hold +7.3 ps at FF (func and mbist); shift +459.6 and +7.3 ps |
-| SLVT share | at most 25% of cells | 1.17% of all placed cells (0.29% in the partition, 4.39% in the top) |
+| flat timing across the hierarchy, all modes | slack of 0 or more | setup +81.2 ps at SS, hold +7.3 ps at FF (func and mbist); shift +459.5 and +7.3 ps |
+| SLVT share | at most 25% of cells | 1.17% of all placed cells (0.29% in the partition, 4.38% in the top) |
 | starting utilization | 53% partition, 52% top | 53.01%, 52.08% on the frozen outline |
 | channels between partitions | at most 10 um | 9.82 um |
 | global route of the top | no overflow | no gcell over capacity (171 before the floorplan change) |
@@ -44,27 +48,45 @@ figure below comes from the release run, whose report lines are in `runs/signoff
 | static IR drop at virus power, partition | share 0.6% | 0.401% VDD, 0.388% VSS (0.504% and 0.491% before the IR repair stage) |
 | static IR drop at virus power, top | share 1.8% | 1.633% VDD, 1.536% VSS (2.180% and 1.672% before the IR repair stage) |
 | static IR drop of the whole block at 1.25 times virus power | at most 3% | 2.54% VDD, 2.41% VSS (partition and top added) |
-| cells | about 111,000 placed | 99,845 placed (19,603 a partition, 21,433 top; taps and fillers left out), 74,101 synthesized (14,734 a partition, 15,165 top) |
-| mutants caught | 85% of all, 70% of control | partition 100% and 100%, top 97% and 100% |
+| cells | about 111,000 placed | 99,852 placed (19,603 a partition, 21,440 top; taps and fillers left out), 74,101 synthesized (14,734 a partition, 15,165 top) with the ECO's 7 gates added |
+| mutants caught | 85% of all, 70% of control | partition 100% and 100%, top 96.7% and 100% |
+| ECO change | at most 7 cells added, 0 removed or moved, 14 nets rerouted | 7, 0, 0 and 14; placement, pins, pin order, outline and clock tree unchanged |
+
+The same run signed off the top of release 1.0, which differs only where the ECO's figures
+differ: setup +130.1 ps, hold at FF +5.1 ps, 21,433 placed cells, and flat setup +75.9 ps. The ECO
+moved the register that the port budgets are referenced to, so the same two paths lost 0.8 ps of
+hold and gained 5.3 ps of flat setup (`runs/eco_1.rst`).
 
 Power, IR drop and SRAM paths rest on SRAM views that are typical only, so they are estimates.
 The IR maps of both levels before and after the IR repair stage are in `doc/images/`
-(`make ir-maps`, record `runs/ir_repair_1.rst`), and the top's congestion map before and after
-the floorplan change beside them (`runs/pme_congestion_1.rst`). The synthesized logic is about two
-thirds of the requirements' estimate (a partition has 14,734 cells against about 24,000), because
-each slice keeps the copy bitmaps of its one copying entry only (review finding R18). The layout
-adds scan, clock trees, buffering and hold repair, broken down by step in `runs/pme_cells_1.rst`.
-No logic was added to reach the estimate.
+(`make ir-maps`, record `runs/ir_repair_1.rst`, from the layouts of release 1.0, which the ECO
+kept), and the top's congestion map before and after the floorplan change beside them
+(`runs/pme_congestion_1.rst`). The synthesized logic is about two thirds of the requirements'
+estimate (a partition has 14,729 cells against about 24,000), because each slice keeps the copy
+bitmaps of its one copying entry only (review finding R18). The layout adds scan, clock trees,
+buffering and hold repair, broken down by step in `runs/pme_cells_1.rst`. No logic was added to
+reach the estimate.
+
+Releases and how to build each:
+
+| release | commit | top | build |
+|---|---|---|---|
+| 1.1 | df0fc20 | `build/pnr/pme_eco/` | `make signoff`, then `make handoff` |
+| 1.0 | 6d89dc2 | `build/pnr/pme/` | `make backend-pme_slice backend-pme signoff-pme_slice signoff-pme`, then `make handoff HANDOFF_TOP=build/pnr/pme`, at this commit or at 6d89dc2 |
 
 Open and known weaknesses:
 
-- Hold at FF at the top has +5.1 ps, on an input path from `link_rsp_data`, since hold repair
-  keeps 10 ps above the bar instead of 20 ps.
-- The top's mutant of the staging BIST's flush count survives. No use of the BIST that the
-  documents allow shows it at the ports (Specification, Memory BIST; `runs/pme_mutant_12.rst`).
-- A frame pushed during a BIST while a page waits starts a copy that the BIST overwrites, and the
-  page is then committed with wrong data. Only the documented rule of use (no BIST while a
-  migration holds a frame) prevents it.
+- Hold at FF at the top has +4.2 ps (+5.1 ps in release 1.0), on an input path from
+  `link_rsp_data`, since hold repair keeps 10 ps above the bar instead of 20 ps.
+- The top's mutant of the staging BIST's flush count survives. No use of the BIST shows it at the
+  ports (Specification, Memory BIST; `runs/pme_mutant_12.rst`).
+- The interlock is tested at the ports only. The rule that a line reported done at the start edge
+  keeps good data is not tested at that edge, because a start from `BIST_CTRL` is not seen at the
+  ports, and the data written into a held page's frame are not checked.
+- The `virus` run checks no copy activity in its power window, so it would pass a design that
+  copies nothing (found with the interlock's faults).
+- The ECO script names the net of the frame pop in the released netlist. It checks that net's
+  driver and loads, and the release layout check stops a rebuild that differs.
 - Overlapping resets in operation (review finding R23) are a system rule with no bench case.
 - The BIST's gate-level runs use single stuck bits in behavioural SRAM models, without timing.
 - Limits found wrong along the way: the plan's R0/MY partition orientation (R17) and the
@@ -84,7 +106,8 @@ goal of its sign-off configuration.
 
 ## Building and testing
 
-The test command is `make ci`. It runs sign-off's lock, design and bench checks at both levels,
+The test command is `make ci`. It runs sign-off's lock, design and bench checks at both levels
+and on the patched sources of release 1.1,
 the benches' coverage and the mutants of both levels, synthesis and placement of the partition (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), equivalence of the placed partition against its RTL, the floorplan and scan check with
@@ -93,7 +116,11 @@ top, which reads the partition's routed corner views. `make signoff` rebuilds bo
 and runs their whole sign-off and the project's own checks (scan shift through every chain,
 control outputs known after each reset in four states, SLVT share, and setup, hold and
 `clk_core` skew timed flat across the hierarchy in every mode at SS and FF), which are described
-in `scripts/README.rst`, and the memory BIST on both levels' routed netlists; from a clean checkout it took 28 minutes here (release 1). The design
+in `scripts/README.rst`, and the memory BIST on both levels' routed netlists. It then builds
+release 1.1 (`make eco`: the patched sources, their synthesis, the check of the rebuilt release
+layouts against `eco/release_1.0.sha256` and the ECO on the released top), runs its sign-off
+(`signoff/pme_eco.toml`) and the same own checks on it (`make own-checks-eco`). From a clean
+checkout it took 37 minutes here (release 2). The design
 constraints set no maximum transition, so clock-path slew is judged by sign-off against Liberty's
 limits and not measured by an own script.
 
@@ -105,7 +132,8 @@ limits and not measured by an own script.
 | `make synth pnr` | synthesis and placement of both levels |
 | `make backend-pme_slice` | clock tree, routing, IR repair, fill, GDS and timing views of the partition |
 | `make check-floorplan` | floorplan, pin, keep-out, channel and scan checks of both placed levels |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the resolved SDC of each mode and the routed database and DEF, for both levels, in `build/handoff/` with a note on the estimated views and their checksums |
+| `make eco` | release 1.1: the patched copy in `build/eco/`, and the ECO's layout, GDS and views in `build/pnr/pme_eco/` (`eco/README.rst`) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the resolved SDC of each mode and the routed database and DEF, for the partition and the top of release 1.1, in `build/handoff/` with a note on the estimated views and their checksums |
 | `make congestion-map` | the map of the top's global-route congestion, `doc/images/pme_congestion.png` |
 | `make ir-maps` | the static drop of both levels before and after the IR repair stage, after `make signoff` |
 
@@ -120,4 +148,5 @@ tools listed with their versions in `tools/README.rst`. `scripts/ir_map.py` draw
 - `doc/interface.rst`: ports, registers and the outcome of simultaneous requests
 - `doc/integration.rst`: rules for the endpoint, the MMU, software and power-up
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them
+- `eco/README.rst`: the ECO of release 1.1
 - `runs/`: the table of runs and a record of each run that decided something
