@@ -80,3 +80,15 @@ was +196.4 ps or more for setup at SS and +96.4 ps or more for hold at FF. ``mak
 24 files and their checksums into ``build/handoff/``, with the top from the ECO (its DEF equals
 ``build/pnr/pme_eco/6_final.def``). The whole block's worst drop at 1.25 times the virus power
 is unchanged from release 1: 2.54% on VDD and 2.41% on VSS, against 3%.
+
+Repeat at commit cd99221
+------------------------
+
+Commit cd99221 changes only documents against df0fc20. A clean clone of it beside the locked
+limits ran the same ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` with an empty
+``build/``, on a machine whose build cache had been emptied. ``make signoff`` took 38 minutes
+(2,290 s) and ended with the same lines as above: SIGNOFF PASS at ``pme_slice``, ``pme`` and
+``pme_eco``, each report with ``"release": true`` and nothing not run, every own check passing,
+the layout digest passing on all 5 layouts, and ``make handoff`` writing 24 files. Setup, hold at
+SS and FF, port skew, drop and placed cells of the three reports equal the table above to the
+digit shown.

@@ -34,3 +34,6 @@ eco_1,pme_eco,make signoff with the ECO (PASS; recorded),131.1,0.0,27.0,4.2,,0,3
 release_2,pme_slice,make signoff with the release bars (PASS),125.3,0.0,44.1,22.6,,0,2755.8,19603,release_2.rst
 release_2,pme,make signoff with the release bars (PASS),130.1,0.0,27.0,5.1,0,0,3207.5,21433,release_2.rst
 release_2,pme_eco,make signoff with the release bars (PASS),131.1,0.0,27.0,4.2,,0,3208.1,21440,release_2.rst
+release_2_repeat,pme_slice,make signoff with the release bars (PASS),125.3,0.0,44.1,22.6,,0,2755.8,19603,release_2.rst
+release_2_repeat,pme,make signoff with the release bars (PASS),130.1,0.0,27.0,5.1,0,0,3207.5,21433,release_2.rst
+release_2_repeat,pme_eco,make signoff with the release bars (PASS),131.1,0.0,27.0,4.2,,0,3208.1,21440,release_2.rst

@@ -87,6 +87,11 @@ Open and known weaknesses:
   copies nothing (found with the interlock's faults).
 - The ECO script names the net of the frame pop in the released netlist. It checks that net's
   driver and loads, and the release layout check stops a rebuild that differs.
+- The flow's report of the clock arrival at each partition's clock pin (`*_blocks.rpt` of the
+  top's stages) prints, under each corner's name, the earliest arrival over both corners and the
+  latest over both, since it asks for the pin's arrival without naming a corner (seen in the
+  repeat of release 2: the same 114.8 and 233.7 ps at SS and FF). The report steers no stage;
+  sign-off and the flat timing time one corner a session.
 - Overlapping resets in operation (review finding R23) are a system rule with no bench case.
 - The BIST's gate-level runs use single stuck bits in behavioural SRAM models, without timing.
 - Limits found wrong along the way: the plan's R0/MY partition orientation (R17) and the
