@@ -24,7 +24,8 @@ synth-eco: $(ECO_SYNTH)/synth.v
 
 # the gates, placed and routed on the top after its IR repair stage, once the rebuilt release
 # layouts are seen to be the released ones
-$(ECO_PNR)/5_eco.odb: $(ECO_PNR)/release_layouts.txt $(TOP_DIR)/5_power.odb flow/pme/eco.tcl $(PNR_HOOKS)/extract.tcl
+$(ECO_PNR)/5_eco.odb: $(ECO_PNR)/release_layouts.txt $(TOP_DIR)/5_power.odb flow/pme/eco.tcl flow/lib/clock.tcl \
+  flow/lib/ir_repair.tcl $(PNR_HOOKS)/extract.tcl
 	$(call eco_run,ECO_START=$(TOP_DIR)/5_power.odb,eco)
 
 # the flow's finish reads the stage before it as 5_power
