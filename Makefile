@@ -106,7 +106,8 @@ eco-sources: $(ECO_DIR)/design.json
 # the sign-off groups of release 1.1 read the patched copy
 quick-pme_eco coverage-pme_eco mutants-pme_eco: $(ECO_DIR)/design.json
 
-$(ECO_DIR)/design.json: $(ECO_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv) scripts/eco_sources.py
+# the copy holds all of rtl/ and tb/, the patch names files in both
+$(ECO_DIR)/design.json: $(ECO_PATCH) design.json $(shell find rtl tb -type f) scripts/eco_sources.py
 	python3 scripts/eco_sources.py --patch $(ECO_PATCH) --out $(ECO_DIR)
 
 release-layouts: $(ECO_PNR)/release_layouts.txt

@@ -6,6 +6,7 @@ set block_libs {}
 source flow/lib/setup.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/checks.tcl
+source flow/lib/clock.tcl
 source flow/lib/reports.tcl
 source flow/lib/blocks.tcl
 source flow/lib/ir_repair.tcl
@@ -44,21 +45,11 @@ proc register_output {name} {
   return $net
 }
 
-proc pin_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
-}
-
 proc centre_of {iterms} {
   set sx 0.0
   set sy 0.0
   foreach iterm $iterms {
-    lassign [pin_xy $iterm] x y
+    lassign [iterm_xy $iterm] x y
     set sx [expr {$sx + $x}]
     set sy [expr {$sy + $y}]
   }
@@ -124,10 +115,9 @@ proc free_site_near {master x y search} {
 # new gates go to the free site nearest the pins they join
 set search [expr {round(15.0 * $dbu)}]
 set added {}
-set touched {}
 
 proc add_gate {name master_name pins} {
-  global block dbu search added touched
+  global block dbu search added
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
   set near {}
@@ -143,9 +133,6 @@ proc add_gate {name master_name pins} {
   $inst setPlacementStatus PLACED
   foreach {pin net} $pins {
     [$inst findITerm $pin] connect $net
-    if {[lsearch -exact $touched $net] < 0} {
-      lappend touched $net
-    }
   }
   lappend added $inst
   puts [format "eco: %s (%s) at %.3f %.3f um, %.2f um from its pins' centre" $name $master_name \
@@ -153,16 +140,9 @@ proc add_gate {name master_name pins} {
   return $inst
 }
 
-proc new_net {name} {
-  global block touched
-  set net [odb::dbNet_create $block $name]
-  lappend touched $net
-  return $net
-}
-
 # the sinks of a net move to a new net, which the new gate drives
 proc split_sinks {net sinks name} {
-  set split [new_net $name]
+  set split [odb::dbNet_create [ord::get_db_block] $name]
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $split
@@ -175,8 +155,8 @@ global_route -start_incremental
 # bist hold: a run has started since the last core reset
 set busy_n [register_output u_mbist_control.busy]
 set done_n [register_output u_mbist_control.done]
-set hold [new_net eco_bist_hold]
-set hold_n [new_net eco_bist_hold_n]
+set hold [odb::dbNet_create $block eco_bist_hold]
+set hold_n [odb::dbNet_create $block eco_bist_hold_n]
 add_gate eco_bist_hold_nand NAND2x1_ASAP7_75t_R [list A $busy_n B $done_n Y $hold]
 add_gate eco_bist_hold_and AND2x4_ASAP7_75t_R [list A $busy_n B $done_n Y $hold_n]
 
@@ -185,7 +165,6 @@ foreach index {0 1 2 3} {
   set pin [[$block findInst u_slice$index] findITerm line_done]
   set line_done [$pin getNet]
   set gated [split_sinks $line_done [list $pin] eco_line_done_$index]
-  lappend touched $line_done
   add_gate eco_line_done_and_$index AND2x2_ASAP7_75t_R [list A $line_done B $hold_n Y $gated]
 }
 
@@ -205,20 +184,11 @@ if {[$pop_driver getName] ne "AO32x1_ASAP7_75t_R" || [llength $pop_sinks] != 3} 
   error "eco: the frame pop net is not the released one"
 }
 set held_pop_n [split_sinks $pop_n $pop_sinks eco_pool_pop_n]
-lappend touched $pop_n
 add_gate eco_pool_pop_or OR2x2_ASAP7_75t_R [list A $pop_n B $hold Y $held_pop_n]
 
-# route the touched nets again
+# every signal net of a new gate is routed again
 global_connect
-set rerouted 0
-foreach net [lsort -unique $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "eco: [llength $added] gates added, $rerouted nets routed again"
+puts "eco: [llength $added] gates added, [reroute_cells $added] nets routed again"
 check_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_route_layer \
