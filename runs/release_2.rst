@@ -92,3 +92,15 @@ limits ran the same ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`
 the layout digest passing on all 5 layouts, and ``make handoff`` writing 24 files. Setup, hold at
 SS and FF, port skew, drop and placed cells of the three reports equal the table above to the
 digit shown.
+
+Check of the script cleanup at commit b134284
+---------------------------------------------
+
+Commits 93e0aec to b134284 change no design input: the ECO script takes pin places and the
+tear-up of its gates' nets from the flow's procedures, and the two top sign-off configurations
+include their shared part from one file. On the build of the repeat above, ``make eco`` ran the ECO
+stage and the finish again; the final DEF and netlist were equal byte for byte to the repeat's,
+and the GDS equal with its times of writing taken as zero. ``signoff run`` with ``--release`` on
+``pme`` and ``pme_eco`` then gave SIGNOFF PASS with 31 and 33 checks passed, each check with the
+same verdict and number of items as in the repeat, and every figure equal except the bench's
+simulation time. ``make own-checks-eco`` passed.

@@ -28,7 +28,10 @@ checkout of commit df0fc20, `make signoff` with sign-off's release bars
 (`SIGNOFF_FLAGS=--release`) gives SIGNOFF PASS at `pme_slice`, at `pme` (the top of release 1.0)
 and at `pme_eco` (the top of release 1.1, with `frozen` passing), every own check passes, and
 `signoff/pending` is empty (release 2, `runs/release_2.rst`). Every figure below comes from that
-run, whose report lines are in `runs/signoff_reports.rst`.
+run, whose report lines are in `runs/signoff_reports.rst`. Later commits change documents,
+scripts and sign-off configurations only. The ECO and the top's sign-off, run again at commit
+b134284 on the build of the release run's repeat at cd99221, gave the same layouts, verdicts and
+figures (`runs/release_2.rst`).
 
 | target | limit | measured (release 1.1) |
 |---|---|---|
