@@ -205,3 +205,36 @@ CI_STEPS = quick-pme_slice quick-pme quick-pme_eco coverage-pme_slice coverage-p
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
+
+# release 1.2: the 1 GHz speed grade of release 1.1
+# The grade is release 1.1's function (the patched copy) laid again at a 1.000 ns clk_core period in
+# the same outlines and pins. It runs the same make targets in folders of its own, with the period
+# in PME_CORE_PERIOD, which the constraints read, and the grade's name in PME_GRADE, which selects
+# the grade's flow settings. Left unset, both give release 1.1's period and settings.
+GRADE = 1ghz
+GRADE_PERIOD_PS = 1000
+GRADE_PERIOD_NS = 1.0
+GRADE_SYNTH = build/synth_$(GRADE)
+GRADE_PNR = build/pnr_$(GRADE)
+GRADE_OWN = build/own_$(GRADE)
+GRADE_DESIGNS = $(ECO_DIR)/design_$(GRADE).json $(ECO_DIR)/pme_slice_$(GRADE).json
+
+.PHONY: grade-designs grade-% backend-grade
+
+$(GRADE_DESIGNS) &: $(ECO_DIR)/design.json designs/pme_slice.json scripts/grade_design.py
+	python3 scripts/grade_design.py --eco $(ECO_DIR)/design.json --partition designs/pme_slice.json \
+	  --period-ns $(GRADE_PERIOD_NS) --name $(GRADE)
+
+grade-designs: $(GRADE_DESIGNS)
+
+quick-pme_slice_$(GRADE) quick-pme_$(GRADE) coverage-pme_$(GRADE) mutants-pme_$(GRADE): $(GRADE_DESIGNS)
+
+# any target of the flow in the grade's folders: make grade-place-pme_slice, grade-backend-pme
+grade_make = $(MAKE) --no-print-directory PNR_DIR=$(GRADE_PNR) SYNTH_DIR=$(GRADE_SYNTH) OWN_DIR=$(GRADE_OWN) \
+	RTL_FILES="$(ECO_RTL_FILES)" PME_CORE_PERIOD=$(GRADE_PERIOD_PS) PME_GRADE=$(GRADE)
+
+grade-%: $(GRADE_DESIGNS)
+	$(grade_make) $*
+
+backend-grade: $(GRADE_DESIGNS)
+	$(grade_make) backend-pme_slice backend-pme

@@ -1,4 +1,11 @@
-set core_period [expr {$pme_mode eq "shift" ? 10000 : 1176}]
+# clk_core's mission period in ps: 1176 (850 MHz), or a speed grade's from PME_CORE_PERIOD, which the
+# grade's flow and sign-off set in the environment (1000 for the 1 GHz grade)
+if {[info exists ::env(PME_CORE_PERIOD)] && $::env(PME_CORE_PERIOD) ne ""} {
+  set func_period $::env(PME_CORE_PERIOD)
+} else {
+  set func_period 1176
+}
+set core_period [expr {$pme_mode eq "shift" ? 10000 : $func_period}]
 set apb_period 10000
 
 # clocks
@@ -110,12 +117,12 @@ if {$pme_mode eq "layout"} {
 
 # crossings
 # pclk to clk_core: every crossing goes through a synchronizer or a handshake whose data is held,
-# so the two asynchronous clocks get a bound of one core period instead of a cycle relation
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+# so the two asynchronous clocks get a bound of one mission core period instead of a cycle relation
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 # pclk to clk_core: asynchronous clocks have no hold relation, and the bound above stays
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # clk_core to pclk: the same synchronizers and handshakes in the other direction
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 # clk_core to pclk: asynchronous clocks have no hold relation, and the bound above stays
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
@@ -124,6 +131,6 @@ set_input_delay 0 -clock clk_core [get_ports {rst_core_n mbist_start}]
 set_input_delay 0 -clock pclk [get_ports presetn]
 # the resets and the bist start pin reach only synchronizer first stages, and the input delay of 0
 # lets the bound count from the pin
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n mbist_start presetn}]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports {rst_core_n mbist_start presetn}]
 # asynchronous pins have no hold relation to either clock, and the bound above stays
 set_false_path -hold -from [get_ports {rst_core_n mbist_start presetn}]

@@ -1,4 +1,11 @@
-set core_period [expr {$pme_mode eq "shift" ? 10000 : 1176}]
+# clk_core's mission period in ps: 1176 (850 MHz), or a speed grade's from PME_CORE_PERIOD, which the
+# grade's flow and sign-off set in the environment (1000 for the 1 GHz grade)
+if {[info exists ::env(PME_CORE_PERIOD)] && $::env(PME_CORE_PERIOD) ne ""} {
+  set func_period $::env(PME_CORE_PERIOD)
+} else {
+  set func_period 1176
+}
+set core_period [expr {$pme_mode eq "shift" ? 10000 : $func_period}]
 
 # clocks
 create_clock -name clk_core -period $core_period [get_ports clk_core]

@@ -5,6 +5,8 @@ patience = 2
 
 # build folders, which a run can move with -D
 [vars]
+# clk_core's mission period in ps, which the constraints read
+core_period = "1176"
 synth = "build/synth"
 pnr = "build/pnr"
 # the layout read as DEF; ir_before, the routed layout ahead of its IR repair, gives the drop before that stage

@@ -1,26 +1,30 @@
-# What the top's two sign-off configurations share: release 1.0 (pme) and release 1.1 (pme_eco),
-# which differ only in their sources, layouts and what release 1.1 adds. Each includes this file.
+# What the top's sign-off configurations share: release 1.0 (pme), release 1.1 (pme_eco) and the
+# 1 GHz grade of release 1.2 (pme_1ghz), which differ only in their period, sources, layouts and what
+# a later release adds. Each includes this file and sets core_period, clk_core's mission period in ps.
 
 # test pins, clocks and resets, which the specification gives no budget: a fifth of the period
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.2352]
-output_ns = [0.0, 0.2352]
+input_pct = [0, 20]
+output_pct = [0, 20]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[mode]]
 name = "func"
 sdc = ["constraints/pme_func.sdc"]
+vars = { PME_CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pme_shift.sdc"]
+vars = { PME_CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/pme_mbist.sdc"]
+vars = { PME_CORE_PERIOD = "$core_period" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -4,6 +4,8 @@ design = "build/eco/design.json"
 patience = 2
 
 [vars]
+# clk_core's mission period in ps, which the constraints read
+core_period = "1176"
 synth = "build/eco/synth"
 pnr = "build/pnr"
 layout = "6_final"
