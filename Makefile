@@ -10,7 +10,8 @@ include tools/flow.mk
 include tb/bench.mk
 include scripts/own_checks.mk
 
-.PHONY: eco eco-sources release-layouts test-release-layouts own-checks-eco test-xcheck-netlist
+.PHONY: eco eco-sources release-layouts test-release-layouts release-1.1-layouts test-release-1.1-layouts own-checks-eco \
+	test-xcheck-netlist
 .PHONY: help ci model model-faults quick-% coverage-% mutants-% early-pme_slice early-pme congestion-map handoff bumps signoff signoff-% ir-maps
 
 help:
@@ -130,6 +131,31 @@ test-release-layouts: $(ECO_PNR)/release_layouts.txt
 	test $$(grep -c '^FAIL' $$dir/check.log) -eq 1 || \
 	  { echo "test-release-layouts: other layouts failed too, see $$dir/check.log"; exit 1; }; \
 	grep '^FAIL' $$dir/check.log | sed 's/^/test-release-layouts: /'; echo "test-release-layouts: pass"
+
+# release 1.1's own final layouts, which the 1 GHz grade's frozen checks start from (review finding
+# R34): a rebuilt ECO that differs stops make signoff before the grade's sign-off
+ECO_RELEASE_1_1 = eco/release_1.1.sha256
+ECO_RELEASE_1_1_LAYOUTS = pme_eco/6_final.def pme_eco/6_final.gds
+
+release-1.1-layouts: $(ECO_PNR)/release_1.1_layouts.txt
+
+$(ECO_PNR)/release_1.1_layouts.txt: $(ECO_RELEASE_1_1) scripts/layout_digest.py $(addprefix $(PNR_DIR)/,$(ECO_RELEASE_1_1_LAYOUTS))
+	python3 scripts/layout_digest.py --root $(PNR_DIR) --list $(ECO_RELEASE_1_1) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# a changed byte in release 1.1's final DEF must fail that check
+test-release-1.1-layouts: $(ECO_PNR)/release_1.1_layouts.txt
+	@dir=$(ECO_DIR)/changed_layout_1.1; rm -rf $$dir; mkdir -p $$dir/pme_eco; \
+	ln -s $(abspath $(ECO_PNR))/6_final.gds $$dir/pme_eco/6_final.gds; \
+	sed '0,/^COMPONENTS/s//COMPONENTS /' $(ECO_PNR)/6_final.def > $$dir/pme_eco/6_final.def; \
+	if python3 scripts/layout_digest.py --root $$dir --list $(ECO_RELEASE_1_1) > $$dir/check.log; then \
+	  echo "test-release-1.1-layouts: the changed layout passed"; exit 1; fi; \
+	grep -q '^FAIL: pme_eco/6_final.def differs' $$dir/check.log || \
+	  { echo "test-release-1.1-layouts: the change was not found, see $$dir/check.log"; exit 1; }; \
+	test $$(grep -c '^FAIL' $$dir/check.log) -eq 1 || \
+	  { echo "test-release-1.1-layouts: the GDS failed too, see $$dir/check.log"; exit 1; }; \
+	grep '^FAIL' $$dir/check.log | sed 's/^/test-release-1.1-layouts: /'; echo "test-release-1.1-layouts: pass"
 
 eco: backend-eco views-eco
 
