@@ -57,10 +57,11 @@ top_run = $(call pnr_env,pme) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit flow/pme/$(1).
 .PHONY: cts-pme route-pme power-pme finish-pme gds-pme views-pme backend-pme
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(SLICE_VIEWS) flow/pme/cts.tcl flow/pme/config.tcl flow/lib/clock.tcl \
-  flow/lib/blocks.tcl $(BACKEND_LIBS) $(PNR_HOOKS)/cts_tree.tcl
+  flow/lib/blocks.tcl $(BACKEND_LIBS) $(PNR_HOOKS)/cts_tree.tcl $(PNR_HOOKS)/repair_options.tcl
 	$(call top_run,cts)
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/pme/route.tcl $(PNR_HOOKS)/route_repair.tcl $(PNR_HOOKS)/extract.tcl
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/pme/route.tcl $(PNR_HOOKS)/route_repair.tcl $(PNR_HOOKS)/extract.tcl \
+  $(PNR_HOOKS)/repair_options.tcl
 	$(call top_run,route)
 
 # IR repair on the routed top
