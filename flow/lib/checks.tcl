@@ -27,6 +27,22 @@ proc read_checked_constraints {} {
   if {[llength $::constraint_misses] > 0} {
     error "[llength $::constraint_misses] constraint queries match nothing"
   }
+  # A speed grade may time test controls, which switch only in shift, against the shift clock's
+  # period in the flow's layout mode, which times every mode at the core period at once.
+  if {[info exists ::shift_only_inputs]} {
+    lassign $::shift_only_inputs cycles ports
+    set_multicycle_path -setup $cycles -from [get_ports $ports]
+    set_multicycle_path -hold [expr {$cycles - 1}] -from [get_ports $ports]
+    puts "constraints: inputs $ports timed over $cycles core cycles, for the repair"
+  }
+  # A speed grade may have hold repair keep more than its margin on some inputs: their earliest
+  # arrival is taken that much before the budget's, in the flow only.
+  if {[info exists ::input_hold_margins]} {
+    foreach {clock pattern margin} $::input_hold_margins {
+      set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] [get_ports $pattern]
+      puts "constraints: inputs $pattern arrive $margin ps before their hold budget, for the repair"
+    }
+  }
 }
 
 proc check_constrained {report} {

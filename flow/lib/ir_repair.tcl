@@ -189,12 +189,38 @@ proc clock_buffer_fits {box obstacles clearance others spacing} {
   return 1
 }
 
-proc spread_macro_clock_buffers {masters clearance spacing keepouts search} {
+# With a strap layer given, a buffer must also stand with its middle within reach (um) of a VDD
+# strap of that layer that runs across its row, so that its current leaves the rails at once.
+proc on_strap {box straps reach} {
+  if {$straps eq ""} {
+    return 1
+  }
+  lassign $box x0 y0 x1 y1
+  set middle [expr {($x0 + $x1) / 2}]
+  foreach strap $straps {
+    lassign $strap sx0 sy0 sx1 sy1
+    if {$sy0 <= $y0 && $sy1 >= $y1 && abs(($sx0 + $sx1) / 2 - $middle) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spread_macro_clock_buffers {masters clearance spacing keepouts search {strap_layer ""} {strap_reach 0.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set clearance [expr {round($clearance * $dbu)}]
   set spacing [expr {round($spacing * $dbu)}]
   set search [expr {round($search * $dbu)}]
+  set reach [expr {round($strap_reach * $dbu)}]
+  set straps {}
+  if {$strap_layer ne ""} {
+    foreach shape [supply_shapes $strap_layer 0] {
+      if {[lindex $shape 0] eq "VDD"} {
+        lappend straps [lrange $shape 2 5]
+      }
+    }
+  }
   set obstacles $keepouts
   set cells {}
   foreach inst [$block getInsts] {
@@ -219,7 +245,7 @@ proc spread_macro_clock_buffers {masters clearance spacing keepouts search} {
     lassign $pair buffer pin
     set others [lreplace $placed $index $index]
     set box [inst_box $buffer]
-    if {[clock_buffer_fits $box $obstacles $clearance $others $spacing]} {
+    if {[clock_buffer_fits $box $obstacles $clearance $others $spacing] && [on_strap $box $straps $reach]} {
       continue
     }
     lassign [iterm_xy $pin] px py
@@ -245,7 +271,8 @@ proc spread_macro_clock_buffers {masters clearance spacing keepouts search} {
           continue
         }
         set candidate [list $x $ry [expr {$x + $width}] [expr {$ry + $height}]]
-        if {![clock_buffer_fits $candidate $obstacles $clearance $others $spacing]} {
+        if {![clock_buffer_fits $candidate $obstacles $clearance $others $spacing] ||
+            ![on_strap $candidate $straps $reach]} {
           continue
         }
         set free 1

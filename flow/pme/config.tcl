@@ -63,3 +63,9 @@ set route_adjustment 0.25
 
 # finish
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# speed grade: PME_GRADE names a file of settings that change the ones above or add to them; unset,
+# the settings are release 1.1's
+if {[info exists ::env(PME_GRADE)] && $::env(PME_GRADE) ne ""} {
+  source flow/pme/grade_$::env(PME_GRADE).tcl
+}

@@ -26,6 +26,8 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 set_wire_rc -clock -layer $clock_layer
 set_dont_use $dont_use_cells
 unset_dont_use $delay_cells
+# a speed grade may let repair buy more area for the period
+run_hook repair_options
 
 # port buffers
 # A port that placement had already buffered gets no port buffer, and the buffer removal of later
@@ -50,6 +52,25 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "port buffers: $held ports keep the buffer of placement"
 buffer_ports -buffer_cell $port_buffer
+if {[info exists held_port_buffers]} {
+  set held_ports 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $held_port_buffers {
+      if {[string match $pattern [$bterm getName]]} {
+        foreach iterm [[$bterm getNet] getITerms] {
+          set_dont_touch [get_cells [[$iterm getInst] getName]]
+          incr held_ports
+        }
+      }
+    }
+  }
+  puts "port buffers: $held_ports buffers of the ports $held_port_buffers held"
+}
+if {[info exists port_buffer_padding]} {
+  set port_buffers [get_cells -quiet {input* output*}]
+  set_placement_padding -instances $port_buffers -left $port_buffer_padding -right $port_buffer_padding
+  puts "port buffers: [llength $port_buffers] buffers padded by $port_buffer_padding sites on each side"
+}
 detailed_placement
 
 # The staging SRAMs would get a macro branch of their own, so their clock pins leave the net
@@ -82,12 +103,16 @@ foreach iterm $sram_clock_pins {
 # Timed flat at SS, the tree reached the partitions' registers 45 ps before the top's own on
 # average, so each partition's clock pin gets one more buffer.
 set dbu [$block getDbUnitsPerMicron]
+# A speed grade may ask for more than one.
+set partition_delays [expr {[info exists partition_clock_delays] ? $partition_clock_delays : 1}]
 foreach inst [macros_of $partition] {
-  set name [$inst getName]_clock_delay
-  lassign [iterm_xy [$inst findITerm $clock_port]] x y
-  insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins [$inst getName]/$clock_port] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
-  set_dont_touch [get_cells $name]
+  for {set delay 1} {$delay <= $partition_delays} {incr delay} {
+    set name [$inst getName]_clock_delay[expr {$delay > 1 ? "_$delay" : ""}]
+    lassign [iterm_xy [$inst findITerm $clock_port]] x y
+    insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins [$inst getName]/$clock_port] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+    set_dont_touch [get_cells $name]
+  }
 }
 detailed_placement
 

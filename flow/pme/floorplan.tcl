@@ -208,7 +208,13 @@ set_io_pin_constraint -pin_names $north_ports \
   -region top:[expr {$spine_center - $north_span / 2}]-[expr {$spine_center + $north_span / 2}]
 set_io_pin_constraint -pin_names $south_ports \
   -region bottom:[expr {$spine_center - $south_span / 2}]-[expr {$spine_center + $south_span / 2}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# a speed grade keeps the released pins
+if {[info exists frozen_pins]} {
+  source flow/lib/grade.tcl
+  copy_pins $frozen_pins
+} else {
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+}
 foreach side {west east north south} {
   puts "pins: [llength [set ${side}_ports]] on the $side edge"
 }

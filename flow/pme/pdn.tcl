@@ -49,6 +49,23 @@ add_pdn_connect -grid staging -layers {M4 M5}
 
 pdngen
 
+if {[info exists edge_strap_band]} {
+  source flow/lib/grade.tcl
+  add_edge_straps M5 $edge_strap_band 5.5 $macro_halo
+}
+if {[info exists channel_strap_half_width]} {
+  source flow/lib/grade.tcl
+  set spine_x [expr {($keepout_x0 + $keepout_x1) / 2}]
+  lassign [lmap value [list [[$block getCoreArea] yMin] [[$block getCoreArea] yMax]] \
+    {expr {double($value) / $dbu}}] core_y0 core_y1
+  set channel_x0 [expr {$spine_x - $channel_strap_half_width}]
+  set channel_x1 [expr {$spine_x + $channel_strap_half_width}]
+  lassign [add_half_pitch_straps M7 [list [list $channel_x0 $core_y0 $channel_x1 [expr {$keepout_y0 - $keepout_halo}]] \
+    [list $channel_x0 [expr {$keepout_y1 + $keepout_halo}] $channel_x1 $core_y1]] 11.0 0.0 {M6 M7}] straps vias
+  puts [format "channel straps: %d M7 straps and %d vias from %.2f to %.2f um, south and north of the keep-out" \
+    $straps $vias $channel_x0 $channel_x1]
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }

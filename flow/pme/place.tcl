@@ -17,8 +17,15 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 # and on this floorplan it left about 6,000 buffers that the repairs after the tree do not need.
 # The density stays close to the target, so that the staging channels and the keep-out's sides
 # are not packed.
+if {[info exists pin_registers]} {
+  source flow/lib/grade.tcl
+  set held_registers [place_at_pins $pin_registers $pin_register_rows]
+}
 global_placement -density [expr {$target_utilization + 0.06}]
 detailed_placement
+if {[info exists pin_registers]} {
+  release_pin_registers $held_registers
+}
 check_supplies {VDD VSS}
 save_stage 3_place
 

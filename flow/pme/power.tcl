@@ -38,8 +38,13 @@ foreach blockage [$block getBlockages] {
   }
 }
 global_route -start_incremental
+# A speed grade may also put each of them on a strap of the grid.
+set strap_rule {}
+if {[info exists clock_buffer_strap]} {
+  set strap_rule $clock_buffer_strap
+}
 set moved [spread_macro_clock_buffers $macro_masters $clock_buffer_clearance $clock_buffer_spacing \
-  [list $keepout_box] $clock_buffer_search]
+  [list $keepout_box] $clock_buffer_search {*}$strap_rule]
 puts "clock: [llength $moved] staging SRAM clock buffers moved, [reroute_cells $moved] nets torn up"
 global_route -end_incremental
 detailed_route -output_drc $reports/power_drc.rpt -bottom_routing_layer $min_route_layer \

@@ -19,6 +19,8 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_layer
 set_dont_use $dont_use_cells
 unset_dont_use $delay_cells
+# a speed grade may let repair buy more area for the period
+run_hook repair_options
 
 # global route
 # Signal and clock wires stay on M2 to M7, and M8 and M9 carry the grid alone.
@@ -42,7 +44,14 @@ detailed_placement
 check_placement
 global_route -end_incremental
 # The incremental update leaves a few gcells over capacity after its short rounds, so the repaired
-# netlist is routed afresh, with the full rounds, before detailed routing.
+# netlist is routed afresh, with the full rounds, before detailed routing. A route writes its
+# congestion report from the block's markers of the category "Global route", and one that leaves no
+# overflow keeps those of the route before it (seen at 1.000 ns: the incremental update's two
+# markers stood in the report of a clean route), so they are cleared first.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 global_route -congestion_report_file $reports/congestion_repaired.rpt
 # detailed routing starts only from a global route with no overflow
 if {[file exists $reports/congestion_repaired.rpt]} {

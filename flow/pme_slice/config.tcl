@@ -52,3 +52,9 @@ set delay_cells {HB*xp67_ASAP7_75t_*}
 
 # finish
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# speed grade: PME_GRADE names a file of settings that change the ones above or add to them; unset,
+# the settings are release 1.1's
+if {[info exists ::env(PME_GRADE)] && $::env(PME_GRADE) ne ""} {
+  source flow/pme_slice/grade_$::env(PME_GRADE).tcl
+}

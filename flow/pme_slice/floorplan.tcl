@@ -91,7 +91,13 @@ set span [expr {max(20.0, 0.11 * [llength $ports])}]
 set pin_low [expr {$core_y0 + 1.0}]
 set pin_high [expr {$pin_low + $span}]
 set_io_pin_constraint -pin_names $ports -region right:$pin_low-$pin_high
-place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+# a speed grade keeps the released pins
+if {[info exists frozen_pins]} {
+  source flow/lib/grade.tcl
+  copy_pins $frozen_pins
+} else {
+  place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+}
 puts [format "pins: %d ports on the east edge from %.1f to %.1f um" [llength $ports] $pin_low $pin_high]
 
 # scan flops

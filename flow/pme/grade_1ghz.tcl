@@ -1,0 +1,67 @@
+# 1 GHz grade of the top (Specification, section Release 1.2): settings that change release 1.1's
+# or add to them. Each is read only where it is set, so release 1.1 builds as before.
+
+# The grade drops into release 1.1's place in the GPU floorplan, so its pins are those of release
+# 1.1's final layout rather than placed again for the new netlist.
+set frozen_pins build/pnr/pme_eco/6_final.def
+
+# The remap_valid register sits in the commit control in the middle band, with about 460 ps of
+# wire and slew buffers to its south pin, which the output's 530 ps inside the block cannot carry
+# at 1.0 ns (review finding R31). It is placed beside that pin before global placement, so that the
+# long wire lies on its input side, which has the whole cycle.
+set pin_registers {remap_valid {u_commit_control.remap_valid$_DFFE_PP_}}
+# rows between the core edge and the register, left for the port buffer
+set pin_register_rows 3
+
+# The local-write and link buses' port buffers fill the staging channels at the south and north
+# core edges, where the drop is deepest (review finding R30). The grid takes a second M5 pair
+# between each two of its own over a band of each edge, with the via stacks down to the rails, and
+# the port buffers keep two free sites on each side.
+set edge_strap_band 10.8
+set port_buffer_padding 2
+
+# Hold at FF: the miss that release 1.1 came closest to (+4.2 ps at sign-off) is on link_rsp_data,
+# whose registers sit behind the response clock gate and take the clock about 38 ps after the mean
+# arrival that the input budgets count from. Repair keeps 10 ps above the bar everywhere, as in
+# release 1.1, and 15 ps on the link's response inputs. (Moving the gate's clock one buffer up the
+# tree instead took the miss to the registers that those registers feed, and added hold buffers.)
+set input_hold_margins {clk_core link_rsp_* 5}
+# Hold repair on those inputs turned their port buffers into delay cells, which then drove the wire
+# from the north edge to the copy engine with a 275 ps edge and cost the inputs 100 ps of setup.
+# Those port buffers are held, so that any delay goes in beside the registers.
+set held_port_buffers {link_rsp_*}
+
+# Setup repair after the global route stopped at -22 ps with 9,570 um2 free, because at its
+# default price a step's area outweighed its gain (the repair's report says so and names the
+# setting). The grade lets it spend up to 20 times the share of area for a share of the period.
+set area_per_period 20
+
+# The flow's constraints time mission, BIST and shift paths at once at the core period. The test
+# controls switch only in shift, on the 10 ns shift clock, and sign-off times them there (in func and
+# mbist they are held by case analysis). At 1.000 ns the partitions' scan enable, whose view asks
+# for 516 ps of setup at their pin, then missed by 44 ps in the layout mode alone and steered the
+# repair, so the flow times scan_en and test_mode over ten core cycles, as in shift, with hold kept
+# at the same edge.
+set shift_only_inputs {10 {scan_en test_mode}}
+
+# The staging channels carry the 256-bit copy path and its hold buffers, and the north channel above
+# the staging SRAMs drew the top's worst VDD drop (1.87% and 1.92% at 1.000 ns in the layouts before
+# this setting, runs/grade_1ghz_2.rst), though its M8 and M9 straps are doubled by the IR repair
+# stage. Below M8 the spine's grid has M7 straps at 10.8 um, half the partitions' density, while M7
+# carries a tenth of its tracks in signals. The grid takes a second M7 strap of each net halfway
+# between each two of its own over the channels' column, 16 um each side of the spine's middle.
+set channel_strap_half_width 16.0
+
+# The top's worst VDD drop, in every layout at 1.000 ns release 1.1's included, lies at the west side
+# of the north staging channel at the top of its lower SRAM, beside that SRAM's clock buffer
+# (BUFx16f, which switches every cycle into the SRAM's 25 fF), placed by the IR repair stage 2 to 3
+# um from the channel's M5 straps, so that its current ran along the M1 and M2 rails to them. The IR
+# repair stage also puts each staging SRAM's clock buffer with its middle within 0.3 um of a VDD
+# M5 strap (the VSS strap of the pair is 0.19 um beside it).
+set clock_buffer_strap {M5 0.3}
+
+# Timed flat at SS, the partitions' registers took the clock about 85 ps before the top's own (skew
+# 89.7 ps of the 100 ps limit) with the one delay buffer at each partition's clock pin that release
+# 1.1 needed, and the link_req_page outputs missed by up to 1.9 ps against the block's mean arrival
+# (runs/grade_1ghz_2.rst). Each partition's clock pin gets a second buffer.
+set partition_clock_delays 2
