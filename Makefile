@@ -22,6 +22,9 @@ help:
 	@echo "make signoff       both levels to GDS, their whole sign-off and the project's own checks"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "make eco           release 1.1: the BIST interlock, patched in a copy and laid on the released top"
+	@echo "make backend-grade release 1.2: the 1 GHz grade of release 1.1 laid out in build/pnr_1ghz"
+	@echo "make own-checks-grade  the project's own checks on the 1 GHz grade"
+	@echo "make handoff-grade release 1.2's views in build/handoff_1ghz"
 
 # protocol models, outside CI
 model:
@@ -64,10 +67,11 @@ HANDOFF_CORNERS = ss tt ff
 HANDOFF_SLICE = $(PNR_DIR)/pme_slice
 # release 1.1: the top from its ECO; HANDOFF_TOP=build/pnr/pme gives release 1.0
 HANDOFF_TOP ?= $(ECO_PNR)
+HANDOFF_NOTE ?= doc/handoff.txt
 HANDOFF_VIEWS = $(HANDOFF_SLICE)/6_final.gds $(HANDOFF_SLICE)/views/pme_slice.lef \
 	$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/views/pme_slice_$(c).lib $(HANDOFF_TOP)/views/pme_$(c).lib) \
 	$(foreach m,$(HANDOFF_MODES),$(HANDOFF_SLICE)/views/pme_slice_$(m).sdc $(HANDOFF_TOP)/views/pme_$(m).sdc) \
-	$(HANDOFF_TOP)/6_final.gds doc/handoff.txt
+	$(HANDOFF_TOP)/6_final.gds $(HANDOFF_NOTE)
 
 handoff: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_DIR)
@@ -85,7 +89,7 @@ handoff: $(HANDOFF_VIEWS)
 	cp $(HANDOFF_SLICE)/6_final.def $(HANDOFF_DIR)/pme_slice/pme_slice.def
 	cp $(HANDOFF_TOP)/6_final.odb $(HANDOFF_DIR)/pme/pme.odb
 	cp $(HANDOFF_TOP)/6_final.def $(HANDOFF_DIR)/pme/pme.def
-	cp doc/handoff.txt $(HANDOFF_DIR)/README.txt
+	cp $(HANDOFF_NOTE) $(HANDOFF_DIR)/README.txt
 	cd $(HANDOFF_DIR) && sha256sum README.txt */* > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF_DIR)/*/* | wc -l) files in $(HANDOFF_DIR)"
 
@@ -201,7 +205,9 @@ GATE_BIST_ECO = python3 tb/gate/gate_bist.py --pnr-dir $(ECO_LEVELS) --kit-model
 # every level from the sources to GDS, its floorplan check, its whole sign-off, and the project's own
 # checks; then release 1.1 on the released top, its sign-off and the same checks
 signoff: backend-pme_slice backend-pme
-	scripts/ci_steps.sh check-floorplan signoff-pme_slice signoff-pme own-checks eco signoff-pme_eco own-checks-eco
+	scripts/ci_steps.sh check-floorplan signoff-pme_slice signoff-pme own-checks eco signoff-pme_eco own-checks-eco \
+	  release-1.1-layouts test-release-1.1-layouts backend-grade signoff-pme_slice_$(GRADE) signoff-pme_$(GRADE) \
+	  own-checks-grade
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$*
@@ -225,7 +231,7 @@ ir-maps:
 	$(IR_MAP) 1.8 $(SIGNOFF_DIR)/pme --level pme $(IR_TOP_BOXES) \
 	  --label "after the IR repair stage" --out doc/images/pme_ir_after.png
 
-CI_STEPS = quick-pme_slice quick-pme quick-pme_eco coverage-pme_slice coverage-pme mutants-pme_slice mutants-pme \
+CI_STEPS = quick-pme_slice quick-pme quick-pme_eco quick-pme_slice_1ghz quick-pme_1ghz coverage-pme_slice coverage-pme mutants-pme_slice mutants-pme \
 	place-pme_slice equivalence-pme_slice check-floorplan-pme_slice test-check-floorplan \
 	early-pme_slice early-pme
 
@@ -245,7 +251,7 @@ GRADE_PNR = build/pnr_$(GRADE)
 GRADE_OWN = build/own_$(GRADE)
 GRADE_DESIGNS = $(ECO_DIR)/design_$(GRADE).json $(ECO_DIR)/pme_slice_$(GRADE).json
 
-.PHONY: grade-designs grade-% backend-grade
+.PHONY: grade-designs grade-% backend-grade handoff-grade
 
 $(GRADE_DESIGNS) &: $(ECO_DIR)/design.json designs/pme_slice.json scripts/grade_design.py
 	python3 scripts/grade_design.py --eco $(ECO_DIR)/design.json --partition designs/pme_slice.json \
@@ -262,5 +268,23 @@ grade_make = $(MAKE) --no-print-directory PNR_DIR=$(GRADE_PNR) SYNTH_DIR=$(GRADE
 grade-%: $(GRADE_DESIGNS)
 	$(grade_make) $*
 
-backend-grade: $(GRADE_DESIGNS)
+# the grade copies its pins from release 1.1's final layouts, which must be the released ones
+backend-grade: $(GRADE_DESIGNS) $(ECO_PNR)/release_layouts.txt $(ECO_PNR)/release_1.1_layouts.txt
 	$(grade_make) backend-pme_slice backend-pme
+
+# The grade's sign-off starts from release 1.1's final layouts (the frozen check's start), which must
+# be the released ones (review finding R34).
+signoff-pme_slice_$(GRADE) signoff-pme_$(GRADE): $(GRADE_DESIGNS) $(ECO_PNR)/release_1.1_layouts.txt
+
+# release 1.2's views for chip integration, in a folder of their own beside release 1.1's
+handoff-grade: $(GRADE_DESIGNS)
+	$(grade_make) handoff HANDOFF_DIR=build/handoff_$(GRADE) HANDOFF_TOP=$(GRADE_PNR)/pme \
+	  HANDOFF_NOTE=doc/handoff_$(GRADE).txt
+
+include scripts/grade_checks.mk
+
+# a grade's settings rebuild its layouts from the floorplan on
+ifneq ($(PME_GRADE),)
+$(PNR_DIR)/pme_slice/1_floorplan.odb: flow/pme_slice/grade_$(PME_GRADE).tcl flow/lib/grade.tcl
+$(PNR_DIR)/pme/1_floorplan.odb: flow/pme/grade_$(PME_GRADE).tcl flow/lib/grade.tcl
+endif

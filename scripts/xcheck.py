@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--kit-models", help="the kit's cell models, for netlists")
     parser.add_argument("--patch", help="a patch applied to a copy of the RTL first")
     parser.add_argument("--simulator", required=True)
+    parser.add_argument("--core-period-ns", type=float, help="clk_core's period, 1.176 ns when not given")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -69,6 +70,8 @@ def main():
     (out_dir / "files.f").write_text("".join(f"{path}\n" for path in files))
 
     command = args.simulator.format(top="xcheck_tb", files=out_dir / "files.f")
+    if args.core_period_ns is not None:
+        command += f" +core_period_ns={args.core_period_ns}"
     log = out_dir / "sim.log"
     failures = []
     try:
@@ -83,6 +86,9 @@ def main():
         failures.append(f"simulation ended with code {code} before its last line, see {log}")
 
     # verdict
+    period = re.search(r"^XCHECK clk_core period (\S+) ns$", text, re.M)
+    if args.core_period_ns is not None and (not period or abs(float(period.group(1)) - args.core_period_ns) > 0.0005):
+        failures.append(f"the bench did not run clk_core at {args.core_period_ns} ns")
     summary = re.search(r"^XCHECK checked (\d+) samples, core outputs from (\S+) ns, "
                         r"apb outputs from (\S+) ns, (\d+) unknown$", text, re.M)
     for line in text.splitlines():
@@ -94,6 +100,8 @@ def main():
     if not start or int(start.group(1)) == 0:
         failures.append("no control output was unknown before the reset, so the run did not start from X")
     if summary:
+        if period:
+            print(f"clk_core period {period.group(1)} ns")
         print(f"{summary.group(1)} samples of 14 control outputs at clk_core falling edges, core outputs "
               f"from {summary.group(2)} ns, apb outputs from {summary.group(3)} ns, {summary.group(4)} unknown")
         if int(summary.group(1)) == 0:

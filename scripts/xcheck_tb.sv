@@ -2,7 +2,6 @@
 module xcheck_tb;
   import pme_pkg::*;
 
-  localparam real CORE_PERIOD = 1.176;
   localparam real APB_PERIOD = 10.0;
   localparam int CORE_RESET_CYCLES = 64;
   localparam int APB_RESET_CYCLES = 8;
@@ -80,7 +79,16 @@ module xcheck_tb;
 
   pme dut (.*);
 
-  always #(CORE_PERIOD / 2) clk_core = ~clk_core;
+  // a speed grade gives its own period by +core_period_ns
+  real core_period;
+
+  initial begin
+    if (!$value$plusargs("core_period_ns=%f", core_period)) begin
+      core_period = 1.176;
+    end
+    $display("XCHECK clk_core period %0.3f ns", core_period);
+    forever #(core_period / 2) clk_core = ~clk_core;
+  end
 
   initial begin
     #3.3;
