@@ -9,7 +9,8 @@ with several cases is followed by the case that covers the finding. The twelve r
 ``make model-faults`` report them (Specification, section Model checking). Every run of
 ``make model`` passes, and every fault run stops on its seeded fault.
 The plan of release 1.1, a functional ECO on the released layout, was reviewed in the same way
-(section Review of the release 1.1 plan).
+(section Review of the release 1.1 plan), and so was the plan of release 1.2, a 1 GHz speed grade
+(section Review of the release 1.2 plan).
 
 Findings on the plan
 --------------------
@@ -407,3 +408,104 @@ the sign-off budgets. Both findings were checked against the RTL and changed the
      - The ECO's sign-off: ``frozen`` found no change to placement, pins, pin order, outline
        or clock tree, and the top's drop stayed at 1.633% VDD and 1.536% VSS against 1.8% (the
        record ECO 1).
+
+Review of the release 1.2 plan
+------------------------------
+
+Release 1.2 builds release 1.1 again for a ``clk_core`` period of 1.000 ns (Specification, section
+Release 1.2: 1 GHz speed grade). Its plan and the proposed limits of the grade were reviewed like
+the others, by working concrete cases through the requirements, the plan and the released design's
+records, against the budgets, at limits and at mode changes. Each finding was checked against the
+release records or the scripts and changed the plan or the limits. The grade keeps every port budget
+of the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R30
+     - high
+     - At 1.0 ns the power at the virus load rises by about 1,000/850, so the top's drop of 1.633%
+       VDD and 1.536% VSS reaches about 1.92% and 1.81%, over the top's share of 1.8%, and the
+       block reaches about 2.99% of its 3% at 1.25 times the virus power. The worst cells are the
+       port buffers at the north and south edges, about 75 um from a bump of their rail, with their
+       drop on the lower layers, and the IR repair stage adds straps on M8 and M9 only.
+     - Power and drop are measured first on release 1.1's layouts at 1.0 ns. The top's power grid
+       stage adds, in a band of 10.8 um along the north and south core edges, a second pair of M5
+       straps halfway between the grid's own, with copies of the grid's via stacks down to the M2
+       rails and up to M6, outside the macros' halos. The port buffers are padded by two sites on
+       each side (``flow/pme/grade_1ghz.tcl``). With those, the worst drop moved to the north
+       staging channel at the top of its lower SRAM, beside that SRAM's clock buffer: the grid takes
+       a second M7 strap of each net between its own over the staging channels' column, and the IR
+       repair stage puts each staging SRAM's clock buffer on a VDD M5 strap. The partition's grid
+       takes one more M5 pair inside its east edge, at its clock root buffer. The grid stays as
+       designed elsewhere (``runs/grade_1ghz_2.rst``).
+     - ``runs/grade_1ghz_1.rst``, the first measurement with its maps: the top at 1.881% VDD at the
+       south local-write port buffers and 1.787% VSS at the north link response buffers, with each
+       partition at its power at 850 MHz, and the partition at 0.471%. The IR checks of both
+       levels' sign-off and the block's drop at 1.25 times the virus power
+       (``make ir-block-grade``), in the release run of the grade, ``runs/grade_1ghz_release.rst``.
+   * - R31
+     - high
+     - The first budget table applied the top's port shares to the partition, and counted
+       ``remap_valid`` as gaining from port budgets scaled with the period. Flat, ``remap_valid``
+       has +81.2 ps at 1.176 ns and about -95 ps at 1.0 ns with the stated budgets, because an
+       inverter, six slew buffers and the port buffer, about 460 ps, lie between its register in
+       the commit control and the south pin.
+     - Budgets recomputed path class by path class (Specification, section Release 1.2: 1 GHz
+       speed grade). The top's flow places the ``remap_valid`` register beside its south pin, three
+       rows inside the core, before global placement and holds it there through global and detailed
+       placement (``flow/pme/grade_1ghz.tcl``).
+     - ``runs/grade_1ghz_1.rst``, in which release 1.1's layout reads -44.9 ps at the output and
+       -94.8 ps flat at 1.0 ns. The top's output setup in the grade's sign-off and the flat timing
+       in every mode at SS and FF (``make flat-timing-grade``), in the release run of the grade,
+       ``runs/grade_1ghz_release.rst``.
+   * - R32
+     - high
+     - The first limits scaled the outside delays with the period, to 502, 451 and 400 ps. A
+       neighbour that keeps its stated 590 ps and an engine that uses 498 ps make 1,088 ps in a
+       cycle of 1,000 ps, and both sign-offs pass.
+     - The grade keeps 590, 530 and 470 ps outside (``signoff/pme_1ghz.limits.toml``), so the engine
+       has 375, 435 and 495 ps inside after uncertainty, where it had 551, 611 and 671 ps.
+     - ``runs/grade_1ghz_1.rst``, which timed release 1.1's layouts with the kept delays. The port
+       budgets in the grade's sign-off and the flat timing, in the release run of the grade,
+       ``runs/grade_1ghz_release.rst``.
+   * - R33
+     - high
+     - The frozen outlines leave the partition about 49 um2, about 2% of its cell area, before its
+       starting utilization leaves 53% by more than the floorplan check's half point, and the top
+       about 0.4 point. A synthesis at 1.0 ns that grows by more fails the floorplan check.
+     - Synthesis must keep the netlist's area within that tolerance, and timing is closed by repair
+       at placement, sizing, SLVT cells and clock skew. The grade synthesizes with release 1.1's
+       script at the new period.
+     - The floorplan check of the grade's placed levels (``make check-floorplan-grade``), in the
+       release run of the grade, ``runs/grade_1ghz_release.rst``.
+   * - R34
+     - high
+     - The layout digests covered release 1.0's layouts and the ECO's start, but not release 1.1's
+       own final DEF and GDS. A change to the ECO script or its settings could route the 14 nets
+       differently while the ECO's targets and ``frozen`` check still pass, and the grade's frozen
+       start would move with it.
+     - Digests of release 1.1's final DEF and GDS are committed (``eco/release_1.1.sha256``), and
+       ``make release-1.1-layouts`` compares the rebuilt ECO with them. ``make backend-grade`` needs
+       that check and the one of release 1.0's layouts to pass, so a rebuild that differs stops
+       before the grade is built.
+     - ``make test-release-1.1-layouts``, which changes one byte of release 1.1's final DEF in a
+       copy and requires the check to fail on that DEF alone. ``runs/grade_1ghz_1.rst`` ran on a
+       rebuilt ECO whose final DEF and GDS equal the committed digests.
+   * - R35
+     - low
+     - At 1.0 ns ``pclk`` is exactly ten ``clk_core`` periods, so every crossing in the bench meets
+       the same phase, and the synchronizers' uncertainty of one cycle is never exercised.
+     - The locked bench of release 1.1 also runs at 0.996 ns on the patched sources
+       (``make bench-0996``) as one of the grade's own checks, so that the ``pclk`` edge moves by
+       40 ps against ``clk_core`` in every ``pclk`` period. The check fails unless the virus run's
+       window shows that period, and ``make test-bench-0996`` requires the BIST run at that period
+       to fail both interlock cases on release 1.0's RTL.
+     - ``make bench-0996`` and ``make test-bench-0996``, in the release run of the grade,
+       ``runs/grade_1ghz_release.rst``.

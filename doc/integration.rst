@@ -72,7 +72,8 @@ Drain interval
 --------------
 
 After every core reset the engine waits for ``DRAIN_CYCLES`` = 2048 ``clk_core`` cycles, 2.41 us at
-850 MHz. During this interval it issues no reads, accepts and drops every response beat and
+850 MHz and 2.05 us at the 1 GHz of release 1.2. During this interval it issues no reads, accepts
+and drops every response beat and
 ignores ``local_wr_credit``, and it then starts again with 16 credits. The interval is what keeps
 a response to a read from before the reset out of a new page, and a credit of an old write from
 being counted for a new one. The integration must therefore meet the following bound.
@@ -93,7 +94,9 @@ being counted for a new one. The integration must therefore meet the following b
      - its ``local_wr_credit``
      - less than 2048 ``clk_core`` cycles
 
-The bound counts in ``clk_core`` cycles, so it is 2.41 us at 850 MHz and longer at a lower clock.
+The bound counts in ``clk_core`` cycles, so it is 2.41 us at 850 MHz (2,048 x 1.176 ns), 2.05 us at
+1 GHz (2,048 x 1.000 ns) and longer at a lower clock. A link or a local memory whose latency is
+known in time must therefore answer within 2.05 us to take release 1.2.
 Reads and writes issued before the reset must still be completed by the link and the local
 memory, and their responses and credits may arrive at any time within the bound.
 
@@ -164,7 +167,7 @@ and are derived in the Specification, section Minimum reset lengths.
      - after the release
    * - ``rst_core_n``
      - ``clk_core``
-     - 64 cycles (75.3 ns at 850 MHz)
+     - 64 cycles (75.3 ns at 850 MHz, 64 ns at 1 GHz)
      - access ports ready after 256 cycles of counter clear, first link read after the drain
        interval of 2048 cycles
    * - ``presetn``
@@ -204,7 +207,8 @@ reset control alone.
 Clocks
 ------
 
-``clk_core`` runs at 850 MHz and ``pclk`` at 100 MHz, and the two need no phase or frequency
+``clk_core`` runs at 850 MHz, or at 1 GHz in release 1.2 (section Views and outline), and ``pclk``
+at 100 MHz, and the two need no phase or frequency
 relation. Both must run while their resets are asserted. In scan shift every clock is driven at
 100 MHz, and ``scan_en`` and ``test_mode`` are high.
 
@@ -217,7 +221,7 @@ relation. Both must run while their resets are asserted. In scan shift every clo
      - uncertainty, setup and hold
      - loads
    * - ``clk_core``
-     - 1.176 ns
+     - 1.176 ns, 1.000 ns in release 1.2
      - 10 ns
      - 35 ps, 8 ps
      - every datapath, the four partitions, all 24 SRAMs and the BIST
@@ -366,7 +370,7 @@ larger load needs a buffer outside the engine.
    * - ``scan_in``, ``scan_out``, ``mbist_done``, ``mbist_fail``
      - east
      - ``clk_core``, chain 20 on ``pclk``
-     - 235 ps, 3.5 ns for chain 20 and in shift
+     - 235 ps (200 ps in release 1.2), 3.5 ns for chain 20 and in shift
    * - ``scan_en``, ``test_mode``
      - east
      - ``clk_core``
@@ -398,6 +402,14 @@ and gives the test pins, clocks and resets a fifth of the core period in ``func`
 (``signoff/pme.toml``). It also checks the skew between the port registers, which was 32.4 ps
 at SS against a limit of 58.8 ps in the sign-off of the layouts of commit 90a19c8.
 
+Release 1.2 runs ``clk_core`` at 1.000 ns and keeps the budgets outside the engine of the table
+above as they are stated at 850 MHz, in ps. The neighbours therefore keep their delays, and the
+engine takes the whole 176 ps by which the period shrinks (design review, finding R32). The scan
+ports and the BIST status outputs get a fifth of the period, 200 ps, and sign-off limits the skew
+between the port registers to 5% of the period, 50 ps. The reference registers and the clock
+arrivals quoted above are those of the layouts of commit 90a19c8, and they are chosen and
+measured again in the layouts of release 1.2.
+
 Views and outline
 -----------------
 
@@ -418,6 +430,18 @@ release 1.0, the pins and their order, the outline and the clock tree, so the pi
 keep-out, clock figures and scan chains given in these notes hold for both releases. ``make
 handoff`` writes the top of release 1.1, and ``make handoff HANDOFF_TOP=build/pnr/pme`` that of
 release 1.0.
+
+Release 1.2 is a speed grade of release 1.1 for a ``clk_core`` period of 1.000 ns (Specification,
+section Release 1.2: 1 GHz speed grade). It has release 1.1's function, ports and registers, and it
+drops into release 1.1's place in the chip. Both levels keep release 1.1's die and core outline,
+their pins and their pin order, and the top keeps the places of the partitions, the channels, the
+keep-out and the bumps, so the outline, pins, keep-out and bumps given in these notes hold for it
+too. Only the clock and what follows from it change for the chip (sections Clocks, Drain interval
+and Port timing). Both levels are synthesized, placed and routed again, so the figures of these
+notes that come from the layouts of commit 90a19c8, such as the clock arrivals, the reference
+registers and the scan chains' lengths and polarities, do not apply to it. ``make backend-grade``
+builds its layouts and views in ``build/pnr_1ghz/``, and its figures stand in the README's table of
+targets of release 1.2 and in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -704,10 +728,19 @@ package and in the bumps themselves is the chip's to budget. The block's power a
 drop are given, with the run and layout of each, in the README's table of targets and in
 ``runs/``. They rest on the SRAMs' stated power and typical-only views, so they are estimates.
 
+Release 1.2 keeps the grid, the bumps and the bump list, and its sign-off reads the same
+``signoff/pme_bumps.toml``. Inside the block its top adds M5 straps in a band of 10.8 um along the
+north and south core edges, over the port buffers, and M7 straps over the staging channels, and its
+partition one M5 pair inside its east edge (Specification, section Release 1.2: 1 GHz speed
+grade). Its IR analysis takes 3.53 mW for each counter SRAM and 4.71 mW for each staging
+SRAM, and the limit of 3% at 1.25 times the virus power and its shares between the levels are
+those of release 1.1.
+
 Memory BIST
 -----------
 
-The BIST tests all 24 SRAMs in 2,578 ``clk_core`` cycles from the pin (3.03 us, Specification,
+The BIST tests all 24 SRAMs in 2,578 ``clk_core`` cycles from the pin (3.03 us at 850 MHz and
+2.58 us at 1 GHz, Specification,
 section Memory BIST). It overwrites the counter and staging SRAMs and stops the counting until the
 next core reset. In release 1.1 the BIST interlock holds the copy path from the start of a run
 until the next core reset (Specification, section BIST interlock), so a run in operation follows
@@ -730,7 +763,8 @@ as a bank queue is full, until the second core reset.
 
 A tester starts a run with a rising edge on ``mbist_start``, which is asynchronous and passes a
 two-flop synchronizer. The pin must be low when the core reset ends, because a pin that is already
-high then does not count as an edge. ``clk_core`` runs at 850 MHz, since the BIST paths into the
+high then does not count as an edge. ``clk_core`` runs at 850 MHz, or at 1 GHz in release 1.2,
+since the BIST paths into the
 SRAMs are timed at speed in the ``mbist`` mode, and ``scan_en`` is low. ``mbist_done`` rises at
 exactly edge 2,578, counted from the ``clk_core`` edge at which the synchronizer's first stage
 takes the pin high, so the tester may strobe ``mbist_done`` and ``mbist_fail`` at a fixed cycle.
@@ -844,3 +878,12 @@ Known limits
        commits with wrong data. Only the rule of use under Memory BIST prevents it. Release 1.1
        holds the copy path in hardware.
      - Interface document, section Test and BIST; design review, finding R28
+   * - Release 1.2 takes it that the neighbours meet at 1 GHz the delays outside the engine that
+       are stated at 850 MHz (590, 530 and 470 ps). No budget of theirs is stated for 1 GHz.
+     - Design review, finding R32; section Port timing
+   * - At 1 GHz the block's static drop comes close to its limit. Release 1.1's layouts computed at
+       1 GHz gave the top 1.88% VDD, over its share of 1.8%, and the block about 2.94% at 1.25
+       times the virus power, before the straps that release 1.2 adds at the north and south edges.
+     - ``runs/grade_1ghz_1.rst``; README, table of targets of release 1.2
+   * - The gate-level BIST runs of release 1.2 clock ``clk_core`` at 1.176 ns, without timing.
+     - Own checks, section Release 1.2

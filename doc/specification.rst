@@ -9,7 +9,8 @@ was copied has that line copied again, and when every line is current the engine
 and asks the MMU to remap it. Every access receives a route verdict six cycles after it is
 accepted, which tells the endpoint whether the access goes to peer or to local memory.
 
-The engine is built in ASAP7 for a core clock of 850 MHz. The top ``pme`` holds the request
+The engine is built in ASAP7 for a core clock of 850 MHz, and release 1.2 for 1 GHz (section
+Release 1.2: 1 GHz speed grade). The top ``pme`` holds the request
 distributor, the copy datapath with its staging SRAMs, the commit control and the register file.
 The partition ``pme_slice`` holds the counters and the migration table of one quarter of the
 pages. It is hardened once and placed four times, as ``u_slice0`` to ``u_slice3``. About 111,000
@@ -937,7 +938,7 @@ Clocks
      - period
      - contents
    * - ``clk_core``
-     - 1.176 ns (850 MHz)
+     - 1.176 ns (850 MHz), 1.000 ns in release 1.2
      - every datapath, the slices, all SRAMs and the BIST
    * - ``pclk``
      - 10 ns
@@ -975,7 +976,7 @@ because the setting holds its reset value until the configuration is sent again.
 stay not ready while each bank writes zero words to its 256 addresses, all 16 counter SRAMs in
 parallel, because no reset clears an SRAM. This takes 256 cycles.
 
-The drain interval of ``DRAIN_CYCLES`` = 2048 cycles (2.41 us) starts with the end of the core
+The drain interval of ``DRAIN_CYCLES`` = 2048 cycles (2.41 us at 850 MHz) starts with the end of the core
 reset in the copy engine. During it the copy engine issues no reads, takes and drops every
 response beat and ignores ``local_wr_credit``, and after it the engine starts with the full 16
 credits. The integration notes require the interval to exceed both the link's longest read
@@ -988,7 +989,7 @@ written to local memory until the drain ends.
 
 After a core reset the ``pclk`` side sees the reset end through its synchronizer and sends the
 whole configuration again in one handshake. Even after a handshake that the reset interrupted
-this ends within about 100 ns, well inside the counter clear (301 ns), so the first record
+this ends within about 100 ns, well inside the counter clear (301 ns at 850 MHz), so the first record
 accepted after the reset is counted with the programmed configuration.
 
 An APB reset alone returns the configuration registers to their reset values and sends them to
@@ -1010,11 +1011,11 @@ reset from a register at the end of the core reset pipeline (``core_in_reset``),
 synchronizer that passes it at the third ``pclk`` edge after it rises at the latest, 30 ns. At the
 next edge, at most 40 ns after ``core_in_reset`` rises, the ``pclk`` side ends a transfer that
 waits for its acknowledge with ``apb_pslverr`` and withdraws its request. The withdrawn request
-takes up to three ``clk_core`` cycles (3.5 ns) to pass the core side's synchronizer, and it must
+takes up to three ``clk_core`` cycles (3.5 ns at 850 MHz) to pass the core side's synchronizer, and it must
 arrive while the core-side registers are still in reset, because once out of reset they would serve
 a request that is still high. ``core_in_reset`` and the core-side registers sit at the same depth
 of the reset pipeline, so the reset must last at least 43.5 ns at the port, and one cycle more for
-its synchronizer, which is 38 ``clk_core`` cycles. The specification's minimum of 64 cycles (75.3
+its synchronizer, which is 38 ``clk_core`` cycles. At 850 MHz the specification's minimum of 64 cycles (75.3
 ns) leaves 31.8 ns, three ``pclk`` periods, of margin. The counter clear and the drain interval
 follow the reset and do not add to its length.
 
@@ -1043,7 +1044,7 @@ Modes
      - settings
      - what is timed
    * - ``func``
-     - ``clk_core`` 1.176 ns, ``pclk`` 10 ns
+     - ``clk_core`` 1.176 ns (1.000 ns in release 1.2), ``pclk`` 10 ns
      - ``scan_en`` 0, ``test_mode`` 0, BIST select 0
      - every mission path; the BIST paths through the SRAM wrappers are not
    * - ``shift``
@@ -1051,7 +1052,7 @@ Modes
      - ``scan_en`` 1, ``test_mode`` 1
      - the scan chains with every clock gate open
    * - ``mbist``
-     - ``clk_core`` 1.176 ns, ``pclk`` 10 ns
+     - ``clk_core`` 1.176 ns (1.000 ns in release 1.2), ``pclk`` 10 ns
      - BIST select 1
      - the BIST paths into all 24 SRAMs and back, at speed
 
@@ -1081,7 +1082,7 @@ Memory BIST
 The BIST runs March C- on all 24 SRAMs in parallel: ``mbist_slice`` in each slice on its four
 counter SRAMs, and ``mbist_staging`` in the top on the eight staging SRAMs. March C- takes ten
 operations for each address, so the 256-word counter SRAMs set the length of a run at 2,560
-cycles (3.0 us), and the 64-word staging SRAMs finish after 640. A run starts at a rising edge of
+cycles (3.0 us at 850 MHz), and the 64-word staging SRAMs finish after 640. A run starts at a rising edge of
 ``mbist_start``, which passes a synchronizer, or at a write of 1 to ``BIST_CTRL`` bit 0, which
 reaches the core through the register handshake. ``mbist_control`` sends ``bist_start`` to the
 slices and to ``mbist_staging``, and collects the results into ``BIST_FAIL``, ``mbist_done`` and
@@ -1309,7 +1310,8 @@ only power. The partition's grid has M1 and M2 rails along the rows and straps o
 pitch of 5.4 um, and its supply pins are its M6 straps. The top's grid has the same rails and
 straps, straps on M7 at 10.8 um, and M8 and M9 straps 1.6 um wide at a pitch of 10 um over the
 whole die, the keep-out included. The top reaches each partition from M7 through its M6 pins, and
-each SRAM through its M4 supply pins from M5.
+each SRAM through its M4 supply pins from M5. The top of release 1.2 adds M5 straps along its north
+and south core edges (section Release 1.2: 1 GHz speed grade).
 
 VDD and VSS bumps of 16 um alternate at a pitch of 50 um over the whole die in a checkerboard, so
 the bumps of one rail are 100 um apart along a row. The bump grid is placed so that one bump lies
@@ -1422,7 +1424,8 @@ The RTL is frozen at commit 2c3c692. It has changed once since, for review findi
 gates two ready outputs of the top with their unit's reset (commit edaf2dc). Release 1.1 changes
 the top's RTL again, for review finding R28 (section BIST interlock). That change is a patch that
 the build applies to a copy of the RTL, so the frozen RTL still builds release 1.0, and the top's
-released layout takes it as an ECO (review finding R29).
+released layout takes it as an ECO (review finding R29). Release 1.2 builds that patched RTL
+unchanged at 1 GHz (section Release 1.2: 1 GHz speed grade).
 From the freeze on, the benches' line and branch coverage of both levels runs in every landing
 (``make ci``), and a change to the RTL needs a reason from a report, a review finding or a failing
 test, named in its commit message. The outline of each level is fixed from the areas below in its
@@ -1539,7 +1542,7 @@ uncertainty is 8 ps, and every port has a minimum external delay of 0.
      - 6.5 ns
      - 6.465 ns
 
-The scan ports and the BIST status outputs have a fifth of the core period (235 ps) outside the
+The scan ports and the BIST status outputs have a fifth of the core period (235 ps at 850 MHz) outside the
 engine in ``func`` and ``mbist``, because the tester reads them at the shift clock or after the
 BIST has ended, and the scan chain of the ``pclk`` domain is timed on ``pclk``. In ``shift`` mode
 every port has 3.5 ns of external delay in the 10 ns period. The access and verdict ports have the
@@ -1549,7 +1552,7 @@ channel close to the edge.
 Partition boundary timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A partition's input and output delays are 60% of the period, 705.6 ps, counted from the mean
+A partition's input and output delays are 60% of the period, 705.6 ps at 850 MHz, counted from the mean
 clock arrival at its port registers. The partition keeps 470.4 ps, or 435.4 ps after uncertainty,
 for the wire between its pin and its port register. The top's side of each boundary path gets
 705.6 ps for its own register's clock-to-output and the channel wire, and it takes the skew
@@ -1568,7 +1571,8 @@ inside a partition, from its M6 supply pins to its cells, and 1.8% for the top g
 bumps to the partition pins and the top's own cells. The top takes the larger share because its
 M8 and M9 grid carries the current of the whole block, and because it has lost the bump over the
 keep-out next to its densest load, the staging SRAMs at 4 mW each with the 256-bit copy path and
-the clock buffers at the macros. The counter SRAMs are analysed at 3 mW each.
+the clock buffers at the macros. The counter SRAMs are analysed at 3 mW each. Both SRAM figures are
+those at 850 MHz (section Release 1.2: 1 GHz speed grade).
 
 Power virus
 ~~~~~~~~~~~
@@ -1617,7 +1621,7 @@ document, section Power-virus run, gives what the ports carry in the window. The
 that window only. The last power check of the top counted it from 2,876 ns to 6,404 ns of a run
 that ended at 8,226.12 ns (rebuild 4, ``build/signoff/pme/activity/run.log``).
 
-The analysis takes 3 mW for each counter SRAM, counted in the partition's own run, and 4 mW for
+At 850 MHz the analysis takes 3 mW for each counter SRAM, counted in the partition's own run, and 4 mW for
 each staging SRAM, counted at the top, which takes each partition with the power of the
 partition's run. Every power and IR figure names the run and the layout that gave it. The
 figures stand in the README's table of targets and in the run records of ``runs/``, together with
@@ -1631,3 +1635,296 @@ Clock skew and threshold voltage
 Skew within ``clk_core`` may be 100 ps, measured flat across both levels at every register and
 SRAM clock pin. At most 25% of the cells may be SLVT. The counter loop needs most of them, and the
 cap leaves it little slack.
+
+Release 1.2: 1 GHz speed grade
+------------------------------
+
+The GPU's faster part runs the peer link, and with it ``clk_core``, at 1 GHz. Release 1.2 is release
+1.1 built again for a ``clk_core`` period of 1.000 ns. It has release 1.1's function and RTL, which
+is the frozen RTL with the patch of the BIST interlock, and ``MIG_ENTRIES`` stays 8. No RTL is
+changed for the grade, so its timing is closed by synthesis and layout alone. The grade takes
+release 1.1's place in the GPU floorplan. Both levels therefore keep release 1.1's outline, pins and
+pin order, and the top keeps its floorplan, the channels between the partitions, the keep-out and
+the bumps. Synthesis, placement, the clock trees, routing and the IR repair stage are run again at
+both levels. The grade has flow settings of its own (``flow/pme_slice/grade_1ghz.tcl`` and
+``flow/pme/grade_1ghz.tcl``, with the procedures that they call in ``flow/lib/grade.tcl``), build
+folders of its own and sign-off configurations of its own, so releases 1.0 and 1.1 still build to
+the layouts that their committed digests record.
+
+Targets
+~~~~~~~
+
+The grade keeps every target of the specification except those that the period sets. Setup
+uncertainty stays 35 ps and hold uncertainty 8 ps, with 5% OCV, setup timed at SS and hold at SS and
+FF. Skew within ``clk_core`` may be 100 ps, and at most 25% of the cells may be SLVT. The cycle
+targets stay as they are: two accesses a cycle, a verdict within 7 cycles and a page copied in 128
+cycles. Scan shift and APB run at 100 MHz. The starting utilization stays 53% in the partition and
+52% in the top, measured on the frozen outlines (design review, finding R33). Static IR drop may be
+3% of the supply at 1.25 times the power-virus power, shared as 0.6% in a partition and 1.8% in the
+top.
+
+The budgets outside the ports are the neighbours' delays, and they stay as the specification states
+them, in ps. They are 590 ps for the access and verdict ports, 530 ps for the link ports, 470 ps for
+the local-write and remap ports, and 3.5 ns on ``pclk`` for APB. No delay of the neighbours is
+stated for 1 GHz. Budgets scaled with the period would let a neighbour that keeps its stated delay
+and an engine that uses the rest of a scaled budget both pass their sign-off, with a path between
+them longer than the cycle (design review, finding R32). The engine therefore gives up the whole
+176 ps by which the period shrinks on every path to or from an access, verdict, link, local-write or
+remap port.
+
+.. list-table:: Figures that follow the period
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - quantity
+     - 850 MHz
+     - 1 GHz
+   * - ``clk_core`` period in ``func`` and ``mbist``
+     - 1.176 ns
+     - 1.000 ns
+   * - bound on the paths between ``clk_core`` and ``pclk``, one core period
+     - 1.176 ns
+     - 1.0 ns
+   * - limit on the skew between the port registers, 5% of the period
+     - 58.8 ps
+     - 50 ps
+   * - scan and BIST status ports, a fifth of the period outside the engine
+     - 235 ps
+     - 200 ps
+   * - partition input and output delays, 60% of the period
+     - 705.6 ps
+     - 600 ps
+   * - partition's side of a boundary path after uncertainty
+     - 435.4 ps
+     - 365 ps
+   * - ``access*`` and ``verdict*``, inside the engine after uncertainty
+     - 551 ps
+     - 375 ps
+   * - ``link_*``, inside the engine after uncertainty
+     - 611 ps
+     - 435 ps
+   * - ``local_wr_*`` and ``remap_*``, inside the engine after uncertainty
+     - 671 ps
+     - 495 ps
+   * - power of each ``fakeram_256x64`` for IR analysis
+     - 3 mW
+     - 3.53 mW
+   * - power of each ``fakeram7_64x256`` for IR analysis
+     - 4 mW
+     - 4.71 mW
+
+The SRAM power follows the access rate, which rises with the clock, so it is 1,000/850 of the figure
+at 850 MHz.
+
+Lengths that are counted in cycles stay in cycles. At 1 GHz the drain interval of 2,048 cycles lasts
+2.05 us, the counter clear of 256 cycles 256 ns, and a BIST run from the pin 2,578 cycles, 2.58 us.
+The core reset's minimum of 64 cycles is 64 ns. The handshake of the core-side registers needs 43 ns
+at the port (40 ns on the ``pclk`` side and three core cycles of 1 ns) and one cycle more for the
+synchronizer, 44 cycles in all (section Minimum reset lengths). The minimum of 64 cycles therefore
+leaves 21 ns, two ``pclk`` periods, of margin.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The budgets of the grade were derived path class by path class from release 1.1's signed-off figures
+at 1.176 ns (``runs/release_2.rst``), before any layout of the grade was made. A path inside one
+level loses the whole 176 ps, and so does a path to or from a pin of the top, whose outside delay is
+kept. A partition's input and output delays are 60% of the period, so a path between a partition's
+pin and its port register loses only 40% of the 176 ps, 70 ps. Each derived figure was then set
+against a first timing of release 1.1's routed layouts of both levels with the grade's constraints
+at 1.000 ns (``runs/grade_1ghz_1.rst``).
+
+.. list-table:: Worst slack by path class, setup in ``func`` at SS and hold at FF
+   :header-rows: 1
+   :widths: 34 16 20 30
+
+   * - path class
+     - release 1.1 at 1.176 ns
+     - derived for 1.000 ns
+     - first timing at 1.000 ns
+   * - partition, the access input path (``acc0_tag`` to the lane tag), release 1.1's worst
+     - +125.3 ps
+     - about +55 ps
+     - +21.3 ps or more at the endpoints of the counter banks, this path among them
+   * - partition, internal paths
+     - +125 ps or more
+     - about -51 ps
+     - -27.1 ps, six endpoints in two counters
+   * - top, internal path from the copy engine's response tag to the enable of a staging
+       write-data clock gate
+     - +142.6 ps
+     - about -33 ps
+     - -33.4 ps
+   * - top, the ``remap_valid`` output
+     - +131.1 ps
+     - about -45 ps
+     - -44.9 ps
+   * - ``remap_valid``, flat across the hierarchy
+     - +81.2 ps
+     - about -95 ps
+     - -94.8 ps
+   * - top, the ``link_req_ready`` input to the copy engine's output page registers
+     - +142.6 ps or more
+     - not derived
+     - -8.8 ps, 35 endpoints
+   * - hold at FF, ``link_rsp_data`` into the copy engine's response registers
+     - +4.2 ps
+     - +4.2 ps, since hold does not depend on the period
+     - +4.2 ps
+
+The partition's six misses lie in two counters, the decay sweep's 24-bit elapsed counter and the
+migration table's credit count into its next line, which were synthesized and repaired for 1.176 ns.
+No path through a counter SRAM or a port misses, and the counter banks, which hold the counter loop,
+keep +21.3 ps or more. The partition therefore needs the new period in synthesis and repair only,
+and its flow keeps release 1.1's settings except for the pins.
+
+At the top 44 endpoints miss at SS, 43 register endpoints and the ``remap_valid`` output, for four
+causes.
+
+* The ``remap_valid`` output, by 44.9 ps (section Layout below).
+* Clock gate enables. The staging write-data gates of bands 1 and 0 miss by 33.4 and 24.4 ps, from
+  the copy engine's response tag through 13 levels of logic, and the copy engine's response gate by
+  19.6 ps, from ``link_rsp_valid``. A gate takes the clock about 220 ps before the registers that
+  launch its enable, and it needs 86 ps of setup.
+* The ``link_req_ready`` input. It has 470 ps inside the engine at 1.0 ns and fans out across the
+  spine to the 66 page bits of the copy engine's output registers, and 35 of them miss by up to
+  8.8 ps.
+* Two internal paths of the copy engine, its credit count and its outstanding table, by 3.7 and
+  0.3 ps.
+
+The gate enables, the ``link_req_ready`` fan-out and the copy engine's paths are left to the top's
+repair, which runs at the grade's period. Release 1.1's timing views of the partition give it a
+minimum period of 1.041 ns, so the grade's top is built and timed with the grade's partition and its
+views.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power at the virus load rises about with the clock, since the block does the same work in every
+cycle, and the static drop rises with the current. Power and drop were therefore estimated at
+1,000/850 times release 1.1's figures (``runs/release_2.rst``). The first measurement computed both
+on release 1.1's routed layouts with the grade's SRAM power (``runs/grade_1ghz_1.rst``). The top of
+that run counted each partition at the 26.71 mW of the partition's run at 850 MHz, so its power and
+drop are low by the partitions' extra 4.6 mW each.
+
+.. list-table:: Power and static IR drop at the virus load, TT
+   :header-rows: 1
+   :widths: 34 20 20 26
+
+   * - quantity
+     - release 1.1 at 850 MHz
+     - estimate at 1 GHz
+     - first measurement at 1 GHz
+   * - power of a partition
+     - 26.71 mW
+     - about 31.4 mW
+     - 31.3 mW
+   * - power of the block, the top with its four partitions
+     - 171.4 mW
+     - about 200 mW
+     - 182.6 mW, each partition at 26.71 mW
+   * - drop of a partition, VDD and VSS
+     - 0.401% and 0.388%
+     - about 0.47% and 0.46%
+     - 0.471% and 0.456%
+   * - drop of the top, VDD and VSS
+     - 1.633% and 1.536%
+     - about 1.92% and 1.81%
+     - 1.881% and 1.787%, each partition at 26.71 mW
+   * - drop of the block at 1.25 times the virus power, VDD and VSS
+     - 2.54% and 2.41%
+     - about 2.99% and 2.83%
+     - 2.94% and 2.80%, added from the two levels' figures above
+
+The top's worst VDD drop lies at the local-write output buffers at the south core edge, in the
+staging channel, and its worst VSS drop at the link's response input buffers at the north edge.
+These port buffers stand about 75 um from the nearest bump of their rail, and their drop lies on the
+lower layers, which the IR repair stage does not reinforce, because its straps are on M8 and M9
+(design review, finding R30). Binned by 10 um, the next spot is the staging channel above the north
+staging SRAMs, at 1.84% VDD about 50 um below the north core edge, and then the channel's south end
+above the port buffers, at 1.63%. The rest of the die stays under 1.5%. The maps of the first
+measurement are ``doc/images/pme_slice_1ghz_ir_first.png`` and ``doc/images/pme_1ghz_ir_first.png``.
+
+Layout
+~~~~~~
+
+The grade's flow settings (``flow/pme_slice/grade_1ghz.tcl``, ``flow/pme/grade_1ghz.tcl``) change
+release 1.1's or add to them, each for a cause that a layout of the grade showed. The layouts that
+led to each setting are recorded attempt by attempt in ``runs/grade_1ghz_2.rst``.
+
+Both levels copy their signal pins from release 1.1's final layouts, the partition's
+``build/pnr/pme_slice/6_final.def`` and the ECO's ``build/pnr/pme_eco/6_final.def``, instead of
+placing them again for the new netlist. Each port keeps its layer, its shape and its place, which is
+what the ``frozen`` check of the grade's sign-off requires and what lets the chip take the grade
+without a change to its floorplan. A port that is missing from the netlist or from the released
+layout stops the floorplan. Both layouts are compared with their committed digests before the grade
+is built (design review, finding R34).
+
+The partition's clock root buffer stands beside the clock pin at the east edge, 4.4 um east of the
+grid's last M5 pair, and with the released pins it carried the partition's deepest drop, 0.687% of
+VDD. The partition's grid takes one more M5 pair 1.2 um inside the core's east edge. Its repair and
+clock tree settings are release 1.1's.
+
+The ``remap_valid`` register belongs to the commit control in the middle band. In release 1.1 an
+inverter, six slew buffers and the port buffer, about 460 ps, lie between it and its south pin. At
+1.0 ns the engine has 530 ps for that output, or 495 ps after uncertainty, for the register's
+clock-to-output and that wire (design review, finding R31). The grade's top places the register
+beside its pin before global placement, three rows inside the core edge so that the port buffer fits
+between them, and holds it there through global and detailed placement. The placer then draws the
+logic that feeds the register toward it, so that the long wire lies on the register's input side,
+which has a whole cycle. The register is legalized with the other cells afterwards.
+
+The top's power grid stage adds straps over the port-buffer rows of its north and south edges, where
+the first measurement at 1.0 ns found the deepest drops (design review, finding R30). In a band of
+10.8 um along each of the two core edges, a second pair of M5 straps is drawn halfway between each
+two neighbouring pairs of the grid's own, which puts a strap of each rail every 2.7 um. Each added
+strap takes copies of the via stacks of the grid's strap beside it, down to the M2 rails and up to
+M6. No strap is added within the halo of a macro, where there are no rows, or between straps more
+than a pitch apart, at a macro or the keep-out. The port buffers are padded by two sites on each
+side, so that they spread along the edge rows. With these straps the edges were no longer the top's
+worst spot, and the drop moved to the west side of the north staging channel, at the top of its
+lower SRAM, where it stood in every layout of the grade. Two changes answer it. Over the staging
+channels' column, 16 um each side of the spine's middle, the grid takes a second M7 strap of each
+net halfway between its own, with copies of their vias to M6 and M8; M7 carries about a tenth of its
+tracks in signals there. And the IR repair stage, which already moves each staging SRAM's clock
+buffer clear of the macros and of the others, also puts it with its middle within 0.3 um of a VDD
+M5 strap: that buffer, a BUFx16f switching every cycle into the SRAM's 25 fF, had stood 2 to 3 um
+from the channel's straps at the spot of the worst drop, and its current ran along the rails to
+them. Elsewhere the grid is release 1.1's, and the IR repair stage adds its M8 and M9 straps as
+before.
+
+Hold does not depend on the period. Release 1.1's least hold slack at FF, +4.2 ps, is on the
+``link_rsp_data`` inputs into the copy engine's response registers, and the first timing at 1.0 ns
+reads the same. These registers sit behind the response clock gate and take the clock about 38 ps
+after the mean arrival at the port registers, from which the input budgets count. The grade's hold
+repair keeps 15 ps above the limit on the ``link_rsp_*`` inputs and 10 ps, as in release 1.1, on
+every other path; the flow takes the earliest arrival of those inputs 5 ps before their budget of 0,
+and sign-off times them at the budget as stated. Their port buffers are held, because the repair had
+turned them into delay cells that drove the long wire from the north edge with a 275 ps edge and
+cost the inputs 100 ps of setup; the delay now goes in beside the registers. A margin of 20 ps on
+every path added 1,400 hold buffers and overflowed the north staging channel, and moving the response
+gate's clock pin one buffer up the tree moved the miss to the registers that the response registers
+feed.
+
+Three settings steer the top's repair. The flow's constraints time mission, BIST and shift paths
+at the core period at once; the test controls ``scan_en`` and ``test_mode`` switch only in shift, on
+the 10 ns shift clock, where sign-off times them, and the flow times them over ten core cycles, with
+hold at the same edge, because the partitions' scan enable otherwise missed in the flow alone and
+steered the repair. The repair may spend more area for a share of the period than by default, since
+it stopped with 9,570 um2 free. And each partition's clock pin gets two delay buffers instead of
+one: timed flat, the partitions' registers took the clock about 85 ps before the top's own, and an
+output of the top missed against the block's mean arrival.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make backend-grade`` builds both levels of the grade from release 1.1's patched sources in
+``build/synth_1ghz/`` and ``build/pnr_1ghz/``, and ``make signoff`` runs it after release 1.1 and
+the check of release 1.1's layout digests. Each level signs off with its own configuration,
+``signoff/pme_slice_1ghz.toml`` or ``signoff/pme_1ghz.toml``, which includes the locked limits of
+its name. Its ``frozen`` table starts from release 1.1's final layout of that level and keeps the
+outline, the pins and the pin order. The testbench of release 1.1 runs at 1.000 ns through its
+``+period_ns`` plusarg. At that period ``pclk`` is exactly ten ``clk_core`` periods, so every
+crossing in the bench would meet one phase only, and the project's own checks of the grade
+(``make own-checks-grade``) also run the bench at 0.996 ns (design review, finding R35). The grade's
+signed-off figures stand in the README's table of targets of release 1.2 and in ``runs/``.
