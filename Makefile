@@ -251,7 +251,7 @@ GRADE_PNR = build/pnr_$(GRADE)
 GRADE_OWN = build/own_$(GRADE)
 GRADE_DESIGNS = $(ECO_DIR)/design_$(GRADE).json $(ECO_DIR)/pme_slice_$(GRADE).json
 
-.PHONY: grade-designs grade-% backend-grade handoff-grade
+.PHONY: grade-designs grade-% backend-grade handoff-grade routed-picture-grade
 
 $(GRADE_DESIGNS) &: $(ECO_DIR)/design.json designs/pme_slice.json scripts/grade_design.py
 	python3 scripts/grade_design.py --eco $(ECO_DIR)/design.json --partition designs/pme_slice.json \
@@ -275,6 +275,12 @@ backend-grade: $(GRADE_DESIGNS) $(ECO_PNR)/release_layouts.txt $(ECO_PNR)/releas
 # The grade's sign-off starts from release 1.1's final layouts (the frozen check's start), which must
 # be the released ones (review finding R34).
 signoff-pme_slice_$(GRADE) signoff-pme_$(GRADE): $(GRADE_DESIGNS) $(ECO_PNR)/release_1.1_layouts.txt
+
+# the README's picture of the grade's routed top
+routed-picture-grade: $(GRADE_PNR)/pme/6_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=pme PICTURE_DEF=$(GRADE_PNR)/pme/6_final.def \
+	  PICTURE_PNG=$(GRADE_PNR)/pme/routed_large.png openroad -exit -no_init scripts/layout_picture.tcl
+	convert $(GRADE_PNR)/pme/routed_large.png -resize 800x800 -colors 64 doc/images/pme_1ghz_routed.png
 
 # release 1.2's views for chip integration, in a folder of their own beside release 1.1's
 handoff-grade: $(GRADE_DESIGNS)

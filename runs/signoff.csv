@@ -17,6 +17,24 @@ pme,setup_slack_ns,0.130078
 pme,synth_cells,15165
 pme,timed_endpoints,37750
 pme,wire_length_um,432329
+pme_1ghz,bench_access_rate_milli,2000
+pme_1ghz,bench_page_copy_cycles,128
+pme_1ghz,bench_verdict_latency_cycles,6
+pme_1ghz,bench_virus_end_ns,5469
+pme_1ghz,bench_virus_start_ns,2469
+pme_1ghz,cell_area_um2,3342.25
+pme_1ghz,core_area_um2,70433.1
+pme_1ghz,die_area_um2,71590.3
+pme_1ghz,excepted_endpoints,966
+pme_1ghz,exceptions,14
+pme_1ghz,hold_slack_ns,0.003434
+pme_1ghz,max_delays_ns,1
+pme_1ghz,period_ns,1
+pme_1ghz,power_mw,201.202
+pme_1ghz,setup_slack_ns,0.04703
+pme_1ghz,synth_cells,15019
+pme_1ghz,timed_endpoints,37750
+pme_1ghz,wire_length_um,438224
 pme_eco,bench_access_rate_milli,2000
 pme_eco,bench_page_copy_cycles,128
 pme_eco,bench_verdict_latency_cycles,6
@@ -52,3 +70,20 @@ pme_slice,setup_slack_ns,0.125279
 pme_slice,synth_cells,14734
 pme_slice,timed_endpoints,22132
 pme_slice,wire_length_um,108001
+pme_slice_1ghz,bench_access_rate_milli,2000
+pme_slice_1ghz,bench_page_copy_cycles,128
+pme_slice_1ghz,bench_verdict_latency_cycles,6
+pme_slice_1ghz,bench_virus_end_ns,5469
+pme_slice_1ghz,bench_virus_start_ns,2469
+pme_slice_1ghz,cell_area_um2,2772.24
+pme_slice_1ghz,core_area_um2,9939.65
+pme_slice_1ghz,die_area_um2,10169.2
+pme_slice_1ghz,excepted_endpoints,0
+pme_slice_1ghz,exceptions,8
+pme_slice_1ghz,hold_slack_ns,0.020262
+pme_slice_1ghz,period_ns,1
+pme_slice_1ghz,power_mw,31.2719
+pme_slice_1ghz,setup_slack_ns,0.065119
+pme_slice_1ghz,synth_cells,14729
+pme_slice_1ghz,timed_endpoints,22132
+pme_slice_1ghz,wire_length_um,108099
