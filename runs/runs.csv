@@ -41,3 +41,8 @@ grade_1ghz_1,pme_slice,release 1.1's layout timed at 1.000 ns (slack; no new lay
 grade_1ghz_1,pme,release 1.1's top timed at 1.000 ns (slack; no new layout),-44.9,-255.6,27.0,4.2,,,3208.1,21440,grade_1ghz_1.rst
 grade_1ghz_2_P2,pme_slice,sign-off (PASS but record),65.1,0.0,,20.3,0,0,2772.2,19795,grade_1ghz_2.rst
 grade_1ghz_2_T14,pme,sign-off slack clocks power ir (PASS),47.0,0.0,15.0,3.4,0,,3342.2,23218,grade_1ghz_2.rst
+release_3,pme_slice,make signoff with the release bars (PASS),125.3,0.0,44.1,22.6,,0,2755.8,19603,grade_1ghz_release.rst
+release_3,pme,make signoff with the release bars (PASS),130.1,0.0,27.0,5.1,0,0,3207.5,21433,grade_1ghz_release.rst
+release_3,pme_eco,make signoff with the release bars (PASS),131.1,0.0,27.0,4.2,,0,3208.1,21440,grade_1ghz_release.rst
+release_3,pme_slice_1ghz,make signoff with the release bars (PASS),65.1,0.0,50.7,20.3,,0,2772.2,19795,grade_1ghz_release.rst
+release_3,pme_1ghz,make signoff with the release bars (PASS),47.0,0.0,15.0,3.4,0,0,3342.2,23218,grade_1ghz_release.rst

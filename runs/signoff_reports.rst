@@ -100,3 +100,83 @@ Top of release 1.1 (``signoff run signoff/pme_eco.toml --release``)
    equiv outputs 495 of 495 outputs proved equal to the synthesised netlist
    equiv registers 4609 of 4609 registers' next states proved equal to the synthesised netlist
    lock files 0 of 2 locked files are missing or changed
+
+Release 3: the 1 GHz grade
+==========================
+
+Lines of the reports of the grade in the release run of the grade (``runs/grade_1ghz_release.rst``):
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 80f4188. The same run gave
+the three configurations of releases 1.0 and 1.1 the verdicts above, and the same setup, hold, port
+skew, drop and power figures (compared in ``runs/grade_1ghz_release.rst``). Long lines are cut at 150 characters.
+
+Partition of the 1 GHz grade (``signoff run signoff/pme_slice_1ghz.toml --release``)
+------------------------------------------------------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS pme_slice_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   slack setup/func/SS 0.065119 ns (at least 0), acc0_tag[13] to lane_tag[13]$_DFF_P_/D
+   slack output_setup/func/SS 0.11455 ns (at least 0), u_table.commit_tag[11]$_DFFE_PP_/QN to commit_tag[11]
+   slack hold/func/SS 0.050716 ns (at least 0), scan_in[2] to u_mbist.addr[3]$_DFFE_PP_/SI
+   slack hold/func/FF 0.020262 ns (at least 0), scan_in[2] to u_mbist.addr[3]$_DFFE_PP_/SI
+   ir drop/VDD 0.34957 % (at most 0.6), 2.45 mV at g_bank[0].g_sram[0].u_sram.u_ram (8.9, 96.768)
+   ir drop/VSS 0.35629 % (at most 0.6), 2.49 mV at g_bank[0].g_sram[0].u_sram.u_ram (8.9, 96.384)
+   clocks port_skew/func/SS/clk_core 0.0096529 ns (at most 0.05), u_table.g_entry[3].tag_q[5]$_DFF_P_/CLK at 0.3009, mean 0.2913; 0 of 379 port registers
+   clocks port_skew/func/FF/clk_core 0.0051994 ns (at most 0.05), threshold[5]$_DFF_P_/CLK at 0.1586, mean 0.1534; 0 of 379 port registers over
+   frozen outline 0 changes
+   frozen pins 0 changes
+   frozen pin_order 0 changes
+   drc gds/wires 0 wires, vias or pins of the database are missing from the GDS
+   drc gds/cells 0 cells differ between the GDS and the database
+   drc deck ran 258 rules; markers in build/signoff/pme_slice_1ghz/drc/violations.txt
+   routing inside 0 signal nets have a wire or pin wholly outside the die
+   routing opens 0 of 20236 signal nets open
+   routing rules 0 violations
+   routing shorts 0 shorts
+   routing top_layer 0 nets above M6
+   routing top_supply_layer 0 nets above M6
+   goals die_area_um2/min 10169 (at least 10118)
+   goals die_area_um2/max 10169 (at most 10220)
+   goals die_width_um/min 71.604 (at least 71.603)
+   goals die_width_um/max 71.604 (at most 71.605)
+   goals die_height_um/min 142.02 (at least 142.02)
+   goals die_height_um/max 142.02 (at most 142.02)
+   power total 31.27 mW on the run test=virus, mode func, corner TT
+
+Top of the 1 GHz grade (``signoff run signoff/pme_1ghz.toml --release``)
+------------------------------------------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS pme_1ghz: 32 passed; not applicable: antenna, faults
+   slack setup/func/SS 0.04703 ns (at least 0), access0_tag[2] to u_access_distributor.input_tag[2]$_DFF_P_/D
+   slack output_setup/func/SS 0.11147 ns (at least 0), u_copy_engine.output_page[22]$_DFFE_PP_/QN to link_req_page[22]
+   slack hold/func/SS 0.014974 ns (at least 0), scan_in[20] to u_apb_regs.access_index[2]$_DFFE_PP_/SI
+   slack hold/func/FF 0.003434 ns (at least 0), scan_in[20] to u_apb_regs.access_index[2]$_DFFE_PP_/SI
+   ir drop/VDD 1.7859 % (at most 1.8), 12.5 mV at hold7166 (111.078, 242.73)
+   ir drop/VSS 1.5327 % (at most 1.8), 10.7 mV at u_staging_buffer.g_band[0].wd_q[197]$_DFF_P_ (111.645, 263.52)
+   clocks port_skew/func/SS/clk_core 0.043022 ns (at most 0.05), u_copy_engine.response_tag[6]$_DFF_P_/CLK at 0.6124, mean 0.5694; 0 of 870 port register
+   clocks port_skew/func/FF/clk_core 0.025416 ns (at most 0.05), u_copy_engine.response_tag[6]$_DFF_P_/CLK at 0.3208, mean 0.2954; 0 of 870 port register
+   frozen outline 0 changes
+   frozen pins 0 changes
+   frozen pin_order 0 changes
+   drc gds/wires 0 wires, vias or pins of the database are missing from the GDS
+   drc gds/cells 0 cells differ between the GDS and the database
+   drc deck ran 258 rules; markers in build/signoff/pme_1ghz/drc/violations.txt
+   routing inside 0 signal nets have a wire or pin wholly outside the die
+   routing opens 0 of 26642 signal nets open
+   routing rules 0 violations
+   routing shorts 0 shorts
+   routing top_layer 0 nets above M7
+   routing top_supply_layer 0 nets above M9
+   goals bench_access_rate_milli 2000 (at least 1980)
+   goals bench_verdict_latency_cycles 6 (at most 7)
+   goals bench_page_copy_cycles 128 (at most 128)
+   goals die_area_um2/min 71590 (at least 71232)
+   goals die_area_um2/max 71590 (at most 71948)
+   goals die_width_um/min 241.7 (at least 241.7)
+   goals die_width_um/max 241.7 (at most 241.7)
+   goals die_height_um/min 296.19 (at least 296.19)
+   goals die_height_um/max 296.19 (at most 296.19)
+   power total 201.20 mW on the run test=virus, mode func, corner TT
+

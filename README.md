@@ -10,7 +10,8 @@ then asks the MMU to remap the page. Every access gets a route verdict (`peer`, 
 The design is built in ASAP7 at 850 MHz as a top level `pme` (distributor, verdict merge, copy
 engine, eight staging SRAMs, commit control, APB registers) and a partition `pme_slice` (bank
 queues, counter banks on four SRAMs, decay sweep, migration table), which is hardened once and
-placed four times.
+placed four times. Release 1.2 is a 1 GHz speed grade of release 1.1 in the same outlines and pins
+(section Release 1.2 below).
 
 ![routed top level with its four partitions and the empty keep-out north of the middle band](doc/images/pme_routed.png)
 
@@ -28,10 +29,10 @@ checkout of commit df0fc20, `make signoff` with sign-off's release bars
 (`SIGNOFF_FLAGS=--release`) gives SIGNOFF PASS at `pme_slice`, at `pme` (the top of release 1.0)
 and at `pme_eco` (the top of release 1.1, with `frozen` passing), every own check passes, and
 `signoff/pending` is empty (release 2, `runs/release_2.rst`). Every figure below comes from that
-run, whose report lines are in `runs/signoff_reports.rst`. Later commits change documents,
-scripts and sign-off configurations only. The ECO and the top's sign-off, run again at commit
-b134284 on the build of the release run's repeat at cd99221, gave the same layouts, verdicts and
-figures (`runs/release_2.rst`).
+run, whose report lines are in `runs/signoff_reports.rst`. Later commits add release 1.2. The
+release run of release 1.2 at commit 80f4188 (release 3, `runs/grade_1ghz_release.rst`) rebuilt
+releases 1.0 and 1.1 from a clean checkout to their committed layout digests, and signed them off
+with the release bars with the same verdicts and figures.
 
 | target | limit | measured (release 1.1) |
 |---|---|---|
@@ -74,7 +75,8 @@ Releases and how to build each:
 
 | release | commit | top | build |
 |---|---|---|---|
-| 1.1 | df0fc20 | `build/pnr/pme_eco/` | `make signoff`, then `make handoff` |
+| 1.2 | 80f4188 | `build/pnr_1ghz/pme/` | `make signoff` (which builds releases 1.0 and 1.1 first), then `make handoff-grade` |
+| 1.1 | df0fc20 | `build/pnr/pme_eco/` | `make signoff`, then `make handoff`, at this commit or at df0fc20 |
 | 1.0 | 6d89dc2 | `build/pnr/pme/` | `make backend-pme_slice backend-pme signoff-pme_slice signoff-pme`, then `make handoff HANDOFF_TOP=build/pnr/pme`, at this commit or at 6d89dc2 |
 
 Open and known weaknesses:
@@ -100,6 +102,62 @@ Open and known weaknesses:
 - Limits found wrong along the way: the plan's R0/MY partition orientation (R17) and the
   24,000-cell partition estimate (R18).
 
+### Release 1.2: the 1 GHz speed grade
+
+Release 1.2 is commit 80f4188. It is release 1.1's function (the release 1.0 RTL with the BIST
+interlock patch, `MIG_ENTRIES` 8, no RTL change) laid out again for a `clk_core` period of
+1.000 ns, in release 1.1's outlines with its pins and pin order, so that it drops into release
+1.1's place in the GPU floorplan (Specification, section Release 1.2: 1 GHz speed grade; review
+findings R30 to R35). Release 1.1's layouts timed at 1.000 ns before any new layout
+(`runs/grade_1ghz_1.rst`) set the work, and the grade's layouts with the cause of each flow setting
+are in `runs/grade_1ghz_2.rst`. From a clean checkout of commit 80f4188, `make signoff` with the
+release bars gives SIGNOFF PASS at `pme_slice`, `pme` and `pme_eco` with release 1.1's verdicts and
+figures and every layout digest matching, and at `pme_slice_1ghz` and `pme_1ghz` with `frozen`
+passing; every own check passes at both speeds, and `signoff/pending` is empty (release 3,
+`runs/grade_1ghz_release.rst`, 70 minutes). Every figure of this table comes from that run; the
+report lines are in `runs/signoff_reports.rst`.
+
+| target | limit | measured (release 1.2) |
+|---|---|---|
+| cycle targets (accesses, verdict latency, page copy) | as release 1.1 | 2,000, 6 and 128, the bench at 1.000 ns |
+| setup at SS with OCV | slack of 0 or more | partition +65.1 ps, top +47.0 ps, routed |
+| hold at SS and FF | slack of 0 or more | partition +50.7 and +20.3 ps, top +15.0 and +3.4 ps, routed |
+| port skew of `clk_core` | at most 50 ps | partition 9.7 ps, top 43.0 ps |
+| skew within `clk_core` | at most 100 ps | 74.8 ps at SS and 47.9 ps at FF, timed flat across the hierarchy in each mode |
+| flat timing across the hierarchy, all modes | slack of 0 or more | setup +38.5 ps at SS, hold +2.2 ps at FF (func and mbist); shift +359.1 and +2.2 ps |
+| outline, pins and pin order | as release 1.1 | `frozen` passes at both levels: 0 changes |
+| SLVT share | at most 25% of cells | 2.09% of all placed cells (0.52% in the partition, 7.42% in the top) |
+| starting utilization | 53% partition, 52% top | 53.01%, 51.79% on the frozen outline |
+| power at the virus load | | partition 31.27 mW, top 201.2 mW with its four partitions |
+| static IR drop at virus power, partition | share 0.6% | 0.350% VDD, 0.356% VSS |
+| static IR drop at virus power, top | share 1.8% | 1.786% VDD, 1.533% VSS |
+| static IR drop of the whole block at 1.25 times virus power | at most 3% | 2.67% VDD, 2.36% VSS (partition and top added, `make ir-block-grade`) |
+| cells | about 111,000 placed | 102,398 placed (19,795 a partition, 23,218 top; taps and fillers left out), 73,935 synthesized (14,729 a partition, 15,019 top) |
+| mutants caught | 85% of all, 70% of control | partition 100% and 100%, top 93.3% and 100% |
+| bench at 0.996 ns (review finding R35) | every run passes | 12 of 12 (`make bench-0996`) |
+
+![routed top of the 1 GHz grade with its four partitions](doc/images/pme_1ghz_routed.png)
+
+The picture is drawn from the routed top of the release run of commit 80f4188 by
+`scripts/layout_picture.tcl` (`make routed-picture-grade`). The IR maps of release 1.1's layouts
+at 1.000 ns are `doc/images/pme_1ghz_ir_first.png` and `doc/images/pme_slice_1ghz_ir_first.png`.
+
+Open and known weaknesses of release 1.2:
+
+- Hold at FF at the top is +3.4 ps at sign-off and +2.2 ps flat, on `scan_in[20]` into the first
+  register of the APB scan chain, where the flow's hold repair left 4.5 ps of its 10 ps margin.
+  The `link_rsp_data` inputs, release 1.1's closest, now keep +18.4 ps: their hold repair keeps
+  15 ps, and their port buffers are held so that the delay stands beside the registers.
+- The top's VDD drop keeps 0.014 points of its 1.8% share, at the west side of the north staging
+  channel. The block keeps 0.33 points of its 3% at 1.25 times the virus power.
+- A second top mutant survives at 1.000 ns that the bench catches at 1.176 ns: bit 1 of the core
+  registers' response data inverted (`u_core_registers.response_data[1]`). The cause is not traced
+  yet, and the bench is that of release 1.1 for this release.
+- The gate-level BIST runs `clk_core` at its bench's own 1.176 ns, without timing.
+- The flow's repair keeps the test controls to the shift clock's ten cycles in its layout mode, and
+  the partitions take two delay buffers at their clock pins; both are settings of the grade alone
+  (`flow/pme/grade_1ghz.tcl`).
+
 ## RTL freeze
 
 The RTL is frozen at commit 2c3c692. It has changed once since, for review finding R25 (commit
@@ -114,8 +172,8 @@ goal of its sign-off configuration.
 
 ## Building and testing
 
-The test command is `make ci`. It runs sign-off's lock, design and bench checks at both levels
-and on the patched sources of release 1.1,
+The test command is `make ci`. It runs sign-off's lock, design and bench checks at both levels,
+on the patched sources of release 1.1 and on the 1 GHz grade's configurations,
 the benches' coverage and the mutants of both levels, synthesis and placement of the partition (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), equivalence of the placed partition against its RTL, the floorplan and scan check with
@@ -127,8 +185,11 @@ control outputs known after each reset in four states, SLVT share, and setup, ho
 in `scripts/README.rst`, and the memory BIST on both levels' routed netlists. It then builds
 release 1.1 (`make eco`: the patched sources, their synthesis, the check of the rebuilt release
 layouts against `eco/release_1.0.sha256` and the ECO on the released top), runs its sign-off
-(`signoff/pme_eco.toml`) and the same own checks on it (`make own-checks-eco`). From a clean
-checkout it took 37 minutes here (release 2). The design
+(`signoff/pme_eco.toml`) and the same own checks on it (`make own-checks-eco`). Last it checks
+release 1.1's final DEF and GDS against `eco/release_1.1.sha256`, builds the 1 GHz grade (`make
+backend-grade`), signs off `pme_slice_1ghz` and `pme_1ghz` and runs the grade's own checks (`make
+own-checks-grade`, `scripts/README.rst`). From a clean checkout it took 70 minutes here (release
+3). The design
 constraints set no maximum transition, so clock-path slew is judged by sign-off against Liberty's
 limits and not measured by an own script.
 
@@ -141,6 +202,9 @@ limits and not measured by an own script.
 | `make backend-pme_slice` | clock tree, routing, IR repair, fill, GDS and timing views of the partition |
 | `make check-floorplan` | floorplan, pin, keep-out, channel and scan checks of both placed levels |
 | `make eco` | release 1.1: the patched copy in `build/eco/`, and the ECO's layout, GDS and views in `build/pnr/pme_eco/` (`eco/README.rst`) |
+| `make backend-grade` | release 1.2: both levels of the 1 GHz grade in `build/synth_1ghz/` and `build/pnr_1ghz/`; `make grade-TARGET` runs any flow target in the grade's folders |
+| `make own-checks-grade` | the own checks on the grade: flat timing, scan shift, four-state check, SLVT share, floorplan check, block drop at 1.25 times virus power, gate-level BIST and the bench at 0.996 ns |
+| `make handoff-grade` | release 1.2's views in `build/handoff_1ghz/`, beside release 1.1's |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the resolved SDC of each mode and the routed database and DEF, for the partition and the top of release 1.1, in `build/handoff/` with a note on the estimated views and their checksums |
 | `make congestion-map` | the map of the top's global-route congestion, `doc/images/pme_congestion.png` |
 | `make ir-maps` | the static drop of both levels before and after the IR repair stage, after `make signoff` |
