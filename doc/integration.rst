@@ -277,6 +277,13 @@ its figures in this section are estimates.
      - 114.6 ps
      - not measured
 
+Release 1.2 has trees of its own. In its release run (release 3, ``runs/grade_1ghz_release.rst``)
+the mean ``clk_core`` arrival at the top's port registers, from which its port budgets count, was
+569.4 ps at SS, 394.3 ps at TT and 295.4 ps at FF, and that of ``pclk`` 182.3, 128.8 and 98.6 ps
+(sign-off of ``pme_1ghz``). Timed flat across both levels, the ``clk_core`` skew was 74.8 ps at SS
+and 47.9 ps at FF. Its other figures for the chip, port skew, power and drop among them, are in the
+README's table of release 1.2, from the same run; its views are written by ``make handoff-grade``.
+
 A chip-level timer that reads the block's Liberty views (``build/pnr/pme/views/pme_ss.lib``,
 ``pme_tt.lib`` and ``pme_ff.lib``) takes the insertion delay from their minimum and maximum clock
 tree paths. These views rest on the partition's timing views, so they are estimates. The table
