@@ -115,26 +115,31 @@ quick-pme_eco coverage-pme_eco mutants-pme_eco: $(ECO_DIR)/design.json
 $(ECO_DIR)/design.json: $(ECO_PATCH) design.json $(shell find rtl tb -type f) scripts/eco_sources.py
 	python3 scripts/eco_sources.py --patch $(ECO_PATCH) --out $(ECO_DIR)
 
+# A digest check compares rebuilt layouts with a committed list; its test changes one byte of the
+# COMPONENTS line of one DEF in a copy and requires the check to fail on that DEF alone.
+# check_digests: list. test_digests: name of the test, list, its layouts, the DEF to change.
+check_digests = mkdir -p $(@D); \
+	python3 scripts/layout_digest.py --root $(PNR_DIR) --list $(1) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }; \
+	mv $@.new $@; cat $@
+test_digests = dir=$(ECO_DIR)/changed_$(1); rm -rf $$dir; \
+	for name in $(3); do mkdir -p $$dir/$$(dirname $$name); ln -s $(abspath $(PNR_DIR))/$$name $$dir/$$name; done; \
+	rm $$dir/$(4); sed '0,/^COMPONENTS/s//COMPONENTS /' $(PNR_DIR)/$(4) > $$dir/$(4); \
+	if python3 scripts/layout_digest.py --root $$dir --list $(2) > $$dir/check.log; then \
+	  echo "$(1): the changed layout passed"; exit 1; fi; \
+	grep -q '^FAIL: $(4) differs' $$dir/check.log || \
+	  { echo "$(1): the change was not found, see $$dir/check.log"; exit 1; }; \
+	test $$(grep -c '^FAIL' $$dir/check.log) -eq 1 || \
+	  { echo "$(1): other layouts failed too, see $$dir/check.log"; exit 1; }; \
+	grep '^FAIL' $$dir/check.log | sed 's/^/$(1): /'; echo "$(1): pass"
+
 release-layouts: $(ECO_PNR)/release_layouts.txt
 
 $(ECO_PNR)/release_layouts.txt: $(ECO_RELEASE) scripts/layout_digest.py $(addprefix $(PNR_DIR)/,$(ECO_RELEASE_LAYOUTS))
-	mkdir -p $(@D)
-	python3 scripts/layout_digest.py --root $(PNR_DIR) --list $(ECO_RELEASE) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
-	mv $@.new $@
-	cat $@
+	$(call check_digests,$(ECO_RELEASE))
 
 # a changed byte in the partition's DEF must stop the ECO
 test-release-layouts: $(ECO_PNR)/release_layouts.txt
-	@dir=$(ECO_DIR)/changed_layout; rm -rf $$dir; mkdir -p $$dir/pme_slice $$dir/pme; \
-	for name in $(ECO_RELEASE_LAYOUTS); do ln -s $(abspath $(PNR_DIR))/$$name $$dir/$$name; done; \
-	rm $$dir/pme_slice/6_final.def; sed '0,/^COMPONENTS/s//COMPONENTS /' $(PNR_DIR)/pme_slice/6_final.def > $$dir/pme_slice/6_final.def; \
-	if python3 scripts/layout_digest.py --root $$dir --list $(ECO_RELEASE) > $$dir/check.log; then \
-	  echo "test-release-layouts: the changed layout passed"; exit 1; fi; \
-	grep -q '^FAIL: pme_slice/6_final.def differs' $$dir/check.log || \
-	  { echo "test-release-layouts: the change was not found, see $$dir/check.log"; exit 1; }; \
-	test $$(grep -c '^FAIL' $$dir/check.log) -eq 1 || \
-	  { echo "test-release-layouts: other layouts failed too, see $$dir/check.log"; exit 1; }; \
-	grep '^FAIL' $$dir/check.log | sed 's/^/test-release-layouts: /'; echo "test-release-layouts: pass"
+	@$(call test_digests,test-release-layouts,$(ECO_RELEASE),$(ECO_RELEASE_LAYOUTS),pme_slice/6_final.def)
 
 # release 1.1's own final layouts, which the 1 GHz grade's frozen checks start from (review finding
 # R34): a rebuilt ECO that differs stops make signoff before the grade's sign-off
@@ -144,22 +149,11 @@ ECO_RELEASE_1_1_LAYOUTS = pme_eco/6_final.def pme_eco/6_final.gds
 release-1.1-layouts: $(ECO_PNR)/release_1.1_layouts.txt
 
 $(ECO_PNR)/release_1.1_layouts.txt: $(ECO_RELEASE_1_1) scripts/layout_digest.py $(addprefix $(PNR_DIR)/,$(ECO_RELEASE_1_1_LAYOUTS))
-	python3 scripts/layout_digest.py --root $(PNR_DIR) --list $(ECO_RELEASE_1_1) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
-	mv $@.new $@
-	cat $@
+	$(call check_digests,$(ECO_RELEASE_1_1))
 
 # a changed byte in release 1.1's final DEF must fail that check
 test-release-1.1-layouts: $(ECO_PNR)/release_1.1_layouts.txt
-	@dir=$(ECO_DIR)/changed_layout_1.1; rm -rf $$dir; mkdir -p $$dir/pme_eco; \
-	ln -s $(abspath $(ECO_PNR))/6_final.gds $$dir/pme_eco/6_final.gds; \
-	sed '0,/^COMPONENTS/s//COMPONENTS /' $(ECO_PNR)/6_final.def > $$dir/pme_eco/6_final.def; \
-	if python3 scripts/layout_digest.py --root $$dir --list $(ECO_RELEASE_1_1) > $$dir/check.log; then \
-	  echo "test-release-1.1-layouts: the changed layout passed"; exit 1; fi; \
-	grep -q '^FAIL: pme_eco/6_final.def differs' $$dir/check.log || \
-	  { echo "test-release-1.1-layouts: the change was not found, see $$dir/check.log"; exit 1; }; \
-	test $$(grep -c '^FAIL' $$dir/check.log) -eq 1 || \
-	  { echo "test-release-1.1-layouts: the GDS failed too, see $$dir/check.log"; exit 1; }; \
-	grep '^FAIL' $$dir/check.log | sed 's/^/test-release-1.1-layouts: /'; echo "test-release-1.1-layouts: pass"
+	@$(call test_digests,test-release-1.1-layouts,$(ECO_RELEASE_1_1),$(ECO_RELEASE_1_1_LAYOUTS),pme_eco/6_final.def)
 
 eco: backend-eco views-eco
 

@@ -70,13 +70,9 @@ xcheck-grade: $(ECO_DIR)/design.json
 	$(XCHECK_GRADE_NETLIST) --netlist $(GRADE_PNR)/pme/6_final.v --out $(GRADE_OWN)/xcheck/netlist || status=1; \
 	exit $$status
 
+# the check of the patched RTL at the grade's period, on test-xcheck's broken copy
 test-xcheck-grade: $(ECO_DIR)/design.json
-	@dir=$(GRADE_OWN)/xcheck/mbist_done_without_reset; mkdir -p $$dir; \
-	if $(XCHECK_GRADE_RTL) --patch tests/cases/xcheck_mbist_done_without_reset.patch --out $$dir > $$dir.log 2>&1; then \
-	  echo "test-xcheck-grade: the patched RTL passed"; exit 1; fi; \
-	if ! grep -q '^FAIL: mbist_done unknown' $$dir.log; then \
-	  echo "test-xcheck-grade: mbist_done was not found unknown, see $$dir.log"; exit 1; fi; \
-	grep '^FAIL:' $$dir.log | sed 's/^/test-xcheck-grade: /'; echo "test-xcheck-grade: pass"
+	@$(grade_make) test-xcheck XCHECK="$(XCHECK_GRADE_RTL)"
 
 # the grade's routed top with the D pin of the BIST's done register left open must show mbist_done unknown
 test-xcheck-netlist-grade:

@@ -154,6 +154,11 @@ Open and known weaknesses of release 1.2:
   registers' response data inverted (`u_core_registers.response_data[1]`). The cause is not traced
   yet, and the bench is that of release 1.1 for this release.
 - The gate-level BIST runs `clk_core` at its bench's own 1.176 ns, without timing.
+- The top's cts stage asks to hold each delay buffer at a partition's clock pin (`set_dont_touch`)
+  by the name it gave, but the inserted buffer takes a number after that name, so the request
+  matches nothing (a warning in `cts.log`, in releases 1.0 and 1.1 too). No repair touched those
+  clock buffers in any release run; mending the name would change the released layouts, so it is
+  left for a later release.
 - The flow's repair keeps the test controls to the shift clock's ten cycles in its layout mode, and
   the partitions take two delay buffers at their clock pins; both are settings of the grade alone
   (`flow/pme/grade_1ghz.tcl`).
