@@ -124,5 +124,11 @@ ps of its 10 ps margin unrepaired. Its VDD drop keeps 0.014 points of the top's 
 listed as weak points in the README. Attempts T9 and T10 and the margin of 20 ps everywhere (T1)
 were dropped; every other setting stands in the grade's settings file.
 
+One run failed for a reason outside the design: the session's first ``make signoff`` of
+releases 1.0 and 1.1 signed off ``pme_eco`` while the partition was being rebuilt beside it (to
+content-equal files, but a new GDS write time), so ``levels`` found no partition run on the new
+GDS and ``record`` then read 64.5 mW without the partitions. Release 3 ran every step in order and
+passed. A rebuilt partition needs its own sign-off again before a top's.
+
 T14 was built in a side folder; the release run of the grade (``runs/grade_1ghz_release.rst``)
 builds it again from a clean checkout.
