@@ -285,6 +285,6 @@ include scripts/grade_checks.mk
 
 # a grade's settings rebuild its layouts from the floorplan on
 ifneq ($(PME_GRADE),)
-$(PNR_DIR)/pme_slice/1_floorplan.odb: flow/pme_slice/grade_$(PME_GRADE).tcl flow/lib/grade.tcl
-$(PNR_DIR)/pme/1_floorplan.odb: flow/pme/grade_$(PME_GRADE).tcl flow/lib/grade.tcl
+$(PNR_DIR)/pme_slice/1_floorplan.odb: flow/pme_slice/grade_$(PME_GRADE).tcl flow/lib/grade.tcl flow/lib/spares.tcl
+$(PNR_DIR)/pme/1_floorplan.odb: flow/pme/grade_$(PME_GRADE).tcl flow/lib/grade.tcl flow/lib/spares.tcl
 endif

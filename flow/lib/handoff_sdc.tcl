@@ -16,6 +16,7 @@ if {$level eq "pme"} {
 }
 
 read_db $results/6_final.odb
+hold_spares
 read_spef $results/6_final.spef
 
 set ::clock_tree_built 1

@@ -71,3 +71,5 @@ proc run_hook {name} {
     uplevel #0 [list source $folder/$name.tcl]
   }
 }
+
+source flow/lib/spares.tcl

@@ -15,6 +15,7 @@ proc write_block_abstract {file} {
 # counted into every arc of the model.
 proc write_level_views {abstract_command} {
   read_db $::results/6_final.odb
+  hold_spares
   set ::pme_views 1
   set ::clock_tree_built 1
   read_constraints

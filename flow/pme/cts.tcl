@@ -15,6 +15,7 @@ read_block_views $views $partition
 # The placed database holds the partition's placement abstract, so the layout comes in as DEF
 # against the routed block's own LEF.
 read_def $results/placed.def
+hold_spares
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -111,7 +112,19 @@ foreach inst [macros_of $partition] {
     lassign [iterm_xy [$inst findITerm $clock_port]] x y
     insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins [$inst getName]/$clock_port] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
-    set_dont_touch [get_cells $name]
+    if {[info exists hold_clock_delays_as_driven]} {
+      # the buffer takes a numbered name, so it is held as the driver of the partition's clock pin
+      set driver ""
+      foreach iterm [[[$inst findITerm $clock_port] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[$iterm getInst] getName]
+        }
+      }
+      set_dont_touch [get_cells $driver]
+      puts "clock: $driver held at the clock pin of [$inst getName]"
+    } else {
+      set_dont_touch [get_cells $name]
+    }
   }
 }
 detailed_placement

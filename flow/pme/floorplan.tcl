@@ -222,4 +222,33 @@ foreach side {west east north south} {
 # scan flops
 swap_scan_flops scan_en
 
+# spare groups
+# Regions of the top's own rows: the spine's middle band, the channels between the partitions, and
+# the staging channels between the SRAM columns of each outer band.
+if {[spare_groups_set]} {
+  set regions [dict create]
+  set slice_boxes {}
+  foreach slice $slices {
+    set box [$slice getBBox]
+    lappend slice_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+  }
+  set west_boxes [lsort -real -index 1 [lmap box $slice_boxes {if {[lindex $box 0] < $spine_center} {set box} else {continue}}]]
+  set east_boxes [lsort -real -index 1 [lmap box $slice_boxes {if {[lindex $box 0] > $spine_center} {set box} else {continue}}]]
+  dict set regions middle_band [list $spine_x0 $band_bottom $spine_x1 $band_top]
+  dict set regions west_channel [list $core_x0 [lindex $west_boxes 0 3] $spine_x0 [lindex $west_boxes 1 1]]
+  dict set regions east_channel [list $spine_x1 [lindex $east_boxes 0 3] $core_x1 [lindex $east_boxes 1 1]]
+  set staging_boxes {}
+  foreach macro $staging {
+    set box [$macro getBBox]
+    lappend staging_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+  }
+  set channel_x0 [tcl::mathfunc::max {*}[lmap box $staging_boxes {if {[lindex $box 2] < $spine_center} {lindex $box 2} else {continue}}]]
+  set channel_x1 [tcl::mathfunc::min {*}[lmap box $staging_boxes {if {[lindex $box 0] > $spine_center} {lindex $box 0} else {continue}}]]
+  set north_y0 [tcl::mathfunc::min {*}[lmap box $staging_boxes {if {[lindex $box 1] > $band_top - 1} {lindex $box 1} else {continue}}]]
+  set south_y1 [tcl::mathfunc::max {*}[lmap box $staging_boxes {if {[lindex $box 3] < $band_bottom + 1} {lindex $box 3} else {continue}}]]
+  dict set regions north_channel [list [expr {$channel_x0 + $macro_halo}] $north_y0 [expr {$channel_x1 - $macro_halo}] $core_y1]
+  dict set regions south_channel [list [expr {$channel_x0 + $macro_halo}] $core_y0 [expr {$channel_x1 - $macro_halo}] $south_y1]
+  insert_spare_groups [spare_sites_at $regions] scan_en $spare_reach $macro_halo
+}
+
 save_stage 1_floorplan

@@ -31,6 +31,15 @@ set input_hold_margins {clk_core link_rsp_* 5}
 # Those port buffers are held, so that any delay goes in beside the registers.
 set held_port_buffers {link_rsp_*}
 
+# Release 1.3: each scan input drives its chain's first register through its port buffer alone, about
+# 27 ps at FF. Its budget counts from a register's clock pin taken early, against the capture pin
+# taken late, and an input path has no common clock path to win the 5% derate back, so the derate on
+# about 90 ps of pclk latency takes 14 ps of it even where both pins hang on one leaf buffer. Repair
+# met its 10 ps margin there on the global-route estimate, and the routed layout lost at least 7 ps
+# of it (4.4 ps after detailed routing, +3.4 ps at sign-off in release 1.2). Repair keeps 10 ps more
+# on the scan inputs.
+lappend input_hold_margins pclk {scan_in[20]} 10 clk_core {scan_in[16] scan_in[17] scan_in[18] scan_in[19]} 10
+
 # Setup repair after the global route stopped at -22 ps with 9,570 um2 free, because at its
 # default price a step's area outweighed its gain (the repair's report says so and names the
 # setting). The grade lets it spend up to 20 times the share of area for a share of the period.
@@ -65,3 +74,37 @@ set clock_buffer_strap {M5 0.3}
 # 1.1 needed, and the link_req_page outputs missed by up to 1.9 ps against the block's mean arrival
 # (runs/grade_1ghz_2.rst). Each partition's clock pin gets a second buffer.
 set partition_clock_delays 2
+# Release 1.3: the delay buffers take numbered names when they go in, so they are held as the
+# drivers of the partition's clock pins rather than by the names asked for (release 1.1 and 1.2 asked
+# by name, which held none of them).
+set hold_clock_delays_as_driven 1
+
+# Spare groups (release 1.3), for a later change in metal alone: each is a name, a region that the
+# floorplan finds, the point as shares of the region's width and height, and the clock of its
+# flops. Nine lie in the middle band on a pitch of about 30 um, the north one of its middle column
+# above the keep-out; one in the west channel by the access and verdict registers; one in the east
+# channel by the APB registers (pclk) and the BIST controller. The staging channels have rows only
+# between their SRAM columns, so each takes two groups in its east half, off the hot column at its
+# west side, clear of the edge-strap bands and 20 um or more from the SRAMs' clock pins near their
+# top edges, where the IR stage puts their clock buffers. The south channel's lower group lies by
+# the remap_valid register at its pin, and the north channel's upper group by the link registers.
+set spare_points {
+  band_west_1   middle_band   0.17 0.15 clk_core
+  band_west_2   middle_band   0.17 0.45 clk_core
+  band_west_3   middle_band   0.17 0.75 clk_core
+  band_middle_1 middle_band   0.5  0.15 clk_core
+  band_middle_2 middle_band   0.5  0.45 clk_core
+  band_middle_3 middle_band   0.5  0.95 clk_core
+  band_east_1   middle_band   0.83 0.15 clk_core
+  band_east_2   middle_band   0.83 0.45 clk_core
+  band_east_3   middle_band   0.83 0.75 clk_core
+  west_channel  west_channel  0.4  0.5  clk_core
+  east_channel  east_channel  0.25 0.5  pclk
+  north_link    north_channel 0.75 0.8  clk_core
+  north_lower   north_channel 0.75 0.27 clk_core
+  south_remap   south_channel 0.55 0.14 clk_core
+  south_upper   south_channel 0.75 0.77 clk_core
+}
+set spare_points [lmap {name region x y clock} $spare_points {list $name $region $x $y $clock}]
+# a group's cells are sought within this distance of its point
+set spare_reach 8.0

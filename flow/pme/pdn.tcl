@@ -2,6 +2,7 @@ source flow/pme/config.tcl
 source flow/lib/setup.tcl
 
 read_db $results/1_floorplan.odb
+hold_spares
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set keepout_box [[lindex [$block getBlockages] 0] getBBox]

@@ -4,6 +4,7 @@ source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 
 read_db $results/2_pdn.odb
+hold_spares
 set reports $results/reports
 file mkdir $reports
 

@@ -13,6 +13,7 @@ source flow/lib/ir_repair.tcl
 read_block_views $views $partition
 
 read_db $results/5_route.odb
+hold_spares
 set reports $results/reports
 file mkdir $reports
 set block [ord::get_db_block]

@@ -11,6 +11,7 @@ source flow/lib/blocks.tcl
 read_block_views $views $partition
 
 read_db $results/4_cts.odb
+hold_spares
 set reports $results/reports
 
 set ::clock_tree_built 1

@@ -8,6 +8,7 @@ source flow/lib/clock.tcl
 source flow/lib/reports.tcl
 
 read_db $results/cts_start.odb
+hold_spares
 set reports $results/reports
 file mkdir $reports
 

@@ -103,4 +103,35 @@ puts [format "pins: %d ports on the east edge from %.1f to %.1f um" [llength $po
 # scan flops
 swap_scan_flops scan_en
 
+# spare groups
+# Regions of the logic: each bank's pipeline between its two SRAMs, the gap between the banks, the
+# strip along the east edge, and the bands south and north of the SRAMs.
+if {[spare_groups_set]} {
+  set regions [dict create]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sram_boxes {}
+  foreach inst [macros_of fakeram_256x64] {
+    set box [$inst getBBox]
+    lappend sram_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+  }
+  set sram_x1 [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 2}]]
+  set sram_y0 [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 1}]]
+  set sram_y1 [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 3}]]
+  set banks [lsort -real -index 1 [lmap bank [group_by_net [macros_of fakeram_256x64] {addr_in[0]}] {
+    lassign [lsort -real -index 0 [lmap inst $bank {
+      set box [$inst getBBox]
+      lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}
+    }]] outer inner
+    list [lindex $outer 2] [lindex $outer 1] [lindex $inner 0] [lindex $outer 3]
+  }]]
+  lassign $banks south_bank north_bank
+  dict set regions south_pipeline $south_bank
+  dict set regions north_pipeline $north_bank
+  dict set regions bank_gap [list $core_x0 [lindex $south_bank 3] $sram_x1 [lindex $north_bank 1]]
+  dict set regions east_strip [list $sram_x1 $core_y0 $core_x1 $core_y1]
+  dict set regions south_band [list $core_x0 $core_y0 $sram_x1 $sram_y0]
+  dict set regions north_band [list $core_x0 $sram_y1 $sram_x1 $core_y1]
+  insert_spare_groups [spare_sites_at $regions] scan_en $spare_reach $macro_halo
+}
+
 save_stage 1_floorplan

@@ -2,6 +2,7 @@ source flow/pme_slice/config.tcl
 source flow/lib/setup.tcl
 
 read_db $results/1_floorplan.odb
+hold_spares
 
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -8,6 +8,7 @@ source flow/lib/reports.tcl
 source flow/lib/ir_repair.tcl
 
 read_db $results/5_route.odb
+hold_spares
 set reports $results/reports
 file mkdir $reports
 

@@ -6,6 +6,7 @@ source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 
 read_db $results/4_cts.odb
+hold_spares
 set reports $results/reports
 
 set ::clock_tree_built 1
