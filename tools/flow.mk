@@ -27,7 +27,7 @@ $(SYNTH_DIR)/%/synth.v: $(RTL_FILES) constraints/%.sdc constraints/%_layout.sdc 
 	mv $(@D).new $(@D)
 
 # equivalence of the placed partition, with scan held off and the scan outputs left out
-EQ_NETLIST ?= build/pnr/pme_slice/placed.v
+EQ_NETLIST ?= $(PNR_DIR)/pme_slice/placed.v
 EQ_DIR = $(SYNTH_DIR)/pme_slice/eqcheck
 EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
