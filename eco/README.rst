@@ -19,6 +19,13 @@ a functional ECO. The sources in ``rtl/`` and ``tb/`` and every flow script stay
        77ff9ad, whose build inputs are those of release 1.0 (commit 6d89dc2). Its files equal
        those of sign-off 4, whose DEFs the release run matched byte for byte. The GDS times of
        writing are taken as zero.
+   * - ``release_1.1.sha256``
+     - digests of release 1.1's final DEF and GDS of the top, which the 1 GHz grade's ``frozen``
+       checks start from, checked in ``make signoff`` before the grade is built
+   * - ``release_1.2.sha256``
+     - digests of release 1.2's final DEF and GDS of both levels (the 1 GHz grade at commit
+       80f4188), from a clean build at that commit with ``make backend-pme_slice backend-pme eco
+       backend-grade``, which a second clean build on another machine matched
 
 ``make eco`` copies ``rtl/``, ``tb/`` and ``design.json`` to ``build/eco/src/``, applies the patch
 there, and writes ``build/eco/design.json``, which names the patched files in the copy and every

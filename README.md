@@ -75,7 +75,7 @@ Releases and how to build each:
 
 | release | commit | top | build |
 |---|---|---|---|
-| 1.2 | 80f4188 | `build/pnr_1ghz/pme/` | `make signoff` (which builds releases 1.0 and 1.1 first), then `make handoff-grade` |
+| 1.2 | 80f4188 | `build/pnr_1ghz/pme/` | at 80f4188: `make signoff` (which builds releases 1.0 and 1.1 first), then `make handoff-grade`; `python3 scripts/layout_digest.py --root build/pnr_1ghz --list eco/release_1.2.sha256` (the list of this commit) checks the final DEF and GDS of both levels |
 | 1.1 | df0fc20 | `build/pnr/pme_eco/` | `make signoff`, then `make handoff`, at this commit or at df0fc20 |
 | 1.0 | 6d89dc2 | `build/pnr/pme/` | `make backend-pme_slice backend-pme signoff-pme_slice signoff-pme`, then `make handoff HANDOFF_TOP=build/pnr/pme`, at this commit or at 6d89dc2 |
 
