@@ -44,13 +44,17 @@ coverage-%:
 mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants --out $(SIGNOFF_DIR)/$*.mutants
 
-# constraints and taps before routing: the placed partition, the synthesized top
+# constraints and taps before routing: the placed partition, the placed top with the routed
+# partition's views; a speed grade names its own configurations in CONFIG_SUFFIX
+CONFIG_SUFFIX ?=
+
 early-pme_slice: $(PNR_DIR)/pme_slice/3_place.odb
-	$(SIGNOFF) run signoff/pme_slice.toml --early $(PNR_DIR)/pme_slice/placed.def --out $(SIGNOFF_DIR)/pme_slice.early
+	$(SIGNOFF) run signoff/pme_slice$(CONFIG_SUFFIX).toml --early $(PNR_DIR)/pme_slice/placed.def \
+	  --out $(SIGNOFF_DIR)/pme_slice$(CONFIG_SUFFIX).early
 
 early-pme: $(PNR_DIR)/pme/3_place.odb $(PNR_DIR)/pme_slice/views/pme_slice_ss.lib \
 	  $(PNR_DIR)/pme_slice/views/pme_slice_tt.lib $(PNR_DIR)/pme_slice/views/pme_slice_ff.lib
-	$(SIGNOFF) run signoff/pme.toml --early $(PNR_DIR)/pme/placed.def --out $(SIGNOFF_DIR)/pme.early
+	$(SIGNOFF) run signoff/pme$(CONFIG_SUFFIX).toml --early $(PNR_DIR)/pme/placed.def --out $(SIGNOFF_DIR)/pme$(CONFIG_SUFFIX).early
 
 # the map of the top's global-route congestion, drawn from the routing step's report
 congestion-map: $(PNR_DIR)/pme/6_final.odb
@@ -225,14 +229,17 @@ ir-maps:
 	$(IR_MAP) 1.8 $(SIGNOFF_DIR)/pme --level pme $(IR_TOP_BOXES) \
 	  --label "after the IR repair stage" --out doc/images/pme_ir_after.png
 
+# Placement, equivalence, the floorplan and scan check and the early sign-off run on the 1 GHz
+# grade, whose layouts hold the spare groups, so that every landing places and proves them.
 CI_STEPS = quick-pme_slice quick-pme quick-pme_eco quick-pme_slice_1ghz quick-pme_1ghz coverage-pme_slice coverage-pme mutants-pme_slice mutants-pme \
-	place-pme_slice equivalence-pme_slice check-floorplan-pme_slice test-check-floorplan \
-	early-pme_slice early-pme
+	grade-place-pme_slice grade-equivalence-pme_slice grade-check-floorplan-pme_slice grade-test-check-floorplan \
+	grade-test-check-floorplan-hold grade-check-spares-pme_slice grade-test-check-spares-lost-hold \
+	grade-test-check-spares-missing-group grade-early-pme_slice grade-early-pme
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
-# release 1.2: the 1 GHz speed grade of release 1.1
+# releases 1.2 and 1.3: the 1 GHz speed grade of release 1.1, laid out again with spare cells in 1.3
 # The grade is release 1.1's function (the patched copy) laid again at a 1.000 ns clk_core period in
 # the same outlines and pins. It runs the same make targets in folders of its own, with the period
 # in PME_CORE_PERIOD, which the constraints read, and the grade's name in PME_GRADE, which selects
@@ -257,7 +264,7 @@ quick-pme_slice_$(GRADE) quick-pme_$(GRADE) coverage-pme_$(GRADE) mutants-pme_$(
 
 # any target of the flow in the grade's folders: make grade-place-pme_slice, grade-backend-pme
 grade_make = $(MAKE) --no-print-directory PNR_DIR=$(GRADE_PNR) SYNTH_DIR=$(GRADE_SYNTH) OWN_DIR=$(GRADE_OWN) \
-	RTL_FILES="$(ECO_RTL_FILES)" PME_CORE_PERIOD=$(GRADE_PERIOD_PS) PME_GRADE=$(GRADE)
+	RTL_FILES="$(ECO_RTL_FILES)" PME_CORE_PERIOD=$(GRADE_PERIOD_PS) PME_GRADE=$(GRADE) CONFIG_SUFFIX=_$(GRADE)
 
 grade-%: $(GRADE_DESIGNS)
 	$(grade_make) $*

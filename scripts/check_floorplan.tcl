@@ -2,18 +2,30 @@ set level $::env(CHECK_LEVEL)
 set stage $::env(CHECK_STAGE)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/$level/config.tcl
+source flow/lib/spares.tcl
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+# A DEF carries no dont-touch, so the layout is read from the database that the stage saved beside
+# its DEF where there is one, which keeps the spares' hold.
+set def $::env(CHECK_DEF)
+set database [file rootname $def].odb
+if {[file exists $database]} {
+  read_db $database
+  set hold_known 1
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro {fakeram_256x64 fakeram7_64x256} {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach lef $block_lefs {
+    read_lef $lef
+  }
+  read_def $def
+  set hold_known 0
 }
-foreach macro {fakeram_256x64 fakeram7_64x256} {
-  read_lef $platform/lef/$macro.lef
-}
-foreach lef $block_lefs {
-  read_lef $lef
-}
-read_def $::env(CHECK_DEF)
+puts "layout: [expr {$hold_known ? $database : $def}]"
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -63,11 +75,68 @@ set targets [dict create \
   pme {utilization 52.0 max_layer M7 chains 5}]
 set target [dict get $targets $level]
 
+# spare groups
+# The combinational spares and the ties are held, the flops are not, because a held sink would stop
+# the clock tree builder.
+set spare_groups [expr {[spare_groups_set] ? [llength $spare_points] : 0}]
+set spare_expected [expr {$spare_groups * [llength $spare_roles] / 3}]
+set spare_cells 0
+set spare_flops 0
+set spare_held 0
+set spare_to_hold 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  incr spare_cells
+  set spare_area [expr {$spare_area + [area_of [$inst getBBox]]}]
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr spare_flops
+  }
+  if {[spare_is_held $name]} {
+    incr spare_to_hold
+    if {$hold_known && [$inst isDoNotTouch]} {
+      incr spare_held
+    } elseif {$hold_known} {
+      fail "spare $name lost its hold"
+    }
+  } elseif {$hold_known && [$inst isDoNotTouch]} {
+    fail "spare flop $name is held"
+  }
+}
+set tie_nets 0
+set tie_held 0
+foreach net [$block getNets] {
+  if {[regexp {^spare_.*_(low|high)$} [$net getName]]} {
+    incr tie_nets
+    if {$hold_known && [$net isDoNotTouch]} {
+      incr tie_held
+    } elseif {$hold_known} {
+      fail "spare tie net [$net getName] lost its hold"
+    }
+  }
+}
+if {$spare_cells == 0 && $spare_expected == 0} {
+  puts "spares: none in the level's settings or its layout"
+} elseif {$hold_known} {
+  puts [format "spares: %d groups, %d cells of %d, %d of %d held, %d flops not held, %d of %d tie nets held" \
+    $spare_groups $spare_cells $spare_expected $spare_held $spare_to_hold $spare_flops $tie_held $tie_nets]
+} else {
+  puts [format "spares: %d groups, %d cells of %d, %d flops" $spare_groups $spare_cells $spare_expected $spare_flops]
+  fail "the spares' hold is not kept in a DEF, and $database is missing"
+}
+if {$spare_cells != $spare_expected} {
+  fail "the layout holds $spare_cells spare cells, the settings ask for $spare_expected"
+}
+
 # utilization, on the tapped scan netlist before timing repair
+# Spares do not enter it, so that it stays that of the synthesized netlist.
 if {$stage eq "floorplan"} {
   set cells 0.0
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
       set cells [expr {$cells + [area_of [$inst getBBox]]}]
     }
   }
@@ -84,6 +153,9 @@ if {$stage eq "floorplan"} {
   }
   set utilization [expr {100 * ($cells + $macro_area) / $available}]
   puts [format "utilization: %.2f%% (cells %.1f, macros %.1f, over %.1f um2)" $utilization $cells $macro_area $available]
+  if {$spare_cells > 0} {
+    puts [format "utilization: spares %.1f um2 apart, %.2f%% more" $spare_area [expr {100 * $spare_area / $available}]]
+  }
   if {abs($utilization - [dict get $target utilization]) > 0.5} {
     fail [format "utilization %.2f%% is off the target of %.1f%%" $utilization [dict get $target utilization]]
   }
@@ -332,6 +404,7 @@ proc port_of {net} {
 
 if {$stage eq "placed"} {
   set traced 0
+  set spares_traced 0
   set chain_count 0
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} {
@@ -362,8 +435,12 @@ if {$stage eq "placed"} {
       fail "chain $index ends on the synchronizer stage [$inst getName]"
     }
     set length 0
+    set spares 0
     while {[string match SDF* [[$inst getMaster] getName]]} {
       incr length
+      if {[string match spare_* [$inst getName]]} {
+        incr spares
+      }
       set source [[$inst findITerm SI] getNet]
       if {$source eq "NULL"} {
         fail "[$inst getName] has no scan input"
@@ -383,8 +460,9 @@ if {$stage eq "placed"} {
       }
       set inst [$driver getInst]
     }
-    puts "chain: scan_out\[$index\] holds $length flops"
+    puts "chain: scan_out\[$index\] holds $length flops, $spares of them spares"
     incr traced $length
+    incr spares_traced $spares
   }
   set flops 0
   foreach inst [$block getInsts] {
@@ -396,9 +474,12 @@ if {$stage eq "placed"} {
       incr flops
     }
   }
-  puts "chain: $traced of $flops scan flops on the level's own chains"
+  puts "chain: $traced of $flops scan flops on the level's own chains, $spares_traced of $spare_flops spare flops among them"
   if {$traced != $flops} {
     fail "[expr {$flops - $traced}] scan flops are on no chain"
+  }
+  if {$spares_traced != $spare_flops} {
+    fail "[expr {$spare_flops - $spares_traced}] spare flops are on no chain"
   }
   set expected_chains [expr {$level eq "pme" ? 21 : 4}]
   if {$chain_count != $expected_chains} {

@@ -95,11 +95,26 @@ slvt-share-grade:
 # floorplan, pins, keep-out, channels and scan of both placed levels
 check-floorplan-grade:
 	@$(call grade_need,$(foreach level,pme_slice pme,$(GRADE_PNR)/$(level)/1_floorplan.def $(GRADE_PNR)/$(level)/placed.def))
-	@$(call grade_quiet,check-floorplan,^FAIL\|^check_floorplan \|^utilization\|^channel\|^keep-out\|^chain: [0-9])
+	@$(call grade_quiet,check-floorplan,^FAIL\|^check_floorplan \|^utilization\|^channel\|^keep-out\|^spares\|^chain: [0-9])
 
+# the turned SRAM, and a spare that lost its hold
 test-check-floorplan-grade:
-	@$(call grade_need,$(GRADE_PNR)/pme_slice/placed.def)
+	@$(call grade_need,$(GRADE_PNR)/pme_slice/placed.def $(GRADE_PNR)/pme_slice/placed.odb)
 	@$(call grade_quiet,test-check-floorplan,^FAIL\|^check_floorplan )
+	@$(call grade_quiet,test-check-floorplan-hold,^test-check-floorplan-hold: )
+
+# spare groups of both levels at every stage, and the check's own tests
+include scripts/spare_checks.mk
+GRADE_CHECKS += check-spares-grade
+GRADE_TESTS += test-check-spares-grade
+
+.PHONY: check-spares-grade test-check-spares-grade
+
+check-spares-grade:
+	@$(grade_make) check-spares
+
+test-check-spares-grade:
+	@$(grade_make) test-check-spares
 
 # static IR drop of the whole block at 1.25 times the virus power, from both levels' sign-off runs
 IR_BLOCK = python3 scripts/ir_block.py --rail VDD --rail VSS --factor 1.25 --limit 3.0
