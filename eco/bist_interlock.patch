@@ -132,7 +132,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Figures
  -------
-@@ -284,6 +310,19 @@
+@@ -284,6 +310,17 @@
  - Frame grants are checked for membership in the pool and, where one page waits, for push
    order, not for the order among several waiting slices.
  - A ``FRAME_PUSH`` cut by a reset is checked only through the pool count afterwards.
@@ -147,8 +147,6 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +  where the waiting page takes the frame once the run has ended. In the first case every line of
 +  the page has been written during the run, and the page stays in ``COPY`` after the run either
 +  way.
-+- ``virus`` checks no copy activity in its power window. With the hold stuck high it passes with
-+  no link beat and no commit, so a design that copies nothing would still pass it.
  - The staging SRAMs' BIST is not visible at the ports apart from its fail bits. After its last
    read it holds its done and the wrappers' BIST select for two more cycles, until that read's
    compare has set its fail bit. The counter SRAMs' run ends about 1,930 cycles later, and only

@@ -1,6 +1,9 @@
 # memory BIST on the routed netlists, included by own_checks.mk
 GATE_BIST_DIR = $(OWN_DIR)/gate_bist
-GATE_BIST = python3 tb/gate/gate_bist.py --pnr-dir $(PNR_DIR) --kit-models $(KIT_CELLS) --simulator '$(GATE_BIST_SIM)'
+# clk_core period of the runs; a speed grade gives its own
+GATE_BIST_PERIOD ?= 1.176
+GATE_BIST = python3 tb/gate/gate_bist.py --pnr-dir $(PNR_DIR) --kit-models $(KIT_CELLS) --simulator '$(GATE_BIST_SIM)' \
+	--period-ns $(GATE_BIST_PERIOD)
 
 # stuck bits: counter SRAM 2 of a slice is BIST_FAIL bit 4s+2, staging SRAM 5 is bit 21
 STUCK_COUNTER = +sram_stuck=g_bank[1].g_sram[0] +sram_stuck_bit=5 +sram_stuck_value=1
@@ -32,8 +35,8 @@ gate-bist-pme:
 	  --out $(GATE_BIST_DIR)/pme/stuck_staging || status=1; \
 	exit $$status
 
-# Each stuck bit without its expected map, and each broken copy of a netlist, must fail with
-# the error named. A delay is a register added in front of the flop's D pin.
+# Each stuck bit without its expected map, each broken copy of a netlist and a run at another
+# period must fail with the error named. A delay is a register added in front of the flop's D pin.
 GATE_BIST_BROKEN = $(GATE_BIST_DIR)/broken
 
 test-gate-bist:
@@ -54,6 +57,8 @@ test-gate-bist:
 	  --expect-failure 'acc_ready not high 600 cycles after the reset' || status=1; \
 	$(GATE_BIST) --level pme_slice --break-flop '\acc_ready$$_DFF_P_' high --out $(GATE_BIST_BROKEN)/slice_ready_high \
 	  --expect-failure 'acc_ready not low in' || status=1; \
+	$(GATE_BIST) --level pme_slice --plusargs '+period_ns=2' --out $(GATE_BIST_BROKEN)/slice_period \
+	  --expect-failure 'clk_core ran at 2.000 ns' || status=1; \
 	$(GATE_BIST) --level pme --plusargs '$(STUCK_SLICE2)' --out $(GATE_BIST_BROKEN)/top_stuck \
 	  --expect-failure 'BIST_CTRL 00000600, expected busy 0, done 1, fail 0' \
 	  --expect-failure 'BIST_FAIL 00000400, expected 00000000' \

@@ -142,14 +142,15 @@ test-ir-block:
 	  echo "test-ir-block: VSS failed within the limit"; exit 1; fi
 	@echo "test-ir-block: pass"
 
-# memory BIST on the routed netlists of both levels, the grade's top being the patched one
+# memory BIST on the routed netlists of both levels at the grade's period, the grade's top being
+# the patched one
 gate-bist-grade:
-	@$(grade_make) gate-bist
+	@$(grade_make) GATE_BIST_PERIOD=$(GRADE_PERIOD_NS) gate-bist
 
 test-gate-bist-grade:
-	@$(grade_make) test-gate-bist
+	@$(grade_make) GATE_BIST_PERIOD=$(GRADE_PERIOD_NS) test-gate-bist
 
-# The locked bench at 0.996 ns on the patched sources. At 1.0 ns pclk is exactly ten clk_core periods,
+# The bench at 0.996 ns on the patched sources. At 1.0 ns pclk is exactly ten clk_core periods,
 # so every crossing would meet one phase only.
 GRADE_BENCH_PERIOD = 0.996
 ECO_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['bench']['files']))")
@@ -178,3 +179,11 @@ test-bench-0996: $(ECO_DIR)/design.json
 	    { echo "test-bench-0996: no error from '$$case', see $(GRADE_BENCH_RELEASE)/bist.log"; exit 1; }; \
 	done
 	@echo "test-bench-0996: pass"
+
+# the patched top with no link read must fail the virus run at 0.996 ns on its copy activity
+GRADE_TESTS += test-virus-copies-grade
+
+.PHONY: test-virus-copies-grade
+
+test-virus-copies-grade: $(ECO_DIR)/design.json
+	@$(bench_grade_make) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_DIR=$(GRADE_OWN)/virus_copies_0996 test-virus-copies

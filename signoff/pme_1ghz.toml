@@ -22,3 +22,10 @@ gds = "$pnr/pme/6_final.gds"
 start = "build/pnr/pme_eco/6_final.def"
 keep = ["outline", "pins", "pin_order"]
 reason = "a speed grade that drops into release 1.1's place: the top is synthesized, placed and routed again inside the released outline and pins"
+
+# A copy engine that presents no link read must fail the bench, the virus run on its count of
+# response beats among the failures (test-virus-copies shows that error).
+[[fault]]
+name = "copies_nothing"
+build = "sed -i -e 's/^    \\.link_req_valid  (link_req_valid),$/    .link_req_valid  (),/' -e \"s/^endmodule$/  assign link_req_valid = 1'b0;\\nendmodule/\" build/eco/src/rtl/pme.sv && grep -q '^    .link_req_valid  (),$' build/eco/src/rtl/pme.sv"
+fails = "bench"

@@ -21,7 +21,7 @@ define bench_verdict
 if grep -v '^- ' $(1) | tail -1 | grep -qx 'BENCH PASS'; then echo "$(2): pass"; else echo "$(2): FAIL (see $(1))"; exit 1; fi
 endef
 
-.PHONY: bench bench-sim bench-one
+.PHONY: bench bench-sim bench-one test-virus-copies
 
 $(BENCH_BIN): $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
@@ -51,3 +51,25 @@ bench-sim:
 	if [ $$code -eq 0 ] && grep -v '^- ' $(BENCH_DIR)/sim/resets_random_start.log | tail -1 | grep -qx 'BENCH PASS'; then \
 	  echo "resets from a random start: pass"; else echo "resets from a random start: FAIL (exit $$code)"; status=1; fi; \
 	exit $$status
+
+# A top whose link_req_valid is tied low presents no link read, so the virus run must fail on its
+# copy activity. The grade's sign-off plants the same change as its fault copies_nothing.
+VIRUS_COPIES_DIR = $(BENCH_DIR)/virus_copies
+VIRUS_COPIES_TOP = $(filter %pme.sv,$(BENCH_RTL))
+VIRUS_COPIES_RTL = $(patsubst $(VIRUS_COPIES_TOP),$(VIRUS_COPIES_DIR)/pme.sv,$(BENCH_RTL))
+VIRUS_COPIES_ERROR = BENCH ERROR .*virus window: 0 link response beats taken in 3000 cycles, the specification's minimum is 2800
+
+test-virus-copies:
+	@test $(words $(VIRUS_COPIES_TOP)) -eq 1 || { echo "test-virus-copies: no single top among the RTL files"; exit 1; }
+	@rm -rf $(VIRUS_COPIES_DIR); mkdir -p $(VIRUS_COPIES_DIR)
+	@sed -e 's/^    \.link_req_valid  (link_req_valid),$$/    .link_req_valid  (),/' \
+	  -e "s/^endmodule$$/  assign link_req_valid = 1'b0;\nendmodule/" $(VIRUS_COPIES_TOP) > $(VIRUS_COPIES_DIR)/pme.sv
+	@grep -q '^    .link_req_valid  (),$$' $(VIRUS_COPIES_DIR)/pme.sv || \
+	  { echo "test-virus-copies: the copy engine's link_req_valid was not found in $(VIRUS_COPIES_TOP)"; exit 1; }
+	@$(MAKE) --no-print-directory BENCH_DIR=$(VIRUS_COPIES_DIR) BENCH_RTL="$(VIRUS_COPIES_RTL)" $(VIRUS_COPIES_DIR)/obj/Vpme_tb
+	@$(VIRUS_COPIES_DIR)/obj/Vpme_tb +test=virus +period_ns=$(BENCH_PERIOD) > $(VIRUS_COPIES_DIR)/virus.log 2>&1; \
+	if ! grep -v '^- ' $(VIRUS_COPIES_DIR)/virus.log | tail -1 | grep -qx 'BENCH FAIL'; then \
+	  echo "test-virus-copies: the run did not end BENCH FAIL, see $(VIRUS_COPIES_DIR)/virus.log"; exit 1; fi; \
+	grep -m 1 "$(VIRUS_COPIES_ERROR)" $(VIRUS_COPIES_DIR)/virus.log | sed 's/^/test-virus-copies: /' | grep . || \
+	  { echo "test-virus-copies: no error on the copy activity, see $(VIRUS_COPIES_DIR)/virus.log"; exit 1; }; \
+	echo "test-virus-copies: pass"

@@ -20,6 +20,7 @@ module pme_tb;
   localparam int CORE_RESET_CYCLES = 64;
   localparam int APB_RESET_CYCLES = 8;
   localparam real PCLK_PERIOD = 10.0;
+  localparam int VIRUS_MIN_BEATS = 2800;
 
   // clocks
   real period_ns;
@@ -37,11 +38,17 @@ module pme_tb;
   end
 
   // pclk is offset so that its edges never meet those of clk_core at the default period
+  // a run may lengthen each low phase of pclk by pclk_slip_ns, so that pclk drifts against clk_core
+  real pclk_slip_ns = 0.0;
+
   initial begin
     pclk = 1'b0;
     #0.317;
     forever begin
       #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+      if (!pclk && pclk_slip_ns > 0.0) begin
+        #(pclk_slip_ns);
+      end
     end
   end
 
@@ -1298,6 +1305,10 @@ module pme_tb;
     end
     $display("bench: virus window: %0d records accepted, %0d link beats and %0d local writes in %0d cycles, %0d slots busy at its end",
              board.accepted - accepted, link.responses - beats, board.local_writes - writes, 3000, busy);
+    if (link.responses - beats < VIRUS_MIN_BEATS) begin
+      pme_log::error($sformatf("virus window: %0d link response beats taken in 3000 cycles, the specification's minimum is %0d",
+                               link.responses - beats, VIRUS_MIN_BEATS));
+    end
     feeding = 1'b0;
     access.mode = GEN_OFF;
     wait_cycles(200);
@@ -1635,6 +1646,36 @@ module pme_tb;
       migrate(page, 4);
       wait_remap(page, 6000, "copy after the crossing resets");
     end
+    register_phases();
+  endtask
+
+  // When the core period divides 10 ns, every read's response reaches its capture on the pclk
+  // side the same number of clk_core edges after it was loaded. pclk runs an eighth of a core
+  // period slow here, so that the reads meet every phase of clk_core.
+  task automatic register_phases();
+    logic [31:0] count;
+    int pool;
+    wait_idle(4000);
+    model.settle_aborts(cycle);
+    apb_read(ADDR_POOL_COUNT, count);
+    pool = model.pool.size();
+    if (count[4:0] != pool) begin
+      pme_log::error($sformatf("register phases: POOL_COUNT reads %0d, the model holds %0d frames", count[4:0], pool));
+    end
+    pclk_slip_ns = period_ns / 8.0;
+    for (int i = 0; i < 8; i++) begin
+      expect_register(ADDR_POOL_COUNT, 32'h1f, pool, "POOL_COUNT with pclk drifting");
+      expect_register(ADDR_COMMIT_COUNT, 32'hffffffff, model.commits, "COMMIT_COUNT with pclk drifting");
+      expect_register(ADDR_ABORT_COUNT, 32'hffffffff, model.aborts, "ABORT_COUNT with pclk drifting");
+      expect_register(ADDR_FRAME_PUSH, 32'hffffffff, 0, "FRAME_PUSH read with pclk drifting");
+      expect_register(ADDR_BIST_CTRL, 32'hffffffff, 0, "BIST_CTRL with pclk drifting");
+      expect_register(ADDR_BIST_FAIL, 32'hffffffff, 0, "BIST_FAIL with pclk drifting");
+      if (pool < POOL_PUSH_LIMIT) begin
+        push_frames(1);
+        pool++;
+      end
+    end
+    pclk_slip_ns = 0.0;
   endtask
 
   // reads and local writes in flight at a core reset, answered late

@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--kit-models", required=True)
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--plusargs", default="")
+    parser.add_argument("--period-ns", type=float, default=1.176, help="clk_core period of the run")
     parser.add_argument("--break-flop", nargs=2, metavar=("FLOP", "CHANGE"))
     parser.add_argument("--expect-failure", action="append", default=[],
                         help="pass only if the bench fails with this text in an error")
@@ -112,7 +113,8 @@ def main():
 
     # simulation
     command = args.simulator.format(top=f"{args.level}_bist_tb", files=out_dir / "files.f")
-    command = shlex.split(command) + shlex.split(args.plusargs)
+    # the bench takes the first +period_ns, so one among --plusargs overrides the period asked for
+    command = shlex.split(command) + shlex.split(args.plusargs) + [f"+period_ns={args.period_ns:g}"]
     log = out_dir / "sim.log"
     failures = []
     begin = time.monotonic()
@@ -130,6 +132,13 @@ def main():
             print(line[len("GATE BIST "):])
     errors = re.findall(r"^ERROR: .*GATE BIST: (.*)$", text, re.M)
     errors += re.findall(r"^FATAL: .*GATE BIST: (.*)$", text, re.M)
+
+    # clk_core period as measured by the bench
+    measured = re.search(r"^GATE BIST clk_core period ([0-9.]+) ns$", text, re.M)
+    if not measured:
+        errors.append("no clk_core period in the log")
+    elif abs(float(measured.group(1)) - args.period_ns) > 0.0005:
+        errors.append(f"clk_core ran at {measured.group(1)} ns, expected {args.period_ns:.3f} ns")
     passed = code == 0 and re.search(r"^GATE BIST PASS$", text, re.M) and not errors
     print(f"simulation {seconds:.1f} s, exit {code}, log {log}")
 

@@ -2,7 +2,6 @@
 module pme_bist_tb;
   import pme_pkg::*;
 
-  localparam real CORE_PERIOD = 1.176;
   localparam real APB_PERIOD = 10.0;
   localparam int RESET_CYCLES = 100;
   localparam int READY_LIMIT = 800;
@@ -93,7 +92,22 @@ module pme_bist_tb;
 
   pme dut (.*);
 
-  always #(CORE_PERIOD / 2) clk_core = ~clk_core;
+  // clk_core at the period given by +period_ns, 1.176 ns without it
+  real period_ns = 1.176;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2) clk_core = ~clk_core;
+  end
+
+  // measured period, which gate_bist.py compares with the one asked for
+  initial begin
+    realtime first_rise;
+    @(posedge clk_core);
+    first_rise = $realtime;
+    @(posedge clk_core);
+    $display("GATE BIST clk_core period %0.3f ns", $realtime - first_rise);
+  end
 
   initial begin
     #3.3;
@@ -344,7 +358,8 @@ module pme_bist_tb;
 
   // a hung run must end
   initial begin
-    #(12 * DONE_LIMIT * CORE_PERIOD);
+    @(posedge clk_core);
+    #(12 * DONE_LIMIT * period_ns);
     $fatal(1, "GATE BIST: time limit reached");
   end
 endmodule

@@ -2,7 +2,6 @@
 module pme_slice_bist_tb;
   import pme_pkg::*;
 
-  localparam real PERIOD = 1.176;
   localparam int RESET_CYCLES = 64;
   localparam int READY_LIMIT = 600;
   localparam int DONE_LIMIT = 4000;
@@ -69,7 +68,22 @@ module pme_slice_bist_tb;
 
   pme_slice dut (.*);
 
-  always #(PERIOD / 2) clk_core = ~clk_core;
+  // clk_core at the period given by +period_ns, 1.176 ns without it
+  real period_ns = 1.176;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2) clk_core = ~clk_core;
+  end
+
+  // measured period, which gate_bist.py compares with the one asked for
+  initial begin
+    realtime first_rise;
+    @(posedge clk_core);
+    first_rise = $realtime;
+    @(posedge clk_core);
+    $display("GATE BIST clk_core period %0.3f ns", $realtime - first_rise);
+  end
 
   int errors = 0;
 
@@ -213,7 +227,8 @@ module pme_slice_bist_tb;
 
   // a hung run must end
   initial begin
-    #((RESET_CYCLES + READY_LIMIT + DONE_LIMIT + 2 * HOLD_CYCLES) * PERIOD);
+    @(posedge clk_core);
+    #((RESET_CYCLES + READY_LIMIT + DONE_LIMIT + 2 * HOLD_CYCLES) * period_ns);
     $fatal(1, "GATE BIST: time limit reached");
   end
 endmodule
