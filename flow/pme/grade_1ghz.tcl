@@ -68,6 +68,18 @@ set channel_strap_half_width 16.0
 # repair stage also puts each staging SRAM's clock buffer with its middle within 0.3 um of a VDD
 # M5 strap (the VSS strap of the pair is 0.19 um beside it).
 set clock_buffer_strap {M5 0.3}
+# Release 1.3: the rows of each staging channel end at the SRAMs' halos between two M5 pairs of the
+# grid, so that the rails' last 4 um on each side reach M5 only sideways. The drop peaked there, on
+# VDD at the west side of the north channel (1.74% of the 1.8% share in the first layout with spares,
+# at a clock leaf buffer among hold buffers) and on VSS at its east side. The grid takes one more
+# pair 0.4 um inside each side of the channels, over the core's height.
+set channel_edge_strap_inset 0.4
+# With those pairs the channel's drop fell from 12.2 to 10.2 mV, and the worst VDD drop moved to the
+# north-west staging SRAM (11.9 mV, 1.70%), whose middle lies 30 um and more from the nearest VDD
+# bumps and outside every window of the IR repair stage, since the north band, unlike the south,
+# had none. A second M7 strap over the staging SRAMs left it at 1.699%. The IR repair stage takes the
+# north band as it takes the south, from the row of VDD bumps at its corners to the die's top edge.
+set reinforce_north_band 1
 
 # Timed flat at SS, the partitions' registers took the clock about 85 ps before the top's own (skew
 # 89.7 ps of the 100 ps limit) with the one delay buffer at each partition's clock pin that release

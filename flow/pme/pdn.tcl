@@ -24,6 +24,29 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+if {[info exists channel_edge_strap_inset]} {
+  # one more pair just inside each side of the staging channels, where the rails end at the SRAMs' halos
+  set spine_center [expr {($keepout_x0 + $keepout_x1) / 2}]
+  set channel_x0 0.0
+  set channel_x1 1e9
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] < $spine_center * $dbu} {
+      set channel_x0 [expr {max($channel_x0, double([$box xMax]) / $dbu + $macro_halo)}]
+    } else {
+      set channel_x1 [expr {min($channel_x1, double([$box xMin]) / $dbu - $macro_halo)}]
+    }
+  }
+  set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+  foreach x [list [expr {$channel_x0 + $channel_edge_strap_inset}] [expr {$channel_x1 - $channel_edge_strap_inset - 0.312}]] {
+    set offset [expr {0.048 * round(($x - $core_x0) / 0.048)}]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset -number_of_straps 2
+    puts [format "channel edge straps: M5 pair at %.3f um" [expr {$core_x0 + $offset}]]
+  }
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.6
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 -extend_to_boundary

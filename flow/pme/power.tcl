@@ -74,6 +74,12 @@ reinforce [list [expr {$spine_x - $bump_size}] 0.0 [expr {$spine_x + $bump_size}
 reinforce [list [expr {$keepout_x0 - $reach + $keepout_size / 2}] 0.0 \
   [expr {$keepout_x1 + $reach - $keepout_size / 2}] [expr {$keepout_y1 - $keepout_size / 2 - 2 * $bump_pitch + $bump_size / 2}]]
 
+if {[info exists reinforce_north_band]} {
+  reinforce [list [expr {$keepout_x0 - $reach + $keepout_size / 2}] \
+    [expr {$keepout_y0 + $keepout_size / 2 + $bump_pitch - $bump_size / 2}] \
+    [expr {$keepout_x1 + $reach - $keepout_size / 2}] [expr {double([[$block getDieArea] yMax]) / $dbu}]]
+}
+
 # Each partition draws over 26 mW through its pins, more than any other spot of the die.
 foreach inst [macros_of $partition] {
   set box [$inst getBBox]
