@@ -22,9 +22,9 @@ help:
 	@echo "make signoff       both levels to GDS, their whole sign-off and the project's own checks"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "make eco           release 1.1: the BIST interlock, patched in a copy and laid on the released top"
-	@echo "make backend-grade release 1.2: the 1 GHz grade of release 1.1 laid out in build/pnr_1ghz"
+	@echo "make backend-grade release 1.3: the 1 GHz grade of release 1.1, with spare cells, in build/pnr_1ghz"
 	@echo "make own-checks-grade  the project's own checks on the 1 GHz grade"
-	@echo "make handoff-grade release 1.2's views in build/handoff_1ghz"
+	@echo "make handoff-grade release 1.3's views in build/handoff_1ghz"
 
 # protocol models, outside CI
 model:
@@ -201,11 +201,12 @@ test-xcheck-netlist: $(ECO_PNR)/6_final.odb
 GATE_BIST_ECO = python3 tb/gate/gate_bist.py --pnr-dir $(ECO_LEVELS) --kit-models $(KIT_CELLS) --simulator '$(GATE_BIST_SIM)' --level pme
 
 # every level from the sources to GDS, its floorplan check, its whole sign-off, and the project's own
-# checks; then release 1.1 on the released top, its sign-off and the same checks
+# checks; then release 1.1 on the released top, its sign-off and the same checks; then release 1.3,
+# the 1 GHz grade with spare cells, its digests, its sign-off and its own checks
 signoff: backend-pme_slice backend-pme
 	scripts/ci_steps.sh check-floorplan signoff-pme_slice signoff-pme own-checks eco signoff-pme_eco own-checks-eco \
-	  release-1.1-layouts test-release-1.1-layouts backend-grade signoff-pme_slice_$(GRADE) signoff-pme_$(GRADE) \
-	  own-checks-grade
+	  release-1.1-layouts test-release-1.1-layouts backend-grade grade-release-1.3-layouts grade-test-release-1.3-layouts \
+	  signoff-pme_slice_$(GRADE) signoff-pme_$(GRADE) own-checks-grade
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$*
@@ -277,13 +278,55 @@ backend-grade: $(GRADE_DESIGNS) $(ECO_PNR)/release_layouts.txt $(ECO_PNR)/releas
 # be the released ones (review finding R34).
 signoff-pme_slice_$(GRADE) signoff-pme_$(GRADE): $(GRADE_DESIGNS) $(ECO_PNR)/release_1.1_layouts.txt
 
-# the README's picture of the grade's routed top
-routed-picture-grade: $(GRADE_PNR)/pme/6_final.def
-	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=pme PICTURE_DEF=$(GRADE_PNR)/pme/6_final.def \
-	  PICTURE_PNG=$(GRADE_PNR)/pme/routed_large.png openroad -exit -no_init scripts/layout_picture.tcl
-	convert $(GRADE_PNR)/pme/routed_large.png -resize 800x800 -colors 64 doc/images/pme_1ghz_routed.png
+# release 1.3: the grade's final layouts, which its next metal change starts from, run in the grade's
+# folders as grade-release-1.3-layouts and grade-test-release-1.3-layouts
+RELEASE_1_3 = eco/release_1.3.sha256
+RELEASE_1_3_LAYOUTS = pme_slice/6_final.def pme_slice/6_final.gds pme/6_final.def pme/6_final.gds
 
-# release 1.2's views for chip integration, in a folder of their own beside release 1.1's
+.PHONY: release-1.3-layouts test-release-1.3-layouts
+
+release-1.3-layouts: $(PNR_DIR)/release_1.3_layouts.txt
+
+$(PNR_DIR)/release_1.3_layouts.txt: $(RELEASE_1_3) scripts/layout_digest.py $(addprefix $(PNR_DIR)/,$(RELEASE_1_3_LAYOUTS))
+	$(call check_digests,$(RELEASE_1_3))
+
+# a changed byte in the top's final DEF must fail that check
+test-release-1.3-layouts: $(PNR_DIR)/release_1.3_layouts.txt
+	@$(call test_digests,test-release-1.3-layouts,$(RELEASE_1_3),$(RELEASE_1_3_LAYOUTS),pme/6_final.def)
+
+# the cost of one spare at a group's reach, from the kit's Liberty, for the specification
+doc/spare_cost.txt: scripts/spare_cost.tcl constraints/pme.sdc $(FLOW_HOME)/platforms/asap7/setRC.tcl
+	mkdir -p build/spare_cost
+	SPARE_COST_WORK=build/spare_cost sta -no_splash -threads 1 -exit scripts/spare_cost.tcl > $@.new 2> build/spare_cost/sta.log \
+	  || { cat build/spare_cost/sta.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# The grade's static drop at the virus load in release 1.2 and in release 1.3. Release 1.2's maps read
+# the sign-off runs of a build of its commit, 80f4188, in IR_RELEASE_1_2 (the partition's whole run
+# and the top's power and ir groups beside it); release 1.3's read those of make signoff.
+IR_RELEASE_1_2 ?= ../release_1.2/build/signoff
+IR_GRADE_BOXES = --keepout-def $(GRADE_PNR)/pme/6_final.def --block 'u_slice[0-3]'
+
+.PHONY: ir-maps-grade
+
+ir-maps-grade:
+	$(IR_MAP) 0.6 $(IR_RELEASE_1_2)/pme_slice_1ghz --level pme_slice --label "release 1.2" \
+	  --out doc/images/pme_slice_1ghz_ir_1.2.png
+	$(IR_MAP) 0.6 $(SIGNOFF_DIR)/pme_slice_1ghz --level pme_slice --label "release 1.3" \
+	  --out doc/images/pme_slice_1ghz_ir_1.3.png
+	$(IR_MAP) 1.8 $(IR_RELEASE_1_2)/pme_1ghz --level pme $(IR_GRADE_BOXES) --label "release 1.2" \
+	  --out doc/images/pme_1ghz_ir_1.2.png
+	$(IR_MAP) 1.8 $(SIGNOFF_DIR)/pme_1ghz --level pme $(IR_GRADE_BOXES) --label "release 1.3" \
+	  --out doc/images/pme_1ghz_ir_1.3.png
+
+# the README's picture of the grade's routed top with its spare groups marked; the labels are
+# drawn only in the GUI's session
+routed-picture-grade: $(GRADE_PNR)/pme/6_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=pme PICTURE_DEF=$(GRADE_PNR)/pme/6_final.def PICTURE_SPARES=1 \
+	  PICTURE_PNG=$(GRADE_PNR)/pme/routed_large.png openroad -gui -exit -no_init scripts/layout_picture.tcl
+	convert $(GRADE_PNR)/pme/routed_large.png -resize 800x800 -colors 64 doc/images/pme_1ghz_spares.png
+
+# release 1.3's views for chip integration, in a folder of their own beside release 1.1's
 handoff-grade: $(GRADE_DESIGNS)
 	$(grade_make) handoff HANDOFF_DIR=build/handoff_$(GRADE) HANDOFF_TOP=$(GRADE_PNR)/pme \
 	  HANDOFF_NOTE=doc/handoff_$(GRADE).txt

@@ -9,8 +9,9 @@ with several cases is followed by the case that covers the finding. The twelve r
 ``make model-faults`` report them (Specification, section Model checking). Every run of
 ``make model`` passes, and every fault run stops on its seeded fault.
 The plan of release 1.1, a functional ECO on the released layout, was reviewed in the same way
-(section Review of the release 1.1 plan), and so was the plan of release 1.2, a 1 GHz speed grade
-(section Review of the release 1.2 plan).
+(section Review of the release 1.1 plan), so was the plan of release 1.2, a 1 GHz speed grade
+(section Review of the release 1.2 plan), and so was the plan of release 1.3, spare cells in that
+grade's base (section Review of the release 1.3 plan).
 
 Findings on the plan
 --------------------
@@ -509,3 +510,81 @@ of the requirements.
        to fail both interlock cases on release 1.0's RTL.
      - ``make bench-0996`` and ``make test-bench-0996``, in the release run of the grade,
        ``runs/grade_1ghz_release.rst``.
+
+Review of the release 1.3 plan
+------------------------------
+
+Release 1.3 lays the 1 GHz grade out again with groups of spare cells in the base of both levels,
+so that its next logic change can be made in metal alone (Specification, section Release 1.3: spare
+cells). Its plan was reviewed like the others, by working concrete cases through the requirements,
+the plan, and the released grade's records, flow and sign-off configurations, in ordinary
+operation, at limits and mode changes, and against the budgets. Each finding was checked against the
+files that it cites and changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R36
+     - high
+     - In the staging bands the taps' halo leaves standard-cell rows only in the 20 um channels
+       between the SRAM columns. Those rows already carry the top's worst drop at the west side
+       (x about 111 um), the 1,284 hold buffers of ``link_rsp_data``, the padded edge port
+       buffers and the only sites where the IR repair stage can put a staging SRAM's clock buffer.
+       Groups dropped on a 30 um pitch after global placement land in those rows, and a rule to
+       keep them out of the hold buffers' rows cannot be followed, because hold repair runs later.
+     - The floorplan script places every group at a site computed from the floorplan's regions and
+       fixes it before global placement. Each staging channel takes two groups in its east half,
+       off the hot column, away from the clock buffers' sites and outside the edge-strap bands, and
+       a register there may lie up to 45 um from a group.
+     - The grade's first layout with spares: its IR map, its congestion map and the IR repair
+       stage's placement of the staging SRAMs' clock buffers.
+   * - R37
+     - high
+     - A metal change cannot resize, buffer or move a clock. One small NAND inserted 30 um from its
+       driver and its flop costs about 60 ps at SS, and about 97 ps on a detour, against +47.0 ps of
+       worst setup slack in the top and +65.1 ps in the partition. Hold at FF is +2.2 ps flat,
+       and the groups had no delay cell.
+     - Each group takes the flow's hold delay cell and a higher-drive inverter and NAND. The
+       Specification states the setup and hold cost of one spare at a group's reach at SS and FF,
+       from the kit's Liberty, and the slack of each unit at 1.0 ns, so that a change whose paths
+       cannot take that cost is made as an all-layer change.
+     - The Specification's tables of a spare's cost (``scripts/spare_cost.tcl``, which puts the
+       small NAND at 116.6 ps, 175.3 ps on a detour) and of slack by unit. The first metal change's
+       own sign-off checks them.
+   * - R38
+     - medium
+     - CI places, proves equivalent and checks only the 850 MHz partition, which takes no spares, so
+       no landing places a netlist with spares. Tying every input of a spare would tie the spare
+       flops' scan enable and break each chain at a spare, which only the 70-minute ``make
+       signoff`` would find.
+     - CI's placement, equivalence, floorplan and scan checks and its early sign-off of the
+       partition run on the grade. Spare flops take their clock, ``scan_en`` and a place on the
+       chain, and only their data input is tied.
+     - CI on every landing, and the grade's scan shift through every chain.
+   * - R39
+     - medium
+     - The top's clock-tree stage reads the placed layout as DEF, which carries no dont-touch, so
+       from the tree on every repair step and the IR repair stage may resize, remove or move the
+       spares.
+     - The hold is set again by the spares' name pattern after every read of the layout. The
+       floorplan check reports the held spares of each level and fails on a lost hold.
+     - The floorplan check of each stage's layout, seen to fail on a layout with one hold removed.
+   * - R40
+     - low
+     - The ``virus`` run was to keep four copies at the full response rate through the power
+       window, which the correct design fails: the window carries 2,928 beats in 3,000 cycles
+       (0.976 a cycle) while the slots turn from page to page. Raising the stimulus until it passes
+       would move every configuration's power and IR figures.
+     - The run asserts a minimum that the Specification states, 2,800 beats, below what the
+       design gives, and the stimulus stays as it is.
+     - The ``virus`` run on the RTL and the routed netlists, and its case on a design that copies
+       nothing, which must fail.
+
+A trial metal change on a copy of release 1.3 was also proposed to prove the groups. The first
+metal change of the grade is that proof, so no trial change is made.

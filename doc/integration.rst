@@ -840,6 +840,144 @@ again.
      - 192
      - true
 
+Spare cells
+-----------
+
+Release 1.3 holds groups of spare cells at both levels, for a later logic change in metal alone
+(Specification, section Release 1.3: spare cells). Every group has the same 17 cells, named
+``spare_GROUP_ROLE``: ``nand2_0`` and ``nand2_1`` (``NAND2x1``), ``nor2_0`` and ``nor2_1``
+(``NOR2x1``), ``inv_0`` and ``inv_1`` (``INVx1``), ``buf`` (``BUFx2``), ``aoi22`` (``AOI22x1``),
+``oai22`` (``OAI22x1``), ``xor2`` (``XOR2x1``), ``inv_strong`` (``INVx4``), ``nand2_strong``
+(``NAND2x2``), ``delay`` (``HB1xp67``), ``flop_0`` and ``flop_1`` (``SDFHx1``), ``tie_low``
+(``TIELOx1``) and ``tie_high`` (``TIEHIx1``), all of the kit's RVT cells. The inputs of NOR2 and
+OAI22 hang on the tie-high net ``spare_GROUP_high``, every other input and each flop's ``D`` on the
+tie-low net ``spare_GROUP_low``. The flops' ``QN`` and ``SI`` are on the scan chain named below,
+their ``SE`` on ``scan_en``.
+
+The places are the corners of each group's bounding box in um, in the level's own coordinates,
+from the spare check of the final layouts (``make check-spares-grade``). Each partition instance
+carries the partition's groups, placed with it.
+
+.. list-table:: Spare groups of the partition
+   :header-rows: 1
+   :widths: 22 36 16 26
+
+   * - group
+     - place (x0 y0 x1 y1)
+     - flops on
+     - chain
+   * - ``south_pipeline``
+     - 26.46 43.74 27.92 45.63
+     - ``clk_core``
+     - 1 of the partition
+   * - ``north_pipeline``
+     - 26.46 95.58 27.92 97.47
+     - ``clk_core``
+     - 2 of the partition
+   * - ``bank_gap``
+     - 18.41 69.66 19.93 71.55
+     - ``clk_core``
+     - 1 and 2 of the partition
+   * - ``east_south``
+     - 61.83 16.47 63.40 18.36
+     - ``clk_core``
+     - 0 of the partition
+   * - ``east_middle``
+     - 61.72 63.18 63.40 64.80
+     - ``clk_core``
+     - 1 of the partition
+   * - ``east_north``
+     - 61.83 112.32 63.40 114.21
+     - ``clk_core``
+     - 3 of the partition
+   * - ``south_band``
+     - 15.77 11.34 17.44 12.96
+     - ``clk_core``
+     - 0 of the partition
+   * - ``north_band``
+     - 15.77 128.52 17.23 130.41
+     - ``clk_core``
+     - 3 of the partition
+
+.. list-table:: Spare groups of the top
+   :header-rows: 1
+   :widths: 22 36 16 26
+
+   * - group
+     - place (x0 y0 x1 y1)
+     - flops on
+     - chain
+   * - ``band_west_1``
+     - 88.40 112.59 89.96 114.48
+     - ``clk_core``
+     - 16
+   * - ``band_west_2``
+     - 88.40 142.29 89.91 144.18
+     - ``clk_core``
+     - 17
+   * - ``band_west_3``
+     - 88.29 171.99 89.96 173.61
+     - ``clk_core``
+     - 18
+   * - ``band_middle_1``
+     - 120.15 112.59 121.72 114.48
+     - ``clk_core``
+     - 16
+   * - ``band_middle_2``
+     - 120.04 142.29 121.50 144.18
+     - ``clk_core``
+     - 17
+   * - ``band_middle_3``
+     - 120.04 191.70 121.50 193.59
+     - ``clk_core``
+     - 19
+   * - ``band_east_1``
+     - 151.74 112.59 153.31 114.48
+     - ``clk_core``
+     - 16
+   * - ``band_east_2``
+     - 151.79 142.29 153.31 144.18
+     - ``clk_core``
+     - 17
+   * - ``band_east_3``
+     - 151.74 171.99 153.41 173.61
+     - ``clk_core``
+     - 18
+   * - ``west_channel``
+     - 29.05 147.15 30.62 149.04
+     - ``clk_core``
+     - 18
+   * - ``east_channel``
+     - 186.03 147.15 187.60 149.04
+     - ``pclk``
+     - 20
+   * - ``north_link``
+     - 124.96 274.86 126.52 276.75
+     - ``clk_core``
+     - 19
+   * - ``north_lower``
+     - 124.96 223.83 126.52 225.72
+     - ``clk_core``
+     - 19
+   * - ``south_remap``
+     - 120.96 13.50 122.53 15.39
+     - ``clk_core``
+     - 16
+   * - ``south_upper``
+     - 124.96 73.71 126.63 75.33
+     - ``clk_core``
+     - 16
+
+Every register lies within 30 um of a group in the partition, the middle band and the channels
+between the partitions, and within 45 um in the staging bands. The farthest are 24.1 um in the
+partition (``u_table``), 29.0 um in the west channel (``u_verdict_merge``) and 30.2 um in the
+south staging band.
+
+The spare flops lengthen the chains of release 1.3. Chains 0 to 3 of the partition hold 856, 857,
+857 and 857 flops, of which 4, 5, 3 and 4 are spares, and chains 16 to 20 of the top 1,110, 1,111,
+1,114, 1,110 and 194, of which 10, 6, 6, 6 and 2 are spares (floorplan and scan check of the placed
+layouts). The scan shift check of the grade gives each chain's polarity.
+
 Known limits
 ------------
 

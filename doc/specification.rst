@@ -10,7 +10,8 @@ and asks the MMU to remap it. Every access receives a route verdict six cycles a
 accepted, which tells the endpoint whether the access goes to peer or to local memory.
 
 The engine is built in ASAP7 for a core clock of 850 MHz, and release 1.2 for 1 GHz (section
-Release 1.2: 1 GHz speed grade). The top ``pme`` holds the request
+Release 1.2: 1 GHz speed grade). Release 1.3 is that grade laid out again with spare cells for
+changes in metal (section Release 1.3: spare cells). The top ``pme`` holds the request
 distributor, the copy datapath with its staging SRAMs, the commit control and the register file.
 The partition ``pme_slice`` holds the counters and the migration table of one quarter of the
 pages. It is hardened once and placed four times, as ``u_slice0`` to ``u_slice3``. About 111,000
@@ -1619,7 +1620,9 @@ busy at its end. It stops the records and idles for 200 cycles before it ends. T
 document, section Power-virus run, gives what the ports carry in the window. The power section of each level's sign-off limits names the run
 (``workload = "test=virus"``) and the two figures as the window, and sign-off counts activity in
 that window only. The last power check of the top counted it from 2,876 ns to 6,404 ns of a run
-that ended at 8,226.12 ns (rebuild 4, ``build/signoff/pme/activity/run.log``).
+that ended at 8,226.12 ns (rebuild 4, ``build/signoff/pme/activity/run.log``). The run also checks
+its count of link response beats in the window against a minimum (section Release 1.3: spare
+cells).
 
 At 850 MHz the analysis takes 3 mW for each counter SRAM, counted in the partition's own run, and 4 mW for
 each staging SRAM, counted at the top, which takes each partition with the power of the
@@ -1928,3 +1931,420 @@ outline, the pins and the pin order. The testbench of release 1.1 runs at 1.000 
 crossing in the bench would meet one phase only, and the project's own checks of the grade
 (``make own-checks-grade``) also run the bench at 0.996 ns (design review, finding R35). The grade's
 signed-off figures stand in the README's table of targets of release 1.2 and in ``runs/``.
+
+Release 1.3: spare cells
+------------------------
+
+A block whose base layers are released can still take a small logic change in metal alone if its
+base holds unused cells near the logic. Release 1.3 is the 1 GHz grade laid out again with groups
+of spare cells at both levels, so that the grade's next logic change can be made in metal. Its
+function and RTL are release 1.2's, which is release 1.1's patched RTL with ``MIG_ENTRIES`` 8, and
+its limits are the grade's locked limits. Both levels keep release 1.1's outline, pins and pin
+order, so release 1.3 takes the same place in the GPU floorplan. The grade's configurations
+``pme_slice_1ghz`` and ``pme_1ghz`` sign off release 1.3, with the same ``frozen`` start and keeps
+as for release 1.2. The 850 MHz releases take no spares and stay byte for byte, so a later change
+to them is an all-layer ECO like release 1.1's, whose gates went into free sites.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group is 17 RVT cells of the kit (``_ASAP7_75t_R``) placed together. Instances are named
+``spare_GROUP_ROLE``, and the group's tie nets ``spare_GROUP_low`` and ``spare_GROUP_high``.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - role
+     - cell
+     - inputs
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2x1``
+     - tie-low
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x1``
+     - tie-high
+   * - ``inv_0``, ``inv_1``
+     - ``INVx1``
+     - tie-low
+   * - ``buf``
+     - ``BUFx2``
+     - tie-low
+   * - ``aoi22``
+     - ``AOI22x1``
+     - tie-low
+   * - ``oai22``
+     - ``OAI22x1``
+     - tie-high
+   * - ``xor2``
+     - ``XOR2x1``
+     - tie-low
+   * - ``inv_strong``
+     - ``INVx4``
+     - tie-low
+   * - ``nand2_strong``
+     - ``NAND2x2``
+     - tie-low
+   * - ``delay``
+     - ``HB1xp67``, the flow's hold delay cell
+     - tie-low
+   * - ``flop_0``, ``flop_1``
+     - ``SDFHx1``, the design's scan flop
+     - ``D`` tie-low, ``CLK`` on the clock of the logic served, ``SE`` on ``scan_en``, ``SI`` and
+       ``QN`` on a scan chain
+   * - ``tie_low``, ``tie_high``
+     - ``TIELOx1``, ``TIEHIx1``
+     - none
+
+The combinational spares have their outputs open. They and the two ties are held against repair
+and resizing, and every spare is placed with the status FIRM, which the placers and repair steps
+do not move (the router refuses FIXED on a standard cell). A hold does not survive a read of the layout as DEF, so every stage sets
+it again by the name pattern after it reads the layout (design review, finding R39). The floorplan
+check reports the held spares of each level and fails on a spare that has lost its hold.
+
+The spare flops are wired ready for use, so a change that needs a register needs no clock or scan
+wire (design review, finding R38). ``CLK`` takes the clock of the logic that the group serves, which
+is the ``clk_core`` port net ahead of every clock gate, or ``pclk`` for the group by the APB
+registers. ``SE`` is on ``scan_en``, and ``SI`` and ``QN`` are on a scan chain of the flop's clock,
+stitched by location with the other flops, so the chains are longer than the lengths given in
+section Scan. Only ``D`` is tied. The flops are not held, because a held sink would stop the clock
+tree builder.
+
+Placement of the groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script places every group at a site computed from the floorplan's regions and fixes
+it before global placement, so that placement, hold repair and the IR repair stage work around the
+spares (design review, finding R36). Each cell takes the free site nearest to its group's point,
+clear of the macros' halos. A group serves the registers within its reach, and every register of a
+level must lie within the reach of a group.
+
+.. list-table:: Spare groups by region
+   :header-rows: 1
+   :widths: 12 22 52 14
+
+   * - level
+     - region
+     - placement
+     - reach
+   * - top
+     - middle band
+     - across the band on a pitch of about 30 um, the north group of the middle column above the
+       keep-out
+     - 30 um
+   * - top
+     - west channel
+     - one group by the access and verdict registers
+     - 30 um
+   * - top
+     - east channel
+     - one group by the APB registers and the BIST controller, its flops on ``pclk``
+     - 30 um
+   * - top
+     - north staging channel
+     - two groups in the channel's east half, the upper one by the copy engine's link registers
+     - 45 um
+   * - top
+     - south staging channel
+     - two groups in the channel's east half, the lower one by the ``remap_valid`` register at its
+       pin
+     - 45 um
+   * - partition
+     - core
+     - over the logic between and beside the four counter SRAMs, with at least one group by each of
+       the bank queues, the counter banks, the decay sweep and the migration table
+     - 30 um
+
+The staging bands have standard-cell rows only in their channels between the SRAM columns, since the
+taps' halo removes the rows beside the SRAMs. Those channels already hold the top's worst drop at
+their west side, the hold buffers of ``link_rsp_data`` (1,284 in release 1.2), the padded port
+buffers at the core edges and the only sites where the IR repair stage can put a staging SRAM's
+clock buffer. Their groups therefore stand in the east half of each channel, away from the hot west
+column, at least 20 um from the SRAMs' clock pins and outside the 10.8 um edge-strap bands, and
+reach 45 um. The spares are left out of the starting utilization (section Area), which is that of
+the synthesized netlist.
+
+Metal changes
+~~~~~~~~~~~~~
+
+A metal change keeps the base layers of the released layout. Every cell stays in its place, fill
+included, and only wires and vias change, which is what sign-off's ``frozen`` keep ``base_layers``
+checks. A combinational spare is used by taking its inputs off the tie net and wiring them and its
+output into the logic. A spare flop takes its data on ``D`` and drives the logic from ``QN``, and it
+keeps its clock, its scan enable and its place in the chain. The groups are sized for changes like
+release 1.1's, up to about ten gates and two registers within one unit.
+
+No sizing, buffering or clock-skew step can follow a change in metal, so a change is made in metal
+only if every path that it alters keeps positive setup slack at SS after the cost below, and
+positive hold slack at FF. A change that metal cannot time is made as an all-layer change (design
+review, finding R37). Each metal change has its own sign-off, which times it with extracted
+parasitics.
+
+The cost of a spare is computed from the kit's NLDM Liberty by ``scripts/spare_cost.tcl``, run with
+OpenSTA's ``sta``, and its output is committed as ``doc/spare_cost.txt``. The spare stands a group's
+reach away from its driver and from the flop that it feeds, so the path takes that length of wire
+on each side of the spare, or 1.6 times that length on a detour. A ``NAND2x1`` drives the spare and
+the spare drives the ``D`` pin of an ``SDFHx1``. The wire has the platform's RC for signal wires,
+32.3 ohm and 0.173 fF per um (``setRC.tcl`` of the ASAP7 platform, which the flow loads with its
+constraints and whose signal setting it keeps), and the derates are the constraints' 5% OCV. Each
+figure is the change of the worst slack, a rising or a falling ``D``, against the same driver
+feeding the flop directly.
+
+.. list-table:: Cost of one spare at a group's reach
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - spare
+     - reach
+     - setup lost at SS
+     - with detour
+     - hold gained at FF
+     - with detour
+   * - ``NAND2x1``
+     - 30 um
+     - 116.6 ps
+     - 175.3 ps
+     - 43.7 ps
+     - 66.8 ps
+   * - ``NAND2x1``
+     - 45 um
+     - 165.4 ps
+     - 261.2 ps
+     - 62.7 ps
+     - 101.5 ps
+   * - ``NAND2x2``
+     - 30 um
+     - 95.4 ps
+     - 146.4 ps
+     - 38.6 ps
+     - 57.6 ps
+   * - ``NAND2x2``
+     - 45 um
+     - 138.5 ps
+     - 214.4 ps
+     - 54.4 ps
+     - 86.2 ps
+   * - ``INVx4``
+     - 30 um
+     - 73.6 ps
+     - 124.8 ps
+     - 37.4 ps
+     - 56.0 ps
+   * - ``INVx4``
+     - 45 um
+     - 116.3 ps
+     - 193.7 ps
+     - 52.8 ps
+     - 84.3 ps
+   * - ``HB1xp67``
+     - 30 um
+     - 165.2 ps
+     - 239.5 ps
+     - 53.6 ps
+     - 80.2 ps
+   * - ``HB1xp67``
+     - 45 um
+     - 226.8 ps
+     - 340.8 ps
+     - 75.8 ps
+     - 115.2 ps
+
+Counting only the small NAND's own delay into 30 um of wire gives about 60 ps, which the kit
+confirms for a falling output (61.7 ps at SS with the late derate). Its rising output takes 76.1 ps,
+and the path loses more than the gate's delay. The driver takes 18.1 ps more to charge its own 30 um
+of wire, the output wire adds 3.1 ps, and the flop needs 20.1 ps more setup for the 100 ps edge at
+its ``D`` pin, 116.6 ps in all. The higher-drive cells cost less because they drive the output wire
+harder, and ``INVx4`` costs least. Every spare at a group's reach therefore costs more setup than
+the worst path of either level keeps, so a metal change can go only on paths whose own slack exceeds
+the figure of its spare and reach, and the slack by unit below shows how many endpoints have that
+room. An added spare always adds hold slack, at least 37.4 ps at FF, so hold is at risk only in a
+change that shortens a path, which the delay cell can mend by 53.6 ps or more at a reach of 30 um.
+
+The slack by unit is that of release 1.2 at 1.000 ns, from its release run
+(``runs/grade_1ghz_release.rst``), with the endpoints of each level's sign-off reports sorted by
+``scripts/slack_histogram.py``: setup in ``func`` at SS and hold in every mode at FF. Release 1.3's
+release run replaces these figures.
+
+.. list-table:: Slack by unit in release 1.2
+   :header-rows: 1
+   :widths: 36 12 14 12 12 14
+
+   * - unit
+     - endpoints
+     - worst setup
+     - under 100 ps
+     - under 200 ps
+     - worst hold
+   * - partition: registers of ``pme_slice`` itself (the lane registers)
+     - 340
+     - +65.1 ps
+     - 30
+     - 169
+     - +26.4 ps
+   * - partition: ``u_table``
+     - 2,398
+     - +73.2 ps
+     - 26
+     - 284
+     - +24.3 ps
+   * - partition: ``u_decay``
+     - 84
+     - +103.6 ps
+     - 0
+     - 42
+     - +28.4 ps
+   * - partition: ``g_bank[*].u_counter``
+     - 1,712
+     - +111.4 ps
+     - 0
+     - 333
+     - +20.5 ps
+   * - partition: ``u_mbist``
+     - 83
+     - +141.0 ps
+     - 0
+     - 2
+     - +20.3 ps
+   * - partition: ``g_bank[*].u_queue``
+     - 2,256
+     - +162.4 ps
+     - 0
+     - 119
+     - +26.3 ps
+   * - partition: counter SRAMs
+     - 296
+     - +439.2 ps
+     - 0
+     - 0
+     - +25.2 ps
+   * - partition: output ports
+     - 208
+     - +114.5 ps
+     - 0
+     - 208
+     - +59.8 ps
+   * - top: ``u_access_distributor``
+     - 380
+     - +47.0 ps
+     - 56
+     - 90
+     - +11.5 ps
+   * - top: ``u_copy_engine``
+     - 3,472
+     - +51.0 ps
+     - 70
+     - 528
+     - +12.4 ps
+   * - top: ``u_commit_control``
+     - 2,054
+     - +106.6 ps
+     - 0
+     - 19
+     - +10.1 ps
+   * - top: ``u_staging_buffer``
+     - 4,310
+     - +109.5 ps
+     - 0
+     - 101
+     - +12.8 ps
+   * - top: ``u_mbist_staging``
+     - 77
+     - +118.1 ps
+     - 0
+     - 3
+     - +13.6 ps
+   * - top: ``u_core_registers``
+     - 356
+     - +246.6 ps
+     - 0
+     - 0
+     - +12.8 ps
+   * - top: ``u_verdict_merge``
+     - 332
+     - +277.4 ps
+     - 0
+     - 0
+     - +16.6 ps
+   * - top: ``u_mbist_control``
+     - 77
+     - +286.1 ps
+     - 0
+     - 0
+     - +15.4 ps
+   * - top: ``u_apb_regs`` (``pclk``)
+     - 416
+     - +649.1 ps
+     - 0
+     - 0
+     - +3.4 ps
+   * - top: pins of ``u_slice0`` to ``u_slice3``
+     - 692
+     - +242.8 ps
+     - 0
+     - 0
+     - +14.7 ps
+   * - top: registers of ``pme`` itself and the reset synchronizers
+     - 50
+     - +490.6 ps
+     - 0
+     - 0
+     - +17.5 ps
+   * - top: output ports
+     - 516
+     - +111.5 ps
+     - 0
+     - 165
+     - +59.5 ps
+
+The worst setup paths of both levels start at input ports: ``acc0_tag`` into the partition's lane
+registers, ``access0_tag`` into the distributor's input registers and ``link_req_ready`` into the
+copy engine's output registers. In ``mbist`` only the counter SRAMs' inputs read lower, +390.5 ps.
+Flat across the hierarchy, setup at SS is +38.5 ps and hold at FF +2.2 ps, so a change on a path
+between the levels is judged on the flat timing.
+
+Checks
+~~~~~~
+
+The spares change nothing of the function that a check sees: the equivalence of the placed
+partition with its RTL, the four-state simulation after reset, the benches on the routed netlists,
+the scan shift through every chain, coverage and mutants. CI's placement, equivalence, floorplan
+and scan checks and its early sign-off of the partition run on the grade, so every landing places
+and checks a netlist with spares (design review, finding R38). The 850 MHz layouts are held by
+their digests in ``make signoff``.
+
+The ``virus`` run must count at least 2,800 link response beats in its window of 3,000 cycles and
+fails otherwise (design review, finding R40). The design gives 2,928, 0.976 a cycle, because the
+slots turn from page to page. The stimulus is that of section Power virus, unchanged, so every
+configuration's power and IR figures stand, and a design that copies nothing fails the run.
+
+Mends in the new base
+~~~~~~~~~~~~~~~~~~~~~
+
+A new base also takes the changes that only a new layout can make.
+
+* At the virus load the top's drop must stay at least 0.1 point inside its share of 1.8%, and the
+  partition's at least 0.1 point inside its 0.6%, on each rail. Release 1.2 kept 0.014 point of the
+  top's share, at the west side of the north staging channel beside a staging SRAM's clock buffer.
+  The rows of the staging channels end at the SRAMs' halos 4 to 5 um from the nearest M5 pair with
+  vias to the rails, so release 1.3's grid takes one more M5 pair 0.4 um inside each side of the
+  channels, and the IR repair stage reinforces M8 and M9 over the north band as over the south band
+  (``runs/grade_1ghz_spares_1.rst``).
+* Release 1.2 kept +3.4 ps of hold at FF (+2.2 ps flat) on ``scan_in[20]`` into the first register
+  of the APB scan chain, where hold repair left 4.5 ps of its 10 ps margin. Each scan input reaches
+  the first register of its chain through its port buffer alone, and an input path shares no clock
+  path with its capture register, so no pessimism is given back and the derate on the clock
+  latency takes part of the margin. Repair met its margin on the global-route estimate, and routing
+  lost it. Release 1.3's hold repair keeps 10 ps more on the scan inputs.
+* Each partition's clock pin has two delay buffers (section Release 1.2: 1 GHz speed grade). They
+  take numbered names when they are inserted, so releases 1.1 and 1.2, which held them by the names
+  they were given, held none of them. Release 1.3 holds each as the driver of a partition's clock
+  pin, by the name that it took.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 stays buildable from a checkout of its commit, 80f4188, and the digests of its final
+DEF and GDS of both levels, from a build at that commit, are committed in ``eco/release_1.2.sha256``
+beside those of releases 1.0 and 1.1. Release 1.3's final DEF and GDS of both levels get committed
+digests too, and ``make signoff`` checks the rebuilt layouts against them, because the next metal
+change starts from those layouts.

@@ -26,6 +26,11 @@ a functional ECO. The sources in ``rtl/`` and ``tb/`` and every flow script stay
      - digests of release 1.2's final DEF and GDS of both levels (the 1 GHz grade at commit
        80f4188), from a clean build at that commit with ``make backend-pme_slice backend-pme eco
        backend-grade``, which a second clean build on another machine matched
+   * - ``release_1.3.sha256``
+     - digests of release 1.3's final DEF and GDS of both levels (the 1 GHz grade with spare
+       cells), which its next metal change starts from; ``make signoff`` checks the rebuilt grade
+       against them (``grade-release-1.3-layouts``) and shows the check failing on a changed DEF
+       (``grade-test-release-1.3-layouts``)
 
 ``make eco`` copies ``rtl/``, ``tb/`` and ``design.json`` to ``build/eco/src/``, applies the patch
 there, and writes ``build/eco/design.json``, which names the patched files in the copy and every
