@@ -146,3 +146,13 @@ SRAMs'. The worst VDD drop, 11.2 mV at the south-east staging SRAM, keeps 0.2 po
 share. L4 is release 1.3's top. Its power at the virus load is 200.95 mW with the partitions, and
 its flow timing and cells equal L2's, since the reinforcement adds no cell. The partition is that
 of L1 in every layout.
+
+L4's whole sign-off passed (``signoff run signoff/pme_1ghz.toml --record``, which wrote the top's
+figures into ``runs/signoff.csv``): setup +59.9 ps (``link_req_ready`` to the copy engine's
+``output_page[27]``), hold +20.3 ps at SS and +7.0 ps at FF (a scan shift path between two of the
+copy engine's ``output_page`` registers), port skew 33.0 ps, 22,271 placed cells, no router or DRC
+violation, and the faults check saw ``copies_nothing`` fail the bench.
+
+Not checked here: the group placement rules of the staging channels (off the clock buffers'
+sites and outside the edge-strap bands) are measured in this record for L1's clock buffers, not by
+the spare check, which judges reach, hold and connections only.

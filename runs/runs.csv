@@ -46,3 +46,8 @@ release_3,pme,make signoff with the release bars (PASS),130.1,0.0,27.0,5.1,0,0,3
 release_3,pme_eco,make signoff with the release bars (PASS),131.1,0.0,27.0,4.2,,0,3208.1,21440,grade_1ghz_release.rst
 release_3,pme_slice_1ghz,make signoff with the release bars (PASS),65.1,0.0,50.7,20.3,,0,2772.2,19795,grade_1ghz_release.rst
 release_3,pme_1ghz,make signoff with the release bars (PASS),47.0,0.0,15.0,3.4,0,0,3342.2,23218,grade_1ghz_release.rst
+grade_1ghz_spares_1_L1,pme_slice,sign-off (PASS),58.0,0.0,44.6,21.9,,0,2770.8,19718,grade_1ghz_spares_1.rst
+grade_1ghz_spares_1_L1,pme,sign-off (PASS; VDD drop 1.7446% over the release's 1.70%),29.3,0.0,28.0,7.8,0,0,3362.5,22929,grade_1ghz_spares_1.rst
+grade_1ghz_spares_1_L2,pme,flow; sign-off power and ir (VDD drop 1.7009%),46.8,0.0,20.3,7.2,0,,3291.4,22271,grade_1ghz_spares_1.rst
+grade_1ghz_spares_1_L3,pme,flow; sign-off power and ir (VDD drop 1.6993%; dropped),22.8,0.0,28.5,10.9,0,,3295.1,22308,grade_1ghz_spares_1.rst
+grade_1ghz_spares_1_L4,pme,sign-off (PASS; recorded; VDD drop 1.5993%),59.9,0.0,20.3,7.0,0,0,3291.4,22271,grade_1ghz_spares_1.rst

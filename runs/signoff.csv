@@ -22,19 +22,19 @@ pme_1ghz,bench_page_copy_cycles,128
 pme_1ghz,bench_verdict_latency_cycles,6
 pme_1ghz,bench_virus_end_ns,5469
 pme_1ghz,bench_virus_start_ns,2469
-pme_1ghz,cell_area_um2,3342.25
+pme_1ghz,cell_area_um2,3291.36
 pme_1ghz,core_area_um2,70433.1
 pme_1ghz,die_area_um2,71590.3
 pme_1ghz,excepted_endpoints,966
 pme_1ghz,exceptions,14
-pme_1ghz,hold_slack_ns,0.003434
+pme_1ghz,hold_slack_ns,0.006962
 pme_1ghz,max_delays_ns,1
 pme_1ghz,period_ns,1
-pme_1ghz,power_mw,201.202
-pme_1ghz,setup_slack_ns,0.04703
+pme_1ghz,power_mw,200.949
+pme_1ghz,setup_slack_ns,0.059862
 pme_1ghz,synth_cells,15019
-pme_1ghz,timed_endpoints,37750
-pme_1ghz,wire_length_um,438224
+pme_1ghz,timed_endpoints,37840
+pme_1ghz,wire_length_um,439200
 pme_eco,bench_access_rate_milli,2000
 pme_eco,bench_page_copy_cycles,128
 pme_eco,bench_verdict_latency_cycles,6
