@@ -230,12 +230,15 @@ ir-maps:
 	$(IR_MAP) 1.8 $(SIGNOFF_DIR)/pme --level pme $(IR_TOP_BOXES) \
 	  --label "after the IR repair stage" --out doc/images/pme_ir_after.png
 
-# Placement, equivalence, the floorplan and scan check and the early sign-off run on the 1 GHz
-# grade, whose layouts hold the spare groups, so that every landing places and proves them.
+# The partition's placement, equivalence, floorplan, scan and spare checks and early sign-off run on
+# the 1 GHz grade, whose layouts hold the spare groups, so that every landing places and proves
+# them. The grade's partition takes its pins from the routed 850 MHz partition, which the top's
+# early sign-off builds first. That top stays at 850 MHz, because the grade's top takes its pins
+# from release 1.1's final top, whose build would double CI's time.
 CI_STEPS = quick-pme_slice quick-pme quick-pme_eco quick-pme_slice_1ghz quick-pme_1ghz coverage-pme_slice coverage-pme mutants-pme_slice mutants-pme \
-	grade-place-pme_slice grade-equivalence-pme_slice grade-check-floorplan-pme_slice grade-test-check-floorplan \
+	early-pme grade-place-pme_slice grade-equivalence-pme_slice grade-check-floorplan-pme_slice grade-test-check-floorplan \
 	grade-test-check-floorplan-hold grade-check-spares-pme_slice grade-test-check-spares-lost-hold \
-	grade-test-check-spares-missing-group grade-early-pme_slice grade-early-pme
+	grade-test-check-spares-missing-group grade-early-pme_slice
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
