@@ -543,7 +543,8 @@ files that it cites and changed the plan.
        off the hot column, away from the clock buffers' sites and outside the edge-strap bands, and
        a register there may lie up to 45 um from a group.
      - The grade's first layout with spares: its IR map, its congestion map and the IR repair
-       stage's placement of the staging SRAMs' clock buffers.
+       stage's placement of the staging SRAMs' clock buffers (layout L1 of
+       ``runs/grade_1ghz_spares_1.rst``).
    * - R37
      - high
      - A metal change cannot resize, buffer or move a clock. One small NAND inserted 30 um from its
@@ -566,7 +567,8 @@ files that it cites and changed the plan.
      - CI's placement, equivalence, floorplan and scan checks and its early sign-off of the
        partition run on the grade. Spare flops take their clock, ``scan_en`` and a place on the
        chain, and only their data input is tied.
-     - CI on every landing, and the grade's scan shift through every chain.
+     - CI on every landing, and the grade's scan shift through every chain and spare check in
+       release 4 (``runs/grade_1ghz_spares_release.rst``).
    * - R39
      - medium
      - The top's clock-tree stage reads the placed layout as DEF, which carries no dont-touch, so
@@ -574,7 +576,9 @@ files that it cites and changed the plan.
        spares.
      - The hold is set again by the spares' name pattern after every read of the layout. The
        floorplan check reports the held spares of each level and fails on a lost hold.
-     - The floorplan check of each stage's layout, seen to fail on a layout with one hold removed.
+     - The floorplan check and the spare check of each stage's layout, each seen to fail on a
+       layout with one hold removed (``test-check-floorplan-hold``, ``test-check-spares``), in
+       release 4 (``runs/grade_1ghz_spares_release.rst``).
    * - R40
      - low
      - The ``virus`` run was to keep four copies at the full response rate through the power
@@ -584,7 +588,8 @@ files that it cites and changed the plan.
      - The run asserts a minimum that the Specification states, 2,800 beats, below what the
        design gives, and the stimulus stays as it is.
      - The ``virus`` run on the RTL and the routed netlists, and its case on a design that copies
-       nothing, which must fail.
+       nothing, which must fail: the fault ``copies_nothing`` of the grade's sign-off and
+       ``test-virus-copies-grade``, in release 4 (``runs/grade_1ghz_spares_release.rst``).
 
 A trial metal change on a copy of release 1.3 was also proposed to prove the groups. The first
 metal change of the grade is that proof, so no trial change is made.

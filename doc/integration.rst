@@ -970,8 +970,8 @@ carries the partition's groups, placed with it.
 
 Every register lies within 30 um of a group in the partition, the middle band and the channels
 between the partitions, and within 45 um in the staging bands. The farthest are 24.1 um in the
-partition (``u_table``), 29.0 um in the west channel (``u_verdict_merge``) and 30.2 um in the
-south staging band.
+partition (``u_table``), 29.2 um in the west channel (``u_verdict_merge``) and 30.6 um in the
+south staging band, in release 1.3's release run.
 
 The spare flops lengthen the chains of release 1.3. Chains 0 to 3 of the partition hold 856, 857,
 857 and 857 flops, of which 4, 5, 3 and 4 are spares, and chains 16 to 20 of the top 1,110, 1,111,

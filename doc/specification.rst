@@ -1998,8 +1998,8 @@ A spare group is 17 RVT cells of the kit (``_ASAP7_75t_R``) placed together. Ins
 
 The combinational spares have their outputs open. They and the two ties are held against repair
 and resizing, and every spare is placed with the status FIRM, which the placers and repair steps
-do not move (the router refuses FIXED on a standard cell). A hold does not survive a read of the layout as DEF, so every stage sets
-it again by the name pattern after it reads the layout (design review, finding R39). The floorplan
+do not move (the flow's placer refuses FIXED on a standard cell). A hold does not survive a read
+of the layout as DEF, so every stage sets it again by the name pattern after it reads the layout (design review, finding R39). The floorplan
 check reports the held spares of each level and fails on a spare that has lost its hold.
 
 The spare flops are wired ready for use, so a change that needs a register needs no clock or scan
@@ -2063,6 +2063,13 @@ clock buffer. Their groups therefore stand in the east half of each channel, awa
 column, at least 20 um from the SRAMs' clock pins and outside the 10.8 um edge-strap bands, and
 reach 45 um. The spares are left out of the starting utilization (section Area), which is that of
 the synthesized netlist.
+
+The partition holds 8 groups (136 cells) and the top 15 (255 cells): 9 in the middle band, one in
+each channel between the partitions and two in each staging channel. In release 1.3 the farthest
+register of each region lies 24.1 um from its nearest group in the partition, 21.3 um in the
+middle band, 29.2 um in the west channel, 16.5 um in the east channel, 25.8 um in the north
+staging band and 30.6 um in the south staging band (the spare check of the release run,
+``runs/grade_1ghz_spares_release.rst``). The integration notes list every group with its place.
 
 Metal changes
 ~~~~~~~~~~~~~
@@ -2160,12 +2167,12 @@ the figure of its spare and reach, and the slack by unit below shows how many en
 room. An added spare always adds hold slack, at least 37.4 ps at FF, so hold is at risk only in a
 change that shortens a path, which the delay cell can mend by 53.6 ps or more at a reach of 30 um.
 
-The slack by unit is that of release 1.2 at 1.000 ns, from its release run
-(``runs/grade_1ghz_release.rst``), with the endpoints of each level's sign-off reports sorted by
-``scripts/slack_histogram.py``: setup in ``func`` at SS and hold in every mode at FF. Release 1.3's
-release run replaces these figures.
+The slack by unit is that of release 1.3 at 1.000 ns, from the sign-off runs of its layouts
+(``runs/grade_1ghz_spares_1.rst``, layouts L1 and L4), with the endpoints of each level's sign-off
+reports sorted by ``scripts/slack_histogram.py``: setup in ``func`` at SS and hold in every mode at
+FF. The spare flops count among the registers of each level itself; their data inputs are tied.
 
-.. list-table:: Slack by unit in release 1.2
+.. list-table:: Slack by unit in release 1.3
    :header-rows: 1
    :widths: 36 12 14 12 12 14
 
@@ -2175,132 +2182,131 @@ release run replaces these figures.
      - under 100 ps
      - under 200 ps
      - worst hold
-   * - partition: registers of ``pme_slice`` itself (the lane registers)
-     - 340
-     - +65.1 ps
-     - 30
-     - 169
-     - +26.4 ps
+   * - partition: registers of ``pme_slice`` itself (the lane registers and the 16 spare flops)
+     - 356
+     - +67.9 ps
+     - 8
+     - 170
+     - +25.1 ps
    * - partition: ``u_table``
      - 2,398
-     - +73.2 ps
-     - 26
-     - 284
-     - +24.3 ps
+     - +58.0 ps
+     - 46
+     - 339
+     - +22.9 ps
    * - partition: ``u_decay``
      - 84
-     - +103.6 ps
+     - +100.7 ps
      - 0
      - 42
-     - +28.4 ps
+     - +31.1 ps
    * - partition: ``g_bank[*].u_counter``
-     - 1,712
-     - +111.4 ps
-     - 0
-     - 333
-     - +20.5 ps
+     - 1,711
+     - +72.6 ps
+     - 78
+     - 337
+     - +25.9 ps
    * - partition: ``u_mbist``
-     - 83
-     - +141.0 ps
+     - 84
+     - +138.9 ps
      - 0
-     - 2
-     - +20.3 ps
+     - 9
+     - +22.8 ps
    * - partition: ``g_bank[*].u_queue``
      - 2,256
-     - +162.4 ps
+     - +153.4 ps
      - 0
-     - 119
-     - +26.3 ps
+     - 23
+     - +21.9 ps
    * - partition: counter SRAMs
      - 296
-     - +439.2 ps
+     - +486.0 ps
      - 0
      - 0
-     - +25.2 ps
+     - +24.7 ps
    * - partition: output ports
      - 208
-     - +114.5 ps
+     - +100.7 ps
      - 0
-     - 208
-     - +59.8 ps
+     - 207
+     - +57.1 ps
    * - top: ``u_access_distributor``
      - 380
-     - +47.0 ps
-     - 56
+     - +68.8 ps
+     - 12
      - 90
-     - +11.5 ps
+     - +8.7 ps
    * - top: ``u_copy_engine``
-     - 3,472
-     - +51.0 ps
-     - 70
-     - 528
-     - +12.4 ps
+     - 3,471
+     - +59.9 ps
+     - 66
+     - 565
+     - +7.0 ps
    * - top: ``u_commit_control``
      - 2,054
-     - +106.6 ps
+     - +107.1 ps
      - 0
-     - 19
-     - +10.1 ps
+     - 14
+     - +9.5 ps
    * - top: ``u_staging_buffer``
      - 4,310
-     - +109.5 ps
-     - 0
-     - 101
-     - +12.8 ps
+     - +99.7 ps
+     - 1
+     - 41
+     - +9.6 ps
    * - top: ``u_mbist_staging``
-     - 77
-     - +118.1 ps
+     - 78
+     - +135.0 ps
      - 0
-     - 3
-     - +13.6 ps
+     - 4
+     - +8.6 ps
    * - top: ``u_core_registers``
      - 356
-     - +246.6 ps
+     - +254.4 ps
      - 0
      - 0
-     - +12.8 ps
+     - +15.1 ps
    * - top: ``u_verdict_merge``
      - 332
-     - +277.4 ps
+     - +244.8 ps
      - 0
      - 0
-     - +16.6 ps
+     - +14.3 ps
    * - top: ``u_mbist_control``
      - 77
-     - +286.1 ps
+     - +299.3 ps
      - 0
      - 0
-     - +15.4 ps
+     - +16.3 ps
    * - top: ``u_apb_regs`` (``pclk``)
      - 416
-     - +649.1 ps
+     - +651.8 ps
      - 0
      - 0
-     - +3.4 ps
+     - +10.8 ps
    * - top: pins of ``u_slice0`` to ``u_slice3``
      - 692
-     - +242.8 ps
+     - +271.3 ps
      - 0
      - 0
-     - +14.7 ps
-   * - top: registers of ``pme`` itself and the reset synchronizers
-     - 50
-     - +490.6 ps
+     - +27.3 ps
+   * - top: registers of ``pme`` itself (the 30 spare flops among them) and the reset synchronizers
+     - 80
+     - +491.7 ps
      - 0
      - 0
-     - +17.5 ps
+     - +10.3 ps
    * - top: output ports
      - 516
-     - +111.5 ps
-     - 0
-     - 165
-     - +59.5 ps
+     - +83.3 ps
+     - 1
+     - 162
+     - +66.6 ps
 
-The worst setup paths of both levels start at input ports: ``acc0_tag`` into the partition's lane
-registers, ``access0_tag`` into the distributor's input registers and ``link_req_ready`` into the
-copy engine's output registers. In ``mbist`` only the counter SRAMs' inputs read lower, +390.5 ps.
-Flat across the hierarchy, setup at SS is +38.5 ps and hold at FF +2.2 ps, so a change on a path
-between the levels is judged on the flat timing.
+The worst setup path of the partition runs inside the migration table (``retire_count`` to
+``state``), and that of the top starts at ``link_req_ready`` and ends at the copy engine's output
+registers. Flat across the hierarchy, setup at SS is +38.7 ps and hold at FF +7.2 ps, so a change on
+a path between the levels is judged on the flat timing.
 
 Checks
 ~~~~~~
@@ -2343,8 +2349,11 @@ A new base also takes the changes that only a new layout can make.
 Build and sign-off
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.2 stays buildable from a checkout of its commit, 80f4188, and the digests of its final
-DEF and GDS of both levels, from a build at that commit, are committed in ``eco/release_1.2.sha256``
-beside those of releases 1.0 and 1.1. Release 1.3's final DEF and GDS of both levels get committed
-digests too, and ``make signoff`` checks the rebuilt layouts against them, because the next metal
-change starts from those layouts.
+Release 1.3 replaces release 1.2 in the grade's folders. Release 1.2 stays buildable from a
+checkout of its commit, 80f4188, with ``make signoff``, and the digests of its final DEF and GDS of
+both levels, from a build at that commit, are committed in ``eco/release_1.2.sha256`` beside those
+of releases 1.0 and 1.1. Release 1.3's final DEF and GDS of both levels have committed digests in
+``eco/release_1.3.sha256``, because the next metal change starts from those layouts. ``make
+signoff`` checks the rebuilt grade against them (``grade-release-1.3-layouts``) right after ``make
+backend-grade``, and shows the check failing on a copy of the top's DEF with one byte changed
+(``grade-test-release-1.3-layouts``).

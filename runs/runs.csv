@@ -51,3 +51,8 @@ grade_1ghz_spares_1_L1,pme,sign-off (PASS; VDD drop 1.7446% over the release's 1
 grade_1ghz_spares_1_L2,pme,flow; sign-off power and ir (VDD drop 1.7009%),46.8,0.0,20.3,7.2,0,,3291.4,22271,grade_1ghz_spares_1.rst
 grade_1ghz_spares_1_L3,pme,flow; sign-off power and ir (VDD drop 1.6993%; dropped),22.8,0.0,28.5,10.9,0,,3295.1,22308,grade_1ghz_spares_1.rst
 grade_1ghz_spares_1_L4,pme,sign-off (PASS; recorded; VDD drop 1.5993%),59.9,0.0,20.3,7.0,0,0,3291.4,22271,grade_1ghz_spares_1.rst
+release_4,pme_slice,make signoff with the release bars (PASS),125.3,0.0,44.1,22.6,,0,2755.8,19603,grade_1ghz_spares_release.rst
+release_4,pme,make signoff with the release bars (PASS),130.1,0.0,27.0,5.1,0,0,3207.5,21433,grade_1ghz_spares_release.rst
+release_4,pme_eco,make signoff with the release bars (PASS),131.1,0.0,27.0,4.2,,0,3208.1,21440,grade_1ghz_spares_release.rst
+release_4,pme_slice_1ghz,make signoff with the release bars (PASS),58.0,0.0,44.6,21.9,,0,2770.8,19718,grade_1ghz_spares_release.rst
+release_4,pme_1ghz,make signoff with the release bars (PASS),59.9,0.0,20.3,7.0,0,0,3291.4,22271,grade_1ghz_spares_release.rst

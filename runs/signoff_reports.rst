@@ -180,3 +180,85 @@ Top of the 1 GHz grade (``signoff run signoff/pme_1ghz.toml --release``)
    goals die_height_um/max 296.19 (at most 296.19)
    power total 201.20 mW on the run test=virus, mode func, corner TT
 
+
+Release 4: release 1.3, the grade with spare cells
+==================================================
+
+Lines of the reports of the grade in the release run of release 1.3
+(``runs/grade_1ghz_spares_release.rst``): ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit fe7d600. The same run gave the three configurations of releases 1.0 and 1.1 the
+verdicts and figures of release 3. Long lines are cut at 150 characters, and the run's build
+folder is written as ``build/``.
+
+Partition of the grade (``signoff run signoff/pme_slice_1ghz.toml --release``)
+------------------------------------------------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS pme_slice_1ghz: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   slack setup/func/SS 0.05797 ns (at least 0), u_table.retire_count[17]$_DFFE_PP_/QN to u_table.state[5]$_DFFE_PP_/D
+   slack output_setup/func/SS 0.10066 ns (at least 0), u_mbist.fail[0]$_DFFE_PP_/QN to bist_fail[0]
+   slack hold/func/SS 0.044589 ns (at least 0), g_bank[0].u_counter.alloc_valid$_DFF_P_/QN to u_table.g_entry[3].set_q[0]$_DFF_P_/D
+   slack hold/func/FF 0.021947 ns (at least 0), g_bank[0].u_counter.alloc_tag[8]$_DFFE_PP_/QN to g_bank[1].u_queue.g_entry[5].entry_q[1]$_DFF_P_/SI
+   ir drop/VDD 0.34957 % (at most 0.6), 2.45 mV at g_bank[0].g_sram[0].u_sram.u_ram (8.9, 96.768)
+   ir drop/VSS 0.35629 % (at most 0.6), 2.49 mV at g_bank[0].g_sram[0].u_sram.u_ram (8.9, 96.384)
+   clocks port_skew/func/SS/clk_core 0.012646 ns (at most 0.05), u_table.verdict_frame[8]$_DFF_P_/CLK at 0.2498, mean 0.2625; 0 of 379 port registers 
+   clocks port_skew/func/FF/clk_core 0.0066144 ns (at most 0.05), u_table.verdict_frame[8]$_DFF_P_/CLK at 0.1342, mean 0.1408; 0 of 379 port registers
+   frozen outline 0 changes
+   frozen pins 0 changes
+   frozen pin_order 0 changes
+   drc gds/wires 0 wires, vias or pins of the database are missing from the GDS
+   drc gds/cells 0 cells differ between the GDS and the database
+   drc deck ran 258 rules; markers in build/signoff/pme_slice_1ghz/drc/violations.txt
+   routing inside 0 signal nets have a wire or pin wholly outside the die
+   routing opens 0 of 20055 signal nets open
+   routing rules 0 violations
+   routing shorts 0 shorts
+   routing top_layer 0 nets above M6
+   routing top_supply_layer 0 nets above M6
+   goals die_area_um2/min 10169 (at least 10118)
+   goals die_area_um2/max 10169 (at most 10220)
+   goals die_width_um/min 71.604 (at least 71.603)
+   goals die_width_um/max 71.604 (at most 71.605)
+   goals die_height_um/min 142.02 (at least 142.02)
+   goals die_height_um/max 142.02 (at most 142.02)
+   power total 31.2 mW on the run test=virus, mode func, corner TT
+
+Top of the grade (``signoff run signoff/pme_1ghz.toml --release``)
+------------------------------------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS pme_1ghz: 32 passed; not applicable: lock, antenna
+   slack setup/func/SS 0.059862 ns (at least 0), link_req_ready to u_copy_engine.output_page[27]$_DFFE_PP_/D
+   slack output_setup/func/SS 0.083275 ns (at least 0), u_copy_engine.output_line[3]$_DFFE_PP_/QN to link_req_line[3]
+   slack hold/func/SS 0.020334 ns (at least 0), u_copy_engine.output_page[33]$_DFFE_PP_/QN to u_copy_engine.output_page[46]$_DFFE_PP_/SI
+   slack hold/func/FF 0.006962 ns (at least 0), u_copy_engine.output_page[33]$_DFFE_PP_/QN to u_copy_engine.output_page[46]$_DFFE_PP_/SI
+   ir drop/VDD 1.5993 % (at most 1.8), 11.2 mV at u_staging_buffer.g_macro[7].u_staging_sram.u_sram (149.465, 25.632)
+   ir drop/VSS 1.4066 % (at most 1.8), 9.85 mV at u_slice2 (204.798, 221.664)
+   clocks port_skew/func/SS/clk_core 0.032964 ns (at most 0.05), u_commit_control.remap_valid$_DFFE_PP_/CLK at 0.4825, mean 0.4495; 0 of 870 port regi
+   clocks port_skew/func/FF/clk_core 0.018614 ns (at most 0.05), u_commit_control.remap_valid$_DFFE_PP_/CLK at 0.2603, mean 0.2417; 0 of 870 port regi
+   frozen outline 0 changes
+   frozen pins 0 changes
+   frozen pin_order 0 changes
+   drc gds/wires 0 wires, vias or pins of the database are missing from the GDS
+   drc gds/cells 0 cells differ between the GDS and the database
+   drc deck ran 258 rules; markers in build/signoff/pme_1ghz/drc/violations.txt
+   routing inside 0 signal nets have a wire or pin wholly outside the die
+   routing opens 0 of 25500 signal nets open
+   routing rules 0 violations
+   routing shorts 0 shorts
+   routing top_layer 0 nets above M7
+   routing top_supply_layer 0 nets above M9
+   goals bench_access_rate_milli 2000 (at least 1980)
+   goals bench_verdict_latency_cycles 6 (at most 7)
+   goals bench_page_copy_cycles 128 (at most 128)
+   goals die_area_um2/min 71590 (at least 71232)
+   goals die_area_um2/max 71590 (at most 71948)
+   goals die_width_um/min 241.7 (at least 241.7)
+   goals die_width_um/max 241.7 (at most 241.7)
+   goals die_height_um/min 296.19 (at least 296.19)
+   goals die_height_um/max 296.19 (at most 296.19)
+   faults copies_nothing caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 5722 (5723000): records past the threshold: no remap n
+   levels pme_slice build/signoff/pme_slice_1ghz/report.json says PASS
+   power total 200.9 mW on the run test=virus, mode func, corner TT

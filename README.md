@@ -11,7 +11,8 @@ The design is built in ASAP7 at 850 MHz as a top level `pme` (distributor, verdi
 engine, eight staging SRAMs, commit control, APB registers) and a partition `pme_slice` (bank
 queues, counter banks on four SRAMs, decay sweep, migration table), which is hardened once and
 placed four times. Release 1.2 is a 1 GHz speed grade of release 1.1 in the same outlines and pins
-(section Release 1.2 below).
+(section Release 1.2 below), and release 1.3 is that grade laid out again with spare cells for
+later changes in metal (section Release 1.3 below).
 
 ![routed top level with its four partitions and the empty keep-out north of the middle band](doc/images/pme_routed.png)
 
@@ -32,7 +33,8 @@ and at `pme_eco` (the top of release 1.1, with `frozen` passing), every own chec
 run, whose report lines are in `runs/signoff_reports.rst`. Later commits add release 1.2. The
 release run of release 1.2 at commit 80f4188 (release 3, `runs/grade_1ghz_release.rst`) rebuilt
 releases 1.0 and 1.1 from a clean checkout to their committed layout digests, and signed them off
-with the release bars with the same verdicts and figures.
+with the release bars with the same verdicts and figures, and so did the release run of release 1.3
+at commit fe7d600 (release 4, `runs/grade_1ghz_spares_release.rst`).
 
 | target | limit | measured (release 1.1) |
 |---|---|---|
@@ -75,6 +77,7 @@ Releases and how to build each:
 
 | release | commit | top | build |
 |---|---|---|---|
+| 1.3 | fe7d600 | `build/pnr_1ghz/pme/` | `make signoff` (which builds releases 1.0 and 1.1 first and checks the grade against `eco/release_1.3.sha256`), then `make handoff-grade` |
 | 1.2 | 80f4188 | `build/pnr_1ghz/pme/` | at 80f4188: `make signoff` (which builds releases 1.0 and 1.1 first), then `make handoff-grade`; `python3 scripts/layout_digest.py --root build/pnr_1ghz --list eco/release_1.2.sha256` (the list of this commit) checks the final DEF and GDS of both levels |
 | 1.1 | df0fc20 | `build/pnr/pme_eco/` | `make signoff`, then `make handoff`, at this commit or at df0fc20 |
 | 1.0 | 6d89dc2 | `build/pnr/pme/` | `make backend-pme_slice backend-pme signoff-pme_slice signoff-pme`, then `make handoff HANDOFF_TOP=build/pnr/pme`, at this commit or at 6d89dc2 |
@@ -88,8 +91,9 @@ Open and known weaknesses:
 - The interlock is tested at the ports only. The rule that a line reported done at the start edge
   keeps good data is not tested at that edge, because a start from `BIST_CTRL` is not seen at the
   ports, and the data written into a held page's frame are not checked.
-- The `virus` run checks no copy activity in its power window, so it would pass a design that
-  copies nothing (found with the interlock's faults).
+- The `virus` run checked no copy activity in its power window, so it would have passed a design
+  that copies nothing (found with the interlock's faults). From release 1.3 on, the bench of every
+  configuration asserts the specification's minimum of 2,800 response beats there.
 - The ECO script names the net of the frame pop in the released netlist. It checks that net's
   driver and loads, and the release layout check stops a rebuild that differs.
 - The flow's report of the clock arrival at each partition's clock pin (`*_blocks.rpt` of the
@@ -147,21 +151,98 @@ Open and known weaknesses of release 1.2:
 - Hold at FF at the top is +3.4 ps at sign-off and +2.2 ps flat, on `scan_in[20]` into the first
   register of the APB scan chain, where the flow's hold repair left 4.5 ps of its 10 ps margin.
   The `link_rsp_data` inputs, release 1.1's closest, now keep +18.4 ps: their hold repair keeps
-  15 ps, and their port buffers are held so that the delay stands beside the registers.
+  15 ps, and their port buffers are held so that the delay stands beside the registers. Mended in
+  release 1.3.
 - The top's VDD drop keeps 0.014 points of its 1.8% share, at the west side of the north staging
-  channel. The block keeps 0.33 points of its 3% at 1.25 times the virus power.
+  channel. The block keeps 0.33 points of its 3% at 1.25 times the virus power. Mended in release
+  1.3.
 - A second top mutant survives at 1.000 ns that the bench catches at 1.176 ns: bit 1 of the core
-  registers' response data inverted (`u_core_registers.response_data[1]`). The cause is not traced
-  yet, and the bench is that of release 1.1 for this release.
-- The gate-level BIST runs `clk_core` at its bench's own 1.176 ns, without timing.
+  registers' response data inverted (`u_core_registers.response_data[1]`). At 1.000 ns `pclk` is
+  ten `clk_core` periods, so every APB read met one phase of the held response; release 1.3's bench
+  reads the registers with `pclk` drifting and catches it at both periods.
+- The gate-level BIST runs `clk_core` at its bench's own 1.176 ns, without timing (1.000 ns from
+  release 1.3 on).
 - The top's cts stage asks to hold each delay buffer at a partition's clock pin (`set_dont_touch`)
   by the name it gave, but the inserted buffer takes a number after that name, so the request
   matches nothing (a warning in `cts.log`, in releases 1.0 and 1.1 too). No repair touched those
   clock buffers in any release run; mending the name would change the released layouts, so it is
-  left for a later release.
+  left for a later release. Release 1.3 holds them by the names they take.
 - The flow's repair keeps the test controls to the shift clock's ten cycles in its layout mode, and
   the partitions take two delay buffers at their clock pins; both are settings of the grade alone
   (`flow/pme/grade_1ghz.tcl`).
+
+### Release 1.3: spare cells in the 1 GHz grade's base
+
+Release 1.3 is commit fe7d600. It is release 1.2's function and RTL, laid out again at 1.000 ns in
+release 1.1's outlines, pins and pin order, with groups of spare cells in the base layers of both
+levels, so that the grade's next logic change can be made in metal alone (Specification, section
+Release 1.3: spare cells; review findings R36 to R40). Each group holds 17 cells: two NAND2, two
+NOR2, two inverters, a buffer, AOI22, OAI22, XOR2, INVx4, NAND2x2, the hold delay cell, two scan
+flops and a tie-low and a tie-high cell. The partition has 8 groups and the top 15, placed at
+chosen sites before global placement; the integration notes (section Spare cells) list each with
+its place and chain. The combinational spares and ties are held against repair after every read of
+the layout, and the spare flops are on the clock of the logic they serve, on `scan_en` and on the
+scan chains, with only `D` tied. The new base also takes three mends: the top's VDD drop keeps
+0.2 point of its share (release 1.2 kept 0.014), hold at `scan_in[20]` went from +3.4 to +29.8 ps,
+and the partitions' clock-pin delay buffers are held by the names they take. The layouts and
+every decision are in `runs/grade_1ghz_spares_1.rst`, and the release run is release 4
+(`runs/grade_1ghz_spares_release.rst`). From a clean checkout of commit fe7d600, `make signoff` with the release
+bars gives SIGNOFF PASS at `pme_slice`, `pme` and `pme_eco` with release 1.1's verdicts and figures
+and every layout digest matching, and at `pme_slice_1ghz` and `pme_1ghz` with `frozen` passing and
+release 1.3's final DEF and GDS equal to `eco/release_1.3.sha256`; every own check passes at both
+speeds, and `signoff/pending` is empty (64 minutes). Every figure of this table comes from that run;
+the report lines are in `runs/signoff_reports.rst`.
+
+| target | limit | measured (release 1.3) |
+|---|---|---|
+| cycle targets (accesses, verdict latency, page copy) | as release 1.1 | 2,000, 6 and 128, the bench at 1.000 ns |
+| setup at SS with OCV | slack of 0 or more | partition +58.0 ps, top +59.9 ps, routed |
+| hold at SS and FF | slack of 0 or more | partition +44.6 and +21.9 ps, top +20.3 and +7.0 ps, routed |
+| port skew of `clk_core` | at most 50 ps | partition 12.6 ps, top 33.0 ps |
+| skew within `clk_core` | at most 100 ps | 81.6 ps at SS and 48.2 ps at FF, timed flat across the hierarchy in each mode |
+| flat timing across the hierarchy, all modes | slack of 0 or more | setup +38.7 ps at SS, hold +7.2 ps at FF (func and mbist); shift +370.5 and +7.2 ps |
+| outline, pins and pin order | as release 1.1 | `frozen` passes at both levels: 0 changes |
+| SLVT share | at most 25% of cells | 1.99% of all placed cells (0.43% in the partition, 7.53% in the top) |
+| starting utilization, spares left out | 53% partition, 52% top | 53.01%, 51.79% on the frozen outline (the spares add 0.17 and 0.11 points) |
+| power at the virus load | | partition 31.20 mW, top 200.95 mW with its four partitions |
+| static IR drop at virus power, partition | share 0.6%, 0.1 point kept | 0.350% VDD, 0.356% VSS |
+| static IR drop at virus power, top | share 1.8%, 0.1 point kept | 1.599% VDD, 1.407% VSS |
+| static IR drop of the whole block at 1.25 times virus power | at most 3% | 2.44% VDD, 2.20% VSS (partition and top added, `make ir-block-grade`) |
+| cells | about 111,000 placed | 101,143 placed (19,718 a partition, 22,271 top; taps and fillers left out), of which 799 spares (136 a partition, 255 top); 73,935 synthesized (14,729 a partition, 15,019 top) |
+| spare groups | at least one by each unit the plan names | partition 8 groups (136 cells), top 15 (255 cells); all held, every spare flop on a chain, at every stage |
+| reach of the spare groups | about 30 um, 45 um in the staging bands | farthest register 24.1 um in the partition, 29.2 um in the top's west channel, 21.3 um in its middle band, 30.6 um in the staging bands |
+| virus run copy activity | at least 2,800 response beats in 3,000 cycles | 2,928; a design that copies nothing fails (`copies_nothing`) |
+| mutants caught | 85% of all, 70% of control | partition 100% and 100%, top 96.7% and 100% |
+| bench at 0.996 ns (review finding R35) | every run passes | 12 of 12 (`make bench-0996`) |
+
+![routed top of release 1.3 with its fifteen spare groups marked](doc/images/pme_1ghz_spares.png)
+
+The picture is drawn from the routed top of release 1.3 by `scripts/layout_picture.tcl` (`make
+routed-picture-grade`), with each group's cells highlighted and its name beside it. The static drop
+of both levels at the virus load in releases 1.2 and 1.3 is mapped in
+`doc/images/pme_1ghz_ir_1.2.png`, `pme_1ghz_ir_1.3.png`, `pme_slice_1ghz_ir_1.2.png` and
+`pme_slice_1ghz_ir_1.3.png` (`make ir-maps-grade`, from the sign-off runs of a build of 80f4188 and
+of layout L4 of the record, whose final DEF and GDS equal release 1.3's digests). The top's peak
+moved from the west side of the north staging channel (12.5 mV) to the south-east staging SRAM
+(11.2 mV).
+
+![static IR drop of the grade's top in release 1.3](doc/images/pme_1ghz_ir_1.3.png)
+
+Open and known weaknesses of release 1.3:
+
+- One spare at a group's reach costs more setup at SS than any path of either level keeps (a
+  NAND2x1 at 30 um 116.6 ps, against +58.0 ps and +59.9 ps worst), so a metal change can go only
+  on paths with that much slack; the specification lists each unit's slack. Hold is gained, never
+  lost, by an added spare.
+- The west channel's farthest register lies 29.2 um from its group, 0.8 um inside the reach.
+- The spare check judges reach, hold and connections. The rules that keep the staging channels'
+  groups off the SRAM clock buffers' sites and out of the edge-strap bands are followed by the
+  settings and measured in the record, not checked by a script.
+- The floorplan check's test of a turned SRAM on the grade now fails on two faults, the turned SRAM
+  and the hold that its DEF cannot carry, because the test changes a DEF and no database.
+- The staging BIST's flush-count mutant still survives at both periods, as in release 1.1.
+- Power, IR drop and SRAM paths rest on typical-only SRAM views and are estimates, as in every
+  release.
 
 ## RTL freeze
 
@@ -179,11 +260,13 @@ goal of its sign-off configuration.
 
 The test command is `make ci`. It runs sign-off's lock, design and bench checks at both levels,
 on the patched sources of release 1.1 and on the 1 GHz grade's configurations,
-the benches' coverage and the mutants of both levels, synthesis and placement of the partition (which stops on an
+the benches' coverage and the mutants of both levels, and sign-off's early checks of the placed
+850 MHz top, which reads the routed partition's corner views. Then, on the 1 GHz grade, whose
+layouts hold the spare groups, it runs synthesis and placement of the partition (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply), equivalence of the placed partition against its RTL, the floorplan and scan check with
-its own failing case, and sign-off's early checks of the placed partition and of the placed
-top, which reads the partition's routed corner views. `make signoff` rebuilds both levels to GDS
+supply), equivalence of the placed partition against its RTL, the floorplan and scan check and
+the spare check with their failing cases, and sign-off's early checks of the placed partition. The
+grade's top is left to `make signoff`, because it takes its pins from release 1.1's final top. `make signoff` rebuilds both levels to GDS
 and runs their whole sign-off and the project's own checks (scan shift through every chain,
 control outputs known after each reset in four states, SLVT share, and setup, hold and
 `clk_core` skew timed flat across the hierarchy in every mode at SS and FF), which are described
@@ -192,9 +275,9 @@ release 1.1 (`make eco`: the patched sources, their synthesis, the check of the 
 layouts against `eco/release_1.0.sha256` and the ECO on the released top), runs its sign-off
 (`signoff/pme_eco.toml`) and the same own checks on it (`make own-checks-eco`). Last it checks
 release 1.1's final DEF and GDS against `eco/release_1.1.sha256`, builds the 1 GHz grade (`make
-backend-grade`), signs off `pme_slice_1ghz` and `pme_1ghz` and runs the grade's own checks (`make
-own-checks-grade`, `scripts/README.rst`). From a clean checkout it took 70 minutes here (release
-3). The design
+backend-grade`), checks its final DEF and GDS against `eco/release_1.3.sha256`, signs off
+`pme_slice_1ghz` and `pme_1ghz` and runs the grade's own checks (`make own-checks-grade`,
+`scripts/README.rst`), the spare check of every stage among them. From a clean checkout it took 64 minutes here (release 4). The design
 constraints set no maximum transition, so clock-path slew is judged by sign-off against Liberty's
 limits and not measured by an own script.
 
@@ -207,9 +290,11 @@ limits and not measured by an own script.
 | `make backend-pme_slice` | clock tree, routing, IR repair, fill, GDS and timing views of the partition |
 | `make check-floorplan` | floorplan, pin, keep-out, channel and scan checks of both placed levels |
 | `make eco` | release 1.1: the patched copy in `build/eco/`, and the ECO's layout, GDS and views in `build/pnr/pme_eco/` (`eco/README.rst`) |
-| `make backend-grade` | release 1.2: both levels of the 1 GHz grade in `build/synth_1ghz/` and `build/pnr_1ghz/`; `make grade-TARGET` runs any flow target in the grade's folders |
-| `make own-checks-grade` | the own checks on the grade: flat timing, scan shift, four-state check, SLVT share, floorplan check, block drop at 1.25 times virus power, gate-level BIST and the bench at 0.996 ns |
-| `make handoff-grade` | release 1.2's views in `build/handoff_1ghz/`, beside release 1.1's |
+| `make backend-grade` | release 1.3: both levels of the 1 GHz grade, with spare groups, in `build/synth_1ghz/` and `build/pnr_1ghz/`; `make grade-TARGET` runs any flow target in the grade's folders |
+| `make own-checks-grade` | the own checks on the grade: flat timing, scan shift, four-state check, SLVT share, floorplan check, spare check, block drop at 1.25 times virus power, gate-level BIST and the bench at 0.996 ns |
+| `make grade-check-spares-pme_slice` | the spare check of every stage's layout of a level (`pme_slice` or `pme`) |
+| `make handoff-grade` | release 1.3's views in `build/handoff_1ghz/`, beside release 1.1's |
+| `make ir-maps-grade` | the grade's static drop in releases 1.2 and 1.3, after `make signoff` and with release 1.2's runs in `IR_RELEASE_1_2` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the resolved SDC of each mode and the routed database and DEF, for the partition and the top of release 1.1, in `build/handoff/` with a note on the estimated views and their checksums |
 | `make congestion-map` | the map of the top's global-route congestion, `doc/images/pme_congestion.png` |
 | `make ir-maps` | the static drop of both levels before and after the IR repair stage, after `make signoff` |
