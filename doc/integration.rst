@@ -1031,4 +1031,10 @@ Known limits
        times the virus power, before the straps that release 1.2 adds at the north and south edges.
      - ``runs/grade_1ghz_1.rst``; README, table of targets of release 1.2
    * - The gate-level BIST runs of release 1.2 clock ``clk_core`` at 1.176 ns, without timing.
+       Release 1.3's run at 1.000 ns, still without timing.
      - Own checks, section Release 1.2
+   * - A later logic change to release 1.3 in metal alone is timed only by its own sign-off. One
+       spare at a group's reach costs more setup at SS than the worst path of either level keeps
+       (116.6 ps for a NAND2x1 at 30 um), so such a change can go only on paths with that much
+       slack.
+     - Specification, section Release 1.3: spare cells
