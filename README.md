@@ -243,6 +243,10 @@ Open and known weaknesses of release 1.3:
 - The staging BIST's flush-count mutant still survives at both periods, as in release 1.1.
 - Power, IR drop and SRAM paths rest on typical-only SRAM views and are estimates, as in every
   release.
+- Figures found wrong along the way: the plan's cost of one small NAND spare at 30 um, about 60 ps
+  at SS (review finding R37), is the gate's own falling delay; the path loses 116.6 ps in all
+  (`doc/spare_cost.txt`). The plan's "four copies at full response rate" through the virus window
+  cannot hold while slots turn pages (R40); the specification's minimum replaces it.
 
 ## RTL freeze
 
