@@ -2,6 +2,7 @@ set level $::env(CHECK_LEVEL)
 set stage $::env(CHECK_STAGE)
 source flow/$level/config.tcl
 source flow/lib/spares.tcl
+source flow/lib/clock.tcl
 read_db $::env(CHECK_ODB)
 
 set block [ord::get_db_block]
@@ -40,15 +41,6 @@ proc input_net {inst} {
   return NULL
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # Follows a net back through buffers and inverters. Returns the input port that it reaches, or the
 # pin of the first other cell, and the number of inverters passed.
 proc source_of {net} {
@@ -62,7 +54,7 @@ proc source_of {net} {
         return [list port [$bterm getName] $inverters]
       }
     }
-    set driver [driver_of $net]
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return [list open "" $inverters]
     }
@@ -104,7 +96,7 @@ if {$stitched} {
     if {$net eq "NULL"} {
       continue
     }
-    set driver [driver_of $net]
+    set driver [net_driver $net]
     if {$driver ne "" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
       lassign [source_of [input_net [$driver getInst]]] kind driver
       if {$kind ne "pin"} {

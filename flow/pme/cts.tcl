@@ -114,12 +114,7 @@ foreach inst [macros_of $partition] {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
     if {[info exists hold_clock_delays_as_driven]} {
       # the buffer takes a numbered name, so it is held as the driver of the partition's clock pin
-      set driver ""
-      foreach iterm [[[$inst findITerm $clock_port] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [[$iterm getInst] getName]
-        }
-      }
+      set driver [[[net_driver [[$inst findITerm $clock_port] getNet]] getInst] getName]
       set_dont_touch [get_cells $driver]
       puts "clock: $driver held at the clock pin of [$inst getName]"
     } else {
