@@ -137,3 +137,21 @@ Thin margins and what was not run
 - The west channel's farthest register lies 29.2 um from its group, 0.8 um inside the reach.
 - CI of commit bc09152, which differs from fe7d600 only in CI's steps, in a clean clone with an
   empty HOME: 19 of 19 steps passed in 18.7 minutes, beside this run.
+
+CI before the release run
+-------------------------
+
+CI of commit 16d5f24 in a clean clone failed 10 of its 19 steps: every step of the grade's
+partition stopped in the floorplan, which copies the pins of the routed 850 MHz partition
+(``build/pnr/pme_slice/6_final.def``), and CI had built no such layout before them. Commit bc09152
+runs the 850 MHz top's early sign-off first, which routes that partition for its views, and keeps
+that sign-off at 850 MHz, since the grade's top takes its pins from release 1.1's final top. CI then
+passed, above.
+
+Code changed after the release run
+----------------------------------
+
+Commit ad0368f changes how the top's cts stage finds the driver of each partition's clock pin
+(the flow's own ``net_driver`` in place of a loop written again). The grade's top, rebuilt from the
+cts stage of this run's layouts with that commit, equals ``eco/release_1.3.sha256`` in all four
+layouts, and the spare check and its tests give the same verdicts.

@@ -191,7 +191,9 @@ bars gives SIGNOFF PASS at `pme_slice`, `pme` and `pme_eco` with release 1.1's v
 and every layout digest matching, and at `pme_slice_1ghz` and `pme_1ghz` with `frozen` passing and
 release 1.3's final DEF and GDS equal to `eco/release_1.3.sha256`; every own check passes at both
 speeds, and `signoff/pending` is empty (64 minutes). Every figure of this table comes from that run;
-the report lines are in `runs/signoff_reports.rst`.
+the report lines are in `runs/signoff_reports.rst`. Later commits change CI's steps, documents and
+the code, not the output, of the top's cts stage: the grade rebuilt from that stage with them
+equals the release digests.
 
 | target | limit | measured (release 1.3) |
 |---|---|---|
