@@ -12,7 +12,8 @@ COPIED = ["rtl", "tb", "design.json"]
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", required=True, action="append",
+                        help="applied in the order given, each to the copy that the ones before it left")
     parser.add_argument("--out", required=True, help="folder of the patched copy and its design file")
     args = parser.parse_args()
     out = Path(args.out)
@@ -26,13 +27,14 @@ def main():
             shutil.copytree(name, source / name)
         else:
             shutil.copy(name, source / name)
-    applied = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "--forward", "-d", str(source),
-                              "-i", str(Path(args.patch).resolve())], capture_output=True, text=True)
-    print(applied.stdout, end="")
-    if applied.returncode != 0:
-        print(applied.stderr, end="")
-        print(f"FAIL: {args.patch} does not apply to the sources")
-        return 1
+    for patch in args.patch:
+        applied = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "--forward", "-d", str(source),
+                                  "-i", str(Path(patch).resolve())], capture_output=True, text=True)
+        print(applied.stdout, end="")
+        if applied.returncode != 0:
+            print(applied.stderr, end="")
+            print(f"FAIL: {patch} does not apply to the sources")
+            return 1
 
     # files that the patch leaves alone keep their own paths
     def placed(name):
