@@ -69,3 +69,4 @@ routed-picture: $(PNR_DIR)/pme/6_final.odb
 	$(call picture,pme,6_final,routed)
 include tools/backend.mk
 include tools/eco.mk
+include tools/eco_flag.mk
