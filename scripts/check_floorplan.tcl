@@ -106,6 +106,57 @@ foreach inst [$block getInsts] {
     fail "spare flop $name is held"
   }
 }
+
+# Spares that a metal change wired, one "instance master" a line, must have no input left on a tie
+# net, and every other combinational spare and flop must keep its inputs on them.
+set used [dict create]
+if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+  set channel [open $::env(CHECK_USED_SPARES)]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    dict set used [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+}
+set spare_used 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![string match spare_* $name] || [string match TIE* $master]} {
+    continue
+  }
+  set tied {}
+  set untied {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || ([string match SDF* $master] && [[$iterm getMTerm] getName] ne "D")} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net ne "NULL" && [regexp {^spare_.*_(low|high)$} [$net getName]]} {
+      lappend tied $pin
+    } else {
+      lappend untied $pin
+    }
+  }
+  if {[dict exists $used $name]} {
+    incr spare_used
+    if {[dict get $used $name] ne $master} {
+      fail "used spare $name is $master, not [dict get $used $name]"
+    }
+    if {[llength $tied] > 0} {
+      fail "used spare $name still has [join $tied {, }] on a tie net"
+    }
+  } elseif {[llength $untied] > 0} {
+    fail "unused spare $name has [join $untied {, }] off its tie net"
+  }
+}
+if {$spare_used != [dict size $used]} {
+  fail "[expr {[dict size $used] - $spare_used}] used spares of the list are not in the layout"
+}
+if {[dict size $used] > 0} {
+  puts "spares: $spare_used used by a metal change, from $::env(CHECK_USED_SPARES)"
+}
+
 set tie_nets 0
 set tie_held 0
 foreach net [$block getNets] {
@@ -188,9 +239,13 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
     if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $max_level} {
       fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+      break
     }
   }
 }
@@ -344,9 +399,13 @@ if {$level eq "pme_slice"} {
       }
       set wire [$net getWire]
       if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
           if {[overlaps $shape $keepout]} {
             fail "[$net getName] is routed through the keep-out"
+            break
           }
         }
       }

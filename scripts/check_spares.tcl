@@ -152,6 +152,23 @@ foreach group $groups {
     dict set expected spare_${group}_$role 1
   }
 }
+# spares that a metal change wired, one "instance master" a line
+set used [dict create]
+if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+  set channel [open $::env(CHECK_USED_SPARES)]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    lassign $line name master
+    dict set used $name $master
+    if {![dict exists $expected $name]} {
+      fail "used spare $name belongs to no group of the level's settings"
+    } elseif {[$block findInst $name] eq "NULL" || [[[$block findInst $name] getMaster] getName] ne $master} {
+      fail "used spare $name is not a $master of the layout"
+    }
+  }
+  close $channel
+  puts "spares: [dict size $used] used by a metal change, from $::env(CHECK_USED_SPARES)"
+}
+
 set spare_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -263,6 +280,20 @@ foreach group $groups {
         fail "$name drives $out, not $wanted"
         incr wiring_faults
       }
+    } elseif {$tie in {low high} && [dict exists $used $name]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [net_name $iterm] in [list $low $high open]} {
+          fail "used spare [pin_name $iterm] is still on [net_name $iterm]"
+          incr wiring_faults
+        }
+      }
+      set out [[output_iterm $inst] getNet]
+      if {$out eq "NULL" || [llength [$out getITerms]] + [llength [$out getBTerms]] < 2} {
+        fail "used spare $name drives nothing"
+        incr wiring_faults
+      } else {
+        append line " used, drives [$out getName]"
+      }
     } elseif {$tie in {low high}} {
       set wanted [set $tie]
       foreach iterm [$inst getITerms] {
@@ -282,7 +313,14 @@ foreach group $groups {
     } else {
       set clock_port [dict get $group_clock $group]
       set d [net_name [$inst findITerm D]]
-      if {$d ne $low} {
+      if {[dict exists $used $name]} {
+        if {$d in [list $low $high open]} {
+          fail "used spare $name/D is still on $d"
+          incr wiring_faults
+        } else {
+          append line " used, D on $d"
+        }
+      } elseif {$d ne $low} {
         fail "$name/D is on $d, not $low"
         incr wiring_faults
       }
@@ -498,7 +536,7 @@ if {[llength $groups] == 0} {
     puts "PASS: $held_count held cells and [expr {2 * [llength $groups]}] tie nets keep their hold"
   }
   if {$wiring_faults == 0} {
-    puts "PASS: inputs on the ties, outputs open, flops on their clock, scan_en[expr {$stitched ? " and a chain" : ""}]"
+    puts "PASS: unused inputs on the ties, outputs open, [dict size $used] used spares wired, flops on their clock, scan_en[expr {$stitched ? " and a chain" : ""}]"
   }
 }
 if {$faults > 0} {

@@ -66,8 +66,41 @@ if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES) ni {"" 0}} {
   set area [list -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]]
 }
 
+# nets of a metal change
+# With PICTURE_NETS naming a file of net names, those nets are highlighted and the picture is framed
+# on PICTURE_AREA (x0 y0 x1 y1 in um); the other signal wires are left out so that the new ones show.
+set hide_signals 0
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+  if {![gui::enabled]} {
+    error "PICTURE_NETS needs the GUI: run openroad -gui -exit with QT_QPA_PLATFORM=offscreen"
+  }
+  set channel [open $::env(PICTURE_NETS)]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach name $names {
+    if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+      error "PICTURE_NETS names $name, which $def lacks"
+    }
+    gui::highlight_net $name 0
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $names} {
+        gui::highlight_inst [$inst getName] 0
+        break
+      }
+    }
+  }
+  puts "picture: [llength $names] nets and the cells on them highlighted"
+  set area [list -area $::env(PICTURE_AREA)]
+  set hide_signals 1
+}
+
 # cells and macros without the power grid
 set options {}
+if {$hide_signals} {
+  lappend options -display_option [list Nets/Signal false] -display_option [list Nets/Clock false]
+}
 foreach {control value} {
   Nets/Power false Nets/Ground false
 } {

@@ -4,7 +4,9 @@ SPARE_TEST_DIR = $(OWN_DIR)/check_spares
 
 # arguments: level, stage, database, log
 spare_run = PNR_BLOCK_DIR=$(PNR_DIR)/pme_slice PME_GRADE=$(PME_GRADE) CHECK_LEVEL=$(1) CHECK_STAGE=$(2) \
-	CHECK_ODB=$(3) $(PNR) -exit scripts/check_spares.tcl > $(4) 2>&1
+	CHECK_ODB=$(3) CHECK_USED_SPARES=$(CHECK_USED_SPARES) $(PNR) -exit scripts/check_spares.tcl > $(4) 2>&1
+# a list of the spares that a metal change wired, which only release 1.4's targets give
+CHECK_USED_SPARES =
 
 .PHONY: check-spares check-spares-pme_slice check-spares-pme test-check-spares test-check-spares-clean \
 	test-check-spares-clean-top test-check-spares-lost-hold test-check-spares-lost-tie-hold \
@@ -30,10 +32,11 @@ check-spares-pme_slice check-spares-pme: check-spares-%:
 check-spares: check-spares-pme_slice check-spares-pme
 
 # Each test breaks a copy of a layout in one way, and the check must fail on that fault alone.
-# arguments: fault, group, the FAIL line expected, once or repeated, level, stage
+# arguments: fault, group, the FAIL line expected, once or repeated, level, stage, and the level's
+# folder where it is not named after the level
 spare_test = mkdir -p $(SPARE_TEST_DIR); broken=$(SPARE_TEST_DIR)/$(1); \
-	test -f $(PNR_DIR)/$(5)/$(6).odb || { echo "$(1): $(PNR_DIR)/$(5)/$(6).odb is missing"; exit 1; }; \
-	SPARE_FAULT=$(1) SPARE_GROUP=$(2) SPARE_ODB=$(PNR_DIR)/$(5)/$(6).odb SPARE_OUT=$$broken.odb \
+	test -f $(PNR_DIR)/$(or $(7),$(5))/$(6).odb || { echo "$(1): $(PNR_DIR)/$(or $(7),$(5))/$(6).odb is missing"; exit 1; }; \
+	SPARE_FAULT=$(1) SPARE_GROUP=$(2) SPARE_ODB=$(PNR_DIR)/$(or $(7),$(5))/$(6).odb SPARE_OUT=$$broken.odb \
 	  $(PNR) -exit tests/cases/break_spares.tcl > $${broken}_edit.log 2>&1 || \
 	  { cat $${broken}_edit.log; echo "$(1): the copy was not broken"; exit 1; }; \
 	grep '^broken: ' $${broken}_edit.log | sed 's/^/$(1): /'; \
@@ -100,3 +103,58 @@ test-check-floorplan-hold:
 	  grep -q '^FAIL spare spare_bank_gap_nand2_0 lost its hold$$' $$broken.log || \
 	  { grep '^FAIL\|^check_floorplan' $$broken.log; echo "$@: not the lost hold alone, see $$broken.log"; exit 1; }; \
 	grep '^spares\|^FAIL' $$broken.log | sed 's/^/$@: /'; echo "$@: pass"
+
+# release 1.4's top, whose metal change wired the spares that used_spares.txt lists (review finding
+# R41). Both checks read the list, and each must fail on a used spare tied again, an unused one taken
+# off its tie and a used gate without its hold.
+FLAG_SPARE_TESTS = $(foreach fault,used_still_tied unused_untied lost_hold,test-check-spares-flag-$(fault) \
+	test-check-floorplan-flag-$(fault))
+FLAG_FAIL_spares_used_still_tied = used spare spare_east_channel_nand2_0/A is still on spare_east_channel_low
+FLAG_FAIL_spares_unused_untied = spare_east_channel_nand2_1/A is on eco_status_read_n, not spare_east_channel_low
+FLAG_FAIL_spares_lost_hold = spare_east_channel_nand2_0 lost its hold
+FLAG_FAIL_floorplan_used_still_tied = used spare spare_east_channel_nand2_0 still has A on a tie net
+FLAG_FAIL_floorplan_unused_untied = unused spare spare_east_channel_nand2_1 has A off its tie net
+FLAG_FAIL_floorplan_lost_hold = spare spare_east_channel_nand2_0 lost its hold
+
+.PHONY: check-spares-flag check-floorplan-flag $(FLAG_SPARE_TESTS) test-check-flag-spares
+
+check-spares-flag check-floorplan-flag $(FLAG_SPARE_TESTS): CHECK_USED_SPARES = $(FLAG_PNR)/used_spares.txt
+
+check-spares-flag:
+	@test -f $(CHECK_USED_SPARES) || { echo "FAIL: $(CHECK_USED_SPARES) is missing"; exit 1; }
+	@log=$(FLAG_PNR)/check_spares_6_final.log; status=0; \
+	$(call spare_run,pme,6_final,$(FLAG_PNR)/6_final.odb,$$log) || status=1; \
+	grep -E '^(FAIL:|PASS:|spares: .* used|check_spares )' $$log; \
+	grep -A 17 '^group east_channel' $$log; \
+	grep -Eq '^check_spares pme 6_final: (clean|[0-9]+ faults)$$' $$log || { echo "FAIL: $$log holds no verdict"; status=1; }; \
+	exit $$status
+
+# the floorplan and scan check on the final layout, with the chain checks of the placed stage
+check-floorplan-flag:
+	@test -f $(CHECK_USED_SPARES) || { echo "FAIL: $(CHECK_USED_SPARES) is missing"; exit 1; }
+	@log=$(FLAG_PNR)/check_floorplan.log; \
+	PNR_BLOCK_DIR=$(PNR_DIR)/pme_slice PME_GRADE=$(PME_GRADE) CHECK_LEVEL=pme CHECK_STAGE=placed \
+	  CHECK_DEF=$(FLAG_PNR)/6_final.def CHECK_USED_SPARES=$(CHECK_USED_SPARES) $(PNR) -exit scripts/check_floorplan.tcl \
+	  > $$log 2>&1; status=$$?; \
+	grep -E '^(FAIL|spares|check_floorplan)' $$log; \
+	grep -q '^check_floorplan pme placed: clean$$' $$log || status=1; exit $$status
+
+$(foreach fault,used_still_tied unused_untied lost_hold,test-check-spares-flag-$(fault)): test-check-spares-flag-%:
+	@$(call spare_test,$*,east_channel,$(FLAG_FAIL_spares_$*),once,pme,6_final,pme_flag)
+
+$(foreach fault,used_still_tied unused_untied lost_hold,test-check-floorplan-flag-$(fault)): test-check-floorplan-flag-%:
+	@mkdir -p $(SPARE_TEST_DIR); broken=$(SPARE_TEST_DIR)/floorplan_flag_$*; \
+	SPARE_FAULT=$* SPARE_GROUP=east_channel SPARE_ODB=$(FLAG_PNR)/6_final.odb SPARE_OUT=$$broken.odb \
+	  $(PNR) -exit tests/cases/break_spares.tcl > $${broken}_edit.log 2>&1 || \
+	  { cat $${broken}_edit.log; echo "$@: the copy was not broken"; exit 1; }; \
+	if PNR_BLOCK_DIR=$(PNR_DIR)/pme_slice PME_GRADE=$(PME_GRADE) CHECK_LEVEL=pme CHECK_STAGE=placed \
+	  CHECK_DEF=$$broken.def CHECK_USED_SPARES=$(CHECK_USED_SPARES) $(PNR) -exit scripts/check_floorplan.tcl \
+	  > $$broken.log 2>&1; then echo "$@: the broken layout passed"; exit 1; fi; \
+	grep -q '^check_floorplan pme placed: 1 faults$$' $$broken.log && \
+	  grep -q '^FAIL $(FLAG_FAIL_floorplan_$*)$$' $$broken.log || \
+	  { grep '^FAIL\|^check_floorplan' $$broken.log; echo "$@: not that fault alone, see $$broken.log"; exit 1; }; \
+	grep '^FAIL' $$broken.log | sed 's/^/$@: /'; echo "$@: pass"
+
+test-check-flag-spares:
+	@status=0; for target in check-spares-flag check-floorplan-flag $(FLAG_SPARE_TESTS); do \
+	  $(MAKE) --no-print-directory $$target || status=1; done; exit $$status

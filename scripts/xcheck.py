@@ -102,7 +102,7 @@ def main():
     if summary:
         if period:
             print(f"clk_core period {period.group(1)} ns")
-        print(f"{summary.group(1)} samples of 14 control outputs at clk_core falling edges, core outputs "
+        print(f"{summary.group(1)} samples of 14 control outputs at clk_core falling edges and of STATUS reads, core outputs "
               f"from {summary.group(2)} ns, apb outputs from {summary.group(3)} ns, {summary.group(4)} unknown")
         if int(summary.group(1)) == 0:
             failures.append("no sample was checked")

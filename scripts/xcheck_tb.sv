@@ -131,7 +131,7 @@ module xcheck_tb;
   realtime core_start;
   realtime apb_start;
 
-  task automatic check(string name, logic [1:0] value);
+  task automatic check(string name, logic [31:0] value);
     samples++;
     if ($isunknown(value)) begin
       if (!unknown_count.exists(name)) begin
@@ -181,6 +181,22 @@ module xcheck_tb;
     repeat (cycles) @(posedge clk_core);
   endtask
 
+  // a read of STATUS, whose error flag only a read shows
+  task automatic read_status();
+    int waited = 0;
+    @(negedge pclk);
+    {apb_psel, apb_pwrite, apb_paddr} = {1'b1, 1'b0, 8'h2c};
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    while (apb_pready !== 1'b1 && waited < 64) begin
+      @(negedge pclk);
+      waited++;
+    end
+    check("apb_pready", apb_pready);
+    check("apb_prdata", apb_prdata);
+    {apb_psel, apb_penable, apb_paddr} = '0;
+  endtask
+
   initial begin
     // power-up with both resets
     rst_core_n = 1'b0;
@@ -196,6 +212,7 @@ module xcheck_tb;
       end
     join
     idle(IDLE_CYCLES);
+    read_status();
 
     // core reset alone
     phase = "core reset alone";
@@ -203,6 +220,7 @@ module xcheck_tb;
     repeat (CORE_RESET_CYCLES) @(posedge clk_core);
     @(negedge clk_core) rst_core_n = 1'b1;
     idle(IDLE_CYCLES);
+    read_status();
 
     // apb reset alone
     phase = "apb reset alone";
@@ -210,6 +228,7 @@ module xcheck_tb;
     repeat (APB_RESET_CYCLES) @(posedge pclk);
     @(negedge pclk) presetn = 1'b1;
     idle(IDLE_CYCLES);
+    read_status();
 
     foreach (unknown_count[name]) begin
       $display("XCHECK unknown %s %0d samples, first at %0.3f ns (%s)",

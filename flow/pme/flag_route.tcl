@@ -7,7 +7,7 @@ source flow/lib/setup.tcl
 
 # A scratch session from the DEF, in which every released wire is a special wire that the router
 # cannot move. The router then lays only the changed nets, whose wires are spliced into the DEF
-# afterwards. A plain incremental route also moves the changed nets' neighbours.
+# afterwards. A plain incremental route can also move the changed nets' neighbours.
 read_def $results/6_eco_netlist.def
 set block [ord::get_db_block]
 set changed {}

@@ -12,6 +12,15 @@ proc spare {role} {
   return $inst
 }
 
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "no output on [$inst getName]"
+}
+
 switch $fault {
   lost_hold {
     [spare nand2_0] setDoNotTouch 0
@@ -81,6 +90,28 @@ switch $fault {
       }
     }
     puts [format "broken: moved group %s across the core's centre line at %.2f um" $group [expr {$axis / 2.0 / $dbu}]]
+  }
+  used_still_tied {
+    set low [$block findNet spare_${group}_low]
+    set pin [[spare nand2_0] findITerm A]
+    $low setDoNotTouch 0
+    [spare nand2_0] setDoNotTouch 0
+    $pin disconnect
+    $pin connect $low
+    $low setDoNotTouch 1
+    [spare nand2_0] setDoNotTouch 1
+    puts "broken: tied spare_${group}_nand2_0/A, which the change uses, to spare_${group}_low again"
+  }
+  unused_untied {
+    set net [[output_of [spare nand2_0]] getNet]
+    set pin [[spare nand2_1] findITerm A]
+    [$block findNet spare_${group}_low] setDoNotTouch 0
+    [spare nand2_1] setDoNotTouch 0
+    $pin disconnect
+    $pin connect $net
+    [$block findNet spare_${group}_low] setDoNotTouch 1
+    [spare nand2_1] setDoNotTouch 1
+    puts "broken: took spare_${group}_nand2_1/A, which the change leaves unused, off its tie to [$net getName]"
   }
   default {
     error "unknown fault $fault"
