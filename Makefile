@@ -202,11 +202,13 @@ GATE_BIST_ECO = python3 tb/gate/gate_bist.py --pnr-dir $(ECO_LEVELS) --kit-model
 
 # every level from the sources to GDS, its floorplan check, its whole sign-off, and the project's own
 # checks; then release 1.1 on the released top, its sign-off and the same checks; then release 1.3,
-# the 1 GHz grade with spare cells, its digests, its sign-off and its own checks
+# the 1 GHz grade with spare cells, its digests, its sign-off and its own checks; then release 1.4,
+# the flag wired from release 1.3's spares, its digests, its sign-off and its own checks
 signoff: backend-pme_slice backend-pme
 	scripts/ci_steps.sh check-floorplan signoff-pme_slice signoff-pme own-checks eco signoff-pme_eco own-checks-eco \
 	  release-1.1-layouts test-release-1.1-layouts backend-grade grade-release-1.3-layouts grade-test-release-1.3-layouts \
-	  signoff-pme_slice_$(GRADE) signoff-pme_$(GRADE) own-checks-grade
+	  signoff-pme_slice_$(GRADE) signoff-pme_$(GRADE) own-checks-grade eco-flag grade-release-1.4-layouts \
+	  grade-test-release-1.4-layouts signoff-pme_$(GRADE)_eco grade-own-checks-flag
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$*
@@ -235,7 +237,8 @@ ir-maps:
 # them. The grade's partition takes its pins from the routed 850 MHz partition, which the top's
 # early sign-off builds first. That top stays at 850 MHz, because the grade's top takes its pins
 # from release 1.1's final top, whose build would double CI's time.
-CI_STEPS = quick-pme_slice quick-pme quick-pme_eco quick-pme_slice_1ghz quick-pme_1ghz coverage-pme_slice coverage-pme mutants-pme_slice mutants-pme \
+CI_STEPS = quick-pme_slice quick-pme quick-pme_eco quick-pme_slice_1ghz quick-pme_1ghz quick-pme_1ghz_eco coverage-pme_slice \
+	coverage-pme mutants-pme_slice mutants-pme \
 	early-pme grade-place-pme_slice grade-equivalence-pme_slice grade-check-floorplan-pme_slice grade-test-check-floorplan \
 	grade-test-check-floorplan-hold grade-check-spares-pme_slice grade-test-check-spares-lost-hold \
 	grade-test-check-spares-missing-group grade-early-pme_slice
@@ -341,3 +344,53 @@ ifneq ($(PME_GRADE),)
 $(PNR_DIR)/pme_slice/1_floorplan.odb: flow/pme_slice/grade_$(PME_GRADE).tcl flow/lib/grade.tcl flow/lib/spares.tcl
 $(PNR_DIR)/pme/1_floorplan.odb: flow/pme/grade_$(PME_GRADE).tcl flow/lib/grade.tcl flow/lib/spares.tcl
 endif
+
+# release 1.4: the transfer-error flag in STATUS, a metal-only change on release 1.3's top
+# The RTL and bench change is a second patch on release 1.1's patched copy. The change wires spares
+# of release 1.3's final top, in the grade's folders, once release 1.3's digests are seen to match.
+FLAG_PATCH = eco/error_flag.patch
+FLAG_DESIGN = $(FLAG_DIR)/design_$(GRADE).json
+# the grade's released layouts are read as they stand, never remade for a newer date
+FLAG_HOLD = $(addprefix -o ,$(GRADE_LAYOUTS) $(GRADE_PNR)/pme/6_final.gds $(GRADE_PNR)/pme_slice/6_final.gds \
+	$(foreach corner,ss tt ff,$(GRADE_PNR)/pme_slice/views/pme_slice_$(corner).lib))
+
+.PHONY: eco-flag flag-sources
+
+$(FLAG_DIR)/design.json: $(ECO_PATCH) $(FLAG_PATCH) design.json $(shell find rtl tb -type f) scripts/eco_sources.py
+	python3 scripts/eco_sources.py --patch $(ECO_PATCH) --patch $(FLAG_PATCH) --out $(FLAG_DIR)
+
+$(FLAG_DESIGN): $(FLAG_DIR)/design.json designs/pme_slice.json scripts/grade_design.py
+	python3 scripts/grade_design.py --eco $(FLAG_DIR)/design.json --partition designs/pme_slice.json \
+	  --period-ns $(GRADE_PERIOD_NS) --name $(GRADE)
+
+flag-sources: $(FLAG_DESIGN)
+
+quick-pme_$(GRADE)_eco coverage-pme_$(GRADE)_eco mutants-pme_$(GRADE)_eco signoff-pme_$(GRADE)_eco: $(FLAG_DESIGN)
+
+eco-flag: $(FLAG_DESIGN)
+	$(grade_make) $(FLAG_HOLD) flag-synth flag-layout
+
+# release 1.4's final DEF and GDS, and the check failing on a changed DEF, run in the grade's folders
+# as grade-release-1.4-layouts and grade-test-release-1.4-layouts
+RELEASE_1_4 = eco/release_1.4.sha256
+RELEASE_1_4_LAYOUTS = pme_flag/6_final.def pme_flag/6_final.gds
+
+.PHONY: release-1.4-layouts test-release-1.4-layouts handoff-grade-eco
+
+release-1.4-layouts: $(PNR_DIR)/release_1.4_layouts.txt
+
+$(PNR_DIR)/release_1.4_layouts.txt: $(RELEASE_1_4) scripts/layout_digest.py $(addprefix $(PNR_DIR)/,$(RELEASE_1_4_LAYOUTS))
+	$(call check_digests,$(RELEASE_1_4))
+
+test-release-1.4-layouts: $(PNR_DIR)/release_1.4_layouts.txt
+	@$(call test_digests,test-release-1.4-layouts,$(RELEASE_1_4),$(RELEASE_1_4_LAYOUTS),pme_flag/6_final.def)
+
+# release 1.4's digests and own checks read its layouts as eco-flag left them
+grade-release-1.4-layouts grade-test-release-1.4-layouts grade-own-checks-flag: grade-%: $(FLAG_DESIGN)
+	$(grade_make) $(FLAG_HOLD) $*
+
+# release 1.4's views for chip integration, beside release 1.3's
+handoff-grade-eco: $(FLAG_DESIGN)
+	$(grade_make) $(FLAG_HOLD) handoff HANDOFF_DIR=build/handoff_$(GRADE)_eco HANDOFF_TOP=$(GRADE_PNR)/pme_flag \
+	  HANDOFF_NOTE=doc/handoff_$(GRADE)_eco.txt
+include scripts/flag_checks.mk

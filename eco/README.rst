@@ -1,5 +1,5 @@
-Release 1.1 ECO
-===============
+Changes on released layouts
+===========================
 
 Release 1.1 adds the BIST interlock (Specification, section BIST interlock) to the released top as
 a functional ECO. The sources in ``rtl/`` and ``tb/`` and every flow script stay those of release
@@ -32,6 +32,15 @@ a functional ECO. The sources in ``rtl/`` and ``tb/`` and every flow script stay
        against them (``grade-release-1.3-layouts``) and shows the check failing on a changed DEF
        (``grade-test-release-1.3-layouts``)
 
+   * - ``error_flag.patch``
+     - release 1.4's change, applied after ``bist_interlock.patch``: the transfer-error flag in
+       ``apb_regs.sv`` and its cases in the testbench and its reference model
+   * - ``release_1.4.sha256``
+     - digests of release 1.4's final DEF and GDS of the top (``pme_flag/``), from a build of
+       the working checkout that a second build in another folder matched; ``make signoff``
+       checks the rebuilt change against them (``grade-release-1.4-layouts``) and shows the check
+       failing on a changed DEF (``grade-test-release-1.4-layouts``)
+
 ``make eco`` copies ``rtl/``, ``tb/`` and ``design.json`` to ``build/eco/src/``, applies the patch
 there, and writes ``build/eco/design.json``, which names the patched files in the copy and every
 other file in place. It synthesizes the patched top into ``build/eco/synth/pme/``, the netlist
@@ -46,3 +55,29 @@ against the top's limits, with the layout before fill as its frozen start.
 
 ``make handoff`` writes the 1.1 views, with the top from the ECO. ``make handoff
 HANDOFF_TOP=build/pnr/pme`` writes those of release 1.0.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the transfer-error flag, ``STATUS`` bit 4 (Specification, section Release 1.4),
+in metal alone on release 1.3's final top. ``make flag-sources`` applies ``bist_interlock.patch``
+and then ``error_flag.patch`` to a copy of the sources in ``build/eco_flag/src/`` and writes the
+grade's design file ``build/eco_flag/design_1ghz.json``. ``make eco-flag`` synthesizes the patched
+top at 1.000 ns into ``build/eco_flag/synth/pme/``, the netlist that sign-off proves the change
+against, checks the grade's layouts against ``release_1.3.sha256``, and runs the change in
+``build/pnr_1ghz/pme_flag/``:
+
+- ``flow/pme/flag_eco.tcl`` reads release 1.3's ``6_final.odb``, finds the seven released nets
+  that the flag taps or cuts and checks their drivers and loads, wires eight spares of the
+  ``east_channel`` group with their holds lifted and set again, and writes the changed netlist
+  with the 17 changed nets unrouted, ``used_spares.txt`` and ``changed_nets.txt``.
+- ``flow/pme/flag_route.tcl`` reads that DEF, turns every other net's wires into special wires and
+  routes the changed nets alone, and ``flow/lib/splice_nets.py`` copies their wiring into the
+  changed DEF.
+- ``flow/pme/flag_finish.tcl`` reads the result, holds the spares again, checks placement, supplies,
+  routing and antennas, and writes ``6_final`` with its netlist, parasitics and timing reports; the
+  GDS merge follows.
+
+No cell is added, removed, moved or resized, and no placement, repair, clock-tree or fill step
+runs. ``signoff/pme_1ghz_eco.toml`` signs release 1.4 off, ``make grade-own-checks-flag`` runs the
+own checks on it, and ``make handoff-grade-eco`` writes its views in ``build/handoff_1ghz_eco/``.
