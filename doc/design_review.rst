@@ -593,3 +593,64 @@ files that it cites and changed the plan.
 
 A trial metal change on a copy of release 1.3 was also proposed to prove the groups. The first
 metal change of the grade is that proof, so no trial change is made.
+
+Review of the release 1.4 plan
+------------------------------
+
+Release 1.4 adds the transfer-error flag in ``STATUS`` as a metal-only change on release 1.3's top,
+from the east channel group's spares (Specification, section Release 1.4). Its plan was reviewed by
+working the change through release 1.3's final netlist, its spare holds, the read data path, the
+bench's run list and the equivalence of a spare flop with the RTL's register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R41
+     - high
+     - Release 1.3 holds every combinational spare and both tie nets of each group after every
+       read. Taking ``spare_east_channel_flop_0/D`` or a NAND input off its tie net stops the
+       change script with the database's hold error, and lifting the holds and leaving them lifted
+       makes the spare and floorplan checks fail on release 1.4's top on a lost hold.
+     - The change lifts the hold on the cells it uses and on the group's tie nets, wires them and
+       holds every spare gate and tie net again. The spare and floorplan checks read the change's
+       list of used spares and fail on a used spare still tied, an unused one untied and a spare
+       gate without its hold.
+     - The change stage, and the spare and floorplan checks of release 1.4's top with their six
+       planted faults (``make grade-own-checks-flag``), in release 5
+       (``runs/flag_release.rst``).
+   * - R42
+     - medium
+     - The register that returns ``STATUS`` bit 4 (``prdata_q[4]``) also captures
+       ``u_core_registers.response_data[4]``, a ``clk_core`` to ``pclk`` crossing bounded at 1.0 ns,
+       so an OR at its data input adds one or two spares (116.6 ps for one ``NAND2x1``, 350.6 ps for two
+       with detours, by the spare cost table) to that bounded path, and "nothing changes in the crossings" is false.
+     - The flag enters the local read data ahead of the select between local and core-side data
+       (the net ``_10800_``), and the crossing path keeps its cells. Had the released netlist held
+       no such net, the crossing path into bit 4 would have been an altered path, timed against
+       its bound.
+     - The specification's table of altered paths (783.2 ps of slack on the crossing in releases
+       1.3 and 1.4) and the change's sign-off timing in every mode, in release 5
+       (``runs/flag_release.rst``).
+   * - R43
+     - medium
+     - The bench already has twelve runs, the most that sign-off allows, so a new run for the flag
+       fails the design and bench checks on the first landing.
+     - The flag's cases go into existing runs.
+     - CI's lock, design and bench checks of ``pme_1ghz_eco`` on every landing, and the faults of
+       its sign-off in release 5 (``runs/flag_release.rst``).
+   * - R44
+     - medium
+     - Written like its neighbours at 0x00 to 0x10, the flag would load through a ``clock_gate``
+       wrapper, which ``test_mode`` opens in every cycle, so the RTL flag would clear a cycle after a
+       set while the spare flop on the ungated ``pclk`` holds it. Equivalence holds only
+       ``scan_en``, so it fails on the flag.
+     - The flag is an ungated ``pclk`` register with its reset and hold in its data logic, like
+       ``pready_q``.
+     - The equivalence and RTL checks of the change's sign-off, in release 5
+       (``runs/flag_release.rst``).

@@ -978,6 +978,28 @@ The spare flops lengthen the chains of release 1.3. Chains 0 to 3 of the partiti
 1,114, 1,110 and 194, of which 10, 6, 6, 6 and 2 are spares (floorplan and scan check of the placed
 layouts). The scan shift check of the grade gives each chain's polarity.
 
+Release 1.4 uses eight spares of the top's ``east_channel`` group for the transfer-error flag
+(Specification, section Release 1.4). The used spares keep their names, places, clock, scan enable
+and chain place, and every spare gate and tie net stays held. The tie-high net of that group keeps
+only its tie cell, because all four of its loads are used. ``used_spares.txt`` in the top's layout
+folder lists the used spares, and the spare and floorplan checks read it.
+
+.. list-table:: Spares used and left in release 1.4
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - group
+     - used
+     - left
+   * - ``east_channel``
+     - ``nand2_0``, ``nor2_0``, ``nor2_1``, ``inv_0``, ``inv_1``, ``aoi22``, ``oai22`` and
+       ``flop_0``
+     - ``nand2_1``, ``buf``, ``xor2``, ``inv_strong``, ``nand2_strong``, ``delay``, ``flop_1``, and
+       the ties
+   * - the other 14 groups of the top and the 8 of the partition
+     - none
+     - all 17 cells
+
 Known limits
 ------------
 

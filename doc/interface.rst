@@ -380,9 +380,10 @@ extended until it has, and then completes as usual.
    * - 0x2C
      - ``STATUS``
      - R
-     - none
+     - none (bit 4: 0)
      - bit 0 core logic in reset, bit 1 counter SRAMs clearing, bit 2 drain interval,
-       bit 3 remap notice pending
+       bit 3 remap notice pending; from release 1.4 on, bit 4 ``ERROR``, set by a transfer that
+       completes with ``apb_pslverr`` and cleared by a read of ``STATUS``, which returns it
 
 The registers at 0x00 to 0x10 are held in the ``pclk`` domain, so they can be read and written
 while the core logic is in reset, and the core logic receives each written value through a
@@ -392,7 +393,10 @@ cycles of each clock, and while the core logic is in reset it completes with ``a
 has no effect. ``STATUS`` is read from copies of the core's status bits that are synchronized
 into the ``pclk`` domain, so it can be read at any time, also while the core logic is in reset,
 and each bit can lag the core logic by up to three ``pclk`` cycles. A transfer to an offset not
-listed, or a write to a read-only register, completes with ``apb_pslverr``. A read of
+listed, or a write to a read-only register, completes with ``apb_pslverr``. From release 1.4 on,
+each transfer that completes with ``apb_pslverr``, whatever its offset and direction, also sets
+``STATUS`` bit 4, which holds until a read of ``STATUS`` returns and clears it or the ``pclk`` logic is
+reset, so software behind a bridge that drops ``PSLVERR`` can see that a transfer failed. A read of
 ``FRAME_PUSH`` returns 0. A ``FRAME_PUSH`` while 16 or more frames are in the pool completes
 with ``apb_pslverr`` and is dropped. The pool holds up to 20 frames, so that frames freed by
 aborts always fit. It hands frames out in the order they were pushed, and aborted frames return
@@ -602,3 +606,14 @@ table says that the order is free, a testbench must accept every outcome that th
        the pool. Otherwise the page stays ``peer_tracked`` until the next core reset.
    * - a remap notice and a BIST start
      - The notice stays on offer and is taken as usual.
+   * - a failed transfer and ``STATUS`` bit 4 (release 1.4)
+     - The completion cycle with ``apb_pready`` and ``apb_pslverr`` high sets the bit. A read of
+       ``STATUS`` returns the bit's value when the read is taken up and clears it. A ``STATUS`` read
+       never fails, so set and clear never fall in one cycle: a failed transfer directly after a
+       ``STATUS`` read sets the bit again, and a ``STATUS`` read directly after a failed transfer
+       returns 1, with or without wait states.
+   * - a core reset and ``STATUS`` bit 4 (release 1.4)
+     - A core reset alone keeps the bit. A core-side transfer that fails because the core logic is
+       in reset sets it.
+   * - a ``pclk`` logic reset and ``STATUS`` bit 4 (release 1.4)
+     - The reset from ``presetn`` clears the bit, alone or together with a core reset.

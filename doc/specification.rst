@@ -2357,3 +2357,295 @@ of releases 1.0 and 1.1. Release 1.3's final DEF and GDS of both levels have com
 signoff`` checks the rebuilt grade against them (``grade-release-1.3-layouts``) right after ``make
 backend-grade``, and shows the check failing on a copy of the top's DEF with one byte changed
 (``grade-test-release-1.3-layouts``).
+
+Release 1.4: transfer-error flag
+--------------------------------
+
+Software that reaches PME through an APB bridge which drops ``PSLVERR`` cannot tell that a
+transfer failed. A ``FRAME_PUSH`` with a full pool, a core-side access during a core reset, an
+unmapped offset and a write to a read-only register all look like successes to it. Release 1.4
+adds a sticky flag for these, ``STATUS`` bit 4 (``ERROR``), which software reads after a sequence of
+transfers. It is made in metal alone on release 1.3's released top, from the top's spare cells,
+with every cell of the base layers, fill included, in its place. It is the first change that the
+spares carry. The partition, the outlines, the pins, the clock tree and the scan chains are release
+1.3's, and the grade's locked limits apply unchanged.
+
+Function
+~~~~~~~~
+
+The flag is set by a transfer that completes with ``apb_pslverr``, which is the access-phase cycle
+with ``apb_pready`` and ``apb_pslverr`` high, whatever its offset and direction. A read of
+``STATUS`` returns the flag's value at that read and clears it, so a second read returns 0 unless
+another transfer has failed in between. A read of ``STATUS`` never fails itself, so setting and
+clearing never fall in one cycle. A failed transfer directly after a ``STATUS`` read sets the flag
+again, and a read directly after a failed transfer returns 1. Writes to ``STATUS`` still fail, and so
+set it.
+
+The flag is ``pclk`` logic. The reset of the ``pclk`` logic (from ``presetn``) clears it, and a
+reset of the core logic alone keeps it. A core-side transfer that fails because the core is in
+reset sets it. Every other bit, register and port behaves as in release 1.3, and nothing changes in
+the ``clk_core`` domain or the partitions.
+
+The flag is one register in ``u_apb_regs`` on the ungated ``pclk``, with its synchronous reset and
+its hold in its data logic, as ``pready_q`` has. A register behind one of the unit's clock gates
+would load in every cycle in which ``test_mode`` opens the gate, so it would not be equivalent to
+the spare flop, which has no gate (design review, finding R44). The flag is cleared in the cycle in
+which a ``STATUS`` read is taken up, the cycle that loads the read data, and set in the completion
+cycle of a failed transfer. The read data register ``prdata_q`` returns it as bit 4 of the local
+read data of ``STATUS``.
+
+Logic of the change
+~~~~~~~~~~~~~~~~~~~
+
+The RTL change is ``eco/error_flag.patch``, applied after release 1.1's patch to a copy of the
+sources. Synthesized at 1.000 ns, the patched RTL gives 15,024 cells and 4,610 registers against
+release 1.3's 15,031 and 4,609. The flag takes one register and five gates of its own there
+(``AO32x1`` at its data input, ``AND4x1`` for the ``STATUS`` read, ``AND2x2`` for the failed
+completion and two inverters), and bit 4 of the read data is mapped again. The cell count of the
+whole netlist moves by less than the change because synthesis maps the read data afresh.
+
+On the released netlist the same function takes one flop and seven gates, which release 1.3's
+east channel group holds. The group lies by the APB registers, its flops are on ``pclk``, and every
+register of ``u_apb_regs`` is within its reach of 30 um, so no second group is needed. Within the
+local registers (offsets 0x00 to 0x10 and ``STATUS``) only ``STATUS`` has ``paddr[5]`` set, so the
+flag's read term uses ``paddr[5]`` where the released decode offers no ``STATUS`` select of its own.
+
+.. list-table:: Spares of the east channel group used by release 1.4
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - spare
+     - cell
+     - function and nets
+   * - ``nand2_0``
+     - ``NAND2x1``
+     - ``eco_status_read_n`` = NOT(``paddr[5]`` AND read start), from the port buffer's net
+       ``net96`` and the read start ``_10775_``
+   * - ``nor2_0``
+     - ``NOR2x1``
+     - ``eco_status_clear`` = NOR(``eco_status_read_n``, load enable inverted ``_10766_``): a
+       ``STATUS`` read taken up
+   * - ``nor2_1``
+     - ``NOR2x1``
+     - ``eco_flag_kept`` = NOR(flag inverted, ``eco_status_clear``)
+   * - ``aoi22``
+     - ``AOI22x1``
+     - ``eco_flag_next_n`` = NOT(completion ``_10759_`` AND ``pslverr`` ``net454`` OR reset
+       released ``_10037_`` AND ``eco_flag_kept``)
+   * - ``inv_1``
+     - ``INVx1``
+     - ``eco_flag_next``, the flag's next state, to the flop's ``D``
+   * - ``flop_0``
+     - ``SDFHx1``
+     - the flag; ``QN`` (``spare_east_channel_flop_0_scan_q``) is the flag inverted and stays on the
+       scan chain, ``CLK``, ``SE`` and ``SI`` as released
+   * - ``inv_0``
+     - ``INVx1``
+     - ``eco_local_data_n``, the local read data of bit 4 ``_10800_`` inverted
+   * - ``oai22``
+     - ``OAI22x1``
+     - ``eco_local_data`` = ``_10800_`` OR (flag AND ``paddr[5]`` AND read start), to ``A2`` and ``A3``
+       of the read data select ``_21251_`` in place of ``_10800_``
+
+The change script finds each tapped net from a fixed point of the netlist and checks its driver
+and load count before it cuts or joins anything, as release 1.1's ECO did.
+
+.. list-table:: Nets of release 1.3 that the change taps or cuts
+   :header-rows: 1
+   :widths: 20 16 46 18
+
+   * - role
+     - net
+     - found as
+     - driver, loads
+   * - local read data, bit 4
+     - ``_10800_``
+     - the net on ``A2`` and ``A3`` of the ``AO332x1`` that drives ``prdata_q[4]``'s ``D``
+     - ``AO332x1``, 2
+   * - read start
+     - ``_10775_``
+     - ``B1`` of that net's driver, qualified by ``apb_pwrite`` through a ``NOR2x1``
+     - ``AND2x2``, 15
+   * - load enable inverted
+     - ``_10766_``
+     - the inverter on the read data register's load enable, the ``OR4x1`` behind ``A1`` of the
+       select
+     - ``INVx1``, 22
+   * - completion
+     - ``_10759_``
+     - ``B`` of the load enable's ``OR4x1``, from ``apb_psel``, ``apb_penable``, the reset and
+       ``pready_q``
+     - ``AND4x1``, 2
+   * - reset released
+     - ``_10037_``
+     - the inverter on ``apb_rst_n``'s ``QN``, also on the completion gate
+     - ``INVx1``, 9
+   * - ``pslverr``
+     - ``net454``
+     - the inverter on ``pslverr_q``'s ``QN``, which feeds the port's output buffer
+     - ``INVx1``, 2
+   * - ``paddr[5]``
+     - ``net96``
+     - the input buffer of the port ``apb_paddr[5]``
+     - ``BUFx3``, 4
+
+The flag enters the local read data ahead of the select between local and core-side read data, on
+the net ``_10800_``. The select's ``B`` term, which takes the core-side ``response_data[4]`` crossing
+under its 1.0 ns maximum delay, keeps its cells and wires, and so does the register's own hold
+term (design review, finding R42).
+
+Timing of the altered paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every altered path is in the ``pclk`` domain or starts at an APB input with its 3.5 ns budget. The
+table gives each path's setup slack at SS and hold slack at FF on release 1.3's top and on release
+1.4's, from each layout's extraction (``make grade-flag-paths``), beside the cost of its spares
+from the table of section Release 1.3, Metal changes. The cells in the group are not in that
+table, so ``NAND2x1`` at a reach of 30 um with a detour, 175.3 ps, stands for each; the group lies
+27 um from the read data select. A path that did not exist in release 1.3 is marked new, and the
+last rows are the worst paths through each tapped net to any endpoint.
+
+.. list-table:: Altered paths
+   :header-rows: 1
+   :widths: 34 10 14 14 14 14
+
+   * - path
+     - spares
+     - setup 1.3, cost
+     - setup 1.4
+     - hold 1.3
+     - hold 1.4
+   * - ``_10800_`` to ``prdata_q[4]``
+     - 2
+     - 5,676.4 ps, 350.6 ps
+     - 5,482.4 ps
+     - 53.2 ps
+     - 95.9 ps
+   * - ``paddr[5]`` to ``prdata_q[4]``
+     - 2
+     - 5,558.8 ps, 350.6 ps
+     - 5,502.7 ps
+     - 105.9 ps
+     - 63.7 ps
+   * - read start to ``prdata_q[4]``
+     - 2
+     - 5,901.8 ps, 350.6 ps
+     - 5,695.7 ps
+     - 88.2 ps
+     - 100.2 ps
+   * - flag to ``prdata_q[4]``
+     - 1
+     - new, 175.3 ps
+     - 9,644.1 ps
+     - new
+     - 60.5 ps
+   * - load enable to the flag
+     - 4
+     - new, 701.2 ps
+     - 5,571.4 ps
+     - new
+     - 143.3 ps
+   * - completion to the flag
+     - 2
+     - new, 350.6 ps
+     - 5,915.1 ps
+     - new
+     - 36.0 ps
+   * - ``pslverr`` to the flag
+     - 2
+     - new, 350.6 ps
+     - 9,642.8 ps
+     - new
+     - 73.8 ps
+   * - reset to the flag
+     - 2
+     - new, 350.6 ps
+     - 9,109.4 ps
+     - new
+     - 106.1 ps
+   * - flag to the flag
+     - 3
+     - new, 525.9 ps
+     - 9,746.2 ps
+     - new
+     - 56.8 ps
+   * - ``response_data[4]`` crossing to ``prdata_q[4]``, against 1.0 ns
+     - 0
+     - 783.2 ps, none
+     - 783.2 ps
+     - none
+     - none
+   * - through ``paddr[5]``, any endpoint
+     - n/a
+     - 5,535.8 ps
+     - 5,502.7 ps
+     - 26.1 ps
+     - 36.9 ps
+   * - through the read start
+     - n/a
+     - 5,877.3 ps
+     - 5,695.7 ps
+     - 77.5 ps
+     - 82.3 ps
+   * - through the load enable inverted
+     - n/a
+     - 5,496.7 ps
+     - 5,485.7 ps
+     - 118.3 ps
+     - 130.1 ps
+   * - through the completion
+     - n/a
+     - 5,887.5 ps
+     - 5,857.6 ps
+     - 64.5 ps
+     - 36.0 ps
+   * - through ``pslverr``
+     - n/a
+     - 6,171.2 ps
+     - 6,127.3 ps
+     - 73.6 ps
+     - 73.8 ps
+   * - through the reset released
+     - n/a
+     - 9,072.3 ps
+     - 9,033.7 ps
+     - 98.8 ps
+     - 106.1 ps
+
+The worst altered path keeps 5,482.4 ps of setup at SS, and the worst hold on an altered path is
+36.0 ps at FF, so the change is timed in metal with room. Each path lost less setup than the
+table's figure for its spares, which counts the whole reach of wire on both sides of every spare. Sign-off times
+the whole top again with extracted parasitics in every mode at SS, TT and FF, and the own checks
+time it flat with release 1.3's partition.
+
+Routing
+~~~~~~~
+
+The change reroutes 17 nets: the seven new nets, the seven released nets that it taps or cuts, the
+spare flop's output, which gains two loads, and the group's two tie nets, which lose the inputs of
+the used spares. That count is the goal of the change's sign-off. The changed nets lose their wires
+and are routed alone, in a session read from the DEF in which every other net's wires are special
+wires that the router cannot move. Their wiring is then copied into the changed DEF, so no other
+net's wire moves. They took 300 um of wire and 309 vias, and the router ended with no violation.
+The tie-high net of the group keeps only its tie cell, because all four of its loads are used.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds release 1.3 and checks it against ``eco/release_1.3.sha256`` before the
+change starts (``make eco-flag``), so releases 1.3 and 1.4 come from one build. Release 1.4's top
+is in ``build/pnr_1ghz/pme_flag/``, and its final DEF and GDS have committed digests in
+``eco/release_1.4.sha256``, checked by ``grade-release-1.4-layouts`` and seen to fail on a copy of
+the DEF with one byte changed (``grade-test-release-1.4-layouts``). ``signoff/pme_1ghz_eco.toml``
+signs it off with the grade's locked limits. Its design is the patched copy at 1.000 ns, its
+equivalence reference the patched RTL synthesized at 1.000 ns, and its ``frozen`` check starts from
+release 1.3's final DEF and keeps ``base_layers``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``, with goals of no cell added, removed, moved or resized and at most 17 nets
+rerouted. Its faults (release 1.3's RTL, a flag that never clears, one that every read clears, one
+that the core reset clears, one that every completion sets and one at bit 5) must each fail the
+bench. The own checks of release 1.4 (``make grade-own-checks-flag``) run scan shift through every
+chain, the four-state check, which reads ``STATUS`` after each reset, SLVT share, the floorplan and
+scan check, the spare check, flat timing in every mode at SS and FF, the gate-level BIST at 1.000 ns
+and the block's drop at 1.25 times the virus power. The spare and floorplan checks read the list of
+used spares that the change writes, and fail on a used spare still tied, an unused one taken off its
+tie and a spare gate without its hold (design review, finding R41).

@@ -1,0 +1,133 @@
+Release 1.4: the transfer-error flag in metal on release 1.3's top
+===================================================================
+
+The change wires eight spares of the top's ``east_channel`` group into the transfer-error flag of
+``STATUS`` bit 4 on release 1.3's final top, whose DEF and GDS were first checked against
+``eco/release_1.3.sha256`` (Specification, section Release 1.4). It ran once in the working
+checkout (``make eco-flag``, 54 s), and its result was signed off and checked there before the
+release run. Its final DEF and GDS are the ones of ``eco/release_1.4.sha256``.
+
+Spares and nets
+---------------
+
+The change script found each tapped net from the read data register of bit 4 and the APB
+registers, and checked its driver and load count:
+
+.. code-block:: text
+
+   flag eco: local_data   _10800_        driven by _21249_ (AO332x1_ASAP7_75t_R), 2 loads
+   flag eco: read_start   _10775_        driven by _21224_ (AND2x2_ASAP7_75t_R), 15 loads
+   flag eco: load_enable  _10765_        driven by _21214_ (OR4x1_ASAP7_75t_R), 13 loads
+   flag eco: load_enable_n _10766_        driven by _21215_ (INVx1_ASAP7_75t_SL), 22 loads
+   flag eco: completion   _10759_        driven by _21208_ (AND4x1_ASAP7_75t_R), 2 loads
+   flag eco: apb_rst_n    _10037_        driven by _20486_ (INVx1_ASAP7_75t_R), 9 loads
+   flag eco: pslverr      net454         driven by _17988_ (INVx1_ASAP7_75t_R), 2 loads
+   flag eco: paddr_5      net96          driven by input96 (BUFx3_ASAP7_75t_R), 4 loads
+   spares: 225 cells and 30 tie nets held
+   flag eco: 8 spares used, 17 nets to route
+
+``_10765_`` is only read, to find its inverter ``_10766_``. The used spares are ``nand2_0``,
+``nor2_0``, ``nor2_1``, ``inv_0``, ``inv_1``, ``aoi22``, ``oai22`` and ``flop_0`` of
+``east_channel``, and the 17 rerouted nets are the seven new ``eco_*`` nets, the seven tapped or cut
+nets, the spare flop's ``QN`` net and the group's two tie nets.
+
+The changed nets were routed alone, with the 25,382 other routed nets held as 1,136,498 special
+shapes. Global routing took 16 nets (the tie-high net has no load left) and 359 um, and detailed
+routing 300 um of wire and 309 vias. Its first pass left three M2 spacing faults, which its first
+repair pass cleared. Its closing check counted 820 "Rect Only" markers on M3, all on ``VDD`` and
+``VSS``. The final layout, read back from the spliced DEF, gives the same report of the flow's DRC
+check as release 1.3's top, line for line (820 "Rect Only" markers on the supply nets), and no
+antenna violation. Sign-off's DRC deck passes both tops.
+
+Altered paths
+-------------
+
+Setup at SS and hold at FF of each altered path, from each layout's extraction (``make
+grade-flag-paths``); the specification lists them with the spares' cost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - path
+     - setup 1.3
+     - setup 1.4
+     - hold 1.3
+     - hold 1.4
+   * - ``_10800_`` to ``prdata_q[4]``
+     - 5,676.4 ps
+     - 5,482.4 ps
+     - 53.2 ps
+     - 95.9 ps
+   * - ``paddr[5]`` to ``prdata_q[4]``
+     - 5,558.8 ps
+     - 5,502.7 ps
+     - 105.9 ps
+     - 63.7 ps
+   * - read start to ``prdata_q[4]``
+     - 5,901.8 ps
+     - 5,695.7 ps
+     - 88.2 ps
+     - 100.2 ps
+   * - ``response_data[4]`` crossing to ``prdata_q[4]``
+     - 783.2 ps
+     - 783.2 ps
+     - none
+     - none
+   * - the new paths into the flag and from it
+     - new
+     - 5,571.4 ps worst
+     - new
+     - 36.0 ps worst
+
+The flow's own timing of the whole top did not move: setup +46.8 ps at SS, hold +20.3 ps at SS and
++7.2 ps at FF, as on release 1.3's top. Flat timing with release 1.3's partition gave setup
++38.8 ps at SS and hold +7.2 ps at FF in ``func`` and ``mbist``, and ``clk_core`` skew of 80.7 ps at
+SS and 48.2 ps at FF.
+
+Checks
+------
+
+The first sign-off of the change, with release 1.3's bench in the patched copy, passed every check
+but ``faults``, where all six faults survived because that bench did not read the flag, and
+``record``, which lacked the configuration's row. The flag's cases were then added to the runs
+``review``, ``pool``, ``resets`` and ``reset_crossing``, and each fault was seen to fail them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - fault
+     - failing runs
+     - first error
+   * - release 1.3's RTL
+     - review, pool, reset_crossing, resets
+     - ``STATUS reads 00000004, the model expects bit 4 (ERROR) 1 and bits 31:5 clear``
+   * - a flag that never clears
+     - review, pool, reset_crossing
+     - ``STATUS reads 00000010, the model expects bit 4 (ERROR) 0 ...``
+   * - cleared by every read
+     - review, pool
+     - ``STATUS reads 00000000, ... expects bit 4 (ERROR) 1 ...``
+   * - cleared by the core reset
+     - resets, reset_crossing
+     - ``STATUS reads 0000000e, ... expects bit 4 (ERROR) 1 ...``
+   * - set by every completion
+     - drain, pool, reset_crossing, resets, review
+     - ``STATUS reads 00000014, ... expects bit 4 (ERROR) 0 ...``
+   * - at bit 5
+     - review, pool, reset_crossing, resets
+     - ``STATUS reads 00000024, ... expects bit 4 (ERROR) 1 ...``
+
+Equivalence proved the spare flop equal to the RTL's ``error_flag`` register, and ``frozen`` found
+no change of the base layers, pins, pin order, outline or clock tree, with 0 cells added, removed,
+moved or resized and 17 nets rerouted.
+
+Three checks of the project needed mending on the way. The floorplan check asked the database for
+a wire's shapes in a way that the layout tool does not offer, so it stopped on the first routed
+layout it was given; it now walks the shapes with the database's iterator. The four-state bench's
+check took two bits of a value, so a read of ``STATUS`` with bit 4 unknown passed; it now takes 32,
+and the netlist with the flag flop's ``D`` open fails it (``apb_prdata unknown in 3 samples``). A
+second build of the change in a folder named by its absolute path gave a GDS of other cell order,
+because the GDS stream then found the partition's LEF, which a relative path does not; a second
+build with the usual relative path matched the first byte for byte.
