@@ -375,7 +375,7 @@ eco-flag: $(FLAG_DESIGN)
 RELEASE_1_4 = eco/release_1.4.sha256
 RELEASE_1_4_LAYOUTS = pme_flag/6_final.def pme_flag/6_final.gds
 
-.PHONY: release-1.4-layouts test-release-1.4-layouts handoff-grade-eco
+.PHONY: release-1.4-layouts test-release-1.4-layouts handoff-grade-eco routed-picture-flag
 
 release-1.4-layouts: $(PNR_DIR)/release_1.4_layouts.txt
 
@@ -388,6 +388,16 @@ test-release-1.4-layouts: $(PNR_DIR)/release_1.4_layouts.txt
 # release 1.4's digests and own checks read its layouts as eco-flag left them
 grade-release-1.4-layouts grade-test-release-1.4-layouts grade-own-checks-flag: grade-%: $(FLAG_DESIGN)
 	$(grade_make) $(FLAG_HOLD) $*
+
+# the README's picture of the east channel group after release 1.4's change, its nets highlighted;
+# the highlight is drawn only in the GUI's session
+FLAG_PICTURE_AREA = 155 141 200 157
+
+routed-picture-flag: $(GRADE_PNR)/pme_flag/6_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=pme PICTURE_DEF=$< PICTURE_NETS=$(GRADE_PNR)/pme_flag/changed_nets.txt \
+	  PICTURE_AREA="$(FLAG_PICTURE_AREA)" PICTURE_PNG=$(GRADE_PNR)/pme_flag/flag_large.png \
+	  openroad -gui -exit -no_init scripts/layout_picture.tcl
+	convert $(GRADE_PNR)/pme_flag/flag_large.png -resize 900x900 -colors 64 doc/images/pme_1ghz_flag.png
 
 # release 1.4's views for chip integration, beside release 1.3's
 handoff-grade-eco: $(FLAG_DESIGN)

@@ -100,6 +100,10 @@ if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
 set options {}
 if {$hide_signals} {
   lappend options -display_option [list Nets/Signal false] -display_option [list Nets/Clock false]
+  foreach control {StdCells/Combinational StdCells/Sequential Physical/Fill\ cell Physical/Welltap Physical/Endcap
+                   Physical/Other} {
+    lappend options -display_option [list Instances/$control false]
+  }
 }
 foreach {control value} {
   Nets/Power false Nets/Ground false
