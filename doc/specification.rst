@@ -2518,39 +2518,39 @@ last rows are the worst paths through each tapped net to any endpoint.
    * - ``_10800_`` to ``prdata_q[4]``
      - 2
      - 5,676.4 ps, 350.6 ps
-     - 5,482.4 ps
+     - 5,477.8 ps
      - 53.2 ps
-     - 95.9 ps
+     - 96.9 ps
    * - ``paddr[5]`` to ``prdata_q[4]``
      - 2
      - 5,558.8 ps, 350.6 ps
-     - 5,502.7 ps
+     - 5,498.8 ps
      - 105.9 ps
-     - 63.7 ps
+     - 63.4 ps
    * - read start to ``prdata_q[4]``
      - 2
      - 5,901.8 ps, 350.6 ps
-     - 5,695.7 ps
+     - 5,686.8 ps
      - 88.2 ps
-     - 100.2 ps
+     - 101.0 ps
    * - flag to ``prdata_q[4]``
      - 1
      - new, 175.3 ps
-     - 9,644.1 ps
+     - 9,640.0 ps
      - new
-     - 60.5 ps
+     - 61.5 ps
    * - load enable to the flag
      - 4
      - new, 701.2 ps
-     - 5,571.4 ps
+     - 5,572.1 ps
      - new
-     - 143.3 ps
+     - 144.3 ps
    * - completion to the flag
      - 2
      - new, 350.6 ps
-     - 5,915.1 ps
+     - 5,912.5 ps
      - new
-     - 36.0 ps
+     - 36.6 ps
    * - ``pslverr`` to the flag
      - 2
      - new, 350.6 ps
@@ -2560,9 +2560,9 @@ last rows are the worst paths through each tapped net to any endpoint.
    * - reset to the flag
      - 2
      - new, 350.6 ps
-     - 9,109.4 ps
+     - 9,110.2 ps
      - new
-     - 106.1 ps
+     - 105.3 ps
    * - flag to the flag
      - 3
      - new, 525.9 ps
@@ -2578,44 +2578,44 @@ last rows are the worst paths through each tapped net to any endpoint.
    * - through ``paddr[5]``, any endpoint
      - n/a
      - 5,535.8 ps
-     - 5,502.7 ps
+     - 5,498.8 ps
      - 26.1 ps
-     - 36.9 ps
+     - 35.8 ps
    * - through the read start
      - n/a
      - 5,877.3 ps
-     - 5,695.7 ps
+     - 5,686.8 ps
      - 77.5 ps
-     - 82.3 ps
+     - 83.5 ps
    * - through the load enable inverted
      - n/a
      - 5,496.7 ps
-     - 5,485.7 ps
+     - 5,486.2 ps
      - 118.3 ps
-     - 130.1 ps
+     - 131.3 ps
    * - through the completion
      - n/a
      - 5,887.5 ps
-     - 5,857.6 ps
+     - 5,854.2 ps
      - 64.5 ps
-     - 36.0 ps
+     - 36.6 ps
    * - through ``pslverr``
      - n/a
      - 6,171.2 ps
-     - 6,127.3 ps
+     - 6,127.1 ps
      - 73.6 ps
      - 73.8 ps
    * - through the reset released
      - n/a
      - 9,072.3 ps
-     - 9,033.7 ps
+     - 9,026.6 ps
      - 98.8 ps
-     - 106.1 ps
+     - 105.3 ps
 
-The worst altered path keeps 5,482.4 ps of setup at SS, and the worst hold on an altered path is
-36.0 ps at FF, so the change is timed in metal with room. Each path lost less setup than the
-table's figure for its spares, which counts the whole reach of wire on both sides of every spare. Sign-off times
-the whole top again with extracted parasitics in every mode at SS, TT and FF, and the own checks
+The worst altered path keeps 5,477.8 ps of setup at SS, and the worst hold on an altered path is
+36.6 ps at FF, so the change is timed in metal with room. Each path lost less setup than the
+table's figure for its spares, which counts the whole reach of wire on both sides of every spare.
+Sign-off times the whole top again with extracted parasitics in every mode at SS, TT and FF, and the own checks
 time it flat with release 1.3's partition.
 
 Routing
@@ -2623,10 +2623,13 @@ Routing
 
 The change reroutes 17 nets: the seven new nets, the seven released nets that it taps or cuts, the
 spare flop's output, which gains two loads, and the group's two tie nets, which lose the inputs of
-the used spares. That count is the goal of the change's sign-off. The changed nets lose their wires
-and are routed alone, in a session read from the DEF in which every other net's wires are special
-wires that the router cannot move. Their wiring is then copied into the changed DEF, so no other
-net's wire moves. They took 300 um of wire and 309 vias, and the router ended with no violation.
+the used spares. That count is the goal of the change's sign-off. The edits are made on the
+released database in an incremental session of the global router, which routes the nets that they
+touch. The detailed router then lays those nets alone, along those guides, in a session read from
+the DEF in which every other net's wires are special wires that it cannot move, and their wiring is
+copied into the changed DEF, so no other net's wire moves. A detailed route on the database itself
+rerouted an eighteenth net, ``_11023_``, beside the changed ones (``runs/flag_1.rst``). The changed
+nets took 302 um of wire and 312 vias, and the router ended with no violation.
 The tie-high net of the group keeps only its tie cell, because all four of its loads are used.
 
 Build and sign-off

@@ -69,11 +69,12 @@ against, checks the grade's layouts against ``release_1.3.sha256``, and runs the
 
 - ``flow/pme/flag_eco.tcl`` reads release 1.3's ``6_final.odb``, finds the seven released nets
   that the flag taps or cuts and checks their drivers and loads, wires eight spares of the
-  ``east_channel`` group with their holds lifted and set again, and writes the changed netlist
-  with the 17 changed nets unrouted, ``used_spares.txt`` and ``changed_nets.txt``.
+  ``east_channel`` group with their holds lifted and set again, all within an incremental session
+  of the global router, which then routes the 17 nets that the edits touch. It writes the changed
+  netlist with those nets unrouted, their guides, ``used_spares.txt`` and ``changed_nets.txt``.
 - ``flow/pme/flag_route.tcl`` reads that DEF, turns every other net's wires into special wires and
-  routes the changed nets alone, and ``flow/lib/splice_nets.py`` copies their wiring into the
-  changed DEF.
+  lays the changed nets alone along their guides, and ``flow/lib/splice_nets.py`` copies their
+  wiring into the changed DEF.
 - ``flow/pme/flag_finish.tcl`` reads the result, holds the spares again, checks placement, supplies,
   routing and antennas, and writes ``6_final`` with its netlist, parasitics and timing reports; the
   GDS merge follows.

@@ -183,6 +183,12 @@ foreach role $used {
 }
 set flag_n [pin_net [dict get $spare flop_0] QN]
 
+# the edits are made in an incremental session of the global router, which then routes the nets
+# that they touch on the released database; the detailed route follows in flag_route.tcl
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+global_route -start_incremental
+
 # lift the hold on what is rewired
 foreach role $used {
   [dict get $spare $role] setDoNotTouch 0
@@ -253,6 +259,9 @@ foreach net $changed {
     odb::dbWire_destroy $wire
   }
 }
+
+global_route -end_incremental
+write_guides $results/flag.guide
 
 set channel [open $results/used_spares.txt w]
 foreach role $used {

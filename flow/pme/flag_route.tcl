@@ -6,8 +6,9 @@ set timing_corners {}
 source flow/lib/setup.tcl
 
 # A scratch session from the DEF, in which every released wire is a special wire that the router
-# cannot move. The router then lays only the changed nets, whose wires are spliced into the DEF
-# afterwards. A plain incremental route can also move the changed nets' neighbours.
+# cannot move. The detailed router then lays only the changed nets, along the guides of the
+# incremental global route, and their wires are spliced into the DEF afterwards. A detailed route on
+# the database itself also rerouted a neighbour of the changed nets.
 read_def $results/6_eco_netlist.def
 set block [ord::get_db_block]
 set changed {}
@@ -73,9 +74,35 @@ if {[llength $unrouted] > 0} {
   error "flag route: [llength $unrouted] released nets have no wires: [lrange $unrouted 0 9]"
 }
 
+# guides of the changed nets alone, from the incremental global route of flag_eco.tcl
+set names [lmap net $changed {$net getName}]
+set source [open $results/flag.guide]
+set sink [open $results/flag_changed.guide w]
+set found {}
+set copying 0
+while {[gets $source line] >= 0} {
+  if {!$copying && $line in $names} {
+    set copying 1
+    lappend found $line
+  }
+  if {$copying} {
+    puts $sink $line
+    if {$line eq ")"} {
+      set copying 0
+    }
+  }
+}
+close $source
+close $sink
+foreach net $changed {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getName] ni $found} {
+    error "flag route: the incremental global route left [$net getName] without guides"
+  }
+}
+puts "flag route: guides of [llength $found] changed nets"
+
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
-global_route -verbose
+read_guides $results/flag_changed.guide
 detailed_route -output_drc $results/reports/flag_route_drc.rpt -bottom_routing_layer $min_route_layer \
   -top_routing_layer $max_route_layer -verbose 1
 write_def $results/flag_routed.def
