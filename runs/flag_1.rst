@@ -31,13 +31,21 @@ registers, and checked its driver and load count:
 ``east_channel``, and the 17 rerouted nets are the seven new ``eco_*`` nets, the seven tapped or cut
 nets, the spare flop's ``QN`` net and the group's two tie nets.
 
-The changed nets were routed alone, with the 25,382 other routed nets held as 1,136,498 special
-shapes. Global routing took 16 nets (the tie-high net has no load left) and 359 um, and detailed
-routing 300 um of wire and 309 vias. Its first pass left three M2 spacing faults, which its first
-repair pass cleared. Its closing check counted 820 "Rect Only" markers on M3, all on ``VDD`` and
-``VSS``. The final layout, read back from the spliced DEF, gives the same report of the flow's DRC
-check as release 1.3's top, line for line (820 "Rect Only" markers on the supply nets), and no
-antenna violation. Sign-off's DRC deck passes both tops.
+The edits ran inside an incremental session of the global router on the released database
+(``global_route -start_incremental`` before them, ``-end_incremental`` after), which routed the nets
+that they touched, and the guides were written. The detailed router then laid the 17 nets alone
+along those guides, in a session read from the DEF with the 25,382 other routed nets held as
+1,136,498 special shapes: 302 um of wire and 312 vias. Its first pass left three M2 spacing faults,
+which its first repair pass cleared. Its closing check counted 820 "Rect Only" markers on M3, all on
+``VDD`` and ``VSS``. The final layout, read back from the spliced DEF, gives the same report of the
+flow's DRC check as release 1.3's top, line for line (820 "Rect Only" markers on the supply nets),
+and no antenna violation. Sign-off's DRC deck passes both tops.
+
+Two other ways of routing were run on the way. The first build routed the changed nets in the held
+session with a plain global route (300 um, 309 vias, 17 nets rerouted, also signed off), before the
+incremental global route was put in. A trial with the detailed route on the database itself, after
+the same incremental global route, changed the wires of 18 nets, the 17 and ``_11023_``, a
+neighbour; that is why the detailed route runs in the held session.
 
 Altered paths
 -------------
@@ -56,19 +64,19 @@ grade-flag-paths``); the specification lists them with the spares' cost.
      - hold 1.4
    * - ``_10800_`` to ``prdata_q[4]``
      - 5,676.4 ps
-     - 5,482.4 ps
+     - 5,477.8 ps
      - 53.2 ps
-     - 95.9 ps
+     - 96.9 ps
    * - ``paddr[5]`` to ``prdata_q[4]``
      - 5,558.8 ps
-     - 5,502.7 ps
+     - 5,498.8 ps
      - 105.9 ps
-     - 63.7 ps
+     - 63.4 ps
    * - read start to ``prdata_q[4]``
      - 5,901.8 ps
-     - 5,695.7 ps
+     - 5,686.8 ps
      - 88.2 ps
-     - 100.2 ps
+     - 101.0 ps
    * - ``response_data[4]`` crossing to ``prdata_q[4]``
      - 783.2 ps
      - 783.2 ps
@@ -76,13 +84,13 @@ grade-flag-paths``); the specification lists them with the spares' cost.
      - none
    * - the new paths into the flag and from it
      - new
-     - 5,571.4 ps worst
+     - 5,572.1 ps worst
      - new
-     - 36.0 ps worst
+     - 36.6 ps worst
 
 The flow's own timing of the whole top did not move: setup +46.8 ps at SS, hold +20.3 ps at SS and
 +7.2 ps at FF, as on release 1.3's top. Flat timing with release 1.3's partition gave setup
-+38.8 ps at SS and hold +7.2 ps at FF in ``func`` and ``mbist``, and ``clk_core`` skew of 80.7 ps at
++38.7 ps at SS and hold +7.2 ps at FF in ``func`` and ``mbist``, and ``clk_core`` skew of 81.5 ps at
 SS and 48.2 ps at FF.
 
 Checks
@@ -131,3 +139,51 @@ and the netlist with the flag flop's ``D`` open fails it (``apb_prdata unknown i
 second build of the change in a folder named by its absolute path gave a GDS of other cell order,
 because the GDS stream then found the partition's LEF, which a relative path does not; a second
 build with the usual relative path matched the first byte for byte.
+
+Sign-off and own checks in the working checkout
+-----------------------------------------------
+
+The last sign-off of the change in the working checkout, with ``--record``:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  faults       6 of 6 items passed
+   SIGNOFF PASS pme_1ghz_eco: 32 passed; not applicable: antenna, record
+
+Setup at SS is +61.8 ps against release 1.3's +59.9 ps, on the same path from ``link_req_ready``
+into the copy engine. That input's budget is counted from the clock latency of its reference
+register, which the coupling of the new wires moved 1.6 ps earlier (input external delay 1.0147
+against 1.0163 ns); the path itself is unchanged. Hold at FF is +7.0 ps, port skew 33.0 ps, the
+drop 1.599% on VDD and 1.407% on VSS, and power 200.95 mW, all as in release 1.3.
+
+An earlier sign-off failed ``levels``: a make call in the working checkout had streamed release
+1.3's partition GDS again, equal by digest but with a new time of writing, so no partition run had
+judged that file. The partition's sign-off was run again on it (SIGNOFF PASS ``pme_slice_1ghz``),
+and the top's then passed. The own checks of release 1.4 (``make grade-own-checks-flag``) gave:
+
+.. code-block:: text
+
+   scan shift pme: PASS
+   xcheck: PASS                      (patched RTL, and the routed netlists)
+   block with 4 partitions: 2012 SLVT of 101143 placed cells, 1.99%
+   check_floorplan pme placed: clean
+   check_spares pme 6_final: clean
+   flat: func_ss clk_core skew 81.5 late, 71.8 early, over 18177 clock pins (limit 100.0)
+   flat: func_ss setup wns 38.7 tns 0.0
+   flat: func_ff hold wns 7.2 tns 0.0
+   flat: shift_ss setup wns 370.5 tns 0.0
+   gate bist pme pass: PASS          (and test_mode, stuck_counter, stuck_staging)
+   ir-block: VDD 1.25 x (0.34957 + 1.5993) = 2.4361% (at most 3%)
+   ir-block: VSS 1.25 x (0.35629 + 1.4066) = 2.2036% (at most 3%)
+   used_still_tied: FAIL: used spare spare_east_channel_nand2_0/A is still on spare_east_channel_low
+   unused_untied: FAIL: spare_east_channel_nand2_1/A is on eco_status_read_n, not spare_east_channel_low
+   lost_hold: FAIL: spare_east_channel_nand2_0 lost its hold
+   test-xcheck-netlist-flag: FAIL: apb_prdata unknown in 3 samples, first at 693.300 ns (power-up)
+
+The flat figures are release 1.3's within 0.1 ps.

@@ -45,14 +45,14 @@ pme_1ghz_eco,core_area_um2,70433.1
 pme_1ghz_eco,die_area_um2,71590.3
 pme_1ghz_eco,excepted_endpoints,966
 pme_1ghz_eco,exceptions,14
-pme_1ghz_eco,hold_slack_ns,0.006962
+pme_1ghz_eco,hold_slack_ns,0.006961
 pme_1ghz_eco,max_delays_ns,1
 pme_1ghz_eco,period_ns,1
 pme_1ghz_eco,power_mw,200.95
-pme_1ghz_eco,setup_slack_ns,0.059808
+pme_1ghz_eco,setup_slack_ns,0.061752
 pme_1ghz_eco,synth_cells,15012
 pme_1ghz_eco,timed_endpoints,37843
-pme_1ghz_eco,wire_length_um,439282
+pme_1ghz_eco,wire_length_um,439284
 pme_eco,bench_access_rate_milli,2000
 pme_eco,bench_page_copy_cycles,128
 pme_eco,bench_verdict_latency_cycles,6
