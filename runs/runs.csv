@@ -57,3 +57,4 @@ release_4,pme_eco,make signoff with the release bars (PASS),131.1,0.0,27.0,4.2,,
 release_4,pme_slice_1ghz,make signoff with the release bars (PASS),58.0,0.0,44.6,21.9,,0,2770.8,19718,grade_1ghz_spares_release.rst
 release_4,pme_1ghz,make signoff with the release bars (PASS),59.9,0.0,20.3,7.0,0,0,3291.4,22271,grade_1ghz_spares_release.rst
 flag_1,pme_1ghz_eco,sign-off in the working checkout (PASS),61.8,0.0,20.3,7.0,0,0,3291.4,22271,flag_1.rst
+release_5,pme_1ghz_eco,make signoff with the release bars (PASS),61.8,0.0,20.3,7.0,0,0,3291.4,22271,flag_release.rst

@@ -262,3 +262,59 @@ Top of the grade (``signoff run signoff/pme_1ghz.toml --release``)
    faults copies_nothing caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 5722 (5723000): records past the threshold: no remap n
    levels pme_slice build/signoff/pme_slice_1ghz/report.json says PASS
    power total 200.9 mW on the run test=virus, mode func, corner TT
+
+Release 5: release 1.4, the transfer-error flag
+===============================================
+
+Lines of the report of release 1.4's top in the release run of release 1.4
+(``runs/flag_release.rst``): ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+e09f955, in which every other configuration gave the verdicts and figures of release 4. Long lines
+are cut at 150 characters, and the run's build folder is written as ``build/``.
+
+Top of release 1.4 (``signoff run signoff/pme_1ghz_eco.toml --release``)
+------------------------------------------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS pme_1ghz_eco: 33 passed; not applicable: antenna
+   slack setup/func/SS 0.061752 ns (at least 0), link_req_ready to u_copy_engine.output_page[27]$_DFFE_PP_/D
+   slack output_setup/func/SS 0.081365 ns (at least 0), u_copy_engine.output_line[3]$_DFFE_PP_/QN to link_req_line[3]
+   slack hold/func/SS 0.020332 ns (at least 0), u_copy_engine.output_page[33]$_DFFE_PP_/QN to u_copy_engine.output_page[46]$_DFFE_PP_/SI
+   slack hold/func/FF 0.006961 ns (at least 0), u_copy_engine.output_page[33]$_DFFE_PP_/QN to u_copy_engine.output_page[46]$_DFFE_PP_/SI
+   ir drop/VDD 1.5993 % (at most 1.8), 11.2 mV at u_staging_buffer.g_macro[7].u_staging_sram.u_sram (149.465, 25.632)
+   ir drop/VSS 1.4066 % (at most 1.8), 9.85 mV at u_slice2 (204.798, 221.664)
+   clocks port_skew/func/SS/clk_core 0.032954 ns (at most 0.05), u_commit_control.remap_valid$_DFFE_PP_/CLK at 0.4827, mean 0.4497; 0 of 870 port registe
+   clocks port_skew/func/FF/clk_core 0.018609 ns (at most 0.05), u_commit_control.remap_valid$_DFFE_PP_/CLK at 0.2605, mean 0.2418; 0 of 870 port registe
+   frozen base_layers 0 changes
+   frozen pins 0 changes
+   frozen pin_order 0 changes
+   frozen outline 0 changes
+   frozen clock_tree 0 changes
+   drc gds/wires 0 wires, vias or pins of the database are missing from the GDS
+   drc gds/cells 0 cells differ between the GDS and the database
+   drc deck ran 258 rules; markers in build/signoff/pme_1ghz_eco/drc/violations.txt
+   routing inside 0 signal nets have a wire or pin wholly outside the die
+   routing opens 0 of 25507 signal nets open
+   routing rules 0 violations
+   routing shorts 0 shorts
+   routing top_layer 0 nets above M7
+   routing top_supply_layer 0 nets above M9
+   goals cells_added 0 (at most 0)
+   goals cells_removed 0 (at most 0)
+   goals cells_moved 0 (at most 0)
+   goals cells_resized 0 (at most 0)
+   goals nets_rerouted 17 (at most 17)
+   faults release_1_3_rtl caught by bench:run/test=resets: BENCH FAIL, after: BENCH ERROR cycle 5579 (5580317): STATUS reads 0000000e, the model expects 
+   faults cleared_by_every_read caught by bench:run/test=review: BENCH FAIL, after: BENCH ERROR cycle 2529 (2530317): STATUS reads 00000000, the model ex
+   faults cleared_by_core_reset caught by bench:run/test=resets: BENCH FAIL, after: BENCH ERROR cycle 5579 (5580317): STATUS reads 0000000e, the model ex
+   faults set_by_every_completion caught by bench:run/test=resets: BENCH FAIL, after: BENCH ERROR cycle 6449 (6450317): STATUS reads 00000014, the model 
+   faults wrong_bit caught by bench:run/test=resets: BENCH FAIL, after: BENCH ERROR cycle 5579 (5580317): STATUS reads 0000002e, the model expects bit 4 
+   faults never_clears caught by bench:run/test=reset_crossing: BENCH FAIL, after: BENCH ERROR cycle 629 (630317): STATUS reads 00000017, the model expec
+   levels pme_slice build/signoff/pme_slice_1ghz/report.json says PASS
+   equiv ports the same port bits as the synthesised netlist
+   equiv outputs 495 of 495 outputs proved equal to the synthesised netlist
+   equiv registers 4634 of 4634 registers' next states proved equal to the synthesised netlist
+   equiv clocks 4610 of 4610 registers' clocks and edges proved equal to the synthesised netlist
+   equiv resets 4610 of 4610 registers' resets and sets proved equal to the synthesised netlist
+   equiv macros 2824 of 2824 macro inputs proved equal to the synthesised netlist
+   power total 200.9 mW on the run test=virus, mode func, corner TT

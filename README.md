@@ -11,8 +11,9 @@ The design is built in ASAP7 at 850 MHz as a top level `pme` (distributor, verdi
 engine, eight staging SRAMs, commit control, APB registers) and a partition `pme_slice` (bank
 queues, counter banks on four SRAMs, decay sweep, migration table), which is hardened once and
 placed four times. Release 1.2 is a 1 GHz speed grade of release 1.1 in the same outlines and pins
-(section Release 1.2 below), and release 1.3 is that grade laid out again with spare cells for
-later changes in metal (section Release 1.3 below).
+(section Release 1.2 below), release 1.3 is that grade laid out again with spare cells for
+later changes in metal (section Release 1.3 below), and release 1.4 adds a transfer-error flag to
+release 1.3 in metal alone (section Release 1.4 below).
 
 ![routed top level with its four partitions and the empty keep-out north of the middle band](doc/images/pme_routed.png)
 
@@ -34,7 +35,8 @@ run, whose report lines are in `runs/signoff_reports.rst`. Later commits add rel
 release run of release 1.2 at commit 80f4188 (release 3, `runs/grade_1ghz_release.rst`) rebuilt
 releases 1.0 and 1.1 from a clean checkout to their committed layout digests, and signed them off
 with the release bars with the same verdicts and figures, and so did the release run of release 1.3
-at commit fe7d600 (release 4, `runs/grade_1ghz_spares_release.rst`).
+at commit fe7d600 (release 4, `runs/grade_1ghz_spares_release.rst`) and that of release 1.4 at
+commit e09f955 (release 5, `runs/flag_release.rst`).
 
 | target | limit | measured (release 1.1) |
 |---|---|---|
@@ -77,6 +79,7 @@ Releases and how to build each:
 
 | release | commit | top | build |
 |---|---|---|---|
+| 1.4 | e09f955 | `build/pnr_1ghz/pme_flag/` | `make signoff` (which builds releases 1.0, 1.1 and 1.3 first, checks release 1.3 against `eco/release_1.3.sha256` before the change and release 1.4 against `eco/release_1.4.sha256` after it), then `make handoff-grade-eco` |
 | 1.3 | fe7d600 | `build/pnr_1ghz/pme/` | `make signoff` (which builds releases 1.0 and 1.1 first and checks the grade against `eco/release_1.3.sha256`), then `make handoff-grade` |
 | 1.2 | 80f4188 | `build/pnr_1ghz/pme/` | at 80f4188: `make signoff` (which builds releases 1.0 and 1.1 first), then `make handoff-grade`; `python3 scripts/layout_digest.py --root build/pnr_1ghz --list eco/release_1.2.sha256` (the list of this commit) checks the final DEF and GDS of both levels |
 | 1.1 | df0fc20 | `build/pnr/pme_eco/` | `make signoff`, then `make handoff`, at this commit or at df0fc20 |
@@ -250,6 +253,68 @@ Open and known weaknesses of release 1.3:
   (`doc/spare_cost.txt`). The plan's "four copies at full response rate" through the virus window
   cannot hold while slots turn pages (R40); the specification's minimum replaces it.
 
+### Release 1.4: transfer-error flag in STATUS, in metal on release 1.3
+
+Release 1.4 adds `STATUS` bit 4, `ERROR`, a sticky flag that a transfer completing with
+`apb_pslverr` sets and a read of `STATUS` returns and clears, so that software behind an APB bridge
+that drops `PSLVERR` can see a failed transfer (Specification, section Release 1.4; Interface,
+section Register interface; review findings R41 to R44). It is made in metal alone on release 1.3's
+final top: eight spares of the top's `east_channel` group are wired into the flag, 17 nets are
+routed again, and every cell of the base layers, fill included, stands as in release 1.3. The
+partition is release 1.3's. The RTL and bench change is `eco/error_flag.patch`, applied after
+release 1.1's patch to a copy of the sources, and the change itself runs on release 1.3's database
+after its digests are checked (`eco/README.rst`, record `runs/flag_1.rst`).
+
+Release 1.4 is commit e09f955. From a clean checkout of it, `make signoff` with the release bars
+gives SIGNOFF PASS at `pme_slice`, `pme`, `pme_eco`, `pme_slice_1ghz` and `pme_1ghz` with the
+verdicts and figures of release 4 and every layout digest matching, and at `pme_1ghz_eco` with
+`frozen` passing (0 changes of the base layers, pins, pin order, outline and clock tree), its goals
+met and its final DEF and GDS equal to `eco/release_1.4.sha256`; every own check passes, `lock`
+passes in every configuration, and `signoff/pending` is empty (release 5, `runs/flag_release.rst`,
+107 minutes). Every figure of this table comes from that run, and its report lines are in
+`runs/signoff_reports.rst`. `make handoff-grade-eco` then wrote release 1.4's views in
+`build/handoff_1ghz_eco/`.
+
+| target | limit | measured (release 1.4) |
+|---|---|---|
+| transfer-error flag | set by every failed transfer, cleared by a `STATUS` read, kept by a core reset, cleared by the `pclk` reset | every case of the function checked in the runs `review`, `pool`, `resets` and `reset_crossing`; each of the six faults (release 1.3's RTL, never cleared, cleared by every read, cleared by the core reset, set by every completion, at bit 5) fails the bench |
+| cycle targets (accesses, verdict latency, page copy) | as release 1.1 | 2,000, 6 and 128, the bench at 1.000 ns |
+| setup at SS with OCV | slack of 0 or more | top +61.8 ps (release 1.3 +59.9 ps, the same path, whose input budget moved 1.6 ps), routed; the altered paths keep 5,477.8 ps at SS |
+| hold at SS and FF | slack of 0 or more | top +20.3 and +7.0 ps; the altered paths keep 36.6 ps at FF |
+| port skew of `clk_core` | at most 50 ps | top 33.0 ps |
+| skew within `clk_core` | at most 100 ps | 81.5 ps at SS and 48.2 ps at FF, timed flat with release 1.3's partition in each mode |
+| flat timing across the hierarchy, all modes | slack of 0 or more | setup +38.7 ps at SS, hold +7.2 ps at FF (func and mbist); shift +370.5 and +7.2 ps |
+| frozen base layers, pins, pin order, outline, clock tree | unchanged from release 1.3's final DEF | `frozen` passes: 0 changes; 0 cells added, removed, moved or resized |
+| nets rerouted | at most 17, the specification's count | 17 |
+| SLVT share | at most 25% of cells | 1.99% of all placed cells (0.43% in the partition, 7.53% in the top) |
+| power at the virus load | | top 200.95 mW with its four partitions (partition 31.20 mW) |
+| static IR drop at virus power, top | share 1.8% | 1.599% VDD, 1.407% VSS |
+| static IR drop at virus power, partition | share 0.6% | 0.350% VDD, 0.356% VSS (release 1.3's partition) |
+| static IR drop of the whole block at 1.25 times virus power | at most 3% | 2.44% VDD, 2.20% VSS (`make grade-own-checks-flag`) |
+| cells | about 111,000 placed | 101,143 placed (19,718 a partition, 22,271 top; taps and fillers left out), as in release 1.3; 8 of the top's 255 spares used, 247 left, and the partition's 136 all left |
+| mutants caught | 85% of all, 70% of control | top 96.7% and 100% |
+
+![the east channel group after the change, with the changed nets highlighted](doc/images/pme_1ghz_flag.png)
+
+The picture shows the top between x 155 and 200 um and y 141 and 157 um after the change, drawn by
+`scripts/layout_picture.tcl` (`make routed-picture-flag`) from release 1.4's final DEF: the 17
+changed nets and the cells on them are highlighted, and the other signal wires are left out. The
+group stands at the right, by the APB registers, and the read data register of bit 4 at the left.
+
+Open and known weaknesses of release 1.4:
+
+- The flag's tests are at the ports. A set and a clear in one cycle cannot be made there, because a
+  `STATUS` read never fails, so that rule is tested only through a failure directly after a read
+  and a read directly after a failure.
+- The flag's read term uses `paddr[5]` where release 1.3's decode has no `STATUS` select of its own.
+  It selects `STATUS` among the local registers only, which the read data select and its load
+  enable guarantee, and equivalence with the patched RTL proves it.
+- The change script names the released nets that it taps. It checks each one's driver and load
+  count, and release 1.3's digest check stops a rebuild that differs.
+- `tests/unit/apb_regs_tb.sv`, a unit bench that no make target runs, expects release 1.3's
+  `STATUS`, and reports bit 4 set on release 1.4's `apb_regs.sv` after failed transfers.
+- Open points of release 1.3 stand, the surviving staging BIST mutant among them.
+
 ## RTL freeze
 
 The RTL is frozen at commit 2c3c692. It has changed once since, for review finding R25 (commit
@@ -265,7 +330,7 @@ goal of its sign-off configuration.
 ## Building and testing
 
 The test command is `make ci`. It runs sign-off's lock, design and bench checks at both levels,
-on the patched sources of release 1.1 and on the 1 GHz grade's configurations,
+on the patched sources of releases 1.1 and 1.4 and on the 1 GHz grade's configurations,
 the benches' coverage and the mutants of both levels, and sign-off's early checks of the placed
 850 MHz top, which reads the routed partition's corner views. Then, on the 1 GHz grade, whose
 layouts hold the spare groups, it runs synthesis and placement of the partition (which stops on an
@@ -283,7 +348,9 @@ layouts against `eco/release_1.0.sha256` and the ECO on the released top), runs 
 release 1.1's final DEF and GDS against `eco/release_1.1.sha256`, builds the 1 GHz grade (`make
 backend-grade`), checks its final DEF and GDS against `eco/release_1.3.sha256`, signs off
 `pme_slice_1ghz` and `pme_1ghz` and runs the grade's own checks (`make own-checks-grade`,
-`scripts/README.rst`), the spare check of every stage among them. From a clean checkout it took 64 minutes here (release 4). The design
+`scripts/README.rst`), the spare check of every stage among them. It then makes release 1.4 on
+release 1.3's top (`make eco-flag`), checks its final DEF and GDS against `eco/release_1.4.sha256`,
+signs off `pme_1ghz_eco` and runs release 1.4's own checks (`make grade-own-checks-flag`). From a clean checkout it took 107 minutes here (release 5, beside a CI run). The design
 constraints set no maximum transition, so clock-path slew is judged by sign-off against Liberty's
 limits and not measured by an own script.
 
@@ -300,6 +367,10 @@ limits and not measured by an own script.
 | `make own-checks-grade` | the own checks on the grade: flat timing, scan shift, four-state check, SLVT share, floorplan check, spare check, block drop at 1.25 times virus power, gate-level BIST and the bench at 0.996 ns |
 | `make grade-check-spares-pme_slice` | the spare check of every stage's layout of a level (`pme_slice` or `pme`) |
 | `make handoff-grade` | release 1.3's views in `build/handoff_1ghz/`, beside release 1.1's |
+| `make eco-flag` | release 1.4: the patched copy in `build/eco_flag/`, its synthesis, and the metal change on release 1.3's top in `build/pnr_1ghz/pme_flag/` (`eco/README.rst`) |
+| `make grade-own-checks-flag` | the own checks on release 1.4's top: scan shift, four-state check, SLVT share, floorplan and spare checks with their planted faults, flat timing, gate-level BIST and the block's drop |
+| `make grade-flag-paths` | setup and hold of each path that release 1.4 alters, on release 1.3's top and on release 1.4's |
+| `make handoff-grade-eco` | release 1.4's views in `build/handoff_1ghz_eco/` |
 | `make ir-maps-grade` | the grade's static drop in releases 1.2 and 1.3, after `make signoff` and with release 1.2's runs in `IR_RELEASE_1_2` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the resolved SDC of each mode and the routed database and DEF, for the partition and the top of release 1.1, in `build/handoff/` with a note on the estimated views and their checksums |
 | `make congestion-map` | the map of the top's global-route congestion, `doc/images/pme_congestion.png` |
@@ -316,5 +387,5 @@ tools listed with their versions in `tools/README.rst`. `scripts/ir_map.py` draw
 - `doc/interface.rst`: ports, registers and the outcome of simultaneous requests
 - `doc/integration.rst`: rules for the endpoint, the MMU, software and power-up
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them
-- `eco/README.rst`: the ECO of release 1.1
+- `eco/README.rst`: the ECO of release 1.1 and the metal change of release 1.4
 - `runs/`: the table of runs and a record of each run that decided something
