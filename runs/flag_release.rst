@@ -121,4 +121,5 @@ Thin margins and what was not run
 - Hold at FF is +7.0 ps at sign-off and +7.2 ps flat, on scan shift paths of the copy engine, as in
   release 1.3. The change's own paths keep 36.6 ps or more.
 - CI of commit e09f955 in a clean clone with an empty HOME: 20 of 20 steps passed in 28 minutes,
-  beside this run.
+  beside this run. CI of commit baee1e0, which adds only documents, alone on the machine: 20 of 20
+  in 18 minutes, ``quick-pme_1ghz_eco`` among them in 122 seconds.
