@@ -48,7 +48,7 @@ the same incremental global route, changed the wires of 18 nets, the 17 and ``_1
 neighbour; that is why the detailed route runs in the held session.
 
 A release run started from commit 1ea9720, whose change still used the plain global route, was
-stopped in the partition's clock-tree stage, a few minutes in, when the incremental global route
+stopped while it was still building the 850 MHz levels, when the incremental global route
 was put in; it judged nothing. CI of that commit in a clean clone with an empty HOME passed 20 of 20
 steps in 26 minutes, beside sign-off runs of the working checkout.
 
