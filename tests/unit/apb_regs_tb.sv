@@ -61,6 +61,9 @@ module apb_regs_tb;
   logic [FRAME_W-1:0] remap_frame;
   int bist_starts = 0;
 
+  // +status_error_flag: release 1.4's STATUS, whose bit 4 release 1.3 reads as 0
+  bit status_error_flag = $test$plusargs("status_error_flag");
+
   // resets reach the logic as in the top, presetn through its synchronizer and one stage
   logic apb_rst_sync_n;
 
@@ -235,6 +238,69 @@ module apb_regs_tb;
     end
   endtask
 
+  task automatic expect_status(input logic error_flag, input logic core_reset);
+    expect_read(8'h2c, {27'd0, error_flag & status_error_flag, 1'b0, draining, 1'b0, core_reset}, 1'b0);
+  endtask
+
+  // a STATUS read whose bit 4 is left unchecked
+  task automatic clear_error_flag();
+    logic [31:0] read_data;
+    logic error;
+    transfer(1'b0, 8'h2c, '0, read_data, error);
+  endtask
+
+  task automatic wait_ready(input logic [7:0] address);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (!apb_pready && waited < 200);
+    if (!apb_pready) begin
+      $error("transfer to %h never completed", address);
+      errors++;
+    end
+  endtask
+
+  // the second transfer's setup phase follows the first's access phase with no idle cycle
+  task automatic back_to_back(input bit first_write, input logic [7:0] first_address,
+                              input logic first_error_expected, input bit second_write,
+                              input logic [7:0] second_address, input logic [31:0] second_value,
+                              input logic second_error_expected);
+    logic first_error;
+    logic second_error;
+    logic [31:0] second_data;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = first_write;
+    apb_paddr = first_address;
+    apb_pwdata = '0;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    wait_ready(first_address);
+    first_error = apb_pslverr;
+    @(negedge pclk);
+    apb_penable = 1'b0;
+    apb_pwrite = second_write;
+    apb_paddr = second_address;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    wait_ready(second_address);
+    second_data = apb_prdata;
+    second_error = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (first_error !== first_error_expected || second_error !== second_error_expected
+        || (!second_write && !second_error && second_data !== second_value)) begin
+      $error("%h then %h back to back: pslverr %b and %b, read %h, expected pslverr %b and %b, read %h",
+             first_address, second_address, first_error, second_error, second_data, first_error_expected,
+             second_error_expected, second_value);
+      errors++;
+    end
+  endtask
+
   task automatic expect_core_config(input logic [1:0] ctrl, input logic [7:0] threshold, input logic [23:0] decay,
                                     input logic [3:0] redo, input logic [15:0] retire, input string name);
     #300;
@@ -388,7 +454,7 @@ module apb_regs_tb;
     #300;
     expect_read(8'h18, 32'd0, 1'b1);
     expect_write(8'h14, 32'h1, 1'b1);
-    expect_read(8'h2c, 32'b0001, 1'b0);
+    expect_read(8'h2c, {27'd0, status_error_flag, 4'b0001}, 1'b0);
     expect_write(8'h04, 32'h0000_0077, 1'b0);
     expect_read(8'h04, 32'h77, 1'b0);
     core_reset_request_n = 1'b1;
@@ -453,6 +519,75 @@ module apb_regs_tb;
     end
     expect_core_config(2'b11, 8'd64, 24'd65536, 4'd4, 16'd64, "after the reset sweep");
 
+    // STATUS bit 4: set by every failed transfer, returned and cleared by a STATUS read
+    clear_error_flag();
+    expect_status(1'b0, 1'b0);
+    expect_write(8'h04, 32'h0000_0055, 1'b0);
+    expect_read(8'h1c, 32'd0, 1'b0);
+    expect_status(1'b0, 1'b0);
+    expect_read(8'h30, 32'd0, 1'b1);
+    expect_status(1'b1, 1'b0);
+    expect_status(1'b0, 1'b0);
+    expect_write(8'h18, 32'd1, 1'b1);
+    expect_read(8'h04, 32'h55, 1'b0);
+    expect_write(8'h10, 32'h0000_0040, 1'b0);
+    expect_status(1'b1, 1'b0);
+    expect_write(8'h2c, 32'h0000_0010, 1'b1);
+    expect_status(1'b1, 1'b0);
+    expect_read(8'h06, 32'd0, 1'b1);
+    expect_write(8'h80, 32'd0, 1'b1);
+    expect_status(1'b1, 1'b0);
+    expect_status(1'b0, 1'b0);
+
+    // a push refused by a full pool
+    core_reset(64);
+    #400;
+    for (int frame = 0; frame < POOL_PUSH_LIMIT; frame++) begin
+      expect_write(8'h14, 32'h0000_0500 + 32'(frame), 1'b0);
+    end
+    expect_status(1'b0, 1'b0);
+    expect_write(8'h14, 32'h0000_0600, 1'b1);
+    expect_status(1'b1, 1'b0);
+    expect_status(1'b0, 1'b0);
+
+    // back to back, without and with wait states
+    back_to_back(1'b0, 8'h40, 1'b1, 1'b0, 8'h2c, {27'd0, status_error_flag, 4'b0000}, 1'b0);
+    expect_status(1'b0, 1'b0);
+    back_to_back(1'b0, 8'h2c, 1'b0, 1'b1, 8'h28, '0, 1'b1);
+    expect_status(1'b1, 1'b0);
+    back_to_back(1'b0, 8'h2c, 1'b0, 1'b0, 8'h2c, 32'b0000, 1'b0);
+    back_to_back(1'b1, 8'h14, 1'b1, 1'b0, 8'h2c, {27'd0, status_error_flag, 4'b0000}, 1'b0);
+    expect_status(1'b0, 1'b0);
+
+    // a core-side transfer failed by a core reset sets it, and a core reset alone keeps it
+    core_reset_request_n = 1'b0;
+    #300;
+    expect_status(1'b0, 1'b1);
+    back_to_back(1'b0, 8'h18, 1'b1, 1'b0, 8'h2c, {27'd0, status_error_flag, 4'b0001}, 1'b0);
+    expect_status(1'b0, 1'b1);
+    expect_write(8'h24, 32'h0000_0001, 1'b1);
+    core_reset_request_n = 1'b1;
+    #300;
+    expect_status(1'b1, 1'b0);
+    expect_read(8'h44, 32'd0, 1'b1);
+    core_reset(64);
+    #400;
+    expect_status(1'b1, 1'b0);
+    expect_status(1'b0, 1'b0);
+
+    // a pclk logic reset clears it, alone and with a core reset
+    expect_read(8'h30, 32'd0, 1'b1);
+    apb_reset(8);
+    #100;
+    expect_status(1'b0, 1'b0);
+    expect_write(8'h2c, 32'd0, 1'b1);
+    fork
+      core_reset(64);
+      apb_reset(8);
+    join
+    #400;
+    expect_status(1'b0, 1'b0);
+
     if (errors == 0) begin
       $display("apb_regs_tb: 1 passed, 0 failed");
     end else begin
@@ -463,7 +598,7 @@ module apb_regs_tb;
 
   initial begin
     #2000000;
-    $display("apb_regs_tb: 0 passed, 1 failed (time-out)");
+    $error("apb_regs_tb: 0 passed, 1 failed (time-out)");
     $finish;
   end
 

@@ -513,7 +513,7 @@ module copy_engine_tb;
 
   initial begin
     #400000;
-    $display("copy_engine_tb: 0 passed, 1 failed (time-out)");
+    $error("copy_engine_tb: 0 passed, 1 failed (time-out)");
     $finish;
   end
 

@@ -9,4 +9,5 @@ rtl/migration_table.sv
 rtl/mbist_slice.sv
 rtl/pme_slice.sv
 tb/sram/fakeram_256x64.sv
+/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 tests/unit/pme_slice_tb.sv
