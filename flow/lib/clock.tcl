@@ -121,3 +121,61 @@ proc hang_on_register_tree {pins port} {
   }
   global_connect
 }
+
+# Clock pins of the gates that clock the macros of the given masters from the port's net alone
+proc macro_clock_gates {port masters} {
+  set pins {}
+  foreach iterm [[[ord::get_db_block] findNet $port] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set loads [lmap load [$gated getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] ne "NULL" &&
+        [[[[lindex $loads 0] getInst] getMaster] getName] in $masters} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Each macro's clock gate takes the place of the buffer that hang_on_register_tree gives a macro: it
+# is fed from the net of the register leaf buffer nearest to the macro's clock pin and stands beside
+# that pin, so that the macro keeps the latency of the registers around it.
+proc hang_gates_on_register_tree {pins port} {
+  set leaves [register_leaf_buffers $port]
+  if {[llength $leaves] == 0} {
+    error "clock: the tree has no register leaf buffers"
+  }
+  foreach iterm $pins {
+    set gate [$iterm getInst]
+    set gated [[$gate findITerm GCLK] getNet]
+    $gated setSigType CLOCK
+    set macro_pin ""
+    foreach load [$gated getITerms] {
+      if {[$load isInputSignal]} {
+        set macro_pin $load
+      }
+    }
+    set target [iterm_xy $macro_pin]
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+      set gap [distance $target [iterm_xy [$leaf findITerm Y]]]
+      if {$nearest eq "" || $gap < $best} {
+        set nearest $leaf
+        set best $gap
+      }
+    }
+    set feed [[$nearest findITerm A] getNet]
+    $iterm connect $feed
+    lassign $target x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts "clock: [$gate getName] hangs on [$feed getName] beside [$nearest getName]"
+  }
+}

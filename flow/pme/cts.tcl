@@ -84,6 +84,8 @@ foreach iterm [macro_clock_pins $clock_port] {
   }
 }
 disconnect_pins $sram_clock_pins
+set sram_gate_pins [macro_clock_gates $clock_port $macro_masters]
+disconnect_pins $sram_gate_pins
 
 # tree
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -balance_levels \
@@ -92,6 +94,9 @@ run_hook cts_tree
 clock_tree_synthesis {*}$tree_options
 
 hang_on_register_tree $sram_clock_pins $clock_port
+if {[llength $sram_gate_pins]} {
+  hang_gates_on_register_tree $sram_gate_pins $clock_port
+}
 
 # A staging SRAM's clock pin takes 25 fF, on which a leaf's buffer clocked it 40 ps after the
 # latest register with a 79 ps edge. Its own buffer takes the root's cell instead.

@@ -26,6 +26,9 @@ detailed_placement
 # from the registers, so their clock pins leave the net until the register tree stands.
 set sram_clock_pins [macro_clock_pins $clock_port]
 disconnect_pins $sram_clock_pins
+# with clock gates of their own (release 1.5), the gates leave the net instead
+set sram_gate_pins [macro_clock_gates $clock_port $macro_masters]
+disconnect_pins $sram_gate_pins
 
 # tree
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -balance_levels \
@@ -34,6 +37,9 @@ run_hook cts_tree
 clock_tree_synthesis {*}$tree_options
 
 hang_on_register_tree $sram_clock_pins $clock_port
+if {[llength $sram_gate_pins]} {
+  hang_gates_on_register_tree $sram_gate_pins $clock_port
+}
 detailed_placement
 
 # port budgets now count from the mean arrival of the tree
