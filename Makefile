@@ -241,7 +241,7 @@ CI_STEPS = quick-pme_slice quick-pme quick-pme_eco quick-pme_slice_1ghz quick-pm
 	coverage-pme mutants-pme_slice mutants-pme \
 	early-pme grade-place-pme_slice grade-equivalence-pme_slice grade-check-floorplan-pme_slice grade-test-check-floorplan \
 	grade-test-check-floorplan-hold grade-check-spares-pme_slice grade-test-check-spares-lost-hold \
-	grade-test-check-spares-missing-group grade-early-pme_slice
+	grade-test-check-spares-missing-group grade-early-pme_slice quick-pme_slice_lp quick-pme_lp unit-benches test-unit-benches
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -257,13 +257,17 @@ GRADE_PERIOD_NS = 1.0
 GRADE_SYNTH = build/synth_$(GRADE)
 GRADE_PNR = build/pnr_$(GRADE)
 GRADE_OWN = build/own_$(GRADE)
-GRADE_DESIGNS = $(ECO_DIR)/design_$(GRADE).json $(ECO_DIR)/pme_slice_$(GRADE).json
+# the grade's patched copy of the sources; release 1.5 names its own
+GRADE_SRC = $(ECO_DIR)
+GRADE_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(GRADE_SRC)/design.json'))['files']))")
+GRADE_DESIGN_FLAGS =
+GRADE_DESIGNS = $(GRADE_SRC)/design_$(GRADE).json $(GRADE_SRC)/pme_slice_$(GRADE).json
 
 .PHONY: grade-designs grade-% backend-grade handoff-grade routed-picture-grade
 
-$(GRADE_DESIGNS) &: $(ECO_DIR)/design.json designs/pme_slice.json scripts/grade_design.py
-	python3 scripts/grade_design.py --eco $(ECO_DIR)/design.json --partition designs/pme_slice.json \
-	  --period-ns $(GRADE_PERIOD_NS) --name $(GRADE)
+$(GRADE_DESIGNS) &: $(GRADE_SRC)/design.json designs/pme_slice.json scripts/grade_design.py
+	python3 scripts/grade_design.py --eco $(GRADE_SRC)/design.json --partition designs/pme_slice.json \
+	  --period-ns $(GRADE_PERIOD_NS) --name $(GRADE) $(GRADE_DESIGN_FLAGS)
 
 grade-designs: $(GRADE_DESIGNS)
 
@@ -271,7 +275,7 @@ quick-pme_slice_$(GRADE) quick-pme_$(GRADE) coverage-pme_$(GRADE) mutants-pme_$(
 
 # any target of the flow in the grade's folders: make grade-place-pme_slice, grade-backend-pme
 grade_make = $(MAKE) --no-print-directory PNR_DIR=$(GRADE_PNR) SYNTH_DIR=$(GRADE_SYNTH) OWN_DIR=$(GRADE_OWN) \
-	RTL_FILES="$(ECO_RTL_FILES)" PME_CORE_PERIOD=$(GRADE_PERIOD_PS) PME_GRADE=$(GRADE) CONFIG_SUFFIX=_$(GRADE)
+	RTL_FILES="$(GRADE_RTL_FILES)" PME_CORE_PERIOD=$(GRADE_PERIOD_PS) PME_GRADE=$(GRADE) CONFIG_SUFFIX=_$(GRADE)
 
 grade-%: $(GRADE_DESIGNS)
 	$(grade_make) $*
@@ -404,3 +408,84 @@ handoff-grade-eco: $(FLAG_DESIGN)
 	$(grade_make) $(FLAG_HOLD) handoff HANDOFF_DIR=build/handoff_$(GRADE)_eco HANDOFF_TOP=$(GRADE_PNR)/pme_flag \
 	  HANDOFF_NOTE=doc/handoff_$(GRADE)_eco.txt
 include scripts/flag_checks.mk
+
+# release 1.5: the 850 MHz design laid out again for less power at the virus load
+# Release 1.1's function with the SRAM clock gates of a second patch, in release 1.1's outlines,
+# pins, SRAM places and grid. It runs the grade's targets with its own name, period and patched copy:
+# make lp-backend-grade, lp-grade-place-pme_slice, lp-own-checks-lp.
+LP_PATCH = eco/sram_clock_gate.patch
+LP_DIR = build/eco_lp
+LP_DESIGNS = $(LP_DIR)/design_lp.json $(LP_DIR)/pme_slice_lp.json
+lp_make = $(MAKE) --no-print-directory GRADE=lp GRADE_PERIOD_PS=1176 GRADE_PERIOD_NS=1.176 GRADE_SRC=$(LP_DIR) \
+	GRADE_DESIGN_FLAGS=--partition-sources
+
+.PHONY: lp-% backend-lp lp-sources
+
+$(LP_DIR)/design.json: $(ECO_PATCH) $(LP_PATCH) design.json $(shell find rtl tb -type f) scripts/eco_sources.py
+	python3 scripts/eco_sources.py --patch $(ECO_PATCH) --patch $(LP_PATCH) --out $(LP_DIR)
+
+ifneq ($(GRADE),lp)
+$(LP_DESIGNS): $(LP_DIR)/design.json designs/pme_slice.json scripts/grade_design.py
+	$(lp_make) grade-designs
+endif
+
+lp-sources: $(LP_DESIGNS)
+
+lp-%: $(LP_DESIGNS)
+	$(lp_make) $*
+
+backend-lp: lp-backend-grade
+
+quick-pme_slice_lp quick-pme_lp coverage-pme_slice_lp coverage-pme_lp mutants-pme_slice_lp mutants-pme_lp: $(LP_DESIGNS)
+
+# release 1.5 takes its pins and frozen outlines from release 1.1's final layouts
+signoff-pme_slice_lp signoff-pme_lp: $(LP_DESIGNS) $(ECO_PNR)/release_1.1_layouts.txt
+
+# release 1.5's final layouts, checked in its own folders as lp-grade-release-1.5-layouts
+RELEASE_1_5 = eco/release_1.5.sha256
+RELEASE_1_5_LAYOUTS = pme_slice/6_final.def pme_slice/6_final.gds pme/6_final.def pme/6_final.gds
+
+.PHONY: release-1.5-layouts test-release-1.5-layouts own-checks-lp own-checks-release-1.5 test-check-floorplan-lp \
+	handoff-lp signoff-release-1.5
+
+release-1.5-layouts: $(PNR_DIR)/release_1.5_layouts.txt
+
+$(PNR_DIR)/release_1.5_layouts.txt: $(RELEASE_1_5) scripts/layout_digest.py $(addprefix $(PNR_DIR)/,$(RELEASE_1_5_LAYOUTS))
+	$(call check_digests,$(RELEASE_1_5))
+
+test-release-1.5-layouts: $(PNR_DIR)/release_1.5_layouts.txt
+	@$(call test_digests,test-release-1.5-layouts,$(RELEASE_1_5),$(RELEASE_1_5_LAYOUTS),pme/6_final.def)
+
+# the own checks of release 1.5, in its folders: make own-checks-lp
+LP_CHECKS = flat-timing-grade scan-shift-grade xcheck-grade slvt-share-grade check-floorplan-grade release-grid \
+	ir-block-grade gate-bist-grade
+LP_TESTS = test-flat-timing-grade test-scan-shift-grade test-xcheck-grade test-xcheck-netlist-grade test-slvt-share \
+	test-check-floorplan-lp test-release-grid test-ir-block test-gate-bist-grade
+
+own-checks-lp: $(LP_DESIGNS)
+	$(lp_make) own-checks-release-1.5
+
+own-checks-release-1.5:
+	@status=0; for target in $(LP_CHECKS) $(LP_TESTS); do \
+	  echo "=== $$target"; $(OWN_MAKE) $$target RELEASE_GRID_PNR=$(GRADE_PNR) || { status=1; echo "=== $$target FAILED"; }; \
+	done; exit $$status
+
+# the turned SRAM; release 1.5 has no spares
+test-check-floorplan-lp:
+	@$(call grade_need,$(GRADE_PNR)/pme_slice/placed.def $(GRADE_PNR)/pme_slice/placed.odb)
+	@$(call grade_quiet,test-check-floorplan,^FAIL\|^check_floorplan )
+
+# release 1.5's views for chip integration, beside release 1.1's
+handoff-lp: $(LP_DESIGNS)
+	$(lp_make) handoff-grade
+
+# Release 1.5 on its own: releases 1.0 and 1.1 are built and checked against their digests first,
+# since release 1.5 takes their pins, outlines and grid.
+signoff-release-1.5: $(LP_DESIGNS) $(ECO_PNR)/release_layouts.txt $(ECO_PNR)/release_1.1_layouts.txt
+	scripts/ci_steps.sh backend-lp lp-grade-release-1.5-layouts lp-grade-test-release-1.5-layouts signoff-pme_slice_lp \
+	  signoff-pme_lp own-checks-lp
+
+include scripts/release_grid.mk
+include scripts/power_breakdown.mk
+include scripts/unit_benches.mk
+include scripts/quick_power.mk

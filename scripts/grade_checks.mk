@@ -58,12 +58,12 @@ test-scan-shift-grade:
 
 # four states after reset: the patched RTL, and the routed netlists of both levels
 XCHECK_GRADE = python3 scripts/xcheck.py --core-period-ns $(GRADE_PERIOD_NS)
-XCHECK_GRADE_RTL = $(XCHECK_GRADE) --design $(ECO_DIR)/design.json \
+XCHECK_GRADE_RTL = $(XCHECK_GRADE) --design $(GRADE_SRC)/design.json \
 	--cell-model $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v --simulator '$(CHECK_SIM_RTL)'
 XCHECK_GRADE_NETLIST = $(XCHECK_GRADE) --kit-models $(KIT_CELLS) --simulator '$(CHECK_SIM_GATES)' \
 	--netlist $(GRADE_PNR)/pme_slice/6_final.v
 
-xcheck-grade: $(ECO_DIR)/design.json
+xcheck-grade: $(GRADE_SRC)/design.json
 	@status=0; \
 	echo "xcheck-grade: patched RTL"; $(XCHECK_GRADE_RTL) --out $(GRADE_OWN)/xcheck/rtl || status=1; \
 	echo "xcheck-grade: routed netlists"; \
@@ -71,7 +71,7 @@ xcheck-grade: $(ECO_DIR)/design.json
 	exit $$status
 
 # the check of the patched RTL at the grade's period, on test-xcheck's broken copy
-test-xcheck-grade: $(ECO_DIR)/design.json
+test-xcheck-grade: $(GRADE_SRC)/design.json
 	@$(grade_make) test-xcheck XCHECK="$(XCHECK_GRADE_RTL)"
 
 # the grade's routed top with the D pin of the BIST's done register left open must show mbist_done unknown
@@ -153,14 +153,14 @@ test-gate-bist-grade:
 # The bench at 0.996 ns on the patched sources. At 1.0 ns pclk is exactly ten clk_core periods,
 # so every crossing would meet one phase only.
 GRADE_BENCH_PERIOD = 0.996
-ECO_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['bench']['files']))")
+GRADE_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(GRADE_SRC)/design.json'))['bench']['files']))")
 RELEASE_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-bench_grade_make = $(MAKE) --no-print-directory BENCH_PERIOD=$(GRADE_BENCH_PERIOD) BENCH_FILES="$(ECO_BENCH_FILES)"
+bench_grade_make = $(MAKE) --no-print-directory BENCH_PERIOD=$(GRADE_BENCH_PERIOD) BENCH_FILES="$(GRADE_BENCH_FILES)"
 GRADE_BENCH_DIR = $(GRADE_OWN)/bench_0996
 
 # The virus run's window is 3,000 cycles, so its length shows the period that the bench ran at.
-bench-0996: $(ECO_DIR)/design.json
-	@$(bench_grade_make) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_DIR=$(GRADE_BENCH_DIR) bench
+bench-0996: $(GRADE_SRC)/design.json
+	@$(bench_grade_make) BENCH_RTL="$(GRADE_RTL_FILES)" BENCH_DIR=$(GRADE_BENCH_DIR) bench
 	@awk '$$1 == "FIGURE" && $$2 == "virus_start_ns" { start = $$3 } $$1 == "FIGURE" && $$2 == "virus_end_ns" { end = $$3 } \
 	  END { window = end - start; printf "bench-0996: virus window %d ns, %.1f cycles of $(GRADE_BENCH_PERIOD) ns\n", window, window / $(GRADE_BENCH_PERIOD); \
 	  if (window < 3000 * $(GRADE_BENCH_PERIOD) - 1 || window > 3000 * $(GRADE_BENCH_PERIOD) + 1) { print "FAIL: the bench did not run at $(GRADE_BENCH_PERIOD) ns"; exit 1 } }' \
@@ -169,7 +169,7 @@ bench-0996: $(ECO_DIR)/design.json
 # release 1.0's RTL, which lacks the interlock, must fail both interlock cases of the BIST run
 GRADE_BENCH_RELEASE = $(GRADE_OWN)/bench_0996_release_1.0
 
-test-bench-0996: $(ECO_DIR)/design.json
+test-bench-0996: $(GRADE_SRC)/design.json
 	@mkdir -p $(GRADE_BENCH_RELEASE); rm -f $(GRADE_BENCH_RELEASE)/bist.log
 	@if $(bench_grade_make) BENCH_RTL="$(RELEASE_RTL_FILES)" BENCH_DIR=$(GRADE_BENCH_RELEASE) bench-one TEST=bist \
 	  > $(GRADE_BENCH_RELEASE)/make.log 2>&1; then \
@@ -185,5 +185,5 @@ GRADE_TESTS += test-virus-copies-grade
 
 .PHONY: test-virus-copies-grade
 
-test-virus-copies-grade: $(ECO_DIR)/design.json
-	@$(bench_grade_make) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_DIR=$(GRADE_OWN)/virus_copies_0996 test-virus-copies
+test-virus-copies-grade: $(GRADE_SRC)/design.json
+	@$(bench_grade_make) BENCH_RTL="$(GRADE_RTL_FILES)" BENCH_DIR=$(GRADE_OWN)/virus_copies_0996 test-virus-copies

@@ -31,6 +31,8 @@ def main():
     parser.add_argument("--partition", required=True, help="the partition's design file")
     parser.add_argument("--period-ns", required=True, type=float)
     parser.add_argument("--name", required=True, help="the grade's suffix, such as 1ghz")
+    parser.add_argument("--partition-sources", action="store_true",
+                        help="take the partition's own files from the patched copy too")
     args = parser.parse_args()
 
     eco_path = Path(args.eco)
@@ -46,6 +48,12 @@ def main():
     taken = {name for name in patched.values() if name in partition["bench"]["files"]}
     if not taken:
         raise SystemExit("FAIL: no patched file reached the partition's bench")
+    if args.partition_sources:
+        partition["files"] = [patched.get(name, name) for name in partition["files"]]
+        own = {name for name in patched.values() if name in partition["files"]}
+        if not own:
+            raise SystemExit("FAIL: no patched file reached the partition's sources")
+        print(f"grade design: partition files from the patched copy: {' '.join(sorted(own))}")
 
     outputs = {
         eco_path.parent / f"design_{args.name}.json": regrade(eco, args.period_ns),
