@@ -203,12 +203,14 @@ GATE_BIST_ECO = python3 tb/gate/gate_bist.py --pnr-dir $(ECO_LEVELS) --kit-model
 # every level from the sources to GDS, its floorplan check, its whole sign-off, and the project's own
 # checks; then release 1.1 on the released top, its sign-off and the same checks; then release 1.3,
 # the 1 GHz grade with spare cells, its digests, its sign-off and its own checks; then release 1.4,
-# the flag wired from release 1.3's spares, its digests, its sign-off and its own checks
+# the flag wired from release 1.3's spares, its digests, its sign-off and its own checks; then release
+# 1.5, both levels laid out again with the SRAM clock gates, its digests, its sign-off and own checks
 signoff: backend-pme_slice backend-pme
 	scripts/ci_steps.sh check-floorplan signoff-pme_slice signoff-pme own-checks eco signoff-pme_eco own-checks-eco \
 	  release-1.1-layouts test-release-1.1-layouts backend-grade grade-release-1.3-layouts grade-test-release-1.3-layouts \
 	  signoff-pme_slice_$(GRADE) signoff-pme_$(GRADE) own-checks-grade eco-flag grade-release-1.4-layouts \
-	  grade-test-release-1.4-layouts signoff-pme_$(GRADE)_eco grade-own-checks-flag
+	  grade-test-release-1.4-layouts signoff-pme_$(GRADE)_eco grade-own-checks-flag backend-lp lp-grade-release-1.5-layouts \
+	  lp-grade-test-release-1.5-layouts signoff-pme_slice_lp signoff-pme_lp own-checks-lp
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$*

@@ -71,6 +71,24 @@ pme_eco,setup_slack_ns,0.131102
 pme_eco,synth_cells,14604
 pme_eco,timed_endpoints,37750
 pme_eco,wire_length_um,432518
+pme_lp,bench_access_rate_milli,2000
+pme_lp,bench_page_copy_cycles,128
+pme_lp,bench_verdict_latency_cycles,6
+pme_lp,bench_virus_end_ns,6404
+pme_lp,bench_virus_start_ns,2876
+pme_lp,cell_area_um2,3282.5
+pme_lp,core_area_um2,70433.1
+pme_lp,die_area_um2,71590.3
+pme_lp,excepted_endpoints,966
+pme_lp,exceptions,14
+pme_lp,hold_slack_ns,0.010356
+pme_lp,max_delays_ns,1.176
+pme_lp,period_ns,1.176
+pme_lp,power_mw,138.431
+pme_lp,setup_slack_ns,0.088442
+pme_lp,synth_cells,14599
+pme_lp,timed_endpoints,37774
+pme_lp,wire_length_um,436066
 pme_slice,bench_access_rate_milli,2000
 pme_slice,bench_page_copy_cycles,128
 pme_slice,bench_verdict_latency_cycles,6
@@ -105,3 +123,20 @@ pme_slice_1ghz,setup_slack_ns,0.065119
 pme_slice_1ghz,synth_cells,14729
 pme_slice_1ghz,timed_endpoints,22132
 pme_slice_1ghz,wire_length_um,108099
+pme_slice_lp,bench_access_rate_milli,2000
+pme_slice_lp,bench_page_copy_cycles,128
+pme_slice_lp,bench_verdict_latency_cycles,6
+pme_slice_lp,bench_virus_end_ns,6404
+pme_slice_lp,bench_virus_start_ns,2876
+pme_slice_lp,cell_area_um2,2772.74
+pme_slice_lp,core_area_um2,9939.65
+pme_slice_lp,die_area_um2,10169.2
+pme_slice_lp,excepted_endpoints,0
+pme_slice_lp,exceptions,8
+pme_slice_lp,hold_slack_ns,0.025859
+pme_slice_lp,period_ns,1.176
+pme_slice_lp,power_mw,21.9565
+pme_slice_lp,setup_slack_ns,0.091733
+pme_slice_lp,synth_cells,14836
+pme_slice_lp,timed_endpoints,22144
+pme_slice_lp,wire_length_um,108889
