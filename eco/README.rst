@@ -40,6 +40,15 @@ a functional ECO. The sources in ``rtl/`` and ``tb/`` and every flow script stay
        the working checkout that a second build in another folder matched; ``make signoff``
        checks the rebuilt change against them (``grade-release-1.4-layouts``) and shows the check
        failing on a changed DEF (``grade-test-release-1.4-layouts``)
+   * - ``sram_clock_gate.patch``
+     - release 1.5's change, applied after ``bist_interlock.patch``: a clock gate in front of each
+       counter SRAM (``counter_sram.sv``, ``pme_slice.sv``) and each staging SRAM
+       (``staging_sram.sv``, ``staging_buffer.sv``), opened by the macro's chip enable or by
+       ``test_enable``; no bench file changes
+   * - ``release_1.5.sha256``
+     - digests of release 1.5's final DEF and GDS of both levels (``build/pnr_lp/``), checked by
+       ``lp-grade-release-1.5-layouts`` and seen to fail on a changed DEF
+       (``lp-grade-test-release-1.5-layouts``)
 
 ``make eco`` copies ``rtl/``, ``tb/`` and ``design.json`` to ``build/eco/src/``, applies the patch
 there, and writes ``build/eco/design.json``, which names the patched files in the copy and every
@@ -82,3 +91,15 @@ against, checks the grade's layouts against ``release_1.3.sha256``, and runs the
 No cell is added, removed, moved or resized, and no placement, repair, clock-tree or fill step
 runs. ``signoff/pme_1ghz_eco.toml`` signs release 1.4 off, ``make grade-own-checks-flag`` runs the
 own checks on it, and ``make handoff-grade-eco`` writes its views in ``build/handoff_1ghz_eco/``.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of both levels rather than a change on a released layout
+(Specification, section Release 1.5). ``make lp-sources`` copies the sources to ``build/eco_lp/src/``,
+applies ``bist_interlock.patch`` and then ``sram_clock_gate.patch``, and writes the design files of
+both levels at 1.176 ns (``build/eco_lp/design_lp.json`` and ``pme_slice_lp.json``), in which the
+partition's own files come from the copy as well. ``make backend-lp`` synthesizes and lays out both
+levels from that copy in ``build/synth_lp/`` and ``build/pnr_lp/``, once release 1.0's and 1.1's
+layouts are seen to equal their digests, because it takes their pins.
+
