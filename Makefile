@@ -491,3 +491,4 @@ include scripts/release_grid.mk
 include scripts/power_breakdown.mk
 include scripts/unit_benches.mk
 include scripts/quick_power.mk
+include scripts/power_map.mk
