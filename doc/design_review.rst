@@ -10,8 +10,10 @@ with several cases is followed by the case that covers the finding. The twelve r
 ``make model`` passes, and every fault run stops on its seeded fault.
 The plan of release 1.1, a functional ECO on the released layout, was reviewed in the same way
 (section Review of the release 1.1 plan), so was the plan of release 1.2, a 1 GHz speed grade
-(section Review of the release 1.2 plan), and so was the plan of release 1.3, spare cells in that
-grade's base (section Review of the release 1.3 plan).
+(section Review of the release 1.2 plan), so was the plan of release 1.3, spare cells in that
+grade's base (section Review of the release 1.3 plan), and so were the plans of release 1.4, a
+metal change (section Review of the release 1.4 plan), and of release 1.5, a power recovery
+(section Review of the release 1.5 plan).
 
 Findings on the plan
 --------------------
@@ -654,3 +656,70 @@ bench's run list and the equivalence of a spare flop with the RTL's register.
        ``pready_q``.
      - The equivalence and RTL checks of the change's sign-off, in release 5
        (``runs/flag_release.rst``).
+
+Review of the release 1.5 plan
+------------------------------
+
+Release 1.5 lays the 850 MHz design out again for less power at the virus load (Specification,
+section Release 1.5). Its plan was reviewed by working the lock, the limits files, the power goals,
+the quick estimate, the floorplan check and the levers through release 1.1's layouts and sign-off
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R45
+     - high
+     - The bench changed after release 1.1 (the virus run's minimum of 2,800 response beats, APB
+       reads at every ``clk_core`` phase, the gate-level BIST at 1.000 ns), so locking release
+       1.1's bench fails ``lock`` in every configuration, or the bench loses the copy check of the
+       very window whose power is the goal. Release 1.1's faults edit ``build/eco/src``, so reused as
+       they stand they plant nothing in release 1.5's copy.
+     - The bench is locked as it stands after release 1.3, with release 1.1's patch, whose virus
+       stimulus is release 1.1's. Release 1.5's faults, ``copies_nothing`` among them, are built on
+       its own copy, ``build/eco_lp/src``.
+     - ``lock`` in every configuration and the ``faults`` check of ``pme_lp`` (10 faults), in
+       ``runs/lp_1.rst``.
+   * - R46
+     - high
+     - No locked file held the power goals, and adding them to ``pme.limits.toml`` and
+       ``pme_slice.limits.toml`` fails releases 1.0 and 1.1 (171.4 mW against 162.2 mW, 26.71 mW
+       against 25.2 mW) and ``levels`` at both tops.
+     - New locked limits ``pme_lp.limits.toml`` and ``pme_slice_lp.limits.toml``, each a full copy
+       of its level's 850 MHz limits with the power goal, which only release 1.5's configurations
+       include.
+     - ``signoff validate`` of both files and the sign-off of every configuration, in
+       ``runs/lp_1.rst``.
+   * - R47
+     - medium
+     - The quick estimate was to be calibrated on release 1.1's final netlist, but it is used at
+       placement and after the tree, before routing adds the top's last 743 hold buffers, and the
+       new tree and repair cells have no activity in the RTL's simulation, so the estimate's bias
+       before routing is unknown and each miss costs a route and a sign-off.
+     - The bias is measured at each stage where the estimate is used, on release 1.1's placed and
+       clock-tree databases against its sign-off figures, with activity from a gate-level run of
+       the stage's own netlist. A candidate is routed only when it lies under the goal by more
+       than the bias.
+     - The Specification's bias table (section Release 1.5) and ``runs/lp_1.rst``.
+   * - R48
+     - medium
+     - The floorplan check fails at more than half a point from 53% and 52% starting utilization
+       on the frozen outlines, and the partition lies about 50 um2 from that edge, so RTL clock
+       gating that drops the hold multiplexers of some 400 registers crosses it.
+     - The Specification states each level's window of synthesized area, and the patched netlist's
+       starting utilization is checked before layout.
+     - The floorplan check of both levels of release 1.5 (53.12% and 51.71%), in ``runs/lp_1.rst``.
+   * - R49
+     - medium
+     - Two named levers cannot move the figure: registers and clock buffers are RVT already, and
+       leakage at TT is a few hundredths of a milliwatt outside the SRAMs; and a clock gate moved
+       nearer its registers switches the same capacitance while it is open.
+     - Both are taken out of the lever list, and threshold-voltage work aims at LVT and SLVT
+       data-path cells with slack.
+     - The Specification's lever table (section Release 1.5).

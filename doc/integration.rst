@@ -235,6 +235,12 @@ The constraints (``constraints/pme.sdc``) treat the two clocks as asynchronous. 
 them ends at a synchronizer or at data held by a handshake, and is bounded to one core period
 without a hold check.
 
+In release 1.5 each of the 24 SRAMs takes ``clk_core`` through a clock gate of its own beside the
+macro, opened in a cycle in which the macro's chip enable is high and in every cycle of the test
+modes (``scan_en`` or ``test_mode`` high). An SRAM's clock pin then toggles only in cycles with an
+access, and its read data holds the last word read until the next access. The views of release
+1.5 carry the gates, and the power figures of its views and run record count them.
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 

@@ -11,7 +11,9 @@ accepted, which tells the endpoint whether the access goes to peer or to local m
 
 The engine is built in ASAP7 for a core clock of 850 MHz, and release 1.2 for 1 GHz (section
 Release 1.2: 1 GHz speed grade). Release 1.3 is that grade laid out again with spare cells for
-changes in metal (section Release 1.3: spare cells). The top ``pme`` holds the request
+changes in metal (section Release 1.3: spare cells), release 1.4 adds a transfer-error flag to it in
+metal (section Release 1.4: transfer-error flag), and release 1.5 is the 850 MHz design laid out
+again for less power at the virus load (section Release 1.5: power recovery). The top ``pme`` holds the request
 distributor, the copy datapath with its staging SRAMs, the commit control and the register file.
 The partition ``pme_slice`` holds the counters and the migration table of one quarter of the
 pages. It is hardened once and placed four times, as ``u_slice0`` to ``u_slice3``. About 111,000
@@ -2652,3 +2654,287 @@ scan check, the spare check, flat timing in every mode at SS and FF, the gate-le
 and the block's drop at 1.25 times the virus power. The spare and floorplan checks read the list of
 used spares that the change writes, and fail on a used spare still tied, an unused one taken off its
 tie and a spare gate without its hold (design review, finding R41).
+
+Release 1.5: power recovery
+---------------------------
+
+Release 1.5 is release 1.1's function laid out again at 850 MHz to draw less power at the virus
+load, as a drop-in replacement for release 1.1 in the endpoint. Both levels are synthesized, placed
+and routed again inside release 1.1's outlines, with its pins, pin order, SRAM places and supply
+grid, and every bar of release 1.1 still applies. The virus load, its window and its copy-activity
+check are those of the bench on which release 1.1 was measured. Its sign-off configurations are
+``pme_slice_lp`` and ``pme_lp``, whose limits are the 850 MHz limits of their level with a power goal
+added (design review, finding R46).
+
+.. list-table:: Power goals of release 1.5 at the virus load (sign-off's power check at TT)
+   :header-rows: 1
+
+   * - level
+     - release 1.1
+     - of which SRAMs' fixed figures
+     - goal
+   * - partition
+     - 26.71 mW
+     - 12 mW (3 mW for each counter SRAM)
+     - 25.2 mW
+   * - top with its four partitions
+     - 171.4 mW
+     - 80 mW (the counter SRAMs and 4 mW for each staging SRAM)
+     - 162.2 mW
+
+Each goal lies 10% of the level's remaining power below release 1.1's figure, so the partition must
+give up 1.51 mW and the block 9.2 mW.
+
+Where release 1.1's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below break release 1.1's virus-window power down from the sign-off runs of
+``pme_slice`` and ``pme_eco`` in release 5 (``runs/flag_release.rst``), with the activity that
+sign-off itself used, by ``scripts/power_breakdown.py`` (``make power-breakdown``). Each group sum
+equals sign-off's internal, switching and leakage figure within 0.005 mW.
+
+.. list-table:: Release 1.1's power by group at the virus load (mW, internal / switching / leakage)
+   :header-rows: 1
+
+   * - group
+     - partition
+     - top's own logic
+   * - SRAMs, Liberty power
+     - 9.196 / 0.095 / 0.516 = 9.807
+     - 18.351 / 0.397 / 1.031 = 19.779
+   * - clock tree buffers and inverters
+     - 0.346 / 0.670 / 0 = 1.016
+     - 0.523 / 1.114 / 0 = 1.637
+   * - clock gates
+     - 0.016
+     - 0.021
+   * - registers
+     - 2.253 / 0.057 / 0.001 = 2.311
+     - 3.912 / 0.495 / 0.001 = 4.408
+   * - hold buffers
+     - 0.038 / 0.038 / 0 = 0.076
+     - 0.198 / 0.234 / 0 = 0.433
+   * - combinational logic
+     - 0.505 / 0.975 / 0.002 = 1.482
+     - 1.087 / 5.155 / 0.010 = 6.252
+   * - of which repair and port buffers
+     - 0.678
+     - 3.857
+   * - Liberty total
+     - 12.352 / 1.836 / 0.519 = 14.708
+     - 24.086 / 7.399 / 1.043 = 32.528
+   * - SRAMs' fixed figures
+     - 12.000
+     - 32.000
+   * - partitions, each at its own run's figure
+     -
+     - 106.830
+   * - total
+     - 26.708
+     - 171.358
+
+.. list-table:: Release 1.1's power by unit (Liberty power in mW; combinational cells go to the unit whose registers, SRAMs or pins their outputs reach)
+   :header-rows: 1
+
+   * - partition unit
+     - mW
+     - top unit
+     - mW
+   * - counter SRAMs, both banks
+     - 9.859
+     - ``u_staging_buffer`` with its SRAMs
+     - 25.462
+   * - counter banks, both
+     - 1.393
+     - ``u_copy_engine``
+     - 3.481
+   * - bank queues, both
+     - 0.902
+     - clock network
+     - 1.637
+   * - ``u_table``
+     - 1.103
+     - logic driving the partitions
+     - 0.488
+   * - clock network
+     - 1.016
+     - ``u_access_distributor``
+     - 0.474
+   * - ports and pipeline registers
+     - 0.329
+     - ports and reset pipeline
+     - 0.396
+   * - ``u_mbist``, ``u_decay``
+     - 0.107
+     - ``u_verdict_merge``, ``u_commit_control``, registers, BIST, APB
+     - 0.590
+
+Of the 91.4 mW that the plan counts as logic, 59.0 mW is the SRAMs' own Liberty power (9.807 mW in
+each partition, 19.779 mW at the top), and 58.0 mW of that is internal power at their clock pins.
+The SRAM views charge 1.345 pJ on every clock edge, whether ``ce_in`` is high or not, and the clock
+runs in every cycle, so each SRAM draws 2.30 mW at 850 MHz. In the virus window ``ce_in`` is high on
+51.2% and 49.8% of the cycles of the two banks' counter SRAMs and on 24.1% to 25.4% of the staging
+SRAMs' cycles, so 4.55 mW in each partition and 13.88 mW at the top are drawn in cycles without an
+access. The logic, clock tree included, draws 4.90 mW in each partition and 12.75 mW at the top.
+
+Levers
+~~~~~~
+
+.. list-table:: Saving expected from each lever, from the breakdown (mW)
+   :header-rows: 1
+
+   * - lever
+     - partition
+     - top's own logic
+     - block
+     - taken
+   * - SRAM clocks stopped in cycles without an access
+     - 4.5
+     - 13.9
+     - 31.9
+     - yes
+   * - clock tree buffers and wires (sizes, count, layers), within the clock slew and skew bars
+     - at most 0.2
+     - at most 0.3
+     - at most 1.1
+     - no
+   * - sizing recovery on paths with slack
+     - at most 0.1
+     - at most 0.3
+     - at most 0.7
+     - no
+   * - hold buffers cut at their cause
+     - at most 0.08
+     - at most 0.43
+     - at most 0.75
+     - no
+   * - LVT and SLVT data-path cells to RVT
+     - 0.0005
+     - 0.014
+     - 0.016
+     - no
+   * - goal
+     - 1.51
+     - 
+     - 9.2
+     -
+
+The SRAM clocks alone reach both goals three times over, and each of the other levers is worth less
+than a tenth of them while it costs setup or hold margin, so release 1.5 takes the SRAM clocks
+alone. The lever sizes come from the breakdown: the clock tree's internal power and a share of its
+wire power; the internal power of the non-repair logic; the whole hold-buffer power; and 7% of the
+internal power of the LVT and SLVT data-path cells, which are 277 cells and 0.003 mW in the
+partition and 1,777 cells and 0.198 mW at the top. Registers and clock buffers are RVT already and
+leakage is mostly the SRAMs', and a clock gate moved nearer its registers switches the same
+capacitance, so none of these is a lever (finding R49). Registers clocked without new data are
+listed by the breakdown too (1.61 mW of register power in the partition and 1.23 mW at the top
+lies in registers whose data changes on fewer than 10% of their ungated cycles), but gating them
+would drop hold multiplexers and take the partition's starting utilization out of its window
+(finding R48), for a saving the goals do not need.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each counter SRAM and each staging SRAM takes its clock through a clock gate of its own,
+``u_clock_gate`` (``ICGx4``) in ``counter_sram`` and ``staging_sram``. The gate's enable is the
+macro's chip enable: the BIST-selected ``ce`` of the counter SRAM, and the registered ``ce_q`` of the
+staging SRAM, which is stable from the previous edge on. The gate's test enable is the level's
+``test_enable`` (``scan_en`` or ``test_mode``), so the SRAM clocks run in every cycle in the test
+modes, as in release 1.1. The change is ``eco/sram_clock_gate.patch``, applied after release 1.1's
+patch to a copy of the sources. It changes no port, no register and no bench file.
+
+An SRAM does nothing at an edge without ``ce_in``, so the gate removes only edges that change
+nothing. The read data of an SRAM model becomes unknown after an edge without ``ce_in``; with the
+gate the output keeps the last read word instead, and no logic reads it in either case. Each clock
+gate takes the place of the clock buffer that release 1.1 gives each SRAM after the tree is built:
+it hangs on the net that feeds the register leaf buffer nearest to the macro's clock pin, and it is
+placed beside that pin. The enable path runs from the chip-enable register (and, in the counter
+SRAM, the BIST select) to the gate beside the macro, a full cycle.
+
+Quick estimate and its bias
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Candidates are judged before detailed routing by ``scripts/quick_power.py`` (``make quick-power``).
+It writes the stage's netlist from its database, runs the bench's virus run on it at gate level with
+the stage's own clock tree and buffers, reads the activity of the virus window, estimates the wires
+from placement, and reports power with sign-off's libraries, fixed SRAM figures and, at the top, the
+partition's figure. Its bias was measured on release 1.1's own databases of each stage against
+release 1.1's sign-off figures (finding R47).
+
+.. list-table:: Bias of the quick estimate on release 1.1's layouts (sign-off 26.708 and 171.358 mW)
+   :header-rows: 1
+
+   * - stage
+     - partition
+     - top with its partitions
+   * - placed (``3_place``)
+     - 25.63 mW, -1.08 mW (-4.0%)
+     - 168.08 mW, -3.28 mW (-1.9%)
+   * - clock tree (``4_cts``)
+     - 26.75 mW, +0.04 mW (+0.1%)
+     - 170.95 mW, -0.41 mW (-0.2%)
+   * - final, wires estimated
+     - 26.75 mW, +0.04 mW
+     - 171.03 mW, -0.33 mW
+   * - final, wires extracted
+     - 26.76 mW, +0.05 mW
+     - 171.39 mW, +0.04 mW
+
+The placed stage has no clock tree, which is most of its bias. After the tree the top reads low by
+the wires that placement underestimates and by the 743 hold buffers that routing adds. A candidate
+is routed only if its clock-tree estimate lies under the goal by more than 0.41 mW at the top and
+0.04 mW in the partition. The top's rows are release 1.0's stages, which release 1.1 changed only by
+seven gates after routing.
+
+Area window
+~~~~~~~~~~~
+
+The floorplan check holds the starting utilization, on the tapped scan netlist before repair,
+within half a point of 53% in the partition and 52% at the top, on the frozen outlines (finding
+R48). Scan flops and taps add 361.6 um2 to the partition's synthesized standard-cell area, so its
+synthesized area must lie between 2,048 and 2,147 um2 of standard cells (release 1.1: 2,098.2). At
+the top, between 2,669 and 2,963 um2 of standard cells must stand on the floorplan, where release
+1.1's top has 2,756.8 um2 (51.80%), so its synthesized area may move by -87 to +206 um2. The patched
+netlists give 2,109.8 um2 in the partition and 53.12% at the floorplan, and 2,732.0 um2 and 51.71%
+at the top (``make lp-grade-check-floorplan``).
+
+Layout
+~~~~~~
+
+Release 1.5 runs release 1.1's flow with its settings, from new synthesis of the patched sources, in
+folders of its own (``make backend-lp``, ``build/synth_lp`` and ``build/pnr_lp``). It copies release
+1.1's pins (``flow/pme_slice/grade_lp.tcl`` and ``flow/pme/grade_lp.tcl``), places the SRAMs and the
+partitions where release 1.1 does and builds release 1.1's grid. ``make release-grid``
+(``scripts/check_release_grid.py``) compares every SRAM and partition place and every supply shape
+of the final layouts with release 1.1's. The flow keeps its setup margin of 10 ps at SS and its hold
+margin of 10 ps, since no lever spends slack.
+
+Results
+~~~~~~~
+
+.. list-table:: Release 1.5 against release 1.1 (sign-off at TT for power; SS and FF for timing)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.5
+   * - power at the virus load, partition
+     - 26.71 mW
+     - 21.96 mW (goal 25.2 mW)
+   * - power at the virus load, top with its partitions
+     - 171.4 mW
+     - 138.4 mW (goal 162.2 mW)
+   * - SRAMs' Liberty power, partition and top's own
+     - 9.807 and 19.779 mW
+     - 5.205 and 5.782 mW
+   * - clock gates, partition and top's own
+     - 0.016 and 0.021 mW
+     - 0.043 and 0.048 mW
+   * - hold buffers of the top, count and power
+     - 2,482, 0.433 mW
+     - 3,936, 0.557 mW
+
+The quick estimate after the clock tree read 22.00 mW for the partition and 138.42 mW for the top,
+against sign-off's 21.96 and 138.43 mW, within its measured bias. The full tables before and after,
+by group and by unit, and the timing and drop of each level are in the release's run record
+(``runs/lp_1.rst``).
