@@ -2767,10 +2767,10 @@ equals sign-off's internal, switching and leakage figure within 0.005 mW.
    * - ``u_mbist``, ``u_decay``
      - 0.107
      - ``u_verdict_merge``, ``u_commit_control``, registers, BIST, APB
-     - 0.590
+     - 0.588
 
 Of the 91.4 mW that the plan counts as logic, 59.0 mW is the SRAMs' own Liberty power (9.807 mW in
-each partition, 19.779 mW at the top), and 58.0 mW of that is internal power at their clock pins.
+each partition, 19.779 mW at the top), and 54.9 mW of that is internal power at their clock pins.
 The SRAM views charge 1.345 pJ on every clock edge, whether ``ce_in`` is high or not, and the clock
 runs in every cycle, so each SRAM draws 2.30 mW at 850 MHz. In the virus window ``ce_in`` is high on
 51.2% and 49.8% of the cycles of the two banks' counter SRAMs and on 24.1% to 25.4% of the staging

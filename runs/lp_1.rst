@@ -3,7 +3,7 @@ Release 1.5: SRAM clock gates on release 1.1's flow
 
 Release 1.1's virus-window power, broken down from the sign-off runs of release 5
 (``runs/flag_release.rst``) with ``make power-breakdown``, put 59.0 mW of the 91.4 mW of "logic"
-power in the SRAMs' own Liberty power, 58.0 mW of it clock-pin energy that the SRAM views charge
+power in the SRAMs' own Liberty power, 54.9 mW of it clock-pin energy that the SRAM views charge
 on every edge. In the virus window ``ce_in`` is low on about 49% of the counter SRAMs' cycles and
 76% of the staging SRAMs'. The first layout therefore gates each SRAM's clock with its chip enable
 (``eco/sram_clock_gate.patch``) and keeps release 1.1's flow and settings otherwise
@@ -144,7 +144,7 @@ Power before and after
      - 3.481
      - 3.595
    * - top: other units, ports and logic driving the partitions
-     - 1.948
+     - 1.946
      - 1.938
    * - top: clock network
      - 1.637

@@ -12,8 +12,10 @@ engine, eight staging SRAMs, commit control, APB registers) and a partition `pme
 queues, counter banks on four SRAMs, decay sweep, migration table), which is hardened once and
 placed four times. Release 1.2 is a 1 GHz speed grade of release 1.1 in the same outlines and pins
 (section Release 1.2 below), release 1.3 is that grade laid out again with spare cells for
-later changes in metal (section Release 1.3 below), and release 1.4 adds a transfer-error flag to
-release 1.3 in metal alone (section Release 1.4 below).
+later changes in metal (section Release 1.3 below), release 1.4 adds a transfer-error flag to
+release 1.3 in metal alone (section Release 1.4 below), and release 1.5 is the 850 MHz design laid
+out again for less power at the virus load, a drop-in replacement for release 1.1 (section Release
+1.5 below).
 
 ![routed top level with its four partitions and the empty keep-out north of the middle band](doc/images/pme_routed.png)
 
@@ -311,8 +313,9 @@ Open and known weaknesses of release 1.4:
   enable guarantee, and equivalence with the patched RTL proves it.
 - The change script names the released nets that it taps. It checks each one's driver and load
   count, and release 1.3's digest check stops a rebuild that differs.
-- `tests/unit/apb_regs_tb.sv`, a unit bench that no make target runs, expects release 1.3's
-  `STATUS`, and reports bit 4 set on release 1.4's `apb_regs.sv` after failed transfers.
+- `tests/unit/apb_regs_tb.sv`, a unit bench that no make target ran, expected release 1.3's
+  `STATUS`. From release 1.5's commits on, `make unit-benches` runs it on release 1.3's sources and,
+  with its bit 4 case, on release 1.4's patched copy.
 - Open points of release 1.3 stand, the surviving staging BIST mutant among them.
 
 ## RTL freeze
@@ -330,13 +333,15 @@ goal of its sign-off configuration.
 ## Building and testing
 
 The test command is `make ci`. It runs sign-off's lock, design and bench checks at both levels,
-on the patched sources of releases 1.1 and 1.4 and on the 1 GHz grade's configurations,
+on the patched sources of releases 1.1, 1.4 and 1.5 and on the 1 GHz grade's configurations,
 the benches' coverage and the mutants of both levels, and sign-off's early checks of the placed
 850 MHz top, which reads the routed partition's corner views. Then, on the 1 GHz grade, whose
 layouts hold the spare groups, it runs synthesis and placement of the partition (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), equivalence of the placed partition against its RTL, the floorplan and scan check and
-the spare check with their failing cases, and sign-off's early checks of the placed partition. The
+the spare check with their failing cases, and sign-off's early checks of the placed partition.
+Last it runs the unit benches of `tests/unit`, each on the sources it was written for, and their
+tests on broken sources (`tests/unit/README.rst`). The
 grade's top is left to `make signoff`, because it takes its pins from release 1.1's final top. `make signoff` rebuilds both levels to GDS
 and runs their whole sign-off and the project's own checks (scan shift through every chain,
 control outputs known after each reset in four states, SLVT share, and setup, hold and
@@ -350,7 +355,11 @@ backend-grade`), checks its final DEF and GDS against `eco/release_1.3.sha256`, 
 `pme_slice_1ghz` and `pme_1ghz` and runs the grade's own checks (`make own-checks-grade`,
 `scripts/README.rst`), the spare check of every stage among them. It then makes release 1.4 on
 release 1.3's top (`make eco-flag`), checks its final DEF and GDS against `eco/release_1.4.sha256`,
-signs off `pme_1ghz_eco` and runs release 1.4's own checks (`make grade-own-checks-flag`). From a clean checkout it took 107 minutes here (release 5, beside a CI run). The design
+signs off `pme_1ghz_eco` and runs release 1.4's own checks (`make grade-own-checks-flag`). Last it
+lays out release 1.5 (`make backend-lp`), checks its final DEF and GDS against
+`eco/release_1.5.sha256`, signs off `pme_slice_lp` and `pme_lp` and runs release 1.5's own checks
+(`make own-checks-lp`); `make signoff-release-1.5` runs these steps alone, after releases 1.0 and
+1.1. From a clean checkout it took 107 minutes here (release 5, beside a CI run). The design
 constraints set no maximum transition, so clock-path slew is judged by sign-off against Liberty's
 limits and not measured by an own script.
 
@@ -371,6 +380,13 @@ limits and not measured by an own script.
 | `make grade-own-checks-flag` | the own checks on release 1.4's top: scan shift, four-state check, SLVT share, floorplan and spare checks with their planted faults, flat timing, gate-level BIST and the block's drop |
 | `make grade-flag-paths` | setup and hold of each path that release 1.4 alters, on release 1.3's top and on release 1.4's |
 | `make handoff-grade-eco` | release 1.4's views in `build/handoff_1ghz_eco/` |
+| `make backend-lp` | release 1.5: the patched copy in `build/eco_lp/`, both levels synthesized and laid out in `build/synth_lp/` and `build/pnr_lp/`; `make lp-TARGET` runs any grade target in release 1.5's folders |
+| `make own-checks-lp` | the own checks on release 1.5: flat timing, scan shift, four-state check, SLVT share, floorplan check, SRAM places and grid against release 1.1 (`make release-grid`), block drop at 1.25 times virus power and gate-level BIST, each with its test |
+| `make handoff-lp` | release 1.5's views in `build/handoff_lp/` |
+| `make power-breakdown` | virus-load power of two sign-off runs by group and by unit (`BREAKDOWN_SLICE`, `BREAKDOWN_TOP`) |
+| `make quick-power LEVEL=pme STAGE=4_cts PNR_DIR=build/pnr_lp` | the quick power estimate of a placed or clock-tree layout |
+| `make power-maps-lp` | the power map of the top, release 1.1 beside release 1.5, `doc/images/pme_lp_power.png` |
+| `make unit-benches` | the unit benches of `tests/unit` on their own sources |
 | `make ir-maps-grade` | the grade's static drop in releases 1.2 and 1.3, after `make signoff` and with release 1.2's runs in `IR_RELEASE_1_2` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the resolved SDC of each mode and the routed database and DEF, for the partition and the top of release 1.1, in `build/handoff/` with a note on the estimated views and their checksums |
 | `make congestion-map` | the map of the top's global-route congestion, `doc/images/pme_congestion.png` |
