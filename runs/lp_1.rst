@@ -219,12 +219,15 @@ SRAMs: the input ``acc0_tag[9]`` into ``lane_tag[9]`` in the partition, and the 
 ``u_commit_control.commit_count`` at the top.
 
 The top took 3,936 hold buffers against release 1.1's 2,482 (2,092 after the tree and 1,844 more
-after the global route, against 1,739 and 743), 0.12 mW more. They sit mostly ahead of registers
-that capture partition outputs: the commit control's frame pool and notices and the copy engine's
-slots. The partition's views put its outputs 10 to 14 ps later at FF than release 1.1's and its
-clock tree 17 to 22 ps longer, and the top's tree reaches the partitions' pins 13 ps later, so the
-spread between the trees moved. Its share in the hold count was not separated from the new
-placement's, and the hold lever was not taken, since the goals are met without it.
+after the global route, against 1,739 and 743), 0.12 mW more. The partition's views put its
+outputs 10 to 14 ps later at FF than release 1.1's and its clock tree 17 to 22 ps longer, so the
+spread between the trees moved. To separate that from the top's own new layout, release 1.5's top
+was laid out once more, to the global route, against release 1.1's partition views (a scratch run
+of the flow's stages with ``PNR_BLOCK_DIR`` on a copy of ``build/pnr/pme_slice``, not kept): it took
+1,768 hold buffers after the tree and 3,766 after the global route. The partition's new views thus
+account for about 320 of the tree stage's hold buffers, and most of the rest came with the top's
+new placement and routing, whose hold repair at the global route keeps the 10 ps margin on many
+more endpoints. The hold lever was not taken, since the goals are met without it.
 
 Not done
 --------
