@@ -2841,7 +2841,15 @@ macro's chip enable: the BIST-selected ``ce`` of the counter SRAM, and the regis
 staging SRAM, which is stable from the previous edge on. The gate's test enable is the level's
 ``test_enable`` (``scan_en`` or ``test_mode``), so the SRAM clocks run in every cycle in the test
 modes, as in release 1.1. The change is ``eco/sram_clock_gate.patch``, applied after release 1.1's
-patch to a copy of the sources. It changes no port, no register and no bench file.
+patch to a copy of the sources. It changes no port, no register and no bench file. Its reason is
+the breakdown's SRAM table, of which a counter SRAM's line and a staging SRAM's line read (clock
+toggles in 1e6/s, cycles clocked, gated, ``ce_in`` high, ``we_in`` high and ``ce_in`` low in %,
+internal power in mW, pJ a cycle, internal power on cycles with ``ce_in`` low in mW):
+
+.. code-block:: text
+
+   g_bank[0].g_sram[0].u_sram.u_ram                    1700.7  100.0  no  51.2  25.6  48.8  2.299  2.70  1.122
+   u_staging_buffer.g_macro[0].u_staging_sram.u_sram   1700.7  100.0  no  24.1  12.0  75.9  2.294  2.70  1.742
 
 An SRAM does nothing at an edge without ``ce_in``, so the gate removes only edges that change
 nothing. The read data of an SRAM model becomes unknown after an edge without ``ce_in``; with the
