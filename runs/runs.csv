@@ -60,3 +60,5 @@ flag_1,pme_1ghz_eco,sign-off in the working checkout (PASS),61.8,0.0,20.3,7.0,0,
 release_5,pme_1ghz_eco,make signoff with the release bars (PASS),61.8,0.0,20.3,7.0,0,0,3291.4,22271,flag_release.rst
 lp_1,pme_slice_lp,sign-off in the working checkout (PASS),91.7,0.0,68.5,25.9,0,0,2772.7,19823,lp_1.rst
 lp_1,pme_lp,sign-off in the working checkout (PASS),88.4,0.0,31.6,10.4,0,0,3282.5,22448,lp_1.rst
+release_6,pme_slice_lp,make signoff with the release bars (PASS),91.7,0.0,68.5,25.9,0,0,2772.7,19823,lp_release.rst
+release_6,pme_lp,make signoff with the release bars (PASS),88.4,0.0,31.6,10.4,0,0,3282.5,22448,lp_release.rst

@@ -318,3 +318,109 @@ Top of release 1.4 (``signoff run signoff/pme_1ghz_eco.toml --release``)
    equiv resets 4610 of 4610 registers' resets and sets proved equal to the synthesised netlist
    equiv macros 2824 of 2824 macro inputs proved equal to the synthesised netlist
    power total 200.9 mW on the run test=virus, mode func, corner TT
+
+Release 6: release 1.5, the power recovery
+==========================================
+
+Lines of the reports of release 1.5's two levels in the release run of release 1.5
+(``runs/lp_release.rst``): ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+771365b, in which every other configuration gave the verdicts and figures of release 5. Long lines
+are cut at 150 characters, and the run's build folder is written as ``build/``.
+
+Partition of release 1.5 (``signoff run signoff/pme_slice_lp.toml --release``)
+------------------------------------------------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS pme_slice_lp: 31 passed; not applicable: antenna, rebuilt, levels
+   slack setup/func/SS 0.091733 ns (at least 0), acc0_tag[9] to lane_tag[9]$_DFF_P_/D
+   slack output_setup/func/SS 0.18787 ns (at least 0), u_mbist.busy$_DFFE_PP_/QN to bist_busy
+   slack hold/func/SS 0.068453 ns (at least 0), u_table.g_entry[2].frame_q[22]$_DFF_P_/QN to u_table.verdict_frame[24]$_DFF_P_/SI
+   slack setup/func/FF 0.27886 ns (at least 0), acc0_tag[9] to lane_tag[9]$_DFF_P_/D
+   slack output_setup/func/FF 0.31974 ns (at least 0), g_bank[0].u_queue.g_entry[16].entry_q[1]$_DFF_P_/QN to scan_out[3]
+   slack hold/func/FF 0.025859 ns (at least 0), g_bank[0].u_counter.sram_write_data[57]$_DFFE_PP_/QN to g_bank[0].g_sram[0].u_sram.u_ram/wd_in[57]
+   ir drop/VDD 0.25271 % (at most 0.6), 1.77 mV at clkbuf_leaf_18_clk_core (56.511, 116.37)
+   ir drop/VSS 0.265 % (at most 0.6), 1.86 mV at clkbuf_leaf_89_clk_core (70.227, 75.6)
+   clocks port_skew/func/SS/clk_core 0.011905 ns (at most 0.0588), u_table.commit_frame[3]$_DFFE_PP_/CLK at 0.2877, mean 0.2996; 0 of 378 port registers 
+   clocks slew/func/TT 40.234 ps (at most 60), u_table.outstanding[43]$_DFF_P_/CLK; 0 of 3411 pins over
+   clocks port_skew/func/FF/clk_core 0.0083059 ns (at most 0.0588), start_bist$_DFF_P_/CLK at 0.1482, mean 0.1566; 0 of 378 port registers over
+   frozen outline 0 changes
+   frozen pins 0 changes
+   frozen pin_order 0 changes
+   power annotated 100 % (at least 95), of 82830 pins
+   power total 21.96 mW on the run test=virus, mode func, corner TT
+   power period/clk_core the workload test=virus runs clk_core at 1.176 ns, and the mode func signs it off at 1.176 ns
+   goals die_area_um2/min 10169 (at least 10118)
+   goals die_area_um2/max 10169 (at most 10220)
+   goals power_mw 21.956 (at most 25.2)
+   goals die_width_um/min 71.604 (at least 71.603)
+   goals die_width_um/max 71.604 (at most 71.605)
+   goals die_height_um/min 142.02 (at least 142.02)
+   goals die_height_um/max 142.02 (at most 142.02)
+   mutants all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   mutants control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   faults counter_sram_clock_stopped caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 20544 (24160920): pages counted through a ful
+   faults counter_sram_clock_inverted caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 10626 (12497352): new page in a set of four 
+   equiv ports the same port bits as the synthesised netlist
+   equiv outputs 204 of 204 outputs proved equal to the synthesised netlist
+   equiv registers 3415 of 3415 registers' next states proved equal to the synthesised netlist
+   equiv clocks 3411 of 3411 registers' clocks and edges proved equal to the synthesised netlist
+   equiv resets 3411 of 3411 registers' resets and sets proved equal to the synthesised netlist
+   equiv macros 300 of 300 macro inputs proved equal to the synthesised netlist
+   routing opens 0 of 20264 signal nets open
+   routing rules 0 violations
+   routing shorts 0 shorts
+
+Top of release 1.5 (``signoff run signoff/pme_lp.toml --release``)
+------------------------------------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS pme_lp: 33 passed; not applicable: antenna
+   slack setup/func/SS 0.088442 ns (at least 0), u_commit_control.commit_count[0]$_DFF_P_/QN to u_commit_control.commit_count[30]$_DFF_P_/D
+   slack output_setup/func/SS 0.1397 ns (at least 0), copy_rst_n$_DFF_P_/QN to link_rsp_ready
+   slack hold/func/SS 0.03156 ns (at least 0), u_staging_buffer.north_data[233]$_DFF_P_/QN to u_mbist_staging.bist_data$_DFF_P_/SI
+   slack setup/func/FF 0.3356 ns (at least 0), link_req_ready to u_copy_engine.output_slot[1]$_DFFE_PP_/D
+   slack output_setup/func/FF 0.38146 ns (at least 0), copy_rst_n$_DFF_P_/QN to link_rsp_ready
+   slack hold/func/FF 0.010356 ns (at least 0), u_apb_regs.threshold[7]$_DFF_P_/QN to u_apb_regs.decay_interval[7]$_DFF_P_/SI
+   ir drop/VDD 1.4087 % (at most 1.8), 9.86 mV at output619 (130.464, 1.89)
+   ir drop/VSS 1.3896 % (at most 1.8), 9.73 mV at output468 (111.078, 294.84)
+   clocks port_skew/func/SS/clk_core 0.023752 ns (at most 0.0588), u_copy_engine.response_tag[3]$_DFF_P_/CLK at 0.5416, mean 0.5179; 0 of 870 port regist
+   clocks slew/func/TT 38.339 ps (at most 60), u_access_distributor.lane_page_tag[4]$_DFF_P_/CLK; 0 of 4609 pins over
+   clocks port_skew/func/FF/clk_core 0.015004 ns (at most 0.0588), u_copy_engine.local_wr_line[2]$_DFF_P_/CLK at 0.2917, mean 0.2767; 0 of 870 port regis
+   frozen outline 0 changes
+   frozen pins 0 changes
+   frozen pin_order 0 changes
+   power annotated 100 % (at least 95), of 87822 pins
+   power total 138.4 mW on the run test=virus, mode func, corner TT
+   power period/clk_core the workload test=virus runs clk_core at 1.176 ns, and the mode func signs it off at 1.176 ns
+   power period/pclk the workload test=virus runs pclk at 10 ns, and the mode func signs it off at 10 ns
+   goals die_area_um2/min 71590 (at least 71232)
+   goals die_area_um2/max 71590 (at most 71948)
+   goals power_mw 138.43 (at most 162.2)
+   goals die_width_um/min 241.7 (at least 241.7)
+   goals die_width_um/max 241.7 (at most 241.7)
+   goals die_height_um/min 296.19 (at least 296.19)
+   goals die_height_um/max 296.19 (at most 296.19)
+   levels pme_slice build/signoff/pme_slice_lp/report.json says PASS
+   mutants all 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent); see build/signoff/pme_lp/mutants/mutants.csv
+   mutants control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   faults release_1_0_rtl caught by bench:run/test=bist: BENCH FAIL, after: BENCH ERROR cycle 14304 (16822680): remap notice for page 1282cc97e with fram
+   faults hold_once_done_only caught by bench:run/test=bist: BENCH FAIL, after: BENCH ERROR cycle 14304 (16822680): remap notice for page 1282cc97e with 
+   faults line_done_not_held caught by bench:run/test=bist: BENCH FAIL, after: BENCH ERROR cycle 14304 (16822680): remap notice for page 1282cc97e with f
+   faults hold_while_busy_only caught by bench:run/test=bist: BENCH FAIL, after: bench: cycle 16857: BIST mid-copy: 64 lines of page 1282cc97e read, 112 
+   faults frame_pop_not_held caught by bench:run/test=bist: BENCH FAIL, after: bench: cycle 16857: BIST mid-copy: 64 lines of page 1282cc97e read, 112 lo
+   faults staging_sram_clock_inverted caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 2260 (2658936): local write to frame 0000010
+   faults staging_sram_clock_stopped caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 2260 (2658936): local write to frame 00000100
+   faults hold_inverted caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 5543 (6519744): records past the threshold: no remap notic
+   faults copies_nothing caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 5543 (6519744): records past the threshold: no remap noti
+   faults hold_always caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 5543 (6519744): records past the threshold: no remap notice 
+   equiv ports the same port bits as the synthesised netlist
+   equiv outputs 495 of 495 outputs proved equal to the synthesised netlist
+   equiv registers 4617 of 4617 registers' next states proved equal to the synthesised netlist
+   equiv clocks 4609 of 4609 registers' clocks and edges proved equal to the synthesised netlist
+   equiv resets 4609 of 4609 registers' resets and sets proved equal to the synthesised netlist
+   equiv macros 2824 of 2824 macro inputs proved equal to the synthesised netlist
+   routing opens 0 of 25872 signal nets open
+   routing rules 0 violations
+   routing shorts 0 shorts

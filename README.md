@@ -37,8 +37,9 @@ run, whose report lines are in `runs/signoff_reports.rst`. Later commits add rel
 release run of release 1.2 at commit 80f4188 (release 3, `runs/grade_1ghz_release.rst`) rebuilt
 releases 1.0 and 1.1 from a clean checkout to their committed layout digests, and signed them off
 with the release bars with the same verdicts and figures, and so did the release run of release 1.3
-at commit fe7d600 (release 4, `runs/grade_1ghz_spares_release.rst`) and that of release 1.4 at
-commit e09f955 (release 5, `runs/flag_release.rst`).
+at commit fe7d600 (release 4, `runs/grade_1ghz_spares_release.rst`), that of release 1.4 at
+commit e09f955 (release 5, `runs/flag_release.rst`) and that of release 1.5 at commit 771365b
+(release 6, `runs/lp_release.rst`).
 
 | target | limit | measured (release 1.1) |
 |---|---|---|
@@ -81,6 +82,7 @@ Releases and how to build each:
 
 | release | commit | top | build |
 |---|---|---|---|
+| 1.5 | 771365b | `build/pnr_lp/pme/` | `make signoff` (which builds releases 1.0 to 1.4 first, and checks release 1.5's final layouts against `eco/release_1.5.sha256`), or `make signoff-release-1.5` for release 1.5 alone after releases 1.0 and 1.1; then `make handoff-lp` |
 | 1.4 | e09f955 | `build/pnr_1ghz/pme_flag/` | `make signoff` (which builds releases 1.0, 1.1 and 1.3 first, checks release 1.3 against `eco/release_1.3.sha256` before the change and release 1.4 against `eco/release_1.4.sha256` after it), then `make handoff-grade-eco` |
 | 1.3 | fe7d600 | `build/pnr_1ghz/pme/` | `make signoff` (which builds releases 1.0 and 1.1 first and checks the grade against `eco/release_1.3.sha256`), then `make handoff-grade` |
 | 1.2 | 80f4188 | `build/pnr_1ghz/pme/` | at 80f4188: `make signoff` (which builds releases 1.0 and 1.1 first), then `make handoff-grade`; `python3 scripts/layout_digest.py --root build/pnr_1ghz --list eco/release_1.2.sha256` (the list of this commit) checks the final DEF and GDS of both levels |
@@ -318,6 +320,93 @@ Open and known weaknesses of release 1.4:
   with its bit 4 case, on release 1.4's patched copy.
 - Open points of release 1.3 stand, the surviving staging BIST mutant among them.
 
+### Release 1.5: power recovery of the 850 MHz design
+
+Release 1.5 is release 1.1's function laid out again at 850 MHz to draw less power at the virus
+load, in release 1.1's outlines, pins, pin order, SRAM places and supply grid, so that it replaces
+release 1.1 in the endpoint as it stands (Specification, section Release 1.5; review findings R45
+to R49). Release 1.1's virus-window power, broken down by group and unit from its own sign-off
+activity, put 59.0 mW of the 91.4 mW that the plan counted as logic in the SRAMs' own Liberty
+power, 54.9 mW of it at their clock pins, which their views charge on every edge while `ce_in` is
+low on about half of the counter SRAMs' cycles and three quarters of the staging SRAMs'. Release
+1.5 therefore gives each of the 24 SRAMs a clock gate of its own, opened by the macro's chip enable
+or by `test_enable` (`eco/sram_clock_gate.patch`, applied after release 1.1's patch to a copy of
+the sources), and otherwise runs release 1.1's flow and settings. The other levers of the plan (the clock tree, sizing
+recovery, hold buffers, LVT and SLVT cells to RVT) are each worth under a tenth of that and were
+not taken. The first layout met both power goals, and the record is `runs/lp_1.rst`.
+
+Release 1.5 is commit 771365b. From a clean checkout of it, `make signoff` with the release bars
+gives SIGNOFF PASS at `pme_slice`, `pme`, `pme_eco`, `pme_slice_1ghz`, `pme_1ghz` and `pme_1ghz_eco`
+with the verdicts and figures of release 5 and every layout digest matching, and at `pme_slice_lp`
+and `pme_lp` with `frozen` passing, the power goals met and the final DEF and GDS of both levels
+equal to `eco/release_1.5.sha256`; every own check passes, `lock` passes in every configuration,
+and `signoff/pending` is empty (release 6, `runs/lp_release.rst`, 119 minutes). Every release 1.5
+figure of this table comes from that run, whose report lines are in `runs/signoff_reports.rst`, and
+release 1.1's from release 5. `make handoff-lp` then wrote release 1.5's views in
+`build/handoff_lp/`. Later commits are documents only.
+
+| target | limit | release 1.1 | release 1.5 |
+|---|---|---|---|
+| power at the virus load, partition | at most 25.2 mW | 26.71 mW | 21.96 mW |
+| power at the virus load, top with its four partitions | at most 162.2 mW | 171.4 mW | 138.4 mW |
+| SRAMs' Liberty power, partition and top's own | | 9.807, 19.779 mW | 5.205, 5.782 mW |
+| clock tree and clock gates, partition and top's own | | 1.032, 1.657 mW | 0.901, 1.579 mW |
+| registers, partition and top's own | | 2.311, 4.408 mW | 2.320, 4.437 mW |
+| combinational logic with hold buffers, partition and top's own | | 1.558, 6.684 mW | 1.531, 6.807 mW |
+| leakage, partition and top's own (SRAMs nearly all of it) | | 0.519, 1.043 mW | 0.518, 1.042 mW |
+| cycle targets (accesses, verdict latency, page copy) | as release 1.1 | 2,000, 6, 128 | 2,000, 6, 128 |
+| setup at SS with OCV | slack of 0 or more | partition +125.3 ps, top +131.1 ps | partition +91.7 ps, top +88.4 ps |
+| hold at SS and FF | slack of 0 or more | partition +44.1, +22.6 ps; top +27.0, +4.2 ps | partition +68.5, +25.9 ps; top +31.6, +10.4 ps |
+| port skew of `clk_core` | at most 58.8 ps | partition 12.4 ps, top 32.4 ps | partition 11.9 ps, top 23.8 ps |
+| clock slew at register pins, TT | at most 60 ps | 39.0, 37.8 ps | 40.2, 38.3 ps |
+| skew within `clk_core`, timed flat | at most 100 ps | 51.4 ps at SS, 32.6 ps at FF | 62.4 ps at SS, 31.8 ps at FF |
+| flat timing across the hierarchy, all modes | slack of 0 or more | setup +81.2 ps, hold +7.3 ps; shift +459.5, +7.3 ps | setup +76.1 ps, hold +10.8 ps; shift +528.2, +10.8 ps |
+| static IR drop at virus power, partition | 0.6% | 0.401% VDD, 0.388% VSS | 0.253% VDD, 0.265% VSS |
+| static IR drop at virus power, top | 1.8% | 1.633% VDD, 1.536% VSS | 1.409% VDD, 1.390% VSS |
+| static IR drop of the block at 1.25 times virus power | at most 3% | 2.54% VDD, 2.41% VSS | 2.08% VDD, 2.07% VSS |
+| SLVT share | at most 25% of cells | 1.17% of the block | 0.78% of the block (0.03% partition, 3.46% top) |
+| starting utilization | 53% and 52%, within half a point | 53.01%, 51.80% | 53.12%, 51.71% |
+| outline, pins, pin order | as release 1.1 | | `frozen` passes at both levels: 0 changes |
+| SRAM places and supply grid | as release 1.1 | | equal (`make release-grid`: 4 and 8 SRAMs, 4 partitions, 20,979 and 58,605 supply shapes) |
+| cells | about 111,000 placed | 99,852 placed | 101,740 placed (19,823 a partition, 22,448 top), 73,943 synthesized (14,836 a partition, 14,599 top) |
+| mutants caught | 85% of all, 70% of control | partition 100%, 100%; top 96.7%, 100% | partition 100%, 100%; top 93.3%, 100% |
+
+The group rows are sign-off's own split (clock, sequential, combinational and leakage figures);
+`make power-breakdown` gives the finer groups and the table by unit, which the specification and
+the run record hold for both releases. By unit, the staging buffer with its SRAMs went from 25.46
+to 11.54 mW and the counter SRAMs of a partition from 9.86 to 5.29 mW; every other unit moved by
+less than 0.16 mW. Power, IR drop and SRAM paths rest on typical-only SRAM views, as in every
+release, and the saving rests on their charging the clock pin whether or not `ce_in` is high. A
+real macro draws less in an idle clock cycle, so its saving would be smaller.
+
+![power density of the top's own cells at the virus load, release 1.1 beside release 1.5](doc/images/pme_lp_power.png)
+
+The picture is drawn by `scripts/power_map.py` (`make power-maps-lp`) from the top's sign-off runs of
+release 1.1 and release 1.5 in release 6, with each cell's power spread over its placed box in
+bins of about 5 um. The staging SRAMs' boxes go from about 1.6 to 0.46 W/mm2, and the logic of the
+spine stays as it was. Release 1.1's starting utilization of the top is given as the floorplan
+check reads it on the rebuilt release layout (51.80%), where release 1.1's table above gives
+52.08%, an earlier layout's figure.
+
+Open and known weaknesses of release 1.5:
+
+- The top took 3,936 hold buffers against release 1.1's 2,482 (0.56 against 0.43 mW). Laid out
+  against release 1.1's partition views it took 3,766, so most of the rise comes with the top's own
+  new layout and its hold repair at the global route, not with the partition's new tree. The hold
+  lever was not taken.
+- Each SRAM's clock gate drives the macro's pin in place of release 1.1's clock buffer, more slowly:
+  the staging SRAMs are the top's latest clock sinks (595.7 ps at SS in the flow's report). Setup
+  fell by 34 ps in the partition and 43 ps at the top, on paths away from the SRAMs.
+- The top's mutant draw, the same as release 1.1's, leaves two survivors: release 1.1's staging BIST
+  flush count, and `u_slice0.u_mbist.check_issued` stuck at 1, which release 1.1's `bist_fault` run
+  caught. Most likely a gated SRAM now holds its last read word where the model made it unknown, so
+  a BIST compare in a cycle without a read passes. The bench is locked for this release, so the
+  survivor is listed and not mended.
+- The quick estimate's bias was measured on one layout of each level, and the estimate of the first
+  layout was read after its make call had already routed it (the flow takes under two minutes).
+- `make power-maps-lp` and the IR maps need a Python with matplotlib, which the project does not
+  install.
+
 ## RTL freeze
 
 The RTL is frozen at commit 2c3c692. It has changed once since, for review finding R25 (commit
@@ -359,7 +448,7 @@ signs off `pme_1ghz_eco` and runs release 1.4's own checks (`make grade-own-chec
 lays out release 1.5 (`make backend-lp`), checks its final DEF and GDS against
 `eco/release_1.5.sha256`, signs off `pme_slice_lp` and `pme_lp` and runs release 1.5's own checks
 (`make own-checks-lp`); `make signoff-release-1.5` runs these steps alone, after releases 1.0 and
-1.1. From a clean checkout it took 107 minutes here (release 5, beside a CI run). The design
+1.1. From a clean checkout it took 119 minutes here (release 6). The design
 constraints set no maximum transition, so clock-path slew is judged by sign-off against Liberty's
 limits and not measured by an own script.
 
