@@ -343,7 +343,9 @@ equal to `eco/release_1.5.sha256`; every own check passes, `lock` passes in ever
 and `signoff/pending` is empty (release 6, `runs/lp_release.rst`, 119 minutes). Every release 1.5
 figure of this table comes from that run, whose report lines are in `runs/signoff_reports.rst`, and
 release 1.1's from release 5. `make handoff-lp` then wrote release 1.5's views in
-`build/handoff_lp/`. Later commits are documents only.
+`build/handoff_lp/`. Later commits add the power map's script and make target
+(`scripts/power_map.py`, `scripts/power_map.mk`) and documents, and change no input of a layout or a
+sign-off.
 
 | target | limit | release 1.1 | release 1.5 |
 |---|---|---|---|
@@ -484,7 +486,8 @@ limits and not measured by an own script.
 Builds go to `build/`. The project needs the `signoff` command, which is its sign-off, Verilator,
 OpenROAD, KLayout, rumur for the models, and the synthesis, layout, simulation and equivalence
 tools listed with their versions in `tools/README.rst`. `scripts/ir_map.py` draws the IR maps in
-`doc/images/` from a sign-off run's `ir/` folder and needs Python with matplotlib.
+`doc/images/` from a sign-off run's `ir/` folder, and `scripts/power_map.py` the power map from two
+sign-off runs (`POWER_MAP_PYTHON`); both need Python with matplotlib.
 
 ## Documents
 
