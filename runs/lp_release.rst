@@ -71,3 +71,9 @@ Each check's test on a broken input failed as it must (``test-flat-timing``, ``t
 ``test-xcheck``, ``test-xcheck-netlist-grade``, ``test-slvt-share``, ``test-check-floorplan``,
 ``test-release-grid``, ``test-ir-block``, ``test-gate-bist``). The report lines of both levels'
 sign-off are in ``runs/signoff_reports.rst``, release 6.
+
+CI of commit 408c63f (release 1.5's build inputs with the power map's script and the documents up
+to then) in a clean clone with an empty HOME, alone on the machine: 24 of 24 steps passed in 22
+minutes, among them the lock, design and bench checks of ``pme_slice_lp`` and ``pme_lp`` (77 s and
+78 s) and the unit benches and their tests (54 s and 52 s). CI of commit 9835a54 passed 24 of 24 in 33 minutes beside the working checkout's sign-off
+runs.

@@ -408,6 +408,8 @@ Open and known weaknesses of release 1.5:
   layout was read after its make call had already routed it (the flow takes under two minutes).
 - `make power-maps-lp` and the IR maps need a Python with matplotlib, which the project does not
   install.
+- CI takes 22 minutes alone (24 of 24 steps at commit 408c63f, `runs/lp_release.rst`), four more than
+  before release 1.5's quick checks and the unit benches were added.
 
 ## RTL freeze
 
