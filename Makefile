@@ -421,7 +421,7 @@ LP_DESIGNS = $(LP_DIR)/design_lp.json $(LP_DIR)/pme_slice_lp.json
 lp_make = $(MAKE) --no-print-directory GRADE=lp GRADE_PERIOD_PS=1176 GRADE_PERIOD_NS=1.176 GRADE_SRC=$(LP_DIR) \
 	GRADE_DESIGN_FLAGS=--partition-sources
 
-.PHONY: lp-% backend-lp lp-sources
+.PHONY: backend-lp lp-sources
 
 $(LP_DIR)/design.json: $(ECO_PATCH) $(LP_PATCH) design.json $(shell find rtl tb -type f) scripts/eco_sources.py
 	python3 scripts/eco_sources.py --patch $(ECO_PATCH) --patch $(LP_PATCH) --out $(LP_DIR)

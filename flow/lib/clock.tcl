@@ -86,6 +86,19 @@ proc iterm_xy {iterm} {
   return [list $x $y]
 }
 
+proc nearest_leaf {leaves target} {
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    set gap [distance $target [iterm_xy [$leaf findITerm Y]]]
+    if {$nearest eq "" || $gap < $best} {
+      set nearest $leaf
+      set best $gap
+    }
+  }
+  return $nearest
+}
+
 # Each macro clock pin gets a buffer of its own, fed from the same net as the register leaf buffer
 # nearest to it. The macro then sees the latency of the registers beside it, and its large pin load
 # stays off their leaf net.
@@ -97,15 +110,7 @@ proc hang_on_register_tree {pins port} {
   }
   foreach iterm $pins {
     set target [iterm_xy $iterm]
-    set nearest ""
-    set best 0
-    foreach leaf $leaves {
-      set gap [distance $target [iterm_xy [$leaf findITerm Y]]]
-      if {$nearest eq "" || $gap < $best} {
-        set nearest $leaf
-        set best $gap
-      }
-    }
+    set nearest [nearest_leaf $leaves $target]
     set feed [[$nearest findITerm A] getNet]
     set name [[$iterm getInst] getName]_clock
     set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
@@ -134,9 +139,13 @@ proc macro_clock_gates {port masters} {
     if {$gated eq "NULL"} {
       continue
     }
-    set loads [lmap load [$gated getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-    if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] ne "NULL" &&
-        [[[[lindex $loads 0] getInst] getMaster] getName] in $masters} {
+    set loads {}
+    foreach load [$gated getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [[$load getInst] getMaster]
+      }
+    }
+    if {[llength $loads] == 1 && [[lindex $loads 0] getName] in $masters} {
       lappend pins $iterm
     }
   }
@@ -162,15 +171,7 @@ proc hang_gates_on_register_tree {pins port} {
       }
     }
     set target [iterm_xy $macro_pin]
-    set nearest ""
-    set best 0
-    foreach leaf $leaves {
-      set gap [distance $target [iterm_xy [$leaf findITerm Y]]]
-      if {$nearest eq "" || $gap < $best} {
-        set nearest $leaf
-        set best $gap
-      }
-    }
+    set nearest [nearest_leaf $leaves $target]
     set feed [[$nearest findITerm A] getNet]
     $iterm connect $feed
     lassign $target x y
