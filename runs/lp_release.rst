@@ -77,3 +77,8 @@ to then) in a clean clone with an empty HOME, alone on the machine: 24 of 24 ste
 minutes, among them the lock, design and bench checks of ``pme_slice_lp`` and ``pme_lp`` (77 s and
 78 s) and the unit benches and their tests (54 s and 52 s). CI of commit 9835a54 passed 24 of 24 in 33 minutes beside the working checkout's sign-off
 runs.
+
+After the run, the clock-tree step's search for the nearest register leaf buffer, which the macro
+buffers of every release and release 1.5's SRAM clock gates both use, was made one procedure. The
+working checkout then rebuilt every level of releases 1.0, 1.1, 1.3, 1.4 and 1.5 from the clock
+tree on, and every layout digest matched (``layout digest: pass`` for 5, 2, 4, 2 and 4 layouts).

@@ -344,8 +344,9 @@ and `signoff/pending` is empty (release 6, `runs/lp_release.rst`, 119 minutes). 
 figure of this table comes from that run, whose report lines are in `runs/signoff_reports.rst`, and
 release 1.1's from release 5. `make handoff-lp` then wrote release 1.5's views in
 `build/handoff_lp/`. Later commits add the power map's script and make target
-(`scripts/power_map.py`, `scripts/power_map.mk`) and documents, and change no input of a layout or a
-sign-off.
+(`scripts/power_map.py`, `scripts/power_map.mk`) and documents, and fold the clock-tree step's two
+searches for the nearest register leaf buffer into one procedure; the layouts of releases 1.0, 1.1,
+1.3, 1.4 and 1.5 rebuilt after that change equal their digests.
 
 | target | limit | release 1.1 | release 1.5 |
 |---|---|---|---|
