@@ -82,3 +82,5 @@ After the run, the clock-tree step's search for the nearest register leaf buffer
 buffers of every release and release 1.5's SRAM clock gates both use, was made one procedure. The
 working checkout then rebuilt every level of releases 1.0, 1.1, 1.3, 1.4 and 1.5 from the clock
 tree on, and every layout digest matched (``layout digest: pass`` for 5, 2, 4, 2 and 4 layouts).
+CI of commit 6e27b0b, with that change, in a clean clone with an empty HOME, alone: 24 of 24 steps
+in 21 minutes.
