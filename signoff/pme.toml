@@ -1,4 +1,4 @@
-include = ["signoff/pme.limits.toml", "signoff/pme_bumps.toml", "signoff/pme_common.toml"]
+include = ["signoff/pme.limits.toml", "signoff/pme_bumps.toml", "signoff/pme_common.toml", "signoff/pme_release.toml"]
 design = "design.json"
 # the top times the whole die; its tools run longer
 patience = 2

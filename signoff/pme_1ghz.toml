@@ -1,4 +1,4 @@
-include = ["signoff/pme_1ghz.limits.toml", "signoff/pme_bumps.toml", "signoff/pme_common.toml"]
+include = ["signoff/pme_1ghz.limits.toml", "signoff/pme_bumps.toml", "signoff/pme_common.toml", "signoff/pme_release.toml"]
 # releases 1.2 and 1.3: release 1.1's top at a 1.000 ns clk_core period, the bench at that period; release
 # 1.3 holds spare groups
 design = "build/eco/design_1ghz.json"

@@ -1,4 +1,4 @@
-include = ["signoff/pme_1ghz.limits.toml", "signoff/pme_bumps.toml", "signoff/pme_common.toml"]
+include = ["signoff/pme_1ghz.limits.toml", "signoff/pme_bumps.toml", "signoff/pme_common.toml", "signoff/pme_release.toml"]
 # release 1.4: the transfer-error flag in STATUS, made in metal on release 1.3's top from its spare cells
 design = "$eco/design_1ghz.json"
 patience = 2

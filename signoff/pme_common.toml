@@ -1,6 +1,6 @@
-# What the top's sign-off configurations share: release 1.0 (pme), release 1.1 (pme_eco) and the
-# 1 GHz grade of release 1.2 (pme_1ghz), which differ only in their period, sources, layouts and what
-# a later release adds. Each includes this file and sets core_period, clk_core's mission period in ps.
+# What the top's sign-off configurations share: those of releases 1.0 to 1.5 and of release 1.6's
+# derivative, which differ only in their period, sources, layouts and what a later release adds. Each
+# includes this file and sets core_period, clk_core's mission period in ps.
 
 # test pins, clocks and resets, which the specification gives no budget: a fifth of the period
 [[timing.port]]
@@ -27,10 +27,6 @@ sdc = ["constraints/pme_mbist.sdc"]
 vars = { PME_CORE_PERIOD = "$core_period" }
 
 [[macro]]
-name = "fakeram_256x64"
-model = ["tb/sram/fakeram_256x64.sv"]
-
-[[macro]]
 name = "fakeram7_64x256"
 model = ["tb/sram/fakeram7_64x256.sv"]
 
@@ -46,11 +42,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
-
-# the bump list is committed so that every run can read it, and must equal the one the power grid step writes
-[[rebuilt]]
-committed = "signoff/pme_bumps.toml"
-built = "$pnr/pme/power_sources.toml"
 
 # the register file is 24 bits wide at most
 [[allow]]
@@ -101,14 +92,3 @@ reason = "core-side register transfer held stable while the synchronized access 
 scheme = "qualified"
 from = ["u_core_registers.response_data", "u_core_registers.response_error"]
 reason = "response held stable while the acknowledge is high, and taken in pclk only once the synchronized acknowledge is seen"
-
-# the outline frozen at the RTL freeze (specification, section RTL freeze)
-[[goal]]
-figure = "die_width_um"
-min = 241.7035
-max = 241.7045
-
-[[goal]]
-figure = "die_height_um"
-min = 296.1895
-max = 296.1905

@@ -1,4 +1,4 @@
-include = ["signoff/pme.limits.toml", "signoff/pme_bumps.toml", "signoff/pme_common.toml"]
+include = ["signoff/pme.limits.toml", "signoff/pme_bumps.toml", "signoff/pme_common.toml", "signoff/pme_release.toml"]
 # release 1.1: the BIST interlock, patched into a copy of the sources and laid on the released top
 design = "build/eco/design.json"
 patience = 2

@@ -1,4 +1,4 @@
-include = ["signoff/pme_lp.limits.toml", "signoff/pme_bumps.toml", "signoff/pme_common.toml"]
+include = ["signoff/pme_lp.limits.toml", "signoff/pme_bumps.toml", "signoff/pme_common.toml", "signoff/pme_release.toml"]
 # release 1.5: release 1.1's top with its staging SRAMs' clocks gated, laid out again for less power at
 # the virus load, around release 1.5's partition
 design = "$eco/design_lp.json"

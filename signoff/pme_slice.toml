@@ -1,4 +1,4 @@
-include = ["signoff/pme_slice.limits.toml", "signoff/pme_slice_common.toml"]
+include = ["signoff/pme_slice.limits.toml", "signoff/pme_slice_common.toml", "signoff/pme_slice_release.toml"]
 design = "designs/pme_slice.json"
 
 # build folders, which a run can move with -D

@@ -1,4 +1,4 @@
-include = ["signoff/pme_slice_1ghz.limits.toml", "signoff/pme_slice_common.toml"]
+include = ["signoff/pme_slice_1ghz.limits.toml", "signoff/pme_slice_common.toml", "signoff/pme_slice_release.toml"]
 # releases 1.2 and 1.3: the partition of release 1.1 at a 1.000 ns clk_core period, the bench at that
 # period; release 1.3 holds spare groups
 design = "build/eco/pme_slice_1ghz.json"

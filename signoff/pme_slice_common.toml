@@ -1,7 +1,6 @@
-# What the partition's sign-off configurations share: the partition of releases 1.0 and 1.1
-# (pme_slice) and of the 1 GHz grade of release 1.2 (pme_slice_1ghz), which differ only in their
-# period, sources and layouts. Each includes this file and sets core_period, clk_core's mission
-# period in ps.
+# What the partition's sign-off configurations share: those of releases 1.0 to 1.5 and of release
+# 1.6's derivative, which differ only in their period, sources, layouts and counter SRAM. Each
+# includes this file and sets core_period, clk_core's mission period in ps.
 
 # partition ports: 60% of the period outside, from the mean clock arrival at the port registers
 [[timing.port]]
@@ -35,10 +34,6 @@ name = "mbist"
 sdc = ["constraints/pme_slice_mbist.sdc"]
 vars = { PME_CORE_PERIOD = "$core_period" }
 
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/sram/fakeram_256x64.sv"]
-
 # the top's staging SRAM, simulated around the partition in the top's bench
 [[macro]]
 name = "fakeram7_64x256"
@@ -49,14 +44,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
-
-# the outline frozen at the RTL freeze (specification, section RTL freeze)
-[[goal]]
-figure = "die_width_um"
-min = 71.6035
-max = 71.6045
-
-[[goal]]
-figure = "die_height_um"
-min = 142.0195
-max = 142.0205

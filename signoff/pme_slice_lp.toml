@@ -1,4 +1,4 @@
-include = ["signoff/pme_slice_lp.limits.toml", "signoff/pme_slice_common.toml"]
+include = ["signoff/pme_slice_lp.limits.toml", "signoff/pme_slice_common.toml", "signoff/pme_slice_release.toml"]
 # release 1.5: release 1.1's partition with its counter SRAMs' clocks gated, laid out again for less
 # power at the virus load
 design = "$eco/pme_slice_lp.json"

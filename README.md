@@ -52,7 +52,7 @@ commit e09f955 (release 5, `runs/flag_release.rst`) and that of release 1.5 at c
 | skew within `clk_core` | at most 100 ps | 51.4 ps at SS and 32.6 ps at FF, timed flat across the hierarchy in each mode |
 | flat timing across the hierarchy, all modes | slack of 0 or more | setup +81.2 ps at SS, hold +7.3 ps at FF (func and mbist); shift +459.5 and +7.3 ps |
 | SLVT share | at most 25% of cells | 1.17% of all placed cells (0.29% in the partition, 4.38% in the top) |
-| starting utilization | 53% partition, 52% top | 53.01%, 52.08% on the frozen outline |
+| starting utilization | 53% partition, 52% top | 53.01%, 51.80% on the frozen outline (floorplan check of release 6's make signoff) |
 | channels between partitions | at most 10 um | 9.82 um |
 | global route of the top | no overflow | no gcell over capacity (171 before the floorplan change) |
 | power at the virus load | | partition 26.71 mW, top 171.4 mW with its four partitions |
@@ -387,9 +387,7 @@ real macro draws less in an idle clock cycle, so its saving would be smaller.
 The picture is drawn by `scripts/power_map.py` (`make power-maps-lp`) from the top's sign-off runs of
 release 1.1 and release 1.5 in release 6, with each cell's power spread over its placed box in
 bins of about 5 um. The staging SRAMs' boxes go from about 1.6 to 0.46 W/mm2, and the logic of the
-spine stays as it was. Release 1.1's starting utilization of the top is given as the floorplan
-check reads it on the rebuilt release layout (51.80%), where release 1.1's table above gives
-52.08%, an earlier layout's figure.
+spine stays as it was.
 
 Open and known weaknesses of release 1.5:
 
