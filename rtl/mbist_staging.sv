@@ -133,4 +133,20 @@ module mbist_staging
 
   assign busy = state != STATE_IDLE;
 
+  // protocol checks
+  logic checks_on;
+
+  assertion_enable u_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .enable(checks_on)
+  );
+
+  // the flush holds done and the wrappers' select for three cycles, until the last compare has
+  // set its fail bit, and the counter srams end the run so late that no port shows it
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+    !$rose(done) || ($past(state, CHECK_STAGES) == STATE_FLUSH && $past(state, CHECK_STAGES + 1) == STATE_RUN));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !done || check_valid == '0);
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) bist_select || check_valid == '0);
+
 endmodule

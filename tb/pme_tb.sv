@@ -1784,9 +1784,27 @@ module pme_tb;
     int took;
     int again;
     int rise;
+    int set;
     page_t page;
     watchdog_ns = 100000.0;
     power_up();
+
+    // counted words in every counter SRAM before the first run
+    // a gated macro keeps its last word outside a read, so only a word unlike the march
+    // background makes a compare there fail
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        set = fresh_set(slice, bank);
+        for (int way = 0; way < WAYS; way++) begin
+          count_records(make_page(slice, set, random.next()), 1);
+        end
+      end
+    end
+    while (!access.idle()) begin
+      wait_cycles(1);
+    end
+    wait_cycles(100);
+
     apb_write(ADDR_BIST_CTRL, 1);
     bist_wait(20000, "BIST from APB", took);
     bist_check(1'b0, 0, "BIST from APB");
