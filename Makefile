@@ -489,6 +489,37 @@ signoff-release-1.5: $(LP_DESIGNS) $(ECO_PNR)/release_layouts.txt $(ECO_PNR)/rel
 
 include scripts/release_grid.mk
 include scripts/power_breakdown.mk
-include scripts/unit_benches.mk
 include scripts/quick_power.mk
 include scripts/power_map.mk
+
+# release 1.6: a derivative with counters for 4,096 pages per slice on fakeram_256x128
+# Release 1.5's design with the derivative's RTL and bench changes in a third patch, laid out in
+# outlines of its own. It runs the grade's targets with its own name and patched copy:
+# make 4k-backend-grade, 4k-grade-place-pme_slice, own-checks-4k.
+PAGES_PATCH = eco/pages_4k.patch
+PAGES_DIR = build/eco_4k
+PAGES_DESIGNS = $(PAGES_DIR)/design_4k.json $(PAGES_DIR)/pme_slice_4k.json
+pages_make = $(MAKE) --no-print-directory GRADE=4k GRADE_PERIOD_PS=1176 GRADE_PERIOD_NS=1.176 GRADE_SRC=$(PAGES_DIR) \
+	GRADE_DESIGN_FLAGS=--partition-sources
+
+.PHONY: backend-4k pages-sources
+
+$(PAGES_DIR)/design.json: $(ECO_PATCH) $(LP_PATCH) $(PAGES_PATCH) design.json $(shell find rtl tb -type f) scripts/eco_sources.py
+	python3 scripts/eco_sources.py --patch $(ECO_PATCH) --patch $(LP_PATCH) --patch $(PAGES_PATCH) --out $(PAGES_DIR)
+
+ifneq ($(GRADE),4k)
+$(PAGES_DESIGNS): $(PAGES_DIR)/design.json designs/pme_slice.json scripts/grade_design.py
+	$(pages_make) grade-designs
+endif
+
+pages-sources: $(PAGES_DESIGNS)
+
+4k-%: $(PAGES_DESIGNS)
+	$(pages_make) $*
+
+backend-4k: 4k-backend-grade
+
+quick-pme_slice_4k quick-pme_4k coverage-pme_slice_4k coverage-pme_4k mutants-pme_slice_4k mutants-pme_4k \
+	signoff-pme_slice_4k signoff-pme_4k: $(PAGES_DESIGNS)
+
+include scripts/unit_benches.mk
