@@ -29,8 +29,8 @@ $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_power.odb flow/pme_slice/finish.tcl
 # the kit's cells have drawn layouts; the counter SRAMs have none and stay empty
 $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb flow/lib/stream_gds.py
 	$(KLAYOUT) -zz -r flow/lib/stream_gds.py -rd source=$(SLICE_DIR)/6_final.def -rd out=$@ \
-	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd allow_empty=fakeram_256x64 \
-	  -rd lefs="$(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT)/lef/fakeram_256x64.lef" \
+	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd allow_empty=$(COUNTER_SRAM) \
+	  -rd lefs="$(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT)/lef/$(COUNTER_SRAM).lef" \
 	  -rd cells="$(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" 2>&1 | tee $(SLICE_DIR)/gds.log; \
 	test $${PIPESTATUS[0]} -eq 0
 

@@ -4,6 +4,17 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_THREADS ?= 4
 export PLATFORM_DIR SYNTH_THREADS
 
+# the counter SRAM master, which release 1.6 (GRADE=4k, and PME_GRADE=4k in its layout's make calls)
+# changes; the layout's Tcl takes it from the grade's settings, synthesis and the simulation scripts
+# from the environment
+COUNTER_SRAM = fakeram_256x64
+ifneq ($(filter 4k,$(PME_GRADE) $(GRADE)),)
+COUNTER_SRAM = fakeram_256x128
+# release 1.6's layout runs pinned at 8 threads
+PNR_THREADS = 8
+export COUNTER_SRAM PNR_THREADS
+endif
+
 SYNTH_DIR ?= build/synth
 PME_PKG ?= rtl/pme_pkg.sv
 RTL_FILES = $(PME_PKG) $(sort $(filter-out rtl/pme_pkg.sv,$(wildcard rtl/*.sv)))
@@ -30,7 +41,7 @@ $(SYNTH_DIR)/%/synth.v: $(RTL_FILES) constraints/%.sdc constraints/%_layout.sdc 
 EQ_NETLIST ?= $(PNR_DIR)/pme_slice/placed.v
 EQ_DIR = $(SYNTH_DIR)/pme_slice/eqcheck
 EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
-  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+  $(PLATFORM_DIR)/lib/NLDM/$(COUNTER_SRAM).lib
 
 equivalence-pme_slice: $(EQ_NETLIST) $(SYNTH_DIR)/pme_slice/synth.v tools/eqcheck_pme_slice.yaml tools/drop_ports.py
 	rm -rf $(EQ_DIR)

@@ -48,7 +48,7 @@ check-floorplan: check-floorplan-pme_slice check-floorplan-pme
 
 # the check must refuse a counter SRAM turned with its pins to the die edge
 test-check-floorplan: $(PNR_DIR)/pme_slice/3_place.odb
-	sed '0,/fakeram_256x64 + \([A-Z]*\) \(( [0-9]* [0-9]* )\) FN ;/s//fakeram_256x64 + \1 \2 N ;/' \
+	sed '0,/$(COUNTER_SRAM) + \([A-Z]*\) \(( [0-9]* [0-9]* )\) FN ;/s//$(COUNTER_SRAM) + \1 \2 N ;/' \
 	  $(PNR_DIR)/pme_slice/placed.def > $(PNR_DIR)/pme_slice/turned_sram.def
 	! ( $(call check_run,pme_slice,placed,$(PNR_DIR)/pme_slice/turned_sram.def,$(PNR_DIR)/pme_slice/check_turned.log) )
 	grep -q "turns its pins west" $(PNR_DIR)/pme_slice/check_turned.log

@@ -12,9 +12,11 @@ foreach vt {RVT LVT SLVT} {
 # flops come from the rvt library alone
 read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
-# macros last, since the first library sets the units
+# macros last, since the first library sets the units; release 1.6 names its own counter SRAM
 if {$top eq "pme"} {
   read_liberty $lib_dir/fakeram7_64x256.lib
+} elseif {[info exists ::env(COUNTER_SRAM)]} {
+  read_liberty $lib_dir/$::env(COUNTER_SRAM).lib
 } else {
   read_liberty $lib_dir/fakeram_256x64.lib
 }
