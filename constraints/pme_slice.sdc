@@ -19,8 +19,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # the counter SRAMs have a typical view only, so they take twice the derate of the cells
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x*]
 
 # mode
 switch $pme_mode {

@@ -6,7 +6,7 @@ from pathlib import Path
 
 from scan_shift import parse_netlist
 
-MACROS = {"pme_slice", "fakeram7_64x256", "fakeram_256x64"}
+MACROS = {"pme_slice", "fakeram7_64x256", "fakeram_256x64", "fakeram_256x128"}
 HOLD = re.compile(r"hold\d+$")
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN"}
 KINDS = [

@@ -16,7 +16,7 @@ if {[file exists $database]} {
   foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  foreach macro {fakeram_256x64 fakeram7_64x256} {
+  foreach macro [list $counter_sram fakeram7_64x256] {
     read_lef $platform/lef/$macro.lef
   }
   foreach lef $block_lefs {
@@ -50,6 +50,14 @@ proc overlaps {a b} {
 
 set core [$block getCoreArea]
 set die [$block getDieArea]
+# A DEF holds no core area, which is then read from the rows. Where the counter SRAMs fill the
+# partition's height (release 1.6) no row reaches the west edge, so the core is taken as the
+# floorplan makes it, the die less the level's margin; on earlier layouts the two are equal.
+if {!$hold_known} {
+  set margin [expr {round($die_margin * $dbu)}]
+  set core [odb::Rect [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+    [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]]
+}
 set macros {}
 set partitions {}
 foreach inst [$block getInsts] {
@@ -74,6 +82,10 @@ set targets [dict create \
   pme_slice {utilization 53.0 max_layer M6 chains 4} \
   pme {utilization 52.0 max_layer M7 chains 5}]
 set target [dict get $targets $level]
+# a grade whose spine the staging columns set states the top's derived figure in its settings
+if {[info exists starting_utilization]} {
+  dict set target utilization $starting_utilization
+}
 
 # spare groups
 # The combinational spares and the ties are held, the flops are not, because a held sink would stop

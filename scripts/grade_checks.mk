@@ -187,3 +187,11 @@ GRADE_TESTS += test-virus-copies-grade
 
 test-virus-copies-grade: $(GRADE_SRC)/design.json
 	@$(bench_grade_make) BENCH_RTL="$(GRADE_RTL_FILES)" BENCH_DIR=$(GRADE_OWN)/virus_copies_0996 test-virus-copies
+
+# A grade in an outline of its own (release 1.6) commits its own bump list, taken from its power
+# grid step: make 4k-bumps-grade writes signoff/pme_bumps_4k.toml.
+.PHONY: bumps-grade
+
+bumps-grade: $(GRADE_DESIGNS)
+	$(grade_make) $(GRADE_PNR)/pme/2_pdn.odb
+	cp $(GRADE_PNR)/pme/power_sources.toml signoff/pme_bumps_$(GRADE).toml

@@ -7,7 +7,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeram7_64x256} {
+# release 1.6's counter SRAM is read beside the earlier one, which no DEF of its own names
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
   read_lef $platform/lef/$macro.lef
 }
 if {$level eq "pme"} {

@@ -11,7 +11,8 @@ import time
 from pathlib import Path
 
 BENCH = ["tb/pme_ref_pkg.sv", "tb/pme_bench_pkg.sv", "tb/pme_tb.sv"]
-SRAM_MODELS = ["tb/sram/fakeram_256x64.sv", "tb/sram/fakeram7_64x256.sv"]
+# release 1.6 names its counter SRAM in the environment
+SRAM_MODELS = [f"tb/sram/{os.environ.get('COUNTER_SRAM', 'fakeram_256x64')}.sv", "tb/sram/fakeram7_64x256.sv"]
 HARNESS = Path(__file__).resolve().parent / "quick_power_tb.sv"
 TCL = Path(__file__).resolve().parent / "quick_power.tcl"
 

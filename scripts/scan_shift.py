@@ -15,7 +15,8 @@ KIT_MODELS = [
     "asap7sc7p5t_OA_RVT_TT_201020.v",
     "empty.v",
 ]
-SRAM_MODELS = ["tb/sram/fakeram_256x64.sv", "tb/sram/fakeram7_64x256.sv"]
+# release 1.6 names its counter SRAM in the environment
+SRAM_MODELS = [f"tb/sram/{os.environ.get('COUNTER_SRAM', 'fakeram_256x64')}.sv", "tb/sram/fakeram7_64x256.sv"]
 PARTITION = "pme_slice"
 SHIFT_PERIOD_NS = 10
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import shlex
 import subprocess
@@ -9,7 +10,8 @@ from pathlib import Path
 
 from scan_shift import cell_models
 
-SRAM_MODELS = ["tb/sram/fakeram_256x64.sv", "tb/sram/fakeram7_64x256.sv"]
+# release 1.6 names its counter SRAM in the environment
+SRAM_MODELS = [f"tb/sram/{os.environ.get('COUNTER_SRAM', 'fakeram_256x64')}.sv", "tb/sram/fakeram7_64x256.sv"]
 BENCH = "scripts/xcheck_tb.sv"
 PACKAGE = "rtl/pme_pkg.sv"
 

@@ -154,8 +154,9 @@ proc macro_clock_gates {port masters} {
 
 # Each macro's clock gate takes the place of the buffer that hang_on_register_tree gives a macro: it
 # is fed from the net of the register leaf buffer nearest to the macro's clock pin and stands beside
-# that pin, so that the macro keeps the latency of the registers around it.
-proc hang_gates_on_register_tree {pins port} {
+# that pin, so that the macro keeps the latency of the registers around it. With levels_up, the gate
+# is fed that many buffers further up the tree, which takes their delay off the macro's clock.
+proc hang_gates_on_register_tree {pins port {levels_up 0}} {
   set leaves [register_leaf_buffers $port]
   if {[llength $leaves] == 0} {
     error "clock: the tree has no register leaf buffers"
@@ -173,6 +174,13 @@ proc hang_gates_on_register_tree {pins port} {
     set target [iterm_xy $macro_pin]
     set nearest [nearest_leaf $leaves $target]
     set feed [[$nearest findITerm A] getNet]
+    for {set level 0} {$level < $levels_up} {incr level} {
+      set driver [net_driver $feed]
+      if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} {
+        error "clock: no buffer drives [$feed getName], $levels_up levels above [$nearest getName]"
+      }
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
     $iterm connect $feed
     lassign $target x y
     $gate setLocation $x $y

@@ -1,4 +1,9 @@
-set_thread_count 4
+# release 1.6's make include pins its own count
+if {[info exists ::env(PNR_THREADS)]} {
+  set_thread_count $::env(PNR_THREADS)
+} else {
+  set_thread_count 4
+}
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libdir $platform/lib/NLDM

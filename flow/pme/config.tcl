@@ -1,5 +1,7 @@
 set design pme
 set macro_masters {fakeram7_64x256}
+# the partition's counter SRAM, for flat timing
+set counter_sram fakeram_256x64
 set partition pme_slice
 set block_lefs [list $::env(PNR_BLOCK_DIR)/pme_slice.lef]
 set block_libs [list $::env(PNR_BLOCK_DIR)/pme_slice.lib]

@@ -11,7 +11,7 @@
 #              the clock root buffer of the partition u_slice2, which must make the check fail
 source flow/pme/config.tcl
 set timing_corners [list $::env(FLAT_CORNER)]
-set macro_masters {fakeram7_64x256 fakeram_256x64}
+set macro_masters [list fakeram7_64x256 $counter_sram]
 set block_lefs {}
 set block_libs {}
 source flow/lib/setup.tcl

@@ -22,7 +22,12 @@ if {[info exists pin_registers]} {
   source flow/lib/grade.tcl
   set held_registers [place_at_pins $pin_registers $pin_register_rows]
 }
-global_placement -density [expr {$target_utilization + 0.06}]
+# A grade whose spine the staging columns set keeps the same margin over its own starting utilization.
+set density [expr {$target_utilization + 0.06}]
+if {[info exists starting_utilization]} {
+  set density [expr {$starting_utilization / 100.0 + 0.06}]
+}
+global_placement -density $density
 detailed_placement
 if {[info exists pin_registers]} {
   release_pin_registers $held_registers

@@ -1,5 +1,6 @@
 set design pme_slice
-set macro_masters {fakeram_256x64}
+set counter_sram fakeram_256x64
+set macro_masters [list $counter_sram]
 set block_lefs {}
 set block_libs {}
 

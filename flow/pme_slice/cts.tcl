@@ -38,7 +38,9 @@ clock_tree_synthesis {*}$tree_options
 
 hang_on_register_tree $sram_clock_pins $clock_port
 if {[llength $sram_gate_pins]} {
-  hang_gates_on_register_tree $sram_gate_pins $clock_port
+  # a grade may feed the counter SRAMs' clock gates further up the tree
+  set gate_levels [expr {[info exists sram_gate_levels_up] ? $sram_gate_levels_up : 0}]
+  hang_gates_on_register_tree $sram_gate_pins $clock_port $gate_levels
 }
 detailed_placement
 

@@ -35,21 +35,34 @@ proc make_core {area} {
 # Each bank's two SRAMs face each other across the bank's pipeline. The outer one is mirrored
 # so that its pins, on the left edge of the master, turn east to the logic.
 proc place_srams {} {
-  global bank_pipeline_width bank_spacing site_width row_height
+  global bank_pipeline_width bank_spacing site_width row_height counter_sram banks_at_core_edges macro_halo
   lassign [core_box] core_x0 core_y0 core_x1 core_y1
   set middle [expr {($core_y0 + $core_y1) / 2}]
-  set banks [group_by_net [macros_of fakeram_256x64] {addr_in[0]}]
+  set banks [group_by_net [macros_of $counter_sram] {addr_in[0]}]
   if {[llength $banks] != 2} {
     error "expected two banks of counter SRAMs, found [llength $banks]"
   }
-  set sram_height 42.0
-  set sram_width 16.72
+  set master [[lindex $banks 0 0] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sram_height [expr {double([$master getHeight]) / $dbu}]
+  set sram_width [expr {double([$master getWidth]) / $dbu}]
   set inner_x [snap [expr {$core_x0 + $sram_width + $bank_pipeline_width}] $site_width]
   # The SRAM pins meet the M4 tracks (0.048 um pitch) only where the macro's y is a multiple of that
   # pitch. A step of 2.16 um keeps that and a whole number of rows.
   set y_step 2.16
-  set north_y [snap [expr {$middle + $bank_spacing / 2}] $y_step]
-  set south_y [snap [expr {$middle - $bank_spacing / 2 - $sram_height}] $y_step]
+  if {[info exists banks_at_core_edges]} {
+    # banks against the north and south core edges, the height left over between them
+    set north_y [snap_down [expr {$core_y1 - $sram_height}] $y_step]
+    set south_y [expr {ceil($core_y0 / $y_step - 1e-9) * $y_step}]
+    set gap [expr {$north_y - $south_y - $sram_height}]
+    if {$gap < 2 * $macro_halo} {
+      error [format "the core leaves %.2f um between the banks, less than two halos" $gap]
+    }
+    puts [format "banks: %.2f um between the banks, from %.2f to %.2f um" $gap [expr {$south_y + $sram_height}] $north_y]
+  } else {
+    set north_y [snap [expr {$middle + $bank_spacing / 2}] $y_step]
+    set south_y [snap [expr {$middle - $bank_spacing / 2 - $sram_height}] $y_step]
+  }
   foreach bank $banks y [list $north_y $south_y] {
     lassign $bank outer inner
     place_fixed $outer $core_x0 $y MY
@@ -110,14 +123,14 @@ if {[spare_groups_set]} {
   set regions [dict create]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set sram_boxes {}
-  foreach inst [macros_of fakeram_256x64] {
+  foreach inst [macros_of $counter_sram] {
     set box [$inst getBBox]
     lappend sram_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
   }
   set sram_x1 [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 2}]]
   set sram_y0 [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 1}]]
   set sram_y1 [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 3}]]
-  set banks [lsort -real -index 1 [lmap bank [group_by_net [macros_of fakeram_256x64] {addr_in[0]}] {
+  set banks [lsort -real -index 1 [lmap bank [group_by_net [macros_of $counter_sram] {addr_in[0]}] {
     lassign [lsort -real -index 0 [lmap inst $bank {
       set box [$inst getBBox]
       lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}

@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # counter SRAMs
 # Their supply pins run along M4 over the whole macro; the core's M5 straps cross them.
-define_pdn_grid -name srams -macro -cells {fakeram_256x64} -voltage_domains CORE -halo $macro_halo
+define_pdn_grid -name srams -macro -cells $counter_sram -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen

@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--expect-failure", action="append", default=[],
                         help="pass only if the bench fails with this text in an error")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--sources", default=".",
+                        help="folder of the file list and of the paths in it, a patched copy's src for release 1.6")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -102,8 +104,9 @@ def main():
         print(f"broken copy: {edited[0]}")
 
     # file list
-    listed = Path("tb/gate") / f"{args.level}.f"
-    files = [Path(line.strip()).resolve() for line in listed.read_text().splitlines() if line.strip()]
+    sources = Path(args.sources)
+    listed = sources / "tb/gate" / f"{args.level}.f"
+    files = [(sources / line.strip()).resolve() for line in listed.read_text().splitlines() if line.strip()]
     files[-1:-1] = cell_models(args.kit_models, out_dir / "cells") + netlists
     for path in files:
         if not path.is_file():
