@@ -10,6 +10,24 @@ from pathlib import Path
 COPIED = ["rtl", "tb", "design.json"]
 
 
+def keep(fresh, source):
+    """Make source equal to fresh, leaving files of equal content untouched."""
+    wanted = {path.relative_to(fresh) for path in fresh.rglob("*") if path.is_file()}
+    if source.exists():
+        for path in sorted(source.rglob("*"), reverse=True):
+            name = path.relative_to(source)
+            if path.is_file() and name not in wanted:
+                path.unlink()
+            elif path.is_dir() and not (fresh / name).is_dir():
+                shutil.rmtree(path)
+    for name in sorted(wanted):
+        target = source / name
+        if target.is_file() and filecmp.cmp(fresh / name, target, shallow=False):
+            continue
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(fresh / name, target)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patch", required=True, action="append",
@@ -19,22 +37,27 @@ def main():
     out = Path(args.out)
     source = out / "src"
 
-    if source.exists():
-        shutil.rmtree(source)
-    source.mkdir(parents=True)
+    # the copy is patched aside, and a file whose content is unchanged keeps its date, so that a
+    # new patch of the bench does not remake the layouts
+    fresh = out / "src.new"
+    if fresh.exists():
+        shutil.rmtree(fresh)
+    fresh.mkdir(parents=True)
     for name in COPIED:
         if Path(name).is_dir():
-            shutil.copytree(name, source / name)
+            shutil.copytree(name, fresh / name)
         else:
-            shutil.copy(name, source / name)
+            shutil.copy(name, fresh / name)
     for patch in args.patch:
-        applied = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "--forward", "-d", str(source),
+        applied = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "--forward", "-d", str(fresh),
                                   "-i", str(Path(patch).resolve())], capture_output=True, text=True)
         print(applied.stdout, end="")
         if applied.returncode != 0:
             print(applied.stderr, end="")
             print(f"FAIL: {patch} does not apply to the sources")
             return 1
+    keep(fresh, source)
+    shutil.rmtree(fresh)
 
     # files that the patch leaves alone keep their own paths
     def placed(name):
