@@ -472,7 +472,7 @@ own-checks-release-1.5:
 	  echo "=== $$target"; $(OWN_MAKE) $$target RELEASE_GRID_PNR=$(GRADE_PNR) || { status=1; echo "=== $$target FAILED"; }; \
 	done; exit $$status
 
-# the turned SRAM; release 1.5 has no spares
+# the turned SRAM; releases 1.5 and 1.6 have no spares
 test-check-floorplan-lp:
 	@$(call grade_need,$(GRADE_PNR)/pme_slice/placed.def $(GRADE_PNR)/pme_slice/placed.odb)
 	@$(call grade_quiet,test-check-floorplan,^FAIL\|^check_floorplan )
@@ -522,4 +522,44 @@ backend-4k: 4k-backend-grade
 quick-pme_slice_4k quick-pme_4k coverage-pme_slice_4k coverage-pme_4k mutants-pme_slice_4k mutants-pme_4k \
 	signoff-pme_slice_4k signoff-pme_4k: $(PAGES_DESIGNS)
 
+# the own checks of release 1.6, in its folders; the gate-level BIST takes its file lists from the
+# patched copy
+PAGES_CHECKS = flat-timing-grade scan-shift-grade xcheck-grade slvt-share-grade check-floorplan-grade ir-block-grade \
+	gate-bist-grade
+PAGES_TESTS = test-flat-timing-grade test-scan-shift-grade test-xcheck-grade test-xcheck-netlist-grade test-slvt-share \
+	test-check-floorplan-lp test-ir-block test-gate-bist-grade
+
+.PHONY: own-checks-4k own-checks-release-1.6
+
+own-checks-4k: $(PAGES_DESIGNS)
+	$(pages_make) own-checks-release-1.6 GATE_BIST_SOURCES=$(PAGES_DIR)/src
+
+own-checks-release-1.6:
+	@status=0; for target in $(PAGES_CHECKS) $(PAGES_TESTS); do \
+	  echo "=== $$target"; $(OWN_MAKE) $$target || { status=1; echo "=== $$target FAILED"; }; \
+	done; exit $$status
+
+# the README's picture of release 1.6's routed top beside release 1.5's, at one scale
+PAGES_PICTURE = build/pnr_4k/picture
+
+.PHONY: routed-picture-4k
+
+routed-picture-4k: build/pnr_4k/pme/6_final.def build/pnr_lp/pme/6_final.def
+	mkdir -p $(PAGES_PICTURE)/pme_slice $(PAGES_PICTURE)/lp/pme_slice
+	cp build/pnr_4k/pme_slice/views/pme_slice.lef $(PAGES_PICTURE)/pme_slice/
+	cp build/pnr_lp/pme_slice/views/pme_slice.lef $(PAGES_PICTURE)/lp/pme_slice/
+	mkdir -p $(PAGES_PICTURE)/pme $(PAGES_PICTURE)/lp/pme
+	ln -sfn $(abspath build/pnr_4k/pme/6_final.def) $(PAGES_PICTURE)/pme/6_final.def
+	ln -sfn $(abspath build/pnr_lp/pme/6_final.def) $(PAGES_PICTURE)/lp/pme/6_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=pme PICTURE_DEF=$(PAGES_PICTURE)/pme/6_final.def \
+	  PICTURE_PNG=$(PAGES_PICTURE)/pme_4k_large.png $(OPENROAD) -exit -no_init scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=pme PICTURE_DEF=$(PAGES_PICTURE)/lp/pme/6_final.def \
+	  PICTURE_PNG=$(PAGES_PICTURE)/pme_lp_large.png $(OPENROAD) -exit -no_init scripts/layout_picture.tcl
+	# heights in proportion to the dies, 365.31 and 296.19 um
+	convert $(PAGES_PICTURE)/pme_lp_large.png -resize x649 $(PAGES_PICTURE)/pme_lp.png
+	convert $(PAGES_PICTURE)/pme_4k_large.png -resize x800 $(PAGES_PICTURE)/pme_4k.png
+	convert -background white -gravity south $(PAGES_PICTURE)/pme_lp.png -size 40x800 xc:white \
+	  $(PAGES_PICTURE)/pme_4k.png +append -colors 64 doc/images/pme_4k_routed.png
+
 include scripts/unit_benches.mk
+include scripts/hold_buffers.mk

@@ -2,8 +2,10 @@
 GATE_BIST_DIR = $(OWN_DIR)/gate_bist
 # clk_core period of the runs; a speed grade gives its own
 GATE_BIST_PERIOD ?= 1.176
+# the folder of the benches' file lists; release 1.6 names its patched copy
+GATE_BIST_SOURCES ?= .
 GATE_BIST = python3 tb/gate/gate_bist.py --pnr-dir $(PNR_DIR) --kit-models $(KIT_CELLS) --simulator '$(GATE_BIST_SIM)' \
-	--period-ns $(GATE_BIST_PERIOD)
+	--period-ns $(GATE_BIST_PERIOD) --sources $(GATE_BIST_SOURCES)
 
 # stuck bits: counter SRAM 2 of a slice is BIST_FAIL bit 4s+2, staging SRAM 5 is bit 21
 STUCK_COUNTER = +sram_stuck=g_bank[1].g_sram[0] +sram_stuck_bit=5 +sram_stuck_value=1
