@@ -108,6 +108,12 @@ The page's low 11 bits and its 22-bit tag ``page[32:11]`` are folded into a hash
 ``h[8:0]``. The bank is set bit 0 and the counter SRAM address is set bits 8:1. The page can be
 recovered from slice, set and stored tag, because ``page[10:0] = h ^ tag[10:0] ^ tag[21:11]``.
 
+In release 1.6 the page's low 12 bits and the two fields above them are folded into
+``h[11:0] = page[11:0] ^ page[23:12] ^ {page[32:24], 3'b000}``, with the 9-bit top field aligned
+to the hash's upper end. The slice is ``h[11:10]``, the set is ``h[9:0]``, the stored tag is
+``page[32:12]``, and ``page[11:0] = h ^ tag[11:0] ^ {tag[20:12], 3'b000}``. The bank is set bit 0,
+the counter SRAM of the bank is set bit 9 and its address is set bits 8:1.
+
 Counting and migration
 ----------------------
 
@@ -121,6 +127,12 @@ slice's migration table and its way becomes migrating. A page that is already in
 never entered twice. If the table is full the way keeps counting at the threshold and the next
 record of the page tries again. Every decay interval the slice walks its 512 sets and halves the
 count of every counting way.
+
+In release 1.6 each slice holds counters for 4,096 pages in 1,024 sets, and a way holds the 21-bit
+tag. Every decay interval the slice walks its 1,024 sets. A sweep takes 1,024 cycles when no record
+arrives, and every record or table change that a bank serves during the sweep adds two cycles to
+that bank's walk, so at two records a cycle on uniformly hashed pages it takes about 2,048 cycles.
+Records that keep a bank's queue from emptying hold its sweep back for as long as they last.
 
 A table entry waits until its slice's staging slot is free and a frame is granted from the pool,
 and then copies its page in passes. Pass 0 reads all 64 lines in order. A line is marked copied

@@ -33,6 +33,8 @@ def main():
     parser.add_argument("--name", required=True, help="the grade's suffix, such as 1ghz")
     parser.add_argument("--partition-sources", action="store_true",
                         help="take the partition's own files from the patched copy too")
+    parser.add_argument("--macro", action="append", default=[], metavar="OLD=NEW",
+                        help="a macro that the patched copy replaces, in both design files")
     args = parser.parse_args()
 
     eco_path = Path(args.eco)
@@ -54,6 +56,14 @@ def main():
         if not own:
             raise SystemExit("FAIL: no patched file reached the partition's sources")
         print(f"grade design: partition files from the patched copy: {' '.join(sorted(own))}")
+
+    for change in args.macro:
+        old, new = change.split("=")
+        for design in (eco, partition):
+            if old not in design["macros"]:
+                raise SystemExit(f"FAIL: no macro {old} in a design file")
+            design["macros"] = [new if name == old else name for name in design["macros"]]
+        print(f"grade design: macro {old} replaced by {new}")
 
     outputs = {
         eco_path.parent / f"design_{args.name}.json": regrade(eco, args.period_ns),

@@ -14,3 +14,12 @@ set starting_utilization 42.6
 # seven gcells there, or at a partition's pin corner, a track over. From a tenth the detailed router
 # ends with no violation after as many passes as release 1.5's top takes from a quarter.
 set route_adjustment 0.10
+
+# Hold at SS and FF on the link's response inputs: their registers sit behind the response clock
+# gate and take the clock about 93 ps after the mean arrival that sign-off counts the input budgets
+# from, and the flow, with both corners loaded, reads that mean 27 ps later than sign-off does. The
+# first routed top met hold in the flow (+13.3 ps at SS) and missed it at sign-off by up to 10.8 ps
+# on these inputs alone. Repair keeps 30 ps more on them, and their port buffers are held, as in
+# the 1 GHz grade.
+set input_hold_margins {clk_core link_rsp_* 30}
+set held_port_buffers {link_rsp_*}
