@@ -243,7 +243,8 @@ CI_STEPS = quick-pme_slice quick-pme quick-pme_eco quick-pme_slice_1ghz quick-pm
 	coverage-pme mutants-pme_slice mutants-pme \
 	early-pme grade-place-pme_slice grade-equivalence-pme_slice grade-check-floorplan-pme_slice grade-test-check-floorplan \
 	grade-test-check-floorplan-hold grade-check-spares-pme_slice grade-test-check-spares-lost-hold \
-	grade-test-check-spares-missing-group grade-early-pme_slice quick-pme_slice_lp quick-pme_lp unit-benches test-unit-benches
+	grade-test-check-spares-missing-group grade-early-pme_slice quick-pme_slice_lp quick-pme_lp quick-pme_slice_4k quick-pme_4k \
+	unit-benches test-unit-benches
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -517,10 +518,36 @@ pages-sources: $(PAGES_DESIGNS)
 4k-%: $(PAGES_DESIGNS)
 	$(pages_make) $*
 
-backend-4k: 4k-backend-grade
+# the derivative takes no pins or outline of an earlier release, so it needs none of their layouts
+backend-4k: $(PAGES_DESIGNS)
+	$(pages_make) grade-backend-pme_slice grade-backend-pme
 
 quick-pme_slice_4k quick-pme_4k coverage-pme_slice_4k coverage-pme_4k mutants-pme_slice_4k mutants-pme_4k \
 	signoff-pme_slice_4k signoff-pme_4k: $(PAGES_DESIGNS)
+
+# release 1.6's final layouts, checked in its own folders as 4k-grade-release-1.6-layouts
+RELEASE_1_6 = eco/release_1.6.sha256
+RELEASE_1_6_LAYOUTS = pme_slice/6_final.def pme_slice/6_final.gds pme/6_final.def pme/6_final.gds
+
+.PHONY: release-1.6-layouts test-release-1.6-layouts handoff-4k signoff-release-1.6
+
+release-1.6-layouts: $(PNR_DIR)/release_1.6_layouts.txt
+
+$(PNR_DIR)/release_1.6_layouts.txt: $(RELEASE_1_6) scripts/layout_digest.py $(addprefix $(PNR_DIR)/,$(RELEASE_1_6_LAYOUTS))
+	$(call check_digests,$(RELEASE_1_6))
+
+test-release-1.6-layouts: $(PNR_DIR)/release_1.6_layouts.txt
+	@$(call test_digests,test-release-1.6-layouts,$(RELEASE_1_6),$(RELEASE_1_6_LAYOUTS),pme/6_final.def)
+
+# release 1.6's views for chip integration
+handoff-4k: $(PAGES_DESIGNS)
+	$(pages_make) handoff-grade
+
+# Release 1.6 on its own, which make signoff leaves out: its layouts from the sources, their digests,
+# the whole sign-off of both levels and the own checks.
+signoff-release-1.6: $(PAGES_DESIGNS)
+	scripts/ci_steps.sh backend-4k 4k-grade-release-1.6-layouts 4k-grade-test-release-1.6-layouts signoff-pme_slice_4k \
+	  signoff-pme_4k own-checks-4k
 
 # the own checks of release 1.6, in its folders; the gate-level BIST takes its file lists from the
 # patched copy
