@@ -15,11 +15,13 @@ set starting_utilization 42.6
 # ends with no violation after as many passes as release 1.5's top takes from a quarter.
 set route_adjustment 0.10
 
-# Hold at SS and FF on the link's response inputs: their registers sit behind the response clock
-# gate and take the clock about 93 ps after the mean arrival that sign-off counts the input budgets
-# from, and the flow, with both corners loaded, reads that mean 27 ps later than sign-off does. The
-# first routed top met hold in the flow (+13.3 ps at SS) and missed it at sign-off by up to 10.8 ps
-# on these inputs alone. Repair keeps 30 ps more on them, and their port buffers are held, as in
-# the 1 GHz grade.
-set input_hold_margins {clk_core link_rsp_* 30}
-set held_port_buffers {link_rsp_*}
+# Hold at SS and FF on the link's inputs: their registers sit at the north end of the copy engine,
+# behind its clock gates, and take the clock about 90 to 100 ps after the mean arrival that the
+# input budgets count from. The flow, with both corners loaded, reads the top's mean 27 ps later than
+# sign-off does, and flat timing, whose mean takes in the partitions' registers, reads it another
+# 15 ps earlier. The first routed top met hold in the flow (+13.3 ps at SS), missed it at sign-off by
+# up to 10.8 ps on link_rsp_*, and, with 30 ps kept there, missed it in flat timing by up to 29.1 ps
+# on link_req_ready. Repair keeps 45 ps more on the link's inputs, and their port buffers are held,
+# as in the 1 GHz grade.
+set input_hold_margins {clk_core link_rsp_* 45 clk_core link_req_ready 45}
+set held_port_buffers {link_rsp_* link_req_ready}
