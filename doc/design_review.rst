@@ -723,3 +723,95 @@ runs.
      - Both are taken out of the lever list, and threshold-voltage work aims at LVT and SLVT
        data-path cells with slack.
      - The Specification's lever table (section Release 1.5).
+
+Review of release 1.5 as landed and of the release 1.6 plan
+-----------------------------------------------------------
+
+Release 1.5 was reviewed from its landed sign-off runs and bench, and the plan of release 1.6, a
+derivative with counters for 4,096 pages per slice (Specification, section Release 1.6), by
+working its hash, capacity case, floorplan and bench through release 1.5's sources and layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R50
+     - medium
+     - The plan counted 91.4 mW as logic and clock tree, but sign-off charges each SRAM twice, its
+       view's power and the fixed figure that its drop analysis adds: 59.0 mW of the 91.4 mW is the
+       SRAM views' (54.9 mW at their clock pins), and the leakage figure of R49 holds for the logic
+       only.
+     - The release 1.5 breakdown counts both, and release 1.6's drop budget counts SRAM power as
+       view power plus the fixed figure.
+     - The Specification's release 1.5 breakdown and its release 1.6 section IR drop (closed).
+   * - R51
+     - high
+     - On release 1.5's mutant draw ``u_slice0.u_mbist.check_issued`` stuck at 1 survives. Release
+       1.1's ``bist_fault`` run caught it only through the unknown read data of an SRAM model after
+       an edge without ``ce_in``; behind the clock gate a compare outside a read cycle sees the last
+       word and passes.
+     - ``bist`` counts records into every counter SRAM before its first run, so a compare in the
+       first March element, which only writes, sees a word unlike the background and fails on a
+       good SRAM.
+     - The mutants of ``pme_lp`` (93.3% to 96.7%, caught in ``bist``) and of ``pme_4k``, in
+       ``runs/pages_release.rst``.
+   * - R52
+     - medium
+     - The staging BIST's flush-count mutant has survived every top draw since release 1.0. The
+       Specification states the three-cycle flush and why it exists, but no check holds it.
+     - No port shows the flush, because the counter SRAMs end the run about 1,930 cycles later, so
+       three assertions in ``mbist_staging`` hold it in every bench run; seen to fail on the mutant
+       in ``bist`` and ``bist_fault`` on releases 1.0 and 1.5. The mutation check reads the RTL
+       without assertions, so the survivor stays in its figures (open).
+     - The bench runs of every configuration; the mutant figures in ``runs/pages_release.rst``.
+   * - R53
+     - medium
+     - The top's hold buffers rose from 2,482 to 3,936 in release 1.5 with no cause named. The SRAM
+       clock gates make the staging SRAMs the latest sinks.
+     - ``scripts/hold_buffers.py`` counts each level's hold buffers by the endpoint they delay. In
+       the partition the counter SRAMs' gates hang one buffer up the tree; at the top the same change
+       added buffers elsewhere and cost setup, so the top's gates stay (open).
+     - The hold-buffer tables of ``runs/pages_1.rst``.
+   * - R54
+     - high
+     - A run that brings 4,096 pages to the threshold needs about 4,088 page copies, some 523,000
+       cycles, past the longest watchdog and sign-off's time, and the bench already has twelve runs.
+       At its reset interval the decay halves the fill's counts, so a correct design would fail.
+     - A sampled case in ``copy`` with decay off (64 pages over every SRAM and both halves of the set
+       range, goals on ``capacity_sample_pages`` and ``capacity_sample_missed``), and a unit bench of
+       the slice that checks all 4,096 pages in the SRAM models.
+     - ``pme_4k``'s bench goals and the unit bench in ``make ci``, in ``runs/pages_release.rst``.
+   * - R55
+     - high
+     - With the core 363 um tall, 52% gives a spine of about 77 um, but the staging columns with
+       their halos and the 24 um channel take 94.5 um. A top configuration that includes the shared
+       files also inherits the frozen outline and the committed bump list.
+     - The columns set the spine, the top's starting utilization (42.61%) is derived and held by the
+       floorplan check, and ``pme_4k`` has its own outline goals and bump list.
+     - The floorplan check and the global route of ``pme_4k``, in ``runs/pages_1.rst``.
+   * - R56
+     - medium
+     - With ``h = page[11:0] ^ page[23:12] ^ page[32:24]``, page bits 32:24 never reach ``h[11:9]``,
+       so pages that differ only there land in one slice and half its sets.
+     - The 9-bit field is aligned to the top, ``{page[32:24], 3'b000}``, with the recovery to match.
+     - The hash case in ``latency`` and the ``unshifted_fold`` fault of ``pme_4k``.
+   * - R57
+     - medium
+     - The decay cases use sets below 512, so a sweep that keeps release 1.5's count, or skips one
+       SRAM of a bank, passes, and the model bounds a sweep at 2,048 cycles, which a 1,024-set sweep
+       on two banks can reach.
+     - Decay cases in sets with bit 9 set and in every counter SRAM, and the model's bound derived
+       from the sweep time that the Interface document states.
+     - The decay cases in ``latency``, seen to fail on a sweep over one SRAM of each bank.
+   * - R58
+     - medium
+     - Editing the bench for the new hash and geometry changes release 1.0's bench and verdicts,
+       can stop the ECO patches that touch the bench from applying, and adds a thirteenth run.
+     - The derivative's changes are a third patch on its own copy, and its cases go into existing
+       runs.
+     - The release run's verdicts and digests of releases 1.0 to 1.5, in ``runs/pages_release.rst``.

@@ -12,8 +12,10 @@ accepted, which tells the endpoint whether the access goes to peer or to local m
 The engine is built in ASAP7 for a core clock of 850 MHz, and release 1.2 for 1 GHz (section
 Release 1.2: 1 GHz speed grade). Release 1.3 is that grade laid out again with spare cells for
 changes in metal (section Release 1.3: spare cells), release 1.4 adds a transfer-error flag to it in
-metal (section Release 1.4: transfer-error flag), and release 1.5 is the 850 MHz design laid out
-again for less power at the virus load (section Release 1.5: power recovery). The top ``pme`` holds the request
+metal (section Release 1.4: transfer-error flag), release 1.5 is the 850 MHz design laid out
+again for less power at the virus load (section Release 1.5: power recovery), and release 1.6 is a
+derivative of release 1.5 that counts 4,096 pages per slice (section Release 1.6: counters for
+4,096 pages). The top ``pme`` holds the request
 distributor, the copy datapath with its staging SRAMs, the commit control and the register file.
 The partition ``pme_slice`` holds the counters and the migration table of one quarter of the
 pages. It is hardened once and placed four times, as ``u_slice0`` to ``u_slice3``. About 111,000
@@ -2946,3 +2948,233 @@ The quick estimate after the clock tree read 22.00 mW for the partition and 138.
 against sign-off's 21.96 and 138.43 mW, within its measured bias. The full tables before and after,
 by group and by unit, and the timing and drop of each level are in the release's run record
 (``runs/lp_1.rst``).
+
+Release 1.6: counters for 4,096 pages
+-------------------------------------
+
+Release 1.6 is a derivative of release 1.5 for an endpoint that maps twice the peer memory per
+link. Each slice counts 4,096 pages in 1,024 sets of four ways, on four ``fakeram_256x128`` in
+place of release 1.5's four ``fakeram_256x64``, so the engine counts 16,384 pages at the same
+access rate, verdict latency and copy time. Everything else is release 1.5's: ports, clocks, modes,
+the migration table, the copy datapath with its staging SRAMs, the APB map, the BIST method, the
+SRAM clock gates, the port budgets and the arrangement of the floorplan. Its sign-off
+configurations are ``pme_slice_4k`` and ``pme_4k``, whose limits are the 850 MHz limits of their
+level with the figure of the new SRAM for the drop and, at the top, the goals of the capacity case.
+Power at the virus load is reported beside release 1.5's and has no goal.
+
+The RTL and bench changes are a third patch (``eco/pages_4k.patch``), applied after release 1.1's
+and release 1.5's to a copy of the sources, so that releases 1.0 to 1.5 keep their netlists,
+benches and verdicts (design review, finding R58).
+
+Page hash
+~~~~~~~~~
+
+The page's low 12 bits are folded with the two fields above them, the 9-bit top field aligned to
+the hash's upper end:
+
+``h[11:0] = page[11:0] ^ page[23:12] ^ {page[32:24], 3'b000}``
+
+The slice is ``h[11:10]`` and the set ``h[9:0]``. A way stores the 21-bit tag ``page[32:12]``, and
+the top recovers the page for link reads and remap notices as
+``page[11:0] = h ^ tag[11:0] ^ {tag[20:12], 3'b000}``. With release 1.5's unshifted fold, page bits
+32:24 would reach only ``h[8:0]``, so pages that differ only there would share a slice and half of
+its sets. With the shift every page bit reaches the slice bits (finding R56).
+
+Counter words
+~~~~~~~~~~~~~
+
+A 128-bit word holds a whole set. Way *k* takes bits 32\ *k* + 31 to 32\ *k*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - way bits
+     - field
+   * - 31:30
+     - state
+   * - 29:22
+     - count
+   * - 21
+     - spare, written 0
+   * - 20:0
+     - tag, ``page[32:12]``
+
+Banks
+~~~~~
+
+A slice keeps two banks with a queue each. Bank 0 holds the even sets and bank 1 the odd ones.
+Each bank has two ``fakeram_256x128``, the first holding the sets with set bit 9 low and the second
+those with it high, at address set bits 8:1. An operation reads and writes back one SRAM of its
+bank, and the other one's clock gate stays closed. The read-modify-write pipeline, its forwarding
+and its select rules are release 1.5's, with a 128-bit word in place of two 64-bit words, so a bank
+still serves one operation every two cycles and the eight banks of the block four operations a
+cycle against the two records that arrive.
+
+Four banks of 256 sets with one SRAM each would serve eight operations a cycle, twice what is
+needed, at the cost of two more bank queues of 18 records of 30 bits (1,080 flops a slice) and two
+more read-modify-write pipelines with their 128-bit word registers. Two banks keep the queues, the
+distributor's ready logic and the pipeline of release 1.5, and add only the SRAM select and a
+128-bit read multiplexer to each bank. The partition's synthesized area is then 2,081.0 um2, 1%
+under release 1.5's.
+
+Decay
+~~~~~
+
+Every ``DECAY_INTERVAL`` cycles each bank walks its 512 sets, over both of its SRAMs, and halves
+the count of every counting way, so a sweep covers all 1,024 sets of the slice. A decay step is
+still the bank's lowest-priority operation. With no records a sweep therefore takes 1,024 cycles,
+twice release 1.5's, and every record or way change that a bank serves during the sweep adds two
+cycles to it. At the full rate of two records a cycle on uniformly hashed pages a bank serves a
+record every fourth cycle, so a sweep takes about 2,048 cycles, 3% of the reset interval of
+65,536 cycles. Records that keep a bank's queue from emptying hold its sweep back for as long as
+they last, as in release 1.5. The Interface document states the sweep's time, and the bench's
+reference model takes its bound from it (finding R57).
+
+Memory BIST
+~~~~~~~~~~~
+
+The counter SRAMs' March C- runs on 128-bit words with all-zero and all-one backgrounds, over the
+same 256 addresses as release 1.5's, so a run takes as long as before. ``BIST_FAIL`` keeps one bit
+for each of the 24 SRAMs at its place: bit 4\ *s* + 2\ *b* + *h* for SRAM *h* of bank *b* in slice
+*s*, where SRAM *h* now holds the sets whose bit 9 equals *h*, and bits 23:16 for the staging
+SRAMs.
+
+SRAM model
+~~~~~~~~~~
+
+The kit gives no model that reads correctly for ``fakeram_256x128``: its model ORs the write data
+into the stored word instead of replacing it. The project writes its own,
+``tb/sram/fakeram_256x128.sv``, with the ports of the kit's views, a read that returns the word on
+the edge after the address, an unknown read after an edge without ``ce_in``, and the fault
+injection of the other two models. The kit gives no drop figure for the macro either. Sign-off adds
+4 mW for each instance, the figure of the 256-bit-wide ``fakeram7_64x256``, against 3 mW for a
+``fakeram_256x64``. It is conservative for the partition's load, because an operation reads one
+``fakeram_256x128`` where release 1.5 read two ``fakeram_256x64``.
+
+Area and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the patched sources (commit 0c9526a) gives the figures below, and the
+outline of each level is derived from them as for release 1.0 (section RTL freeze). The counter
+change costs no logic area: the 128-bit select of a bank replaces the second SRAM word of release
+1.5's set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - first synthesis
+     - partition
+     - top (own logic)
+   * - cells after synthesis
+     - 15,083, of them 3,409 registers (release 1.5: 14,840)
+     - 14,624, of them 4,609 registers
+   * - cell area after synthesis
+     - 2,081.0 um2 (release 1.5: 2,109.8 um2)
+     - 2,000.1 um2
+   * - cell area as scan netlist
+     - 2,443.7 um2
+     - 2,645.6 um2
+   * - taps
+     - 0.56% of the core
+     - 112.6 um2
+   * - SRAMs
+     - 4 x 16.72 x 84.0 um = 5,617.9 um2
+     - 8 x 33.25 x 46.8 um = 12,448.8 um2
+
+Partition. The core holds the scan cells and the SRAMs at 53% less the taps' share:
+(2,443.7 + 5,617.9) / (0.53 - 0.0056) = 15,372.3 um2. At a height of twice the width the width is
+87.67 um, rounded to two sites as 87.696 um, and the height 175.34 um, rounded to two rows as
+175.500 um. The core puts the partition at 52.93%, and the die, with its margin of 0.54 um, is
+88.776 x 176.580 um, against the plan's estimate of about 89 x 178 um.
+
+The SRAMs' arrangement follows from the bank's wires. A bank reads and writes back one of its two
+SRAMs per operation, so both take the bank's address, write enable and 128-bit write data, and
+their 128-bit read data meet bit by bit in the bank's select ahead of the four-way compare. About
+250 nets of each bank reach both of its SRAMs. ``fakeram_256x128`` has its pins on its left edge
+at fixed heights (read data from 0 to 36.6 um, write data from 39.2 to 75.8 um, address and
+controls from 78.4 to 83.6 um). With the two SRAMs of a bank facing each other across the bank's
+pipeline, the outer one mirrored (MY) at the west edge and its partner placed R0 20 um further
+east, bit *i* of both stands at one height, so each shared net is a straight wire of about 20 um
+and each select cell sits between its two pins. Stacked in one column, the two SRAMs would stand
+84 um apart, and the counter loop (read, select, compare, increment, write-back) would cross that
+distance twice in a cycle. The arrangement is therefore release 1.1's, with the banks one above the
+other. At 84 um the two banks fill the core's height, so they stand against the north and south
+core edges, on the 2.16 um step that keeps their pins on the M4 tracks, with 4.56 um between them.
+The bank queues and the migration table sit in the east strip, 34.3 um wide, at the pin edge, and
+the pins stay at the south end of the east edge, so that every copy brings them to the die's
+middle band.
+
+Top. The core is two partition dies and the channel of 9.816 um tall, rounded up to rows:
+363.150 um. At 52% the top's scan cells, taps and staging SRAMs need
+(2,645.6 + 112.6 + 12,448.8) / 0.52 = 29,244.2 um2, which, with the keep-out and less the two
+channels beside the spine, gives a spine of (29,244.2 + 400 - 2 x 88.776 x 9.816) / 363.150 =
+76.83 um. The staging columns with their halos and the 24 um center channel need
+2 x (33.25 + 2) + 24 = 94.5 um, which sets the spine (design review, finding R55). The core is
+2 x 88.776 + 94.5 = 272.052 um wide, and the top may place in
+272.052 x 363.150 - 4 x 88.776 x 176.580 - 400 = 35,691.4 um2, so it starts at
+(2,758.2 + 12,448.8) / 35,691.4 = 42.61%. The floorplan check holds the top to 42.6% within half a
+point, in place of 52%. The die, with its margin of 1.08 um, is 274.212 x 365.310 um. The top has
+its own bump list on the 50 um checkerboard (``signoff/pme_bumps_4k.toml``, written by the power
+grid step), and neither level takes release 1.1's pins or outline.
+
+Placement runs at the stated utilization plus release 1.1's six points. The top's global route
+keeps a tenth of each layer for detailed routing instead of a quarter: the 256 write nets of a
+staging band cross the center channel on the SRAMs' write-data pin rows, past the via stacks of
+the channel's M5 straps, and with a reserve of a quarter down to 0.12 the repaired route left one
+to seven gcells there a track over. The write registers of the south band sit in the north
+channel, about 240 um from their SRAMs, as in release 1.5. From a tenth the detailed route ends
+with no violation.
+
+IR drop
+~~~~~~~
+
+The shares of release 1.0 stand: 0.6% in a partition and 1.8% for the top's grid down to the
+partition pins, with the block within 3% at 1.25 times the virus power. Sign-off adds 4 mW for each
+``fakeram_256x128`` and for each staging SRAM on top of the SRAM views' own power (design review,
+finding R50), so the partition's fixed SRAM figure rises from 12 to 16 mW and the block's from 80
+to 96 mW. The partition's grid is release 1.1's, with M5 straps over the taller SRAMs.
+
+Bench
+~~~~~
+
+The bench keeps its twelve runs, and every new case goes into an existing run (finding R58). The
+reference model takes the new hash, the 21-bit tag and 1,024 sets, and its sweep bound of
+1,540 cycles: 1,024 cycles and 4 for the last write-back, and two more for each of up to 256 other
+operations that a bank serves during the sweep, which the decay cases never exceed (the bench's
+README derives it). ``latency`` gains the decay cases, with 128 pages over all 16 counter SRAMs,
+half of them in sets with bit 9 set (finding R57), and a case of eight pages that differ only in
+bits 32:24, whose link reads must name the model's slice (finding R56). ``copy`` ends with the
+capacity case (finding R54). After a core reset, with a threshold of 4 and decay off, it fills
+slice 0 with 4,096 distinct pages, four to each set and one record each. It then brings a sample
+of 64 of them to the threshold, eight at a time (both SRAMs of a bank at one address, upper SRAM
+first, the ways in reverse), over every counter SRAM and both halves of the set range. Each must
+enter the migration table, which the bench sees as the page's link reads, and the run prints
+``FIGURE capacity_sample_pages`` and ``FIGURE capacity_sample_missed``, whose goals the locked
+limits give. A design that holds 2,048 pages misses 56 of the 64. The unit bench
+``pme_slice_4k_tb`` (``make unit-benches``) fills one slice with the same 4,096 pages and finds
+every one in the counter SRAM models at its SRAM, address and way, with its count.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+Release 1.6 runs the grade machinery in folders of its own (``make backend-4k``,
+``build/synth_4k``, ``build/pnr_4k``) with release 1.1's flow and the settings in
+``flow/pme_slice/grade_4k.tcl`` and ``flow/pme/grade_4k.tcl``. Its configurations ``pme_slice_4k``
+and ``pme_4k`` include the locked limits of their names, the shared files without the counter SRAM,
+frozen outline and bump list of releases 1.0 to 1.5, and goals on the derived outlines.
+``pme_4k``'s faults are release 1.5's, built on the derivative's copy, and a design that holds
+2,048 pages and one with release 1.5's unshifted fold. ``make signoff-release-1.6`` builds both
+levels, checks their final DEF and GDS against ``eco/release_1.6.sha256``, signs both off and runs
+the own checks. ``make signoff`` runs releases 1.0 to 1.5 as before.
+
+The SRAM clock gates stay. In the partition each counter SRAM's gate hangs on the net one buffer
+above the register leaf buffer nearest to it, so that the gate's delay takes that buffer's place.
+At the leaf, as in release 1.5, the counter SRAMs' clocks arrived 22 to 47 ps after the registers'
+mean, and paths into their pins paid for it in hold buffers; one level up they arrive 16 ps before
+to 8 ps after it (finding R53). At the top the same change cut the buffers at the staging SRAMs'
+pins but added more elsewhere and cost 52 ps of setup, so the top keeps release 1.5's gates. The
+link's input registers sit at the north end of the copy engine and take the clock 90 to 100 ps
+after the mean arrival from which the input budgets count, and the flow reads that mean later than
+sign-off and flat timing do, so hold repair keeps 45 ps more on ``link_rsp_*`` and
+``link_req_ready``.
