@@ -501,7 +501,7 @@ PAGES_PATCH = eco/pages_4k.patch
 PAGES_DIR = build/eco_4k
 PAGES_DESIGNS = $(PAGES_DIR)/design_4k.json $(PAGES_DIR)/pme_slice_4k.json
 pages_make = $(MAKE) --no-print-directory GRADE=4k GRADE_PERIOD_PS=1176 GRADE_PERIOD_NS=1.176 GRADE_SRC=$(PAGES_DIR) \
-	GRADE_DESIGN_FLAGS="--partition-sources --macro fakeram_256x64=fakeram_256x128"
+	GRADE_DESIGN_FLAGS="--partition-sources --top-plusargs --macro fakeram_256x64=fakeram_256x128"
 
 .PHONY: backend-4k pages-sources
 

@@ -1,3 +1,15 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -70,7 +70,7 @@
+    "+test=reset_crossing",
+    "+test=drain",
+    "+test=bist",
+-   "+test=bist_fault +sram_stuck=u_slice2.*g_bank[1].g_sram[0] +sram_stuck_bit=5 +sram_stuck_value=1 +bist_expect=400",
++   "+test=bist_fault +sram_stuck=u_slice*g_bank[1].g_sram[0] +sram_stuck_bit=5 +sram_stuck_value=1 +bist_expect=4444",
+    "+test=review",
+    "+test=abort",
+    "+test=pool"
 diff -ruN a/rtl/access_distributor.sv b/rtl/access_distributor.sv
 --- a/rtl/access_distributor.sv
 +++ b/rtl/access_distributor.sv
@@ -456,7 +468,23 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``+test=virus``
       - the power-virus load (section Power-virus run), figures ``virus_start_ns`` and
         ``virus_end_ns`` around a window of 3,000 cycles, which must carry at least 2,800 link
-@@ -231,12 +232,14 @@
+@@ -208,10 +209,11 @@
+        ``POOL_COUNT`` and ``COMMIT_COUNT`` read 0, the page in flight gets ``peer`` verdicts,
+        the committed page keeps ``local`` verdicts with its frame and data, and the page in
+        flight is copied and committed again with a new frame after the drain interval.
+-   * - ``+test=bist_fault +sram_stuck=u_slice2.g_bank[1].g_sram[0] +sram_stuck_bit=5 +sram_stuck_value=1 +bist_expect=400``
+-     - BIST from the register and the pin with one stuck bit, reported on ``mbist_fail``,
+-       ``BIST_CTRL`` and ``BIST_FAIL`` (counter SRAM 2 of slice 2), and the run from the pin
+-       as long as in ``bist``
++   * - ``+test=bist_fault +sram_stuck=u_slice*g_bank[1].g_sram[0] +sram_stuck_bit=5 +sram_stuck_value=1 +bist_expect=4444``
++     - BIST from the register and the pin with one stuck bit in counter SRAM 2 of every slice,
++       reported on ``mbist_fail``, ``BIST_CTRL`` and ``BIST_FAIL``, and the run from the pin as
++       long as in ``bist``; with every slice's SRAM stuck, a slice whose compare never fails
++       leaves its bit out
+    * - ``+test=review``
+      - a store to a copied line in each cycle from 4 before to 12 after the last credit (R1),
+        threshold-crossing stores with stores streaming while pass 0 marks lines (R2), responses
+@@ -231,12 +233,14 @@
  The review cases of the design review map onto the runs as follows: R1, R2 and R4 in
  ``review``, R3 in ``abort``, R5 in every run, R6 and R8 in ``resets`` (with the four-state run
  from a random start), R7 in ``drain``, and R20 to R22, R24 and R25 in ``resets`` and every other
@@ -473,7 +501,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Figures
  -------
-@@ -259,6 +262,12 @@
+@@ -259,6 +263,12 @@
     * - ``virus_start_ns``, ``virus_end_ns``
       - virus
       - the power window
@@ -486,7 +514,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Power-virus run
  ---------------
-@@ -304,7 +313,7 @@
+@@ -304,7 +314,7 @@
     * - local writes and credits
       - 2,928 each
     * - bits of ``link_rsp_data`` that change from one beat to the next
@@ -495,7 +523,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The run ends with 36 pages committed. ``make bench-one TEST=virus`` runs it alone and writes
  ``build/tb/virus.log``, whose line ``bench: virus window`` repeats the counts of accepted records,
-@@ -317,6 +326,84 @@
+@@ -317,6 +327,84 @@
  stay as they were. ``make test-virus-copies`` ties ``link_req_valid`` low in a copy of the top,
  so that no link read goes out, and requires the run to fail with that error.
  
@@ -580,7 +608,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Running
  -------
  
-@@ -341,6 +428,12 @@
+@@ -341,6 +429,12 @@
    the exact pass count only where one line is stored to.
  - Decay is checked only through bounds: the start of the first sweep after an interval change is
    left open by the specification, so a count after a possible sweep keeps only its upper bound.
@@ -593,6 +621,18 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  - Frame grants are checked for membership in the pool and, where one page waits, for push
    order, not for the order among several waiting slices.
  - A ``FRAME_PUSH`` cut by a reset is checked only through the pool count afterwards.
+diff -ruN a/tb/bench.mk b/tb/bench.mk
+--- a/tb/bench.mk
++++ b/tb/bench.mk
+@@ -13,7 +13,7 @@
+ BENCH_RUNS := throughput latency copy virus resets reset_crossing drain bist bist_fault review abort pool
+ 
+ # plusargs of each run beyond +test=NAME
+-BENCH_ARGS_bist_fault := +sram_stuck=u_slice2.*g_bank[1].g_sram[0] +sram_stuck_bit=5 +sram_stuck_value=1 +bist_expect=400
++BENCH_ARGS_bist_fault := +sram_stuck=u_slice*g_bank[1].g_sram[0] +sram_stuck_bit=5 +sram_stuck_value=1 +bist_expect=4444
+ BENCH_ARGS_pool := +seed=3
+ 
+ # a run passes when its last line of its own is BENCH PASS
 diff -ruN a/tb/gate/pme.f b/tb/gate/pme.f
 --- a/tb/gate/pme.f
 +++ b/tb/gate/pme.f

@@ -33,6 +33,8 @@ def main():
     parser.add_argument("--name", required=True, help="the grade's suffix, such as 1ghz")
     parser.add_argument("--partition-sources", action="store_true",
                         help="take the partition's own files from the patched copy too")
+    parser.add_argument("--top-plusargs", action="store_true",
+                        help="give the partition's bench the runs of the patched copy's bench")
     parser.add_argument("--macro", action="append", default=[], metavar="OLD=NEW",
                         help="a macro that the patched copy replaces, in both design files")
     args = parser.parse_args()
@@ -56,6 +58,10 @@ def main():
         if not own:
             raise SystemExit("FAIL: no patched file reached the partition's sources")
         print(f"grade design: partition files from the patched copy: {' '.join(sorted(own))}")
+
+    if args.top_plusargs:
+        partition["bench"]["plusargs"] = list(eco["bench"]["plusargs"])
+        print("grade design: partition bench runs from the patched copy")
 
     for change in args.macro:
         old, new = change.split("=")

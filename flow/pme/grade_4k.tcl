@@ -25,3 +25,11 @@ set route_adjustment 0.10
 # as in the 1 GHz grade.
 set input_hold_margins {clk_core link_rsp_* 45 clk_core link_req_ready 45}
 set held_port_buffers {link_rsp_* link_req_ready}
+
+# The link's port buffers, held at the north core edge for the hold margin above, carry the response
+# data's toggling at the virus load where the grid is weakest, and with them the top's drop reached
+# 1.82% (VDD) and 1.88% (VSS) at input387 by the north edge. As in the 1 GHz grade (review finding
+# R30), the grid takes a second M5 pair between each two of its own over a band of each edge, and the
+# port buffers keep two free sites on each side.
+set edge_strap_band 10.8
+set port_buffer_padding 2
