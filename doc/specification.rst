@@ -3177,4 +3177,6 @@ pins but added more elsewhere and cost 52 ps of setup, so the top keeps release 
 link's input registers sit at the north end of the copy engine and take the clock 90 to 100 ps
 after the mean arrival from which the input budgets count, and the flow reads that mean later than
 sign-off and flat timing do, so hold repair keeps 45 ps more on ``link_rsp_*`` and
-``link_req_ready``.
+``link_req_ready``, and their port buffers stay at the north core edge. There the response data
+toggle every beat at the virus load where the grid is weakest, so the top takes the 1 GHz grade's
+edge straps and port-buffer spacing (design review, finding R30).
