@@ -758,8 +758,8 @@ working its hash, capacity case, floorplan and bench through release 1.5's sourc
      - ``bist`` counts records into every counter SRAM before its first run, so a compare in the
        first March element, which only writes, sees a word unlike the background and fails on a
        good SRAM.
-     - The mutants of ``pme_lp`` (93.3% to 96.7%, caught in ``bist``) and of ``pme_4k``, in
-       ``runs/pages_release.rst``.
+     - The mutants of ``pme_lp`` (93.3% to 96.7%, caught in ``bist``), run on the changed bench in
+       the working checkout; ``pme_4k``'s mutants in its release run, to come.
    * - R52
      - medium
      - The staging BIST's flush-count mutant has survived every top draw since release 1.0. The
@@ -768,7 +768,8 @@ working its hash, capacity case, floorplan and bench through release 1.5's sourc
        three assertions in ``mbist_staging`` hold it in every bench run; seen to fail on the mutant
        in ``bist`` and ``bist_fault`` on releases 1.0 and 1.5. The mutation check reads the RTL
        without assertions, so the survivor stays in its figures (open).
-     - The bench runs of every configuration; the mutant figures in ``runs/pages_release.rst``.
+     - The bench runs of every configuration; the mutants of ``pme``, ``pme_eco``, ``pme_1ghz``,
+       ``pme_1ghz_eco`` and ``pme_lp`` on the changed bench (96.7% each, this survivor alone).
    * - R53
      - medium
      - The top's hold buffers rose from 2,482 to 3,936 in release 1.5 with no cause named. The SRAM
@@ -785,7 +786,7 @@ working its hash, capacity case, floorplan and bench through release 1.5's sourc
      - A sampled case in ``copy`` with decay off (64 pages over every SRAM and both halves of the set
        range, goals on ``capacity_sample_pages`` and ``capacity_sample_missed``), and a unit bench of
        the slice that checks all 4,096 pages in the SRAM models.
-     - ``pme_4k``'s bench goals and the unit bench in ``make ci``, in ``runs/pages_release.rst``.
+     - ``pme_4k``'s bench goals (64 sampled, 0 missed) and the unit bench in ``make ci``.
    * - R55
      - high
      - With the core 363 um tall, 52% gives a spine of about 77 um, but the staging columns with
@@ -814,4 +815,5 @@ working its hash, capacity case, floorplan and bench through release 1.5's sourc
        can stop the ECO patches that touch the bench from applying, and adds a thirteenth run.
      - The derivative's changes are a third patch on its own copy, and its cases go into existing
        runs.
-     - The release run's verdicts and digests of releases 1.0 to 1.5, in ``runs/pages_release.rst``.
+     - The digests of releases 1.0, 1.3 and 1.5 rebuilt with the changed scripts, and the release
+       run of ``make signoff``, to come.

@@ -188,7 +188,7 @@ Sign-off in the working checkout
 +141.1 ps, hold +22.1 ps), and ``pme_4k``'s layout checks passed on the third top. The own checks
 on the third top pass: flat timing, scan shift through every chain, the four-state check, SLVT
 share, the floorplan check and the gate-level BIST at 1.176 ns, each with its test on a bad input.
-The release run's figures are in ``runs/pages_release.rst``.
+The release run of ``make signoff-release-1.6`` is still to be made.
 
 What failed on the way or stays unchecked
 -----------------------------------------

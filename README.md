@@ -15,7 +15,8 @@ placed four times. Release 1.2 is a 1 GHz speed grade of release 1.1 in the same
 later changes in metal (section Release 1.3 below), release 1.4 adds a transfer-error flag to
 release 1.3 in metal alone (section Release 1.4 below), and release 1.5 is the 850 MHz design laid
 out again for less power at the virus load, a drop-in replacement for release 1.1 (section Release
-1.5 below).
+1.5 below). Release 1.6 is a derivative of release 1.5 that counts 4,096 pages per slice on
+`fakeram_256x128`, in outlines of its own (section Release 1.6 below).
 
 ![routed top level with its four partitions and the empty keep-out north of the middle band](doc/images/pme_routed.png)
 
@@ -410,6 +411,74 @@ Open and known weaknesses of release 1.5:
 - CI takes 22 minutes alone (24 of 24 steps at commit 408c63f, `runs/lp_release.rst`), four more than
   before release 1.5's quick checks and the unit benches were added.
 
+### Release 1.6: counters for 4,096 pages per slice
+
+Release 1.6 counts 16,384 pages instead of 8,192 at release 1.5's access rate, verdict latency and
+copy time, for an endpoint that maps twice the peer memory per link. Each slice holds 1,024 sets of
+four ways in four `fakeram_256x128`, two banks of two SRAMs of which an operation reads one, and the
+hash folds the page's top field in at the hash's upper end so that every page bit reaches the slice
+bits (Specification, section Release 1.6; Interface, section Page hashing). Everything else is
+release 1.5's, its SRAM clock gates included. The RTL and bench changes are a third patch,
+`eco/pages_4k.patch`, applied after release 1.1's and release 1.5's to a copy of the sources, so
+releases 1.0 to 1.5 keep their netlists and layouts. The outlines are derived from the first
+synthesis: the partition is 88.776 x 176.580 um at 53%, with each bank's two SRAMs facing across its
+pipeline against the north and south edges, and the top 274.212 x 365.310 um, its spine set by the
+staging columns and the 24 um channel, so that it starts at 42.61%, which the floorplan check holds.
+The top has its own bump list (`signoff/pme_bumps_4k.toml`). The record of the first layouts is
+`runs/pages_1.rst`.
+
+Release 1.6 is not yet released. The figures below come from the working checkout at commit
+6cfcbe8, whose layouts a clean build reproduces (`eco/release_1.6.sha256`): the whole sign-off of
+`pme_slice_4k` and the sign-off groups of `pme_4k` named in the table, and the own checks. A release
+run of `make signoff-release-1.6` with the release bars, and one of `make signoff` for releases 1.0
+to 1.5 with the bench's new checks, have not been run to their end (see below).
+
+| target | limit | release 1.5 | release 1.6 |
+|---|---|---|---|
+| pages counted | 16,384 | 8,192 | 16,384 (4,096 a slice, all held in the unit bench `pme_slice_4k`) |
+| capacity sample | at least 64 pages, none missed | | 64 pages, 0 missed (`+test=copy`) |
+| cycle targets (accesses, verdict latency, page copy) | 1,980, 7, 128 | 2,000, 6, 128 | 2,000, 6, 128 |
+| setup at SS with OCV | slack of 0 or more | partition +91.7 ps, top +88.4 ps | partition +141.1 ps, top +36.2 ps |
+| hold at SS and FF | slack of 0 or more | partition +68.5, +25.9 ps; top +31.6, +10.4 ps | partition +62.9, +22.1 ps; top +10.8, +4.3 ps |
+| port skew of `clk_core` | at most 58.8 ps | partition 11.9 ps, top 23.8 ps | partition 19.0 ps, top 28.9 ps |
+| clock slew at register pins, TT | at most 60 ps | 40.2, 38.3 ps | 38.0, 37.7 ps |
+| skew within `clk_core`, timed flat | at most 100 ps | 62.4 ps at SS, 31.8 ps at FF | 68.4 ps at SS, 50.6 ps at FF |
+| flat timing across the hierarchy, all modes | slack of 0 or more | setup +76.1 ps, hold +10.8 ps | setup +31.5 ps, hold +9.6 ps at SS and +2.8 ps at FF; shift +474.2, +9.6 ps |
+| static IR drop at virus power, partition | 0.6% | 0.253% VDD, 0.265% VSS | 0.371% at most |
+| static IR drop at virus power, top | 1.8% | 1.409% VDD, 1.390% VSS | 1.297% VDD, 1.482% VSS |
+| static IR drop of the block at 1.25 times virus power | at most 3% | 2.08% VDD, 2.07% VSS | not yet judged (needs the top's whole run) |
+| power at the virus load | no goal | partition 21.96 mW, top 138.4 mW | partition 23.70 mW, top 146.6 mW |
+| SLVT share | at most 25% of cells | 0.78% of the block | 0.68% of the block (0.04% partition, 2.91% top) |
+| starting utilization | 53% partition, derived figure at the top | 53.12%, 51.71% | 52.93%, 42.61% (stated 42.6%) |
+| outline | derived | 71.604 x 142.020 um, 241.704 x 296.190 um | 88.776 x 176.580 um, 274.212 x 365.310 um |
+| cells | | 101,740 placed | 102,858 placed (19,952 a partition, 23,050 top), 74,928 synthesized |
+| mutants caught | 85% of all, 70% of control | partition 100%, top 96.7% (with the new bench) | partition 100%, top's figure to come from its whole run |
+
+![routed top of release 1.5 (left) and of release 1.6 (right), at one scale](doc/images/pme_4k_routed.png)
+
+The picture is drawn from the routed tops of release 1.5's build and of commit 6cfcbe8 by
+`scripts/layout_picture.tcl` (`make routed-picture-4k`).
+
+Open and known weaknesses of release 1.6:
+
+- The release runs have not been made: `make signoff-release-1.6` with the release bars from a
+  clean checkout, and `make signoff` for releases 1.0 to 1.5, whose bench gained the counted words
+  before the first BIST and the staging BIST's flush assertions. A run of the latter was started
+  and stopped with the session by a full disk and by memory, and `make signoff` is split from
+  release 1.6's target because the two together would take close to three hours.
+- `pme_4k`'s whole sign-off with the bench's new stuck-bit run (every slice's counter SRAM 2), its
+  mutants and faults and the record of its figures in `runs/signoff.csv` are not yet done, and so
+  neither is the block's drop at 1.25 times virus power, which reads that run.
+- The staging BIST's flush-count mutant still survives the mutation check, which reads the RTL
+  without the assertions that now hold the flush (review finding R52).
+- At the top the staging SRAMs' clocks still arrive 40 to 75 ps after the registers' mean, and the
+  top took 4,445 hold buffers (release 1.5: 3,936), 1,560 of them at the staging SRAMs' pins
+  (R53, `runs/pages_1.rst`).
+- The top's global route keeps a tenth of each layer for detailed routing instead of a quarter; the
+  detailed route ends clean on this netlist.
+- The reference model's sweep bound holds while a bank serves at most 256 other operations during
+  a sweep, which the bench's decay cases never exceed.
+
 ## RTL freeze
 
 The RTL is frozen at commit 2c3c692. It has changed once since, for review finding R25 (commit
@@ -432,8 +501,10 @@ layouts hold the spare groups, it runs synthesis and placement of the partition 
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), equivalence of the placed partition against its RTL, the floorplan and scan check and
 the spare check with their failing cases, and sign-off's early checks of the placed partition.
-Last it runs the unit benches of `tests/unit`, each on the sources it was written for, and their
-tests on broken sources (`tests/unit/README.rst`). The
+It also runs sign-off's lock, design and bench checks of release 1.6's `pme_slice_4k` and `pme_4k`
+on their patched copy. Last it runs the unit benches of `tests/unit`, each on the sources it was
+written for, the capacity bench of release 1.6's slice among them, and their tests on broken
+sources (`tests/unit/README.rst`). The
 grade's top is left to `make signoff`, because it takes its pins from release 1.1's final top. `make signoff` rebuilds both levels to GDS
 and runs their whole sign-off and the project's own checks (scan shift through every chain,
 control outputs known after each reset in four states, SLVT share, and setup, hold and
@@ -451,7 +522,11 @@ signs off `pme_1ghz_eco` and runs release 1.4's own checks (`make grade-own-chec
 lays out release 1.5 (`make backend-lp`), checks its final DEF and GDS against
 `eco/release_1.5.sha256`, signs off `pme_slice_lp` and `pme_lp` and runs release 1.5's own checks
 (`make own-checks-lp`); `make signoff-release-1.5` runs these steps alone, after releases 1.0 and
-1.1. From a clean checkout it took 119 minutes here (release 6). The design
+1.1. From a clean checkout it took 119 minutes here (release 6). Release 1.6 has a sign-off target
+of its own, which `make signoff` leaves out: `make signoff-release-1.6` lays out both levels
+(`make backend-4k`), checks their final DEF and GDS against `eco/release_1.6.sha256`, signs off
+`pme_slice_4k` and `pme_4k` and runs release 1.6's own checks (`make own-checks-4k`). A release run
+runs both targets. The design
 constraints set no maximum transition, so clock-path slew is judged by sign-off against Liberty's
 limits and not measured by an own script.
 
@@ -475,6 +550,12 @@ limits and not measured by an own script.
 | `make backend-lp` | release 1.5: the patched copy in `build/eco_lp/`, both levels synthesized and laid out in `build/synth_lp/` and `build/pnr_lp/`; `make lp-TARGET` runs any grade target in release 1.5's folders |
 | `make own-checks-lp` | the own checks on release 1.5: flat timing, scan shift, four-state check, SLVT share, floorplan check, SRAM places and grid against release 1.1 (`make release-grid`), block drop at 1.25 times virus power and gate-level BIST, each with its test |
 | `make handoff-lp` | release 1.5's views in `build/handoff_lp/` |
+| `make backend-4k` | release 1.6: the patched copy in `build/eco_4k/`, both levels synthesized and laid out in `build/synth_4k/` and `build/pnr_4k/`; `make 4k-TARGET` runs any grade target in release 1.6's folders |
+| `make own-checks-4k` | the own checks on release 1.6: flat timing, scan shift, four-state check, SLVT share, floorplan check at 53% and 42.6%, block drop at 1.25 times virus power and gate-level BIST, each with its test |
+| `make signoff-release-1.6` | release 1.6's layouts, digests, sign-off of both levels and own checks |
+| `make handoff-4k` | release 1.6's views in `build/handoff_4k/` |
+| `make hold-buffers` | hold buffers of a release's routed levels by endpoint group (`HOLD_PNR`, `HOLD_SRAM`) |
+| `make routed-picture-4k` | the routed top of release 1.6 beside release 1.5's, `doc/images/pme_4k_routed.png` |
 | `make power-breakdown` | virus-load power of two sign-off runs by group and by unit (`BREAKDOWN_SLICE`, `BREAKDOWN_TOP`) |
 | `make quick-power LEVEL=pme STAGE=4_cts PNR_DIR=build/pnr_lp` | the quick power estimate of a placed or clock-tree layout |
 | `make power-maps-lp` | the power map of the top, release 1.1 beside release 1.5, `doc/images/pme_lp_power.png` |
