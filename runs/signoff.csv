@@ -123,6 +123,25 @@ pme_slice_1ghz,setup_slack_ns,0.065119
 pme_slice_1ghz,synth_cells,14729
 pme_slice_1ghz,timed_endpoints,22132
 pme_slice_1ghz,wire_length_um,108099
+pme_slice_4k,bench_access_rate_milli,2000
+pme_slice_4k,bench_capacity_sample_missed,0
+pme_slice_4k,bench_capacity_sample_pages,64
+pme_slice_4k,bench_page_copy_cycles,128
+pme_slice_4k,bench_verdict_latency_cycles,6
+pme_slice_4k,bench_virus_end_ns,6404
+pme_slice_4k,bench_virus_start_ns,2876
+pme_slice_4k,cell_area_um2,2804.77
+pme_slice_4k,core_area_um2,12102.1
+pme_slice_4k,die_area_um2,15676.1
+pme_slice_4k,excepted_endpoints,0
+pme_slice_4k,exceptions,8
+pme_slice_4k,hold_slack_ns,0.022051
+pme_slice_4k,period_ns,1.176
+pme_slice_4k,power_mw,23.6971
+pme_slice_4k,setup_slack_ns,0.141104
+pme_slice_4k,synth_cells,15079
+pme_slice_4k,timed_endpoints,22900
+pme_slice_4k,wire_length_um,124666
 pme_slice_lp,bench_access_rate_milli,2000
 pme_slice_lp,bench_page_copy_cycles,128
 pme_slice_lp,bench_verdict_latency_cycles,6
