@@ -184,11 +184,21 @@ pins against the third top's 1,347, a change not traced further.
 Sign-off in the working checkout
 --------------------------------
 
-``pme_slice_4k`` passed every check in the working checkout (``--record``, power 23.70 mW, setup
-+141.1 ps, hold +22.1 ps), and ``pme_4k``'s layout checks passed on the third top. The own checks
-on the third top pass: flat timing, scan shift through every chain, the four-state check, SLVT
-share, the floorplan check and the gate-level BIST at 1.176 ns, each with its test on a bad input.
-The release run of ``make signoff-release-1.6`` is still to be made.
+On the final layouts (the fourth top), with the bench's stuck-bit run on every slice's counter
+SRAM 2, both levels pass their whole sign-off in the working checkout: ``pme_slice_4k`` with
+30 checks (setup +141.1 ps, hold +62.9 and +22.1 ps at SS and FF, drop 0.371% and 0.205%, power
+23.70 mW, mutants 100%), and ``pme_4k`` with 31 (setup +36.2 ps, hold +10.8 and +4.3 ps, drop
+1.297% and 1.482%, power 146.6 mW, mutants 96.7% with the staging flush count the only survivor,
+12 of 12 faults caught). Their figures are recorded in ``runs/signoff.csv`` and their report lines
+are in ``runs/signoff_reports.rst``. The own checks pass on the same layouts: flat timing (setup
++31.5 ps, hold +9.6 and +2.8 ps, skew 68.4 and 50.6 ps), scan shift through every chain, the
+four-state check, SLVT share (0.68% of the block), the floorplan check, the block's drop at 1.25
+times virus power (2.08% and 2.11%) and the gate-level BIST at 1.176 ns, each with its test. The
+release run of ``make signoff-release-1.6`` is still to be made.
+
+Before the bench's stuck-bit run covered every slice, ``pme_4k``'s draw left mutant 8 alive, the
+counter BIST's compare in ``u_slice0`` stuck at no difference, since the run stuck a bit in slice 2
+alone; it is now caught in ``bist_fault``.
 
 What failed on the way or stays unchecked
 -----------------------------------------

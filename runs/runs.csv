@@ -63,4 +63,4 @@ lp_1,pme_lp,sign-off in the working checkout (PASS),88.4,0.0,31.6,10.4,0,0,3282.
 release_6,pme_slice_lp,make signoff with the release bars (PASS),91.7,0.0,68.5,25.9,0,0,2772.7,19823,lp_release.rst
 release_6,pme_lp,make signoff with the release bars (PASS),88.4,0.0,31.6,10.4,0,0,3282.5,22448,lp_release.rst
 pages_1,pme_slice_4k,sign-off in the working checkout (PASS),141.1,0.0,62.9,22.1,0,0,2804.8,19952,pages_1.rst
-pages_1,pme_4k,"sign-off groups slack, power and ir in the working checkout (PASS), fourth top",36.2,0.0,10.8,4.3,0,0,3357.0,23050,pages_1.rst
+pages_1,pme_4k,sign-off in the working checkout (PASS),36.2,0.0,10.8,4.3,0,0,3357.0,23050,pages_1.rst

@@ -53,6 +53,26 @@ pme_1ghz_eco,setup_slack_ns,0.061752
 pme_1ghz_eco,synth_cells,15012
 pme_1ghz_eco,timed_endpoints,37843
 pme_1ghz_eco,wire_length_um,439284
+pme_4k,bench_access_rate_milli,2000
+pme_4k,bench_capacity_sample_missed,0
+pme_4k,bench_capacity_sample_pages,64
+pme_4k,bench_page_copy_cycles,128
+pme_4k,bench_verdict_latency_cycles,6
+pme_4k,bench_virus_end_ns,6404
+pme_4k,bench_virus_start_ns,2876
+pme_4k,cell_area_um2,3357.03
+pme_4k,core_area_um2,98795.7
+pme_4k,die_area_um2,100172
+pme_4k,excepted_endpoints,966
+pme_4k,exceptions,14
+pme_4k,hold_slack_ns,0.004319
+pme_4k,max_delays_ns,1.176
+pme_4k,period_ns,1.176
+pme_4k,power_mw,146.563
+pme_4k,setup_slack_ns,0.036171
+pme_4k,synth_cells,14612
+pme_4k,timed_endpoints,37774
+pme_4k,wire_length_um,492845
 pme_eco,bench_access_rate_milli,2000
 pme_eco,bench_page_copy_cycles,128
 pme_eco,bench_verdict_latency_cycles,6

@@ -424,3 +424,86 @@ Top of release 1.5 (``signoff run signoff/pme_lp.toml --release``)
    routing opens 0 of 25872 signal nets open
    routing rules 0 violations
    routing shorts 0 shorts
+
+Working checkout of release 1.6 (no release run)
+================================================
+
+Lines of the whole sign-off runs of release 1.6 in the working checkout, on the layouts of commit
+6cfcbe8 (``eco/release_1.6.sha256``), without the release bars (``runs/pages_1.rst``).
+
+Partition of release 1.6 (``signoff run signoff/pme_slice_4k.toml``)
+--------------------------------------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS pme_slice_4k: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   mutants all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   mutants control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   routing opens 0 of 20649 signal nets open
+   routing rules 0 violations
+   routing shorts 0 shorts
+   power annotated 100 % (at least 95), of 85290 pins
+   power total 23.7 mW on the run test=virus, mode func, corner TT
+   ir drop/VDD 0.37057 % (at most 0.6), 2.59 mV at clkbuf_0_clk_core (87.534, 9.99)
+   ir drop/VSS 0.20514 % (at most 0.6), 1.44 mV at g_bank[1].u_counter.read_valid$_DFF_P_ (56.781, 87.48)
+   drc deck ran 258 rules; markers in /var/cache/pme/build/signoff/pme_slice_4k/drc/violations.txt
+   slack setup/func/SS 0.1411 ns (at least 0), u_table.credits[2]$_DFF_P_/QN to u_table.next_line[0]$_DFF_P_/D
+   slack hold/func/SS 0.062864 ns (at least 0), cfg_threshold[0] to threshold[0]$_DFF_P_/D
+   slack setup/func/FF 0.29967 ns (at least 0), scan_in[3] to g_bank[0].u_counter.sram_write_data[123]$_DFFE_PP_/SI
+   slack hold/func/FF 0.022051 ns (at least 0), g_bank[0].u_counter.sram_addr[4]$_DFFE_PP_/QN to g_bank[0].g_sram[0].u_sram.u_ram/addr_in[4]
+   clocks port_skew/func/SS/clk_core 0.018982 ns (at most 0.0588), g_bank[0].u_counter.sram_write_data[123]$_DFFE_PP_/CLK at 0.2724, mean 0.2534; 0 of 379 port 
+   clocks slew/func/TT 37.961 ps (at most 60), u_table.held_addr[6]$_DFFE_PP_/CLK; 0 of 3409 pins over
+   clocks port_skew/func/TT/clk_core 0.01816 ns (at most 0.0588), g_bank[0].u_counter.sram_write_data[123]$_DFFE_PP_/CLK at 0.1989, mean 0.1808; 0 of 379 port r
+   clocks port_skew/func/FF/clk_core 0.017623 ns (at most 0.0588), g_bank[0].u_counter.sram_write_data[123]$_DFFE_PP_/CLK at 0.1572, mean 0.1396; 0 of 379 port 
+   goals die_width_um/min 88.776 (at least 88.775)
+   goals die_width_um/max 88.776 (at most 88.776)
+   goals die_height_um/min 176.58 (at least 176.58)
+   goals die_height_um/max 176.58 (at most 176.58)
+   faults counter_sram_clock_stopped caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 20544 (24160920): pages counted through a full queue
+   faults counter_sram_clock_inverted caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 10626 (12497352): new page in a set of four countin
+
+Top of release 1.6 (``signoff run signoff/pme_4k.toml --record``)
+-----------------------------------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS pme_4k: 31 passed; not applicable: frozen, antenna, record
+   mutants all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent); see /var/cache/pme/build/signoff/pme_4k/mutants/mutants.csv
+   mutants control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   routing opens 0 of 26454 signal nets open
+   routing rules 0 violations
+   routing shorts 0 shorts
+   power annotated 100 % (at least 95), of 89021 pins
+   power total 146.6 mW on the run test=virus, mode func, corner TT
+   ir drop/VDD 1.2967 % (at most 1.8), 9.08 mV at u_staging_buffer.g_macro[1].u_staging_sram.u_sram (165.719, 338.832)
+   ir drop/VSS 1.4817 % (at most 1.8), 10.4 mV at output469 (127.44, 363.96)
+   drc deck ran 258 rules; markers in /var/cache/pme/build/signoff/pme_4k/drc/violations.txt
+   slack setup/func/SS 0.036171 ns (at least 0), link_req_ready to u_copy_engine.output_slot[0]$_DFFE_PP_/D
+   slack hold/func/SS 0.010753 ns (at least 0), scan_in[20] to u_apb_regs.u_draining_sync.stage1$_DFF_P_/SI
+   slack setup/func/FF 0.32309 ns (at least 0), link_req_ready to u_copy_engine.output_slot[0]$_DFFE_PP_/D
+   slack hold/func/FF 0.004319 ns (at least 0), scan_in[20] to u_apb_regs.u_draining_sync.stage1$_DFF_P_/SI
+   clocks port_skew/func/SS/clk_core 0.028894 ns (at most 0.0588), u_copy_engine.response_tag[3]$_DFF_P_/CLK at 0.5056, mean 0.4767; 0 of 868 port registers ove
+   clocks slew/func/TT 37.747 ps (at most 60), u_copy_engine.staged[38]$_SDFFE_PP0P_/CLK; 0 of 4609 pins over
+   clocks port_skew/func/TT/clk_core 0.027393 ns (at most 0.0588), u_copy_engine.response_tag[3]$_DFF_P_/CLK at 0.3621, mean 0.3347; 0 of 868 port registers ove
+   clocks port_skew/func/FF/clk_core 0.025841 ns (at most 0.0588), u_copy_engine.response_tag[3]$_DFF_P_/CLK at 0.2797, mean 0.2539; 0 of 868 port registers ove
+   goals bench_access_rate_milli 2000 (at least 1980)
+   goals bench_verdict_latency_cycles 6 (at most 7)
+   goals bench_page_copy_cycles 128 (at most 128)
+   goals bench_capacity_sample_pages 64 (at least 64)
+   goals bench_capacity_sample_missed 0 (at most 0)
+   goals die_width_um/min 274.21 (at least 274.21)
+   goals die_width_um/max 274.21 (at most 274.21)
+   goals die_height_um/min 365.31 (at least 365.31)
+   goals die_height_um/max 365.31 (at most 365.31)
+   faults hold_while_busy_only caught by bench:run/test=bist: BENCH FAIL, after: bench: cycle 17069: BIST mid-copy: 64 lines of page 0be5bd033 read, 112 local w
+   faults frame_pop_not_held caught by bench:run/test=bist: BENCH FAIL, after: bench: cycle 17069: BIST mid-copy: 64 lines of page 0be5bd033 read, 112 local wri
+   faults hold_once_done_only caught by bench:run/test=bist: BENCH FAIL, after: BENCH ERROR cycle 14525 (17082576): remap notice for page 0be5bd033 with frame 0
+   faults staging_sram_clock_stopped caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 2260 (2658936): local write to frame 00000100 line 0
+   faults line_done_not_held caught by bench:run/test=bist: BENCH FAIL, after: BENCH ERROR cycle 14525 (17082576): remap notice for page 0be5bd033 with frame 00
+   faults release_1_0_rtl caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 2399 (2822400): remap notice for page 06075641a, which is not i
+   faults hold_always caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 5543 (6519744): records past the threshold: no remap notice for pag
+   faults hold_inverted caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 5543 (6519744): records past the threshold: no remap notice for p
+   faults staging_sram_clock_inverted caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 2260 (2658936): local write to frame 00000100 line 
+   faults copies_nothing caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 5543 (6519744): records past the threshold: no remap notice for 
+   faults unshifted_fold caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 2242 (2637768): link read of page 0d1dd5807 line 0 has tag 40, n
+   faults holds_2048_pages caught by bench:run/test=latency: BENCH FAIL, after: BENCH ERROR cycle 2242 (2637768): link read of page 06075657a, which is not in t

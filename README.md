@@ -427,11 +427,14 @@ staging columns and the 24 um channel, so that it starts at 42.61%, which the fl
 The top has its own bump list (`signoff/pme_bumps_4k.toml`). The record of the first layouts is
 `runs/pages_1.rst`.
 
-Release 1.6 is not yet released. The figures below come from the working checkout at commit
-6cfcbe8, whose layouts a clean build reproduces (`eco/release_1.6.sha256`): the whole sign-off of
-`pme_slice_4k` and the sign-off groups of `pme_4k` named in the table, and the own checks. A release
-run of `make signoff-release-1.6` with the release bars, and one of `make signoff` for releases 1.0
-to 1.5 with the bench's new checks, have not been run to their end (see below).
+Release 1.6 is not yet released. The figures below come from whole sign-off runs in the working
+checkout, on the layouts of commit 6cfcbe8, which a clean build reproduces
+(`eco/release_1.6.sha256`): SIGNOFF PASS at `pme_slice_4k` (30 checks) and at `pme_4k` (31 checks,
+its figures recorded in `runs/signoff.csv`), and every own check of `make own-checks-4k` passing.
+Their report lines are in `runs/signoff_reports.rst`. A release run of `make signoff-release-1.6`
+with the release bars, and one of `make signoff` for releases 1.0 to 1.5 with the bench's new
+checks, have not been made (see below). `make handoff-4k` wrote release 1.6's 24 views in
+`build/handoff_4k/`.
 
 | target | limit | release 1.5 | release 1.6 |
 |---|---|---|---|
@@ -444,15 +447,15 @@ to 1.5 with the bench's new checks, have not been run to their end (see below).
 | clock slew at register pins, TT | at most 60 ps | 40.2, 38.3 ps | 38.0, 37.7 ps |
 | skew within `clk_core`, timed flat | at most 100 ps | 62.4 ps at SS, 31.8 ps at FF | 68.4 ps at SS, 50.6 ps at FF |
 | flat timing across the hierarchy, all modes | slack of 0 or more | setup +76.1 ps, hold +10.8 ps | setup +31.5 ps, hold +9.6 ps at SS and +2.8 ps at FF; shift +474.2, +9.6 ps |
-| static IR drop at virus power, partition | 0.6% | 0.253% VDD, 0.265% VSS | 0.371% at most |
+| static IR drop at virus power, partition | 0.6% | 0.253% VDD, 0.265% VSS | 0.371% VDD, 0.205% VSS |
 | static IR drop at virus power, top | 1.8% | 1.409% VDD, 1.390% VSS | 1.297% VDD, 1.482% VSS |
-| static IR drop of the block at 1.25 times virus power | at most 3% | 2.08% VDD, 2.07% VSS | not yet judged (needs the top's whole run) |
+| static IR drop of the block at 1.25 times virus power | at most 3% | 2.08% VDD, 2.07% VSS | 2.08% VDD, 2.11% VSS |
 | power at the virus load | no goal | partition 21.96 mW, top 138.4 mW | partition 23.70 mW, top 146.6 mW |
 | SLVT share | at most 25% of cells | 0.78% of the block | 0.68% of the block (0.04% partition, 2.91% top) |
 | starting utilization | 53% partition, derived figure at the top | 53.12%, 51.71% | 52.93%, 42.61% (stated 42.6%) |
 | outline | derived | 71.604 x 142.020 um, 241.704 x 296.190 um | 88.776 x 176.580 um, 274.212 x 365.310 um |
 | cells | | 101,740 placed | 102,858 placed (19,952 a partition, 23,050 top), 74,928 synthesized |
-| mutants caught | 85% of all, 70% of control | partition 100%, top 96.7% (with the new bench) | partition 100%, top's figure to come from its whole run |
+| mutants caught | 85% of all, 70% of control | partition 100%, 100%; top 96.7%, 100% (with the new bench) | partition 100%, 100%; top 96.7%, 100% |
 
 ![routed top of release 1.5 (left) and of release 1.6 (right), at one scale](doc/images/pme_4k_routed.png)
 
@@ -466,9 +469,8 @@ Open and known weaknesses of release 1.6:
   before the first BIST and the staging BIST's flush assertions. A run of the latter was started
   and stopped with the session by a full disk and by memory, and `make signoff` is split from
   release 1.6's target because the two together would take close to three hours.
-- `pme_4k`'s whole sign-off with the bench's new stuck-bit run (every slice's counter SRAM 2), its
-  mutants and faults and the record of its figures in `runs/signoff.csv` are not yet done, and so
-  neither is the block's drop at 1.25 times virus power, which reads that run.
+- The top's setup at SS is +36.2 ps, on `link_req_ready`, whose path now carries the hold delay
+  kept on the link's inputs, and its hold at FF +4.3 ps, on `scan_in[20]`.
 - The staging BIST's flush-count mutant still survives the mutation check, which reads the RTL
   without the assertions that now hold the flush (review finding R52).
 - At the top the staging SRAMs' clocks still arrive 40 to 75 ps after the registers' mean, and the
