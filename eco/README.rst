@@ -103,3 +103,16 @@ partition's own files come from the copy as well. ``make backend-lp`` synthesize
 levels from that copy in ``build/synth_lp/`` and ``build/pnr_lp/``, once release 1.0's and 1.1's
 layouts are seen to equal their digests, because it takes their pins.
 
+Release 1.6
+-----------
+
+Release 1.6 is a derivative with counters for 4,096 pages per slice, laid out in outlines of its
+own (Specification, section Release 1.6). ``make pages-sources`` copies the sources to
+``build/eco_4k/src/``, applies ``bist_interlock.patch``, ``sram_clock_gate.patch`` and then
+``pages_4k.patch``, which changes the counter RTL, the bench, its stuck-bit run and the gate-level
+BIST's file lists, and writes the design files of both levels (``design_4k.json`` and
+``pme_slice_4k.json``), in which ``fakeram_256x128`` replaces ``fakeram_256x64`` and the partition's
+bench takes the patched copy's runs. A file whose content the patches leave as it was keeps its
+date in the copy, so that a new bench patch does not remake the layouts. ``make backend-4k`` lays
+out both levels from that copy in ``build/synth_4k/`` and ``build/pnr_4k/`` and takes no layout of
+an earlier release.
