@@ -241,6 +241,12 @@ modes (``scan_en`` or ``test_mode`` high). An SRAM's clock pin then toggles only
 access, and its read data holds the last word read until the next access. The views of release
 1.5 carry the gates, and the power figures of its views and run record count them.
 
+Release 1.6 keeps release 1.5's ports, clocks and gates, but its outline is new (the top is
+274.212 x 365.310 um, with a bump list of its own on the 50 um checkerboard), and it counts
+4,096 pages per slice with a different page hash (Interface, section Page hashing). Software or
+a model that predicts which slice counts a page must use release 1.6's fold, in which page bits
+32:24 reach the slice bits.
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 
