@@ -759,7 +759,7 @@ working its hash, capacity case, floorplan and bench through release 1.5's sourc
        first March element, which only writes, sees a word unlike the background and fails on a
        good SRAM.
      - The mutants of ``pme_lp`` (93.3% to 96.7%, caught in ``bist``), run on the changed bench in
-       the working checkout; ``pme_4k``'s mutants in its release run, to come.
+       the working checkout, and of ``pme_4k`` in release 7 (``runs/pages_release.rst``).
    * - R52
      - medium
      - The staging BIST's flush-count mutant has survived every top draw since release 1.0. The
@@ -786,7 +786,8 @@ working its hash, capacity case, floorplan and bench through release 1.5's sourc
      - A sampled case in ``copy`` with decay off (64 pages over every SRAM and both halves of the set
        range, goals on ``capacity_sample_pages`` and ``capacity_sample_missed``), and a unit bench of
        the slice that checks all 4,096 pages in the SRAM models.
-     - ``pme_4k``'s bench goals (64 sampled, 0 missed) and the unit bench in ``make ci``.
+     - ``pme_4k``'s bench goals (64 sampled, 0 missed) in release 7 (``runs/pages_release.rst``) and
+       the unit bench in ``make ci``.
    * - R55
      - high
      - With the core 363 um tall, 52% gives a spine of about 77 um, but the staging columns with
@@ -794,7 +795,8 @@ working its hash, capacity case, floorplan and bench through release 1.5's sourc
        files also inherits the frozen outline and the committed bump list.
      - The columns set the spine, the top's starting utilization (42.61%) is derived and held by the
        floorplan check, and ``pme_4k`` has its own outline goals and bump list.
-     - The floorplan check and the global route of ``pme_4k``, in ``runs/pages_1.rst``.
+     - The floorplan check (42.61%) and the global route of ``pme_4k``, in ``runs/pages_1.rst``, and
+       its ``rebuilt`` and goals checks in release 7.
    * - R56
      - medium
      - With ``h = page[11:0] ^ page[23:12] ^ page[32:24]``, page bits 32:24 never reach ``h[11:9]``,

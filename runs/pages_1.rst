@@ -194,7 +194,7 @@ are in ``runs/signoff_reports.rst``. The own checks pass on the same layouts: fl
 +31.5 ps, hold +9.6 and +2.8 ps, skew 68.4 and 50.6 ps), scan shift through every chain, the
 four-state check, SLVT share (0.68% of the block), the floorplan check, the block's drop at 1.25
 times virus power (2.08% and 2.11%) and the gate-level BIST at 1.176 ns, each with its test. The
-release run of ``make signoff-release-1.6`` is still to be made.
+release run of ``make signoff-release-1.6`` is ``runs/pages_release.rst``.
 
 Before the bench's stuck-bit run covered every slice, ``pme_4k``'s draw left mutant 8 alive, the
 counter BIST's compare in ``u_slice0`` stuck at no difference, since the run stuck a bit in slice 2

@@ -64,3 +64,5 @@ release_6,pme_slice_lp,make signoff with the release bars (PASS),91.7,0.0,68.5,2
 release_6,pme_lp,make signoff with the release bars (PASS),88.4,0.0,31.6,10.4,0,0,3282.5,22448,lp_release.rst
 pages_1,pme_slice_4k,sign-off in the working checkout (PASS),141.1,0.0,62.9,22.1,0,0,2804.8,19952,pages_1.rst
 pages_1,pme_4k,sign-off in the working checkout (PASS),36.2,0.0,10.8,4.3,0,0,3357.0,23050,pages_1.rst
+release_7,pme_slice_4k,make signoff-release-1.6 with the release bars (PASS),141.1,0.0,62.9,22.1,0,0,2804.8,19952,pages_release.rst
+release_7,pme_4k,make signoff-release-1.6 with the release bars (PASS),36.2,0.0,10.8,4.3,0,0,3357.0,23050,pages_release.rst

@@ -427,14 +427,15 @@ staging columns and the 24 um channel, so that it starts at 42.61%, which the fl
 The top has its own bump list (`signoff/pme_bumps_4k.toml`). The record of the first layouts is
 `runs/pages_1.rst`.
 
-Release 1.6 is not yet released. The figures below come from whole sign-off runs in the working
-checkout, on the layouts of commit 6cfcbe8, which a clean build reproduces
-(`eco/release_1.6.sha256`): SIGNOFF PASS at `pme_slice_4k` (30 checks) and at `pme_4k` (31 checks,
-its figures recorded in `runs/signoff.csv`), and every own check of `make own-checks-4k` passing.
-Their report lines are in `runs/signoff_reports.rst`. A release run of `make signoff-release-1.6`
-with the release bars, and one of `make signoff` for releases 1.0 to 1.5 with the bench's new
-checks, have not been made (see below). `make handoff-4k` wrote release 1.6's 24 views in
-`build/handoff_4k/`.
+Release 1.6 is commit 3993e0d. From a clean checkout of it, `make signoff-release-1.6` with the
+release bars builds both levels to their digests (`eco/release_1.6.sha256`, seen to fail on a
+changed DEF) and gives SIGNOFF PASS at `pme_slice_4k` (30 checks) and `pme_4k` (32 checks, `record`
+passing against `runs/signoff.csv`), with `lock` passing in both, and every own check of
+`make own-checks-4k` passes (release 7, `runs/pages_release.rst`, 33.5 minutes). Every release 1.6
+figure of this table comes from that run, whose report lines are in `runs/signoff_reports.rst`
+(from the working checkout's runs, which gave the same figures), and release 1.5's from release 6.
+`make handoff-4k` wrote release 1.6's 24 views in `build/handoff_4k/`. The release run of
+`make signoff` for releases 1.0 to 1.5 with the bench's new checks has not been made (see below).
 
 | target | limit | release 1.5 | release 1.6 |
 |---|---|---|---|
@@ -464,11 +465,12 @@ The picture is drawn from the routed tops of release 1.5's build and of commit 6
 
 Open and known weaknesses of release 1.6:
 
-- The release runs have not been made: `make signoff-release-1.6` with the release bars from a
-  clean checkout, and `make signoff` for releases 1.0 to 1.5, whose bench gained the counted words
-  before the first BIST and the staging BIST's flush assertions. A run of the latter was started
-  and stopped with the session by a full disk and by memory, and `make signoff` is split from
-  release 1.6's target because the two together would take close to three hours.
+- The release run of `make signoff` for releases 1.0 to 1.5, whose bench gained the counted words
+  before the first BIST and the staging BIST's flush assertions, has not been made. A run was
+  started and stopped when the disk filled, and again under memory pressure while several sign-off
+  runs shared the machine. Their mutant figures on the changed bench were measured in the working
+  checkout (top configurations 96.7% each). `make signoff` is kept apart from release 1.6's target
+  because the two together were estimated at close to three hours (119 and 34 minutes alone).
 - The top's setup at SS is +36.2 ps, on `link_req_ready`, whose path now carries the hold delay
   kept on the link's inputs, and its hold at FF +4.3 ps, on `scan_in[20]`.
 - The staging BIST's flush-count mutant still survives the mutation check, which reads the RTL
