@@ -482,6 +482,9 @@ Open and known weaknesses of release 1.6:
   detailed route ends clean on this netlist.
 - The reference model's sweep bound holds while a bank serves at most 256 other operations during
   a sweep, which the bench's decay cases never exceed.
+- CI takes 28 minutes alone (26 of 26 steps at commit 3993e0d in a clean clone with an empty HOME),
+  six more than before release 1.6's quick checks and capacity bench were added, and 32 minutes with
+  a release run beside it.
 
 ## RTL freeze
 
