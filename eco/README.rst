@@ -109,10 +109,11 @@ Release 1.6
 Release 1.6 is a derivative with counters for 4,096 pages per slice, laid out in outlines of its
 own (Specification, section Release 1.6). ``make pages-sources`` copies the sources to
 ``build/eco_4k/src/``, applies ``bist_interlock.patch``, ``sram_clock_gate.patch`` and then
-``pages_4k.patch``, which changes the counter RTL, the bench, its stuck-bit run and the gate-level
-BIST's file lists, and writes the design files of both levels (``design_4k.json`` and
-``pme_slice_4k.json``), in which ``fakeram_256x128`` replaces ``fakeram_256x64`` and the partition's
-bench takes the patched copy's runs. A file whose content the patches leave as it was keeps its
+``pages_4k.patch``, which changes the counter RTL, the bench, its stuck-bit run, the SRAM model
+that the copy's design file and bench name, and the gate-level BIST's file lists, and writes the
+design files of both levels (``design_4k.json`` and ``pme_slice_4k.json``). The partition's design
+file is not in the copy, so there ``fakeram_256x128`` replaces ``fakeram_256x64`` and the bench
+takes the patched copy's runs as the file is written. A file whose content the patches leave as it was keeps its
 date in the copy, so that a new bench patch does not remake the layouts. ``make backend-4k`` lays
 out both levels from that copy in ``build/synth_4k/`` and ``build/pnr_4k/`` and takes no layout of
 an earlier release.

@@ -10,6 +10,15 @@ diff -ruN a/design.json b/design.json
     "+test=review",
     "+test=abort",
     "+test=pool"
+@@ -79,7 +79,7 @@
+  "spec": "doc/specification.rst",
+  "model": "tb/pme_ref_pkg.sv",
+  "macros": [
+-  "fakeram_256x64",
++  "fakeram_256x128",
+   "fakeram7_64x256",
+   "pme_slice"
+  ],
 diff -ruN a/rtl/access_distributor.sv b/rtl/access_distributor.sv
 --- a/rtl/access_distributor.sv
 +++ b/rtl/access_distributor.sv
@@ -624,7 +633,15 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/bench.mk b/tb/bench.mk
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -13,7 +13,7 @@
+@@ -6,14 +6,14 @@
+ FLOW_HOME ?= /opt/orfs/flow
+ BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+-BENCH_SRAMS := tb/sram/fakeram_256x64.sv tb/sram/fakeram7_64x256.sv
++BENCH_SRAMS := tb/sram/fakeram_256x128.sv tb/sram/fakeram7_64x256.sv
+ BENCH_FILES := tb/pme_ref_pkg.sv tb/pme_bench_pkg.sv tb/pme_tb.sv
+ BENCH_SOURCES := $(BENCH_RTL) $(BENCH_SRAMS) $(BENCH_CELLS) $(BENCH_FILES)
+ BENCH_PERIOD := 1.176
  BENCH_RUNS := throughput latency copy virus resets reset_crossing drain bist bist_fault review abort pool
  
  # plusargs of each run beyond +test=NAME

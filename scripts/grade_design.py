@@ -36,7 +36,7 @@ def main():
     parser.add_argument("--top-plusargs", action="store_true",
                         help="give the partition's bench the runs of the patched copy's bench")
     parser.add_argument("--macro", action="append", default=[], metavar="OLD=NEW",
-                        help="a macro that the patched copy replaces, in both design files")
+                        help="a macro that the patched copy replaces, in the partition's design file")
     args = parser.parse_args()
 
     eco_path = Path(args.eco)
@@ -63,13 +63,13 @@ def main():
         partition["bench"]["plusargs"] = list(eco["bench"]["plusargs"])
         print("grade design: partition bench runs from the patched copy")
 
+    # the patched copy's own design file names its macros; the partition's is not patched
     for change in args.macro:
         old, new = change.split("=")
-        for design in (eco, partition):
-            if old not in design["macros"]:
-                raise SystemExit(f"FAIL: no macro {old} in a design file")
-            design["macros"] = [new if name == old else name for name in design["macros"]]
-        print(f"grade design: macro {old} replaced by {new}")
+        if old not in partition["macros"] or new not in eco["macros"]:
+            raise SystemExit(f"FAIL: {old} is not the partition's macro or {new} not the patched copy's")
+        partition["macros"] = [new if name == old else name for name in partition["macros"]]
+        print(f"grade design: partition macro {old} replaced by {new}")
 
     outputs = {
         eco_path.parent / f"design_{args.name}.json": regrade(eco, args.period_ns),
