@@ -436,6 +436,10 @@ figure of this table comes from that run, whose report lines are in `runs/signof
 (from the working checkout's runs, which gave the same figures), and release 1.5's from release 6.
 `make handoff-4k` wrote release 1.6's 24 views in `build/handoff_4k/`. The release run of
 `make signoff` for releases 1.0 to 1.5 with the bench's new checks has not been made (see below).
+Later commits are documents, and 6670400, after which the patched copy's own design file and bench
+name `fakeram_256x128`; the design files that sign-off reads and the layouts are unchanged by it,
+and the lock and design checks of both configurations pass on it. No sign-off item is pending
+(`signoff/pending` is empty).
 
 | target | limit | release 1.5 | release 1.6 |
 |---|---|---|---|
